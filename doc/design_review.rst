@@ -1,0 +1,136 @@
+..
+   ===========================================================================
+   design_review.rst : plan review findings and their cover
+   ===========================================================================
+
+#########################
+Altais-RTU design review
+#########################
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it. Findings R1 to R12 come from the first review and
+S1 to S3 from a second reading of the plan and the requirements. Each row gives
+the failing case, its severity, the fix that is now in the plan or the
+specification, and the testbench run or layout run that covers it. Testbench
+runs are named by their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With ``dec_ready`` or ``tx_ready`` registered at the partition pins,
+       the ready pattern 1, 0, 1, 1 advances the output on a stale sample, so
+       one decision is lost and the next is sent twice. Waiting for the
+       sampled ready halves the throughput.
+     - high
+     - Both ready inputs drive the output stage's pop and load enables
+       directly, with about 300 ps of logic after the pin.
+     - ``backpressure`` (every decision and descriptor counted once);
+       placed timing of both paths
+   * - R2
+     - Neighbour-only status links deliver 128 of the 512 status bits, some
+       under the wrong port numbers.
+     - high
+     - Bidirectional ring, nearest unit first, with ``unit_id`` and the
+       status copy kept in slot order.
+     - ``select`` (slot source and age for several ``unit_id`` values)
+   * - R3
+     - Without a ready on the configuration port, a packet sent in the first
+       cycle after reset loses its header and first data word.
+     - high
+     - Registered ``cfg_ready``, low in reset and when table writes back up.
+     - ``resets`` (configuration packet in the first cycle after each reset)
+   * - R4
+     - An IR split of 1% and 2% with one source point a bump leaves the top at
+       about 5% over the macro strips.
+     - high
+     - 0.5% in the partition and 2.5% in the top, sources spread over each
+       bump's pad, wider M8 and M9 straps over the forwarding-table strips.
+     - IR analysis at both levels (layout runs)
+   * - R5
+     - A decision FIFO sized to the lookups in flight admits 6 or 7 headers in
+       8 or 9 cycles.
+     - medium
+     - ``hdr_ready`` is a credit covering the round trip, and the FIFO holds
+       12 entries.
+     - ``workload`` (``lookups_per_kcycle``), ``backpressure``
+   * - R6
+     - A registered ``enq_ready`` that ignores the enqueue captured at its own
+       edge takes five descriptors into four free entries.
+     - medium
+     - ``enq_ready`` counts enqueues accepted and not yet stored, and the one
+       that may be accepted at its own edge.
+     - ``queues`` (fill to the last entry with ``enq_valid`` held high)
+   * - R7
+     - One VL whose credit stops takes all 128 entries and blocks the others.
+     - medium
+     - ``enq_ready`` per VL and one entry reserved for each empty VL.
+     - ``queues`` (one VL stopped, aging off, the others flowing)
+   * - R8
+     - Decisions with ``dec_drop`` reported to the limiter damp a port that
+       carries none of that traffic.
+     - medium
+     - ``choice_valid`` only for decisions without ``dec_drop``.
+     - ``limiter``, ``tables``
+   * - R9
+     - Aging from enqueue discards packets that waited well under the limit at
+       the head.
+     - medium
+     - Two limits for each VL, time at the head and time since arrival.
+     - ``aging`` (both limits, zero and maximum, time base wrapping)
+   * - R10
+     - Enqueue and dequeue in one cycle on a one-packet queue read the entry
+       that is being written, and the array returns the old word.
+     - medium
+     - Read-during-write bypass from the write data; the array model returns
+       the old word, so a missing bypass shows.
+     - ``queues`` (that cycle on every VL)
+   * - R11
+     - Six macros on one 110 um edge leave 4 um channels with no taps and no
+       room for hold buffers.
+     - medium
+     - Forwarding-table banks as two facing pairs with 14 um channels, the
+       other two macros on the side edges.
+     - floorplan check and tap rule at placement
+   * - R12
+     - A locked cell limit of twice the estimate is looser than the planned
+       size, and counting placed cells for ``CANDIDATES`` counts hold buffers.
+     - medium
+     - ``CANDIDATES`` set from synthesized logic cells; the planned sizes are
+       tracked by the project's own count.
+     - first synthesis cell count in the runs table
+   * - S1
+     - A packet loaded into the transmit register as VL credit runs out
+       cannot be sent, and it blocks every VL and every discard behind it.
+       A link model that ignores credit passes.
+     - high
+     - ``cred_vl_ready`` is a permission with a skid of two packets, and
+       ``tx_ready`` never waits for a VL's credit (interface section 7.3).
+     - ``queues`` (the link model enforces credits and fails a packet beyond
+       them)
+   * - S2
+     - With VL0 stopped and the last entries reserved, a registered
+       ``enq_ready`` that misses the enqueue at its own edge lets one VL take
+       the other VLs' reserved entries, and an eighth descriptor is lost.
+     - high
+     - The same-edge enqueue is counted against the VL's reserved entry as
+       well (interface section 7.2).
+     - ``queues`` (VL0 stopped, VL1 enqueuing with ``tx_ready`` low)
+   * - S3
+     - If a choice counts only when the decision leaves the FIFO, back-pressure
+       on ``dec_ready`` delays the limiter by the FIFO's wait, which the
+       workload with ``dec_ready`` high cannot show.
+     - medium
+     - The choice is registered when the decision is written, at E6, whatever
+       ``dec_ready`` does (interface section 9).
+     - ``workload`` (``choice_loop_cycles`` also with one port's
+       ``dec_ready`` held low)
