@@ -1,0 +1,255 @@
+..
+   ===========================================================================
+   integration.rst : placing and connecting the unit in the chip
+   ===========================================================================
+
+###########################
+Altais-RTU integration
+###########################
+
+1. Unit
+=======
+
+Altais-RTU is a hard block of about 488 x 276 um that serves eight ports of the
+switch. It holds eight port partitions of one layout in two rows of four, and
+the shared logic in a central channel between the rows. The chip carries eight
+units, numbered 0 to 7, which are joined in a ring by their status ports. Unit
+``u`` serves switch ports ``8u`` to ``8u + 7``.
+
+The ports, formats, registers and their timing are specified in Altais-RTU
+interface, and the floorplan, clocking and budgets of the block are derived in
+Altais-RTU plan.
+
+2. Hand-off views
+=================
+
+The views below are delivered for both levels, ``rtu_top`` for placement in
+the chip and ``rtu_port`` for analysis inside it. They are built by make from
+the repository.
+
+=================  ===================  ====================================
+View               Corners or modes     Contents
+=================  ===================  ====================================
+GDS                                     layout, partitions merged into the
+                                        top
+LEF                                     outline, pins and routing
+                                        obstructions
+Liberty            SS, TT, FF           timing abstract of the ports
+Verilog netlist                         final netlist with scan chains
+SPEF               SS, TT, FF           extracted parasitics
+SDC                ``func``, ``shift``  clocks, port budgets, derates
+Vt usage report                         cells by threshold, RVT share
+=================  ===================  ====================================
+
+The SRAM macros have typical views only, which sign-off derates by 10%. Timing
+in the Liberty abstracts that passes through a macro rests on these views and
+is an estimate.
+
+3. Pins and budgets
+===================
+
+The interfaces are grouped by edge as below. The external delays are those of
+the ``func`` mode, counted from the mean clock arrival at the unit's
+port registers.
+
+=================  =========================  ====================  ========
+Edge               Ports                      Partner               External
+=================  =========================  ====================  ========
+South              ``hdr_*``, ``cred_*``,     link layers           500 ps
+                   ``tx_*``
+North              ``dec_*``, ``enq_*``       crossbar scheduler    550 ps
+West               ``stat_w_in``,             unit ``u`` - 1        600 ps
+                   ``stat_w_out``
+East               ``stat_e_in``,             unit ``u`` + 1        600 ps
+                   ``stat_e_out``
+West               ``cfg_*``                  configuration source  450 ps
+West               ``unit_id``                strap                 500 ps
+West               ``scan_en``, ``scan_in``,  test controller       4.0 ns
+                   ``scan_out``                                     (shift)
+South-west corner  clocks and resets          clock spine, resets
+=================  =========================  ====================  ========
+
+The external delay is the part of the cycle that belongs to the chip. For an
+input, the chip's launching register and route must deliver the signal within
+it. For an output, the chip's route and the setup of its capturing register
+must fit within it. The minimum external delay is zero, so a chip path into
+the unit must not change before the mean clock arrival at the port registers.
+Inputs are timed with a ``BUFx4_ASAP7_75t_R`` driver and outputs with a load of
+10 fF, and a weaker driver or a larger load must be checked against the
+Liberty abstract.
+
+``tx_ready`` and ``dec_ready`` act inside the unit in the cycle of the
+transfer. They must be driven from a register near the edge, because the unit
+needs the rest of the cycle after the external delay.
+
+4. Clocks
+=========
+
+``core_clk`` (900 MHz) and ``tick_clk`` (100 MHz) enter at the south-west
+corner, where the chip's clock spine ends. ``tick_clk`` comes from the chip
+reference and is asynchronous to ``core_clk``, so the two need no balancing. In
+the ``shift`` mode both clocks run at 100 MHz.
+
+The unit's tree from the corner pin to its ``core_clk`` flops is budgeted at
+550 ps, within its limit of 600 ps, with a skew of no more than 100 ps across
+the unit. The chip's tree must balance the registers of the link layers, the
+crossbar scheduler and the neighbouring units against this insertion, because
+the port budgets of section 3 are counted from the clock arrival at the unit's
+port registers. The Liberty abstract gives that arrival.
+
+5. Resets
+=========
+
+``core_rst_n`` and ``tick_rst_n`` are asynchronous and active low. Each passes
+a two-flop synchronizer inside the unit, and the flops are then reset
+synchronously. The clock of a reset must therefore run while the reset is
+asserted, and the reset must be held for at least 8 cycles of that clock. The
+two resets can be asserted and released independently, in either order.
+
+A core reset keeps the forwarding tables and group tables and returns the
+configuration registers to their reset values, so the registers must be
+written again after it (section 10). The ready outputs rise within 8 cycles
+after the synchronized reset ends. A tick reset stops the time base and
+nothing else. Both cases are specified in Altais-RTU interface, section 2.
+
+While a unit is in core reset, its status outputs are zero. Its neighbours then
+see a credit of zero for its own ports and for the units whose status it
+forwards, and their adaptive choices prefer other candidates until the reset
+ends.
+
+6. Unit number
+==============
+
+``unit_id`` is a static 3-bit input that is tied at the chip to the unit's
+number, 0 to 7. The number must follow the ring of section 7, with unit
+``u`` + 1 (modulo 8) on the east side of unit ``u``. ``unit_id`` may change
+only while the unit is in core reset.
+
+7. Status ring
+==============
+
+The eight units exchange port status over a ring that carries status in both
+directions. The buses are connected bit for bit, without logic between the
+units, with unit numbers taken modulo 8.
+
+===============================  ===============================  =======
+From                             To                               Width
+===============================  ===============================  =======
+``stat_e_out`` of unit ``u``     ``stat_w_in`` of unit ``u`` + 1  256
+``stat_w_out`` of unit ``u``     ``stat_e_in`` of unit ``u`` - 1  192
+===============================  ===============================  =======
+
+Unit 7's ``stat_e_out`` thus goes to unit 0's ``stat_w_in``, and unit 0's
+``stat_w_out`` to unit 7's ``stat_e_in``. The contents of each bus are given in
+Altais-RTU interface, section 8.1.
+
+Both ends of a ring link are this unit, and each keeps 481 ps of the cycle for
+its own path (1,111 ps less the 600 ps budget and the 30 ps uncertainty). The
+wire between two neighbouring units therefore gets 1,111 - 30 - 481 - 481 =
+119 ps, and any clock skew between the two units comes out of it. With direct
+wiring, the status of a unit ``d`` hops away arrives about ``2d`` cycles late.
+Each register added between units adds one cycle a hop.
+
+8. Link layer
+=============
+
+The link layer of each port must meet the obligations below.
+
+* Headers are offered on ``hdr_valid`` and ``hdr_data`` and taken when
+  ``hdr_ready`` is high. ``hdr_ready`` is low for one cycle for each table word
+  written to the port's partition.
+* ``cred_level`` reports the link layer's credit level, which the unit passes
+  to the other units in the port's status byte.
+* ``cred_vl_ready`` is a permission with a skid of two packets. After a VL's
+  bit falls, the unit may still offer two transmissions of that VL, and the
+  link layer must take them. The bit must therefore fall while the link layer
+  still has room for two packets of the VL.
+* ``tx_ready`` must not wait for a VL's credit. Discards (``tx_drop`` high)
+  need no credit, and their buffers are freed without a transmission.
+* A core reset loses the descriptors in the egress queues and the headers
+  inside the unit without a transfer. The buffer manager must release their
+  buffers on the same reset.
+
+The transmit rules are given in Altais-RTU interface, section 7.3.
+
+9. Crossbar scheduler
+=====================
+
+The crossbar scheduler must meet the obligations below.
+
+* A route decision is offered on ``dec_*`` and taken when ``dec_ready`` is
+  high. Decisions of a port leave in the order of its headers. A decision with
+  ``dec_drop`` set carries port zero, and its packet must be dropped and its
+  buffer freed.
+* Holding ``dec_ready`` low fills the port's decision FIFO, after which
+  ``hdr_ready`` stays low.
+* An enqueue is taken when ``enq_valid`` and the ``enq_ready`` bit of its VL
+  are both high. An enqueue that has not been taken can be withdrawn or
+  changed. With one entry left for a VL, its bit may fall for a cycle after
+  each enqueue.
+* Each descriptor that is taken leaves the unit once on ``tx_*``, as a
+  transmission or a discard, unless a core reset intervenes.
+
+The enqueue rules are given in Altais-RTU interface, section 7.2.
+
+10. Configuration
+=================
+
+The tables and settings are written over the configuration stream, in packets
+of a header word and data words. The registers can only be written, so the
+chip must keep its own copy of what it wrote. A typical bring-up starts when
+both resets have ended and ``cfg_ready`` is high, and is as follows, with the
+header words built as in Altais-RTU interface, section 11.1.
+
+====  ===================  ==============  ==============  ===================
+Step  Target               Mask            Header word     Data words
+====  ===================  ==============  ==============  ===================
+1     LFT rows             0xFF            ``0x1FF00000``  2,048, two a row,
+                                                           bits 31:0 first
+2     group words          0xFF            ``0x2FF00000``  256
+3     SL-to-VL map         0xFF            ``0x3FF00000``  16
+4     head-of-queue limit  0xFF            ``0x4FF00000``  8, one a VL
+5     lifetime limit       0xFF            ``0x5FF00000``  8, one a VL
+6     ``threshold``        ignored         ``0x80000000``  1
+7     ``decay_shift``      ignored         ``0x90000000``  1
+8     ``penalty``          ignored         ``0xA0000000``  1
+9     ``prescale``         ignored         ``0xB0000000``  1, only if not 7
+====  ===================  ==============  ==============  ===================
+
+The sequence holds about 2,350 words and takes at least that many cycles
+(2.6 us) at one word a cycle. Headers accepted 32 cycles or more after the
+last word use the new entries (Altais-RTU interface, section 11.3). Ports can
+be given their own SL-to-VL map or limits by writing them with a mask of one
+bit.
+
+After a core reset the tables are kept, and steps 3 to 9 are repeated. A table
+word written during traffic takes one lookup slot in each partition of its
+mask, and a lookup sees either the whole old or the whole new entry.
+
+11. Power
+=========
+
+The unit has one supply pair, VDD and VSS. The top's M8 and M9 mesh carries
+power to the whole block and feeds the partitions' grids at their M6 pins. The
+chip must place VDD and VSS bumps over the unit on a regular grid, each supply
+50 um apart, and the unit's IR analysis feeds the mesh at source points spread
+over each bump's 16 um pad on the M9 straps.
+
+The static IR-drop limit of the unit is 3% per rail below the bumps, of which
+2.5% is the top's and 0.5% the partition's. The drop above the bumps belongs to
+the chip. The analysis uses 128 mW of macro power for the unit, most of it in
+the forwarding-table strips along the north and south edges, which run at
+about twice the unit's average power density.
+
+12. Scan
+========
+
+The unit has 73 scan chains on ``scan_in[72:0]`` and ``scan_out[72:0]``:
+eight for each partition, eight for the top's ``core_clk`` logic and one for
+its ``tick_clk`` logic. No chain mixes clocks. The bit assignment is given in
+Altais-RTU interface, section 13.
+
+``scan_en`` is high only in the ``shift`` mode, and is also the test enable
+of the clock gates. In shift both clocks run at 100 MHz, and every scan port
+has an external delay of 4.0 ns. The longest chain holds about 450 flops (an
+estimate) and loads in about 4.5 us.

@@ -1,0 +1,677 @@
+..
+   ===========================================================================
+   plan.rst : design, clocking, floorplan and budgets of the unit
+   ===========================================================================
+
+###########################
+Altais-RTU plan
+###########################
+
+1. Design
+=========
+
+Altais-RTU is the unicast routing unit of a 64-port HPC switch. The switch
+carries eight units, and each unit serves eight ports. For each parsed packet
+header it looks up the destination in a forwarding table, chooses an output
+port among adaptive candidates from the status of all 64 ports, and returns a
+route decision to the crossbar scheduler. It also keeps the egress queues of
+its ports and discards packets that wait too long at a queue head. The unit
+runs at 900 MHz on ASAP7 without the SLVT mask, with about 188,000 placed cells
+and 48 SRAM macros.
+
+Each port is served by a partition, ``rtu_port``, which is hardened once and
+placed eight times as ``u_port_0`` to ``u_port_7`` (port index ``p``). The top,
+``rtu_top``, holds the logic that the ports share: the status exchange with the
+seven other units, the port-choice limiter, the time base, the configuration
+decoder and the reset synchronizers. Ports, formats, registers and their
+timing are specified in Altais-RTU interface.
+
+The names below are used by the specification's limits, the testbench and the
+flow, and are fixed.
+
+==========================  ==============================================
+Item                        Name
+==========================  ==============================================
+Levels                      ``rtu_port``, ``rtu_top``
+Partition instances         ``u_port_0`` to ``u_port_7``
+Clocks                      ``core_clk`` (1.111 ns), ``tick_clk`` (10 ns)
+Resets                      ``core_rst_n``, ``tick_rst_n``, active low
+Modes                       ``func``, ``shift``
+Test ports                  ``scan_en``, ``scan_in``, ``scan_out``
+Sizing parameter            ``CANDIDATES`` in ``rtu_pkg``
+==========================  ==============================================
+
+1.1 Targets
+-----------
+
+The unit is signed off at both levels against the targets below. Figures that
+depend on the SRAM macros rest on typical-only models and are estimates.
+
+=============================================  ==============================
+Target                                         Limit
+=============================================  ==============================
+Setup, ``func`` and ``shift``                  closed at SS
+Hold, ``func`` and ``shift``                   closed at SS and FF
+Static IR drop, each rail                      3% (section 8)
+Clock insertion at ``core_clk`` flops          600 ps at most
+Clock skew at ``core_clk`` flops, hierarchy    100 ps at most
+Header accepted to route decision              8 cycles at most
+Port choice in every status copy               6 cycles at most
+Lookups per port in 1,000 cycles               1,000 at least
+SLVT instances, any netlist, ECOs included     none
+RVT share of cells, each level                 30% at least
+=============================================  ==============================
+
+2. Port partition
+=================
+
+2.1 Lookup pipeline
+-------------------
+
+A partition accepts one header in every cycle, and its lookup pipeline never
+stalls. The stages are counted from the clock edge that accepts the header
+(E0), and each entry below names what is registered at that edge.
+
+=====  ==================  ==================================================
+Edge   Stage               Work
+=====  ==================  ==================================================
+E0     accept              header register (128 bits), SL-to-VL map and flow
+                           hash start
+E1     LFT read            bank ``dlid[11:10]`` and row ``dlid[9:2]`` at one
+                           256x64 bank
+E2     LFT entry           bank and entry ``dlid[1:0]`` selected, 16-bit entry
+E3     group read          group number at the 256x32 group table
+E4     candidates          up to four candidate ports
+E5     candidate status    four 64-to-1 selections of the status copy, 8 bits
+                           each
+E6     decision            best candidate written to the decision FIFO
+=====  ==================  ==================================================
+
+The decision is offered on ``dec_*`` right after E6. The latency from header
+acceptance to decision is therefore 6 cycles against the limit of 8. The two
+spare cycles are kept in reserve for timing. The decision rules and the flow
+hash are given in Altais-RTU interface, section 6.2.
+
+The two SRAM reads are separated by the E2 register. Without it, one cycle
+would have to hold the bank's clock-to-output of 240 ps (218 ps in the typical
+view, derated by 10%), the selection of the bank and of the entry, the route
+from the banks on the far edge of the partition to the group table on its side
+edge, the hold buffers on the group table's address and the group table's
+setup of 55 ps, all at SS. The macro figures come from a typical-only model,
+and no SLVT cell is available to recover a miss late in the flow. The register
+makes each macro path start or end at a flop at the cost of one cycle of the
+eight allowed.
+
+Because nothing stalls, the SRAM outputs need no hold registers.
+``hdr_ready`` is a registered credit on the decision FIFO. It counts each
+header in the pipeline and the one that may be captured at the edge at which
+it is updated. The FIFO must cover the credit round trip, which is the pipeline
+latency plus three cycles: 9 entries at 6 stages and 11 with both reserve
+stages used. The FIFO is planned at 12 entries. A configuration write to the
+forwarding table or the group table takes the slot of one lookup, and
+``hdr_ready`` is low for that cycle.
+
+``dec_ready`` drives the FIFO's pop and the output register's load enable
+directly from the pin, because a sampled ready either loses a decision or
+halves the throughput. Its timing is given in section 6.
+
+2.2 Egress queues
+-----------------
+
+The partition keeps its port's egress queues as linked lists in the 128x64
+two-port array. An entry holds the next pointer (7 bits), the arrival time
+(16 bits) and the 32-bit descriptor, which leaves 9 spare bits. Each of the
+eight VLs has head and tail pointers. The crossbar enqueues on ``enq_*`` and
+the link layer takes packets on ``tx_*``. An enqueue costs one array write and
+a dequeue one array read. One of each can be done in a cycle, also on a
+single VL.
+
+The heads of the eight queues are held in registers, so that the transmit
+arbiter and the lifetime checks see all eight heads in the same cycle. When a
+head is refilled from the entry that is written in the same cycle, it takes the
+write data, because the array returns the old word for that read. A 128-bit
+free map allocates entries.
+
+``enq_ready`` has one registered bit for each VL. A bit counts the enqueues
+that were accepted and not yet allocated, including the one that may be
+accepted at its own edge. No accepted descriptor can then find the map empty.
+One entry stays reserved for each empty VL, so that a VL whose credits have
+stopped cannot take the entries of the others.
+
+Each VL has a head-of-queue limit and a lifetime limit, and a zero turns
+either off. A head that exceeds a limit is discarded. It leaves on ``tx_*``
+with ``tx_drop`` set, ahead of transmissions, so that the buffer manager frees
+its buffer. The transmit arbiter serves, in round-robin order, the VLs whose
+head is valid and whose ``cred_vl_ready`` bit is set. ``tx_ready`` drives the
+dequeue directly from the pin, for the same reason as ``dec_ready``.
+
+The port's status byte ``stat_local`` holds the link layer's credit level and
+the queue depth in entries divided by 8, saturated at 15. The rules of the
+queues are given in Altais-RTU interface, section 7.
+
+2.3 Partition modules
+---------------------
+
+The partition is built from the modules below.
+
+==========================  =================================================
+Module                      Function
+==========================  =================================================
+``rtu_port``                partition top, port registers
+``rtu_lookup``              header register, SL-to-VL map, hash, table reads
+``rtu_select``              status copy register, candidate selection, compare
+``rtu_decision``            decision FIFO, output register, header credit
+``rtu_egress``              egress queues of the port
+``rtu_egress_vl``           head, next entry and tail of one VL
+``rtu_egress_free``         free map and entry allocation
+``rtu_egress_age``          lifetime limit compare
+``rtu_egress_arbiter``      discard-first round-robin VL arbiter
+``rtu_port_cfg``            SL-to-VL map, lifetime limits, table write slots
+``rtu_sram_256x64``         forwarding table bank wrapper
+``rtu_sram_256x32``         group table wrapper
+``rtu_rf_128x64``           egress link array wrapper
+``rtu_clock_gate``          clock gate wrapper, shared with the top
+``rtu_sync``                two-flop synchronizer wrapper, shared with the top
+==========================  =================================================
+
+3. Top
+======
+
+3.1 Status exchange
+-------------------
+
+The status vector holds one byte for each of the 64 ports of the switch, with
+the credit level in bits 7:4 and the queue depth in bits 3:0. The eight units
+form a ring, and each unit learns its number from the static input ``unit_id``.
+Status travels both ways around the ring, nearest unit first, and is registered
+again in each unit. A unit receives four units from the west and three from the
+east, which with its own eight bytes fills all 64 slots. A unit ``d`` hops away
+is seen about ``2d`` cycles late, and the oldest status, four hops away, is
+about 8 cycles old.
+
+The unit's own bytes come straight from its partitions (``stat_local``). The
+status copy and the limiter's counters are kept in slot order relative to the
+unit (slot ``s`` holds unit ``unit_id`` + ``s``, modulo 8), so that no 512-bit
+rotation is needed. A candidate's port is turned into a slot by subtracting
+``unit_id`` from its upper three bits.
+
+The merged status is registered in four column copies in the central channel,
+one for each pair of partitions above and below it, so that each copy drives
+two partitions over a short distance. The ring ports and the status copy are
+specified in Altais-RTU interface, section 8.
+
+3.2 Limiter loop
+----------------
+
+The limiter keeps a saturating choice counter for each of the 64 ports. Each
+partition reports the port of each decision without ``dec_drop`` when the
+decision is written at E6. In each cycle a counter advances by the number of
+partitions that chose its port (0 to 8) and decays at a configured rate. While
+its counter is above a configured threshold, a port is damped, and its credit
+is reduced by a configured penalty in the status copies.
+
+The loop is pipelined as shown below.
+
+=====  ================  ====================================================
+Edge   Where             Registered
+=====  ================  ====================================================
+C0     partition         choice, at E6 of the decision
+C1     top, centre       choices of the eight partitions
+C2     top, centre       per-port counts, a popcount of eight one-hot decodes
+C3     top, centre       updated counters and damp bits
+C4     top, column       merged status (external status and damp)
+C5     partition         status copy holding the effect of the choice
+=====  ================  ====================================================
+
+The loop takes 5 cycles against the limit of 6, with one in reserve. The count
+is registered at C2 so that the update at C3 is one add, one saturation and
+one compare for each counter. The arithmetic is given in Altais-RTU interface,
+section 9.
+
+3.3 Time base
+-------------
+
+A toggle flop in the ``tick_clk`` domain changes at each ``tick_clk`` edge.
+It is synchronized into ``core_clk`` by ``rtu_sync``, and each change advances
+a prescaler, which advances the 16-bit time base ``now`` every ``2**prescale``
+ticks. At the reset value of 7, ``now`` advances every 1.28 us and wraps after
+83.9 ms. ``now`` is broadcast to the partitions. The toggle is the only signal
+that crosses between the two clocks.
+
+3.4 Configuration
+-----------------
+
+The configuration stream (``cfg_valid``, ``cfg_sop``, ``cfg_data``, with
+``cfg_ready`` back) carries packets of a header word and data words. The
+decoder writes the partitions' tables, SL-to-VL maps and lifetime limits over a
+write bus that the eight partitions share, and it writes the limiter's settings
+and the prescaler at the top. A packet header names a mask of partitions, so
+that one table row can be written to all eight copies at once. ``cfg_ready`` is
+registered. It is low while the decoder is in reset and while table writes
+back up. The configuration registers can only be written. The packet format,
+the targets and the write bus are specified in Altais-RTU interface,
+section 11.
+
+3.5 Resets
+----------
+
+Each reset input passes a two-flop synchronizer in its own clock domain, and
+the flops are then reset synchronously, because the ASAP7 scan flops have no
+asynchronous reset. The partitions take the synchronized core reset on
+``rst_n``, one register stage later than the top's own logic.
+
+A ``core_rst_n`` reset alone empties the queues, clears the limiter and the
+time base and returns the configuration registers to their reset values. The
+SRAM contents are kept. While the core logic is in reset, no port accepts a
+transfer, and the status outputs are zero. A ``tick_rst_n`` reset alone stops
+the toggle, so the time base loses at most the ticks of the reset period and
+never runs backward. Both cases are specified in Altais-RTU interface,
+section 2.
+
+3.6 Top modules
+---------------
+
+The top is built from the modules below.
+
+==========================  =================================================
+Module                      Function
+==========================  =================================================
+``rtu_top``                 unit top, eight ``rtu_port`` instances, port
+                            buffers
+``rtu_status``              status input registers, column copies with merge,
+                            output registers
+``rtu_limiter``             choice registers, counts, counters, damp bits
+``rtu_timebase``            tick toggle, synchronizer, prescaler, ``now``
+``rtu_cfg_decoder``         configuration packets, partition write bus, top
+                            registers
+``rtu_reset``               reset synchronizers for both clocks
+==========================  =================================================
+
+4. Clocks and modes
+===================
+
+The unit has two clocks and two modes. In ``shift`` both clocks run at
+100 MHz with ``scan_en`` high.
+
+============  =======  ===========  =========  ===============================
+Clock         Mode     Period       Frequency  Notes
+============  =======  ===========  =========  ===============================
+``core_clk``  func     1.111 ns     900 MHz    all logic but the toggle
+``tick_clk``  func     10.0 ns      100 MHz    asynchronous to ``core_clk``
+both          shift    10.0 ns      100 MHz    ``scan_en`` high
+============  =======  ===========  =========  ===============================
+
+Every clock carries 30 ps of setup uncertainty and 8 ps of hold uncertainty in
+both modes. Setup and hold are closed at SS (0.63 V, 100 C), and hold also at
+FF, with 5% on-chip variation on cells and wires. The three SRAM macros have a
+typical view only, which is used at all corners. Their delays are derated by
+10% instead.
+
+The two clocks are declared asynchronous to each other. The exception is safe
+because the only signal between them is the tick toggle, which passes the
+two-flop synchronizer.
+
+5. Clock tree
+=============
+
+The chip's clock spine enters at the south-west corner of the unit, far from
+most of its flops, so the clock tree is planned as a budget. The top builds a
+balanced trunk of LVT buffers on double-width, double-spaced wires. It runs
+from the corner to the centre of the central channel, and then along the
+channel to the eight partition clock pins, which sit at the middle of each
+partition's channel-side edge. With the outline of section 7, each partition
+pin lies about 580 um of trunk from the root: 382 um from the corner to the
+centre, 181 um along the channel and 20 um to the partition edge. The top's own
+flops hang on a branch that is balanced to the partitions' flops.
+
+The insertion and skew budgets are as follows.
+
+=============================================  ========  ========  ========
+Budget                                         Plan      Limit     Margin
+=============================================  ========  ========  ========
+Insertion, root to partition clock pin         330 ps
+Insertion, partition clock pin to flops        220 ps
+Insertion, total                               550 ps    600 ps    50 ps
+Skew inside a partition                        40 ps
+Skew between partition clock pins              30 ps
+Skew, top's branch against partition flops     10 ps
+Skew across the hierarchy                      80 ps     100 ps    20 ps
+=============================================  ========  ========  ========
+
+The skew across the hierarchy is the sum of the three skew budgets above it.
+Because the trunk is balanced, the 330 ps cover the full 580 um to each pin.
+Inside a partition the tree reaches at most about 165 um, from the pin at the
+middle of one edge to a far corner, and is budgeted at 220 ps.
+
+6. Port timing
+==============
+
+The top's ports are constrained in ``func`` by external delays, counted from
+the mean clock arrival at the port registers. What is left for the unit is the
+period of 1,111 ps less the external delay and the 30 ps setup uncertainty.
+
+================  ======================  ==========  ========  ==========
+Group             Ports                   Edge        External  Left
+================  ======================  ==========  ========  ==========
+Link layer        ``hdr_*``, ``cred_*``,  south       500 ps    581 ps
+                  ``tx_*``
+Crossbar          ``dec_*``, ``enq_*``    north       550 ps    531 ps
+Status ring       ``stat_*``              west, east  600 ps    481 ps
+Configuration     ``cfg_*``               west        450 ps    631 ps
+Unit number       ``unit_id``             west        500 ps    581 ps
+Every port        all, ``shift``          all         4.0 ns    5.97 ns
+================  ======================  ==========  ========  ==========
+
+The minimum external delay is zero on all ports. Inputs are driven by a
+``BUFx4_ASAP7_75t_R`` and outputs drive 10 fF.
+
+The partition inputs are registered at the pins, except ``tx_ready`` and
+``dec_ready``. These act in the cycle of the transfer and keep about 300 ps of
+logic inside the partition, which leaves the rest to the top's port buffer and
+the route across the partition row.
+
+==============  ========  ===============  ==================
+Input           Left      Top, pin to pin  Partition, logic
+==============  ========  ===============  ==================
+``tx_ready``    581 ps    281 ps           300 ps
+``dec_ready``   531 ps    231 ps           300 ps
+==============  ========  ===============  ==================
+
+The partition is constrained from these figures. Its registered link-layer
+and crossbar ports carry the top's budget plus 100 ps for the top's port buffer
+and route, and its ports towards the top's own logic carry 600 ps.
+
+==================================================  ==========  ===========
+Partition ports                                     Delay       Left
+==================================================  ==========  ===========
+Link layer, registered                              600 ps      481 ps
+Crossbar, registered                                650 ps      431 ps
+Status, choice, time base, write bus, reset, scan   600 ps      481 ps
+``tx_ready``, ``dec_ready``                         781 ps      300 ps
+==================================================  ==========  ===========
+
+7. Floorplan
+============
+
+7.1 Partition
+-------------
+
+The partition's first outline is set from the estimated areas at 52%
+utilization, as derived below.
+
+=======================  ======  ============  ==========  ==========
+Item                     Count   Size (um)     Each (um2)  Area (um2)
+=======================  ======  ============  ==========  ==========
+``fakeram_256x64``       4       16.72 x 42.0  702.2       2,809.0
+``fakeram7_256x32``      1       8.36 x 42.0   351.1       351.1
+``fakeregfile_128x64``   1       8.36 x 33.6   280.9       280.9
+Macros                   6                                 3,441.0
+Standard cells           22,000                            2,800
+Total                                                      6,241
+Core at 52%                                                12,002
+=======================  ======  ============  ==========  ==========
+
+A square core of 12,002 um2 has a side of 109.6 um. The side is rounded up to
+110.16 um, a multiple of 2.16 um (the common step of rows and M4 tracks), which
+puts the utilization at 51.4%. A margin of 2.16 um on each side gives an
+outline of 114.48 um. The outline is set again from the first synthesized cell
+count and frozen at RTL freeze.
+
+The partition is placed in two orientations (section 7.2), and is described
+here as placed in the south row, with its pins on the north edge.
+
+* The four forwarding-table banks stand along the south edge as two pairs,
+  MY and R0, with each pair's pins facing a shared logic channel. The pairs
+  stand back to back in the middle, which leaves two channels of
+  (110.16 - 4 x 16.72) / 2 = 21.6 um, above the 14 um that a channel needs
+  for tap cells and for the hold buffers on the SRAM inputs.
+* The group table stands on the west edge (MY) and the egress array on the
+  east edge (R0), both above the banks and with their pins facing the core.
+* The status copy registers and the candidate selection sit next to the pin
+  edge, and the lookup registers between the macros and the selection.
+
+All signal pins lie on the north edge, which faces the central channel. The
+clock pin is at the middle, and the 512 ``stat_copy`` pins take a span of
+52 um centred on it. The 912 pins need about 88 um of the edge at two M5
+tracks (96 nm) apart.
+
+7.2 Top
+-------
+
+The partitions stand in two rows of four, with a central horizontal channel
+between the rows. The south row is placed R0 and the north row MX, so that the
+pins of all partitions face the central channel. The channel holds the top's
+logic and its status distribution. The vertical channels between partitions and
+the margins at the die edges are plain channels no wider than 12 um. The five
+gaps across the width (three channels and two margins) are 6 um each.
+
+The top's outline follows from the partition outline.
+
+===========  ===============================================  ===========
+Dimension    Sum                                              Result
+===========  ===============================================  ===========
+Width        4 x 114.48 um partitions + 5 x 6.0 um gaps       about 488 um
+Height       2 x 114.48 um partitions + 40 um channel +        about 276 um
+             2 x 3.5 um margins
+===========  ===============================================  ===========
+
+The central channel carries at least 640 horizontal signals at its middle
+(the 512 status bits and 64 damp bits on their way to the column copies, and
+the partition write bus). Its 40 um width holds about 830 M4 tracks and
+620 M6 tracks, and these signals take less than half of them.
+At the partition's average cell area, the top's 12,000 cells take about
+1,500 um2 of the channel's 19,500 um2.
+
+Headers and link-layer signals cross the south row on M7, and decisions and
+crossbar signals cross the north row on M7. A port has 180 link-layer signals
+and 88 crossbar signals. The south row carries 1,440 signals and the north
+row 704, against about 6,900 M7 tracks above each row. The status and
+configuration pins on the west and east edges are placed at the ends of the
+central channel.
+
+7.3 Routing layers
+------------------
+
+The routing layers are split between the levels as follows.
+
+============  ==========  ==============================================
+Level         Signals     Power
+============  ==========  ==============================================
+``rtu_port``  M1 to M6    M1 and M2 rails, M5 and M6 straps, pins on M6
+``rtu_top``   M1 to M7    M8 and M9 mesh down to the partitions' M6 pins
+============  ==========  ==============================================
+
+8. Power grid and IR drop
+=========================
+
+The static IR-drop limit of 3% per rail is shared between the levels, because
+their drops add. The top's mesh carries the whole current of the unit from the
+bumps and holds the larger share.
+
+=============  ==========
+Level          IR share
+=============  ==========
+``rtu_port``   0.5%
+``rtu_top``    2.5%
+Unit           3.0%
+=============  ==========
+
+The IR analysis uses the macro power below.
+
+=======================  =====  ==========  =============  ========
+Macro                    Count  Power each  Per partition  Unit
+=======================  =====  ==========  =============  ========
+``fakeram_256x64``       4      3 mW        12 mW          96 mW
+``fakeram7_256x32``      1      2 mW        2 mW           16 mW
+``fakeregfile_128x64``   1      2 mW        2 mW           16 mW
+Total                    6                  16 mW          128 mW
+=======================  =====  ==========  =============  ========
+
+The 32 forwarding-table banks lie in two strips along the north and south die
+edges. Each strip holds 16 banks (48 mW) over about 440 x 42 um, which is
+2.6 W/mm2 from the macros alone and about 3 W/mm2 with the logic between
+them, against a die average of about 1.5 W/mm2 (about 200 mW over 0.135 mm2,
+an estimate). The M8 and M9 straps over the strips are widened for this.
+
+In the partition, the M5 straps over the SRAMs are denser than elsewhere,
+because the SRAM supplies are M4 bars across each macro. The supply bumps lie
+on a regular grid, VDD and VSS each 50 um apart, and the analysis feeds the
+top at source points spread over each bump's 16 um pad on the M9 straps. The
+top's drop is run at the floorplan, with the macros' power, before the outline
+is frozen.
+
+9. Scan
+=======
+
+All flops are scan flops, and each clock gate is an ICG cell whose test
+enable is ``scan_en``. The flops are swapped to scan flops after the floorplan,
+and the chains are stitched by location after placement. No chain mixes
+clocks, and the partitions' chains are brought to top-level scan ports.
+
+The chains are listed below, with their lengths from the estimated flop
+counts.
+
+===============  ============  ========  ========================
+Level            Clock         Chains    Flops a chain (estimate)
+===============  ============  ========  ========================
+``rtu_port``     ``core_clk``  8         400
+``rtu_top``      ``core_clk``  8         450
+``rtu_top``      ``tick_clk``  1         toggle and synchronizer
+Unit                           73
+===============  ============  ========  ========================
+
+The bit assignment of the chains on ``scan_in`` and ``scan_out`` is given in
+Altais-RTU interface, section 13.
+
+10. Threshold voltages
+======================
+
+No SLVT cell is used at either level. Technology setup removes every SLVT cell
+from the libraries, clock cells included, before synthesis, so none can reach
+a netlist or an ECO. RVT and LVT remain at the SS, TT and FF corners. RVT must
+make up at least 30% of the cells at each level. The clock trunk uses LVT
+buffers, and the RVT share is reported for each level in its Vt usage report.
+
+11. Sizes
+=========
+
+The sizes below are estimates. The specification's cell limits are twice
+these, because synthesis settings alone move the count by half, and they
+serve as ceilings.
+
+================  ==========  ==========  ========  ===========
+Level             Cells       Flops       Macros    Cell limit
+================  ==========  ==========  ========  ===========
+``rtu_port``      22,000      3,200       6         44,000
+``rtu_top`` own   12,000      3,600       0         24,000
+Unit              188,000     29,200      48
+================  ==========  ==========  ========  ===========
+
+The unit is eight partitions and the top's own logic: 8 x 22,000 + 12,000
+cells and 8 x 3,200 + 3,600 flops.
+
+``CANDIDATES`` sets the number of candidate selections in each partition and
+moves its size most. It is set at the first synthesis, within 2 to 4 (planned
+4), to the value whose synthesized logic cells, buffers and ties left out, come
+nearest to 22,000. If all values fall short, it stays at 4 and the planned
+size is corrected, not padded. The planned sizes are tracked by the project's
+own cell count.
+
+12. Risks
+=========
+
+The known risks of the design and the answer of the plan to each are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - Risk
+     - Answer
+   * - The clock root is in one corner, so the far row of partitions spends
+       most of the insertion budget, on LVT buffers alone.
+     - A balanced trunk to the centre of the central channel on
+       double-width, double-spaced wires. The budget is 550 ps against 600 ps
+       (section 5).
+   * - The 512-bit status vector fans out to all eight partitions, and each
+       copy feeds four 64-to-1 selections and a compare.
+     - Four column copies, each driving two partitions over a short distance.
+       The copy is registered at the partition pins, and the selection (E5) and
+       compare (E6) have a stage each.
+   * - The limiter must update 64 counters from eight partitions in each
+       cycle.
+     - The counts are registered before the update (C2), which leaves one add,
+       saturation and compare for the update. The loop takes 5 cycles of 6.
+   * - Both loop latencies are fixed by the adaptive-routing stability
+       analysis.
+     - The lookup keeps two stages in reserve and the limiter loop one. Both
+       latencies are measured by the testbench (section 13).
+   * - The lookup chains two SRAM reads ahead of selection, without a
+       fast-cell escape.
+     - The reads are separated by a register (section 2.1).
+   * - The two ready inputs must act in the cycle of the transfer.
+     - 300 ps of logic in the partition and a budget for the top's route
+       (section 6). Both paths are checked in placed timing.
+   * - The forwarding-table strips draw about twice the average power
+       density.
+     - Wider M8 and M9 straps over the strips, sources spread over each bump's
+       pad, and a top IR run at the floorplan.
+   * - Narrow channels between macros get no tap cells and no room for hold
+       buffers.
+     - Two facing pairs of banks with 21.6 um channels, and the other two
+       macros on the side edges.
+
+13. Verification
+================
+
+The specification and a reference model come before the RTL. The
+self-checking testbench is written from the specification by someone other
+than the RTL's author. It drives ``rtu_top`` and tests the partitions where
+they stand, on the RTL and on the netlists.
+
+The workload run holds all ``hdr_valid`` and ``dec_ready`` high with no
+configuration writes, gives the activity for power analysis and prints the
+figures below.
+
+=================================  ================================  =======
+Line                               Meaning                           Limit
+=================================  ================================  =======
+``FIGURE lookups_per_kcycle N``    least, over the eight ports, of   >= 1000
+                                   decisions per 1,000 cycles in
+                                   the steady state
+``FIGURE route_latency_cycles N``  most cycles from header           <= 8
+                                   acceptance to ``dec_valid``
+``FIGURE choice_loop_cycles N``    cycles from a decision to its     <= 6
+                                   effect on every partition's
+                                   status copy, measured at the
+                                   ports
+=================================  ================================  =======
+
+The testbench runs are selected by name.
+
+================  ==========================================================
+Run               Covers
+================  ==========================================================
+``workload``      sustained lookups, the three figures, the choice loop with
+                  one port's ``dec_ready`` held low
+``tables``        table writes and their lookup slots, out-of-range and
+                  invalid entries
+``select``        selector ties and hash, slot order for several ``unit_id``
+                  values against a model of the ring neighbours
+``limiter``       counters, decay, threshold, penalty, dropped decisions
+``aging``         both lifetime limits, zero and maximum, time base wrapping
+``queues``        full and empty with one VL stopped, enqueue and dequeue on
+                  a one-packet queue in one cycle, the credit skid
+``resets``        each reset alone in mid-traffic, with an access in the
+                  first cycle after it ends
+``backpressure``  back-pressure on all interfaces at once, each decision
+                  and descriptor counted once
+================  ==========================================================
+
+Short scripts of the project cover the rest: a scan shift simulation through
+every chain, a four-state simulation in which no control output is unknown
+after reset, flat timing across the hierarchy, the clock insertion and skew at
+``core_clk`` flops, the Vt usage of each netlist, and a check of the placed
+design against the floorplan and scan plan (utilization, keep-outs, pin sides,
+macro orientation, chains and routing layers).
