@@ -1,0 +1,59 @@
+# =============================================================================
+# tools.mk : synthesis, layout and equivalence commands
+# =============================================================================
+
+SYNTHESIS_TOOL   := gatesyn
+LAYOUT_TOOL      := laypnr
+EQUIVALENCE_TOOL := eqcheck
+
+# Both tools refuse some paths through the build symlink
+REAL_BUILD = $(realpath $(BUILD))
+
+# -----------------------------------------------------------------------------
+# Synthesis: $(call synthesize,TOP,SDC,FILES)
+# -----------------------------------------------------------------------------
+define synthesize
+	rm -rf $(BUILD)/$(1)/synth
+	mkdir -p $(BUILD)/$(1)/synth $(BUILD)/$(1)/logs
+	PLATFORM_DIR=$(REAL_BUILD)/platform $(SYNTHESIS_TOOL) tools/synth.tcl \
+	    $(1) $(REAL_BUILD)/$(1)/synth $(abspath $(2)) $(THREADS) $(abspath $(3)) \
+	    > $(BUILD)/$(1)/logs/synth.log 2>&1 || (tail -20 $(BUILD)/$(1)/logs/synth.log; exit 1)
+	grep -E 'FLOW-04[0-2]' $(BUILD)/$(1)/logs/synth.log || true
+	cp $(BUILD)/$(1)/synth/synth.v $(BUILD)/$(1)/synth.v
+endef
+
+# -----------------------------------------------------------------------------
+# Layout stage: $(call layout,BLOCK,STAGE[,ENV])
+# -----------------------------------------------------------------------------
+define layout
+	mkdir -p $(BUILD)/$(1)/logs
+	cd $(BUILD)/$(1) && $(3) BLOCK=$(1) BUILD_DIR=$(REAL_BUILD)/$(1) THREADS=$(THREADS) \
+	    PLATFORM_DIR=$(REAL_BUILD)/platform \
+	    $(LAYOUT_TOOL) -exit $(CURDIR)/flow/lib/$(2).tcl > logs/$(2).log 2>&1 \
+	    || (tail -30 logs/$(2).log; exit 1)
+endef
+
+# A name in the constraints that matches nothing only warns in the timer
+define unmatched_constraints
+	! grep -E 'STA-036[3-7]|STA-0471|SDC-002' $(1)
+endef
+
+# -----------------------------------------------------------------------------
+# Equivalence: $(call equivalence,TOP,NETLIST,CLOCKS,FILES)
+# -----------------------------------------------------------------------------
+# The scan outputs are tied low in the RTL and carry the chains in the
+# netlist, so both sides lose them; scan_en is held low.
+define equivalence
+	rm -rf $(BUILD)/$(1)/equivalence
+	mkdir -p $(BUILD)/$(1)/equivalence/in
+	PLATFORM_DIR=$(REAL_BUILD)/platform $(SYNTHESIS_TOOL) ref --top $(1) \
+	    $(foreach lib,$(shell PLATFORM_DIR=$(REAL_BUILD)/platform tclsh flow/lib/library_list.tcl),--lib $(lib)) \
+	    --remove-port scan_out --findings $(REAL_BUILD)/$(1)/equivalence/ref.found \
+	    -o $(REAL_BUILD)/$(1)/equivalence/in/ref.v $(abspath $(4)) \
+	    > $(BUILD)/$(1)/logs/reference.log 2>&1 || (tail -20 $(BUILD)/$(1)/logs/reference.log; exit 1)
+	python3 tools/drop_ports.py scan_out < $(2) > $(BUILD)/$(1)/equivalence/in/net.v
+	cp -r $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/equivalence/in/stages
+	PLATFORM_DIR=$(REAL_BUILD)/platform tclsh tools/equivalence_job.tcl $(1) "$(3)" \
+	    > $(BUILD)/$(1)/equivalence/job.yaml
+	cd $(REAL_BUILD)/$(1)/equivalence && $(EQUIVALENCE_TOOL) --config job.yaml
+endef
