@@ -34,7 +34,6 @@ module rtu_decision
   localparam int DEPTH        = DEC_FIFO_DEPTH;
   localparam int ENTRIES      = DEPTH - 1;
   localparam int POINTER_BITS = $clog2(ENTRIES);
-  localparam int COUNT_BITS   = $clog2(ENTRIES + 1);
 
   typedef struct packed {
     logic        drop;
@@ -58,7 +57,7 @@ module rtu_decision
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS-1:0] write_pointer_next;
   logic [POINTER_BITS-1:0] read_pointer_next;
-  logic [COUNT_BITS-1:0]   stored;
+  logic [ENTRIES-1:0]      stored;
   logic                    stored_any;
   decision_t               oldest;
 
@@ -89,7 +88,7 @@ module rtu_decision
 
   assign write_pointer_next = (write_pointer == POINTER_BITS'(ENTRIES - 1)) ? '0 : write_pointer + 1'b1;
   assign read_pointer_next  = (read_pointer == POINTER_BITS'(ENTRIES - 1)) ? '0 : read_pointer + 1'b1;
-  assign stored_any         = (stored != '0);
+  assign stored_any         = stored[0];
 
   // ---------------------------------------------------------------------------
   // Head and output registers
@@ -143,22 +142,31 @@ module rtu_decision
     head <= load ? head_if_load : head_if_hold;
   end
 
-  // Pointers and count
+  // Pointers and count. The count is a thermometer code, so that no adder
+  // follows the dec_ready select.
   logic                    advance_if_load;
   logic                    advance_if_hold;
   logic [POINTER_BITS-1:0] read_if_load;
   logic [POINTER_BITS-1:0] read_if_hold;
-  logic [COUNT_BITS-1:0]   stored_written;
-  logic [COUNT_BITS-1:0]   stored_if_load;
-  logic [COUNT_BITS-1:0]   stored_if_hold;
+  logic [ENTRIES-1:0]      stored_if_load;
+  logic [ENTRIES-1:0]      stored_if_hold;
+
+  function automatic logic [ENTRIES-1:0] count_step(logic [ENTRIES-1:0] count, logic up, logic down);
+    if (up && !down) begin
+      return {count[ENTRIES-2:0], 1'b1};
+    end
+    if (down && !up) begin
+      return {1'b0, count[ENTRIES-1:1]};
+    end
+    return count;
+  endfunction
 
   assign advance_if_load = stored_any || decision_valid;
   assign advance_if_hold = !head_valid && decision_valid;
   assign read_if_load    = advance_if_load ? read_pointer_next : read_pointer;
   assign read_if_hold    = advance_if_hold ? read_pointer_next : read_pointer;
-  assign stored_written  = stored + COUNT_BITS'(decision_valid);
-  assign stored_if_load  = stored_written - COUNT_BITS'(advance_if_load);
-  assign stored_if_hold  = stored_written - COUNT_BITS'(advance_if_hold);
+  assign stored_if_load  = count_step(stored, decision_valid, advance_if_load);
+  assign stored_if_hold  = count_step(stored, decision_valid, advance_if_hold);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
