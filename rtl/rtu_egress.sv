@@ -64,6 +64,7 @@ module rtu_egress (
   logic [31:0] grant_desc;
   logic [6:0]  grant_addr;
   logic        grant_more;
+  logic        take;
   logic        load;
   logic [7:0]  dequeue;
 
@@ -76,13 +77,29 @@ module rtu_egress (
   logic        pending_q;
   logic [2:0]  pending_vl_q;
   logic [6:0]  read_addr_q;
-  logic [7:0]  pending;
   logic [15:0] read_life_limit;
   logic        read_expired;
 
+  // Stage of the next entry, from the array or the store echo
+  logic        echo_q;
+  logic        echo_clk;
+  logic [31:0] echo_desc_q;
+  logic [15:0] echo_arrival_q;
+  logic [6:0]  echo_addr_q;
+  logic [6:0]  echo_link_q;
+  logic [7:0]  staged;
+  logic        stage_expired;
+  logic [31:0] stage_desc;
+  logic [15:0] stage_arrival;
+  logic [6:0]  stage_link;
+  logic [6:0]  stage_addr;
+  logic        grant_echo;
+
   // Occupancy and enqueue permission
   logic [6:0]  held_q;
-  logic [6:0]  held_stored;
+  logic [6:0]  held_up;
+  logic [6:0]  held_down;
+  logic [9:0]  fits;
   logic [7:0]  busy;
   logic [3:0]  idle_count;
   logic [7:0]  ready_next;
@@ -156,11 +173,28 @@ module rtu_egress (
   );
 
   // ---------------------------------------------------------------------------
-  // VL heads
+  // Stage of the next entry
   // ---------------------------------------------------------------------------
+  // The stage holds, for one cycle, the next entry of the VL dequeued last:
+  // the array word read at that edge, or the store echo when that dequeue met
+  // a store behind the VL's last staged entry.
+  rtu_clock_gate u_echo_gate (
+    .clk         (core_clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gclk        (echo_clk)
+  );
+
+  always_ff @(posedge echo_clk) begin
+    echo_desc_q    <= enq_desc_q;
+    echo_arrival_q <= now_q;
+    echo_addr_q    <= write_addr;
+    echo_link_q    <= link;
+  end
+
   always_comb begin
     for (int v = 0; v < VLS; v++) begin
-      pending[v] = pending_q && (pending_vl_q == 3'(v));
+      staged[v] = (pending_q || echo_q) && (pending_vl_q == 3'(v));
     end
   end
 
@@ -173,33 +207,44 @@ module rtu_egress (
     .expired (read_expired)
   );
 
+  // An echoed store arrived a cycle ago and has not aged
+  assign stage_expired = pending_q && read_expired;
+  assign stage_desc    = pending_q ? read_data[54:23] : echo_desc_q;
+  assign stage_arrival = pending_q ? read_data[22:7]  : echo_arrival_q;
+  assign stage_link    = pending_q ? read_data[6:0]   : echo_link_q;
+  assign stage_addr    = pending_q ? read_addr_q      : echo_addr_q;
+
+  // ---------------------------------------------------------------------------
+  // VL heads
+  // ---------------------------------------------------------------------------
+
   for (genvar v = 0; v < VLS; v++) begin : g_vl
     rtu_egress_vl #(
       .FIRST_TAIL (7'(v))
     ) u_vl (
-      .clk          (core_clk),
-      .rst_n        (rst_n),
-      .scan_en      (scan_en),
-      .now          (now_q),
-      .hoq_limit    (hoq_limit[16*v +: 16]),
-      .life_limit   (life_limit[16*v +: 16]),
-      .store        (store[v]),
-      .store_desc   (enq_desc_q),
-      .store_link   (link),
-      .tail         (tail[v]),
-      .dequeue      (dequeue[v]),
-      .head_valid   (head_valid[v]),
-      .head_expired (head_expired[v]),
-      .head_desc    (head_desc[v]),
-      .head_addr    (head_addr[v]),
-      .more         (more[v]),
-      .next_link    (next_link[v]),
-      .pending      (pending[v]),
-      .read_expired (read_expired),
-      .read_desc    (read_data[54:23]),
-      .read_arrival (read_data[22:7]),
-      .read_link    (read_data[6:0]),
-      .read_addr    (read_addr_q)
+      .clk           (core_clk),
+      .rst_n         (rst_n),
+      .scan_en       (scan_en),
+      .now           (now_q),
+      .hoq_limit     (hoq_limit[16*v +: 16]),
+      .life_limit    (life_limit[16*v +: 16]),
+      .store         (store[v]),
+      .store_desc    (enq_desc_q),
+      .store_link    (link),
+      .tail          (tail[v]),
+      .dequeue       (dequeue[v]),
+      .head_valid    (head_valid[v]),
+      .head_expired  (head_expired[v]),
+      .head_desc     (head_desc[v]),
+      .head_addr     (head_addr[v]),
+      .more          (more[v]),
+      .next_link     (next_link[v]),
+      .staged        (staged[v]),
+      .stage_expired (stage_expired),
+      .stage_desc    (stage_desc),
+      .stage_arrival (stage_arrival),
+      .stage_link    (stage_link),
+      .stage_addr    (stage_addr)
     );
   end
 
@@ -231,18 +276,23 @@ module rtu_egress (
     end
   end
 
+  assign grant_echo = |(grant & staged & ~more & store);
+
   // tx_ready only enables the load and the dequeue, so that nothing of the
   // arbitration or the array address waits for the pin.
-  assign load    = grant_valid && (!tx_valid || tx_ready);
-  assign dequeue = load ? grant : 8'd0;
+  assign take    = !tx_valid || tx_ready;
+  assign load    = grant_valid && take;
+  assign dequeue = take ? grant : 8'd0;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       pending_q    <= 1'b0;
+      echo_q       <= 1'b0;
       pending_vl_q <= '0;
       read_addr_q  <= '0;
     end else begin
       pending_q    <= load && grant_more;
+      echo_q       <= load && grant_echo;
       pending_vl_q <= grant_index;
       read_addr_q  <= read_addr;
     end
@@ -283,15 +333,14 @@ module rtu_egress (
   // ---------------------------------------------------------------------------
   // Descriptors held
   // ---------------------------------------------------------------------------
-  assign held_stored = held_q + 7'(accept);
+  assign held_up   = held_q + 7'(accept);
+  assign held_down = held_q - 7'(!accept);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       held_q <= '0;
-    end else if (load) begin
-      held_q <= held_stored - 7'd1;
     end else begin
-      held_q <= held_stored;
+      held_q <= load ? held_down : held_up;
     end
   end
 
@@ -311,13 +360,20 @@ module rtu_egress (
     end
   end
 
+  // Room for one more entry after k others
+  always_comb begin
+    for (int k = 0; k < 10; k++) begin
+      fits[k] = 32'(held_q) < USABLE - k;
+    end
+  end
+
   always_comb begin
     for (int v = 0; v < VLS; v++) begin
       logic       same_edge;
-      logic [3:0] reserve;
+      logic [3:0] need;
       same_edge = enq_ready[v] || (|(enq_ready & busy & ~(8'd1 << v)));
-      reserve   = idle_count - 4'(!busy[v]);
-      ready_next[v] = (8'(held_q) + 8'(accept) + 8'(reserve) + 8'(same_edge)) < 8'(USABLE);
+      need      = idle_count - 4'(!busy[v]) + 4'(accept) + 4'(same_edge);
+      ready_next[v] = fits[need];
     end
   end
 

@@ -24,15 +24,15 @@ module rtu_egress_vl #(
   output logic [31:0] head_desc,
   output logic [6:0]  head_addr,
 
-  // Entry read for the next slot
+  // Next entry staged outside for one cycle
   output logic        more,
   output logic [6:0]  next_link,
-  input  logic        pending,
-  input  logic        read_expired,
-  input  logic [31:0] read_desc,
-  input  logic [15:0] read_arrival,
-  input  logic [6:0]  read_link,
-  input  logic [6:0]  read_addr
+  input  logic        staged,
+  input  logic        stage_expired,
+  input  logic [31:0] stage_desc,
+  input  logic [15:0] stage_arrival,
+  input  logic [6:0]  stage_link,
+  input  logic [6:0]  stage_addr
 );
 
   logic        next_valid;
@@ -54,21 +54,23 @@ module rtu_egress_vl #(
   logic        life_expired;
   logic        head_hoq_aged;
   logic        head_life_aged;
+  logic        hoq_idle;
+  logic        life_idle;
+  logic        life_new;
 
   logic        head_load;
   logic        next_load;
-  logic        next_from_read;
   logic        head_clk;
   logic        next_clk;
 
   // ---------------------------------------------------------------------------
-  // Next entry, from the array read of the previous cycle while pending
+  // Next entry, from the stage while it holds this VL's
   // ---------------------------------------------------------------------------
-  assign next_desc    = pending ? read_desc    : next_desc_q;
-  assign next_arrival = pending ? read_arrival : next_arrival_q;
-  assign next_addr    = pending ? read_addr    : next_addr_q;
-  assign next_link    = pending ? read_link    : next_link_q;
-  assign next_expired = pending ? read_expired : next_aged;
+  assign next_desc    = staged ? stage_desc    : next_desc_q;
+  assign next_arrival = staged ? stage_arrival : next_arrival_q;
+  assign next_addr    = staged ? stage_addr    : next_addr_q;
+  assign next_link    = staged ? stage_link    : next_link_q;
+  assign next_expired = staged ? stage_expired : next_aged;
 
   // The entry after the next one is in the array
   assign more = next_valid && (next_link != tail);
@@ -139,11 +141,11 @@ module rtu_egress_vl #(
   // ---------------------------------------------------------------------------
   // Next register
   // ---------------------------------------------------------------------------
-  assign next_from_read = pending && !dequeue;
-
-  assign next_load = next_from_read
+  // With the next entry staged, a store behind a dequeue stays in the stage
+  // for another cycle, so that dequeue only enables these registers.
+  assign next_load = (staged && !dequeue)
                   || (store && head_valid && !next_valid && !dequeue)
-                  || (store && next_valid && dequeue && !more);
+                  || (store && next_valid && dequeue && !more && !staged);
 
   rtu_clock_gate u_next_gate (
     .clk         (clk),
@@ -153,11 +155,11 @@ module rtu_egress_vl #(
   );
 
   always_ff @(posedge next_clk) begin
-    if (next_from_read) begin
-      next_desc_q    <= read_desc;
-      next_arrival_q <= read_arrival;
-      next_addr_q    <= read_addr;
-      next_link_q    <= read_link;
+    if (staged) begin
+      next_desc_q    <= stage_desc;
+      next_arrival_q <= stage_arrival;
+      next_addr_q    <= stage_addr;
+      next_link_q    <= stage_link;
     end else begin
       next_desc_q    <= store_desc;
       next_arrival_q <= now;
@@ -183,17 +185,19 @@ module rtu_egress_vl #(
     .expired (head_life_aged)
   );
 
-  // A fresh head has waited no time at the head, and a store has just arrived
+  // A fresh head has waited no time at the head, and a store has just
+  // arrived. Dequeue selects last, because it comes from tx_ready.
+  assign hoq_idle  = head_hoq_aged && head_valid;
+  assign life_idle = head_life_aged && head_valid;
+  assign life_new  = next_valid && next_expired;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hoq_expired  <= 1'b0;
       life_expired <= 1'b0;
-    end else if (head_load) begin
-      hoq_expired  <= 1'b0;
-      life_expired <= next_valid && next_expired;
     end else begin
-      hoq_expired  <= head_hoq_aged;
-      life_expired <= head_life_aged;
+      hoq_expired  <= dequeue ? 1'b0 : hoq_idle;
+      life_expired <= dequeue ? life_new : life_idle;
     end
   end
 
