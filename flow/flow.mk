@@ -1,0 +1,66 @@
+# =============================================================================
+# flow.mk : technology, synthesis and layout stages
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Sources
+# -----------------------------------------------------------------------------
+TOP_UNITS := rtl/rtu_top.sv rtl/rtu_status.sv rtl/rtu_limiter.sv rtl/rtu_timebase.sv \
+             rtl/rtu_cfg_decoder.sv rtl/rtu_reset.sv
+PORT_RTL  ?= rtl/rtu_pkg.sv $(filter-out rtl/rtu_pkg.sv $(TOP_UNITS),$(wildcard rtl/*.sv))
+TOP_RTL   ?= rtl/rtu_pkg.sv $(filter-out rtl/rtu_pkg.sv,$(wildcard rtl/*.sv))
+
+FLOW_LIB  := flow/lib/setup.tcl flow/lib/platform.tcl
+PLATFORM  := $(BUILD)/platform/config.mk
+
+# -----------------------------------------------------------------------------
+# Technology
+# -----------------------------------------------------------------------------
+.PHONY: platform
+platform: $(PLATFORM)
+
+$(PLATFORM): tech/make_platform.tcl
+	tclsh tech/make_platform.tcl $(BUILD)/platform
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+$(BUILD)/rtu_port/synth.v: $(PORT_RTL) constraints/rtu_port_func.sdc tools/synth.tcl $(PLATFORM)
+	$(call synthesize,rtu_port,constraints/rtu_port_func.sdc,$(PORT_RTL))
+
+$(BUILD)/rtu_top/synth.v: $(TOP_RTL) constraints/rtu_top_func.sdc tools/synth.tcl $(PLATFORM)
+	$(call synthesize,rtu_top,constraints/rtu_top_func.sdc,$(TOP_RTL))
+
+# -----------------------------------------------------------------------------
+# Layout stages, each restarting from the database of the one before
+# -----------------------------------------------------------------------------
+$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/synth.v $(FLOW_LIB) flow/lib/floorplan.tcl \
+                            flow/lib/scan.tcl flow/%/setup.tcl flow/%/floorplan.tcl
+	$(call layout,$*,floorplan)
+
+$(BUILD)/%/3_global.odb: $(BUILD)/%/2_floorplan.odb flow/lib/global.tcl
+	$(call layout,$*,global)
+
+$(BUILD)/%/3_place.odb: $(BUILD)/%/3_global.odb flow/lib/place.tcl flow/%/eco.tcl
+	$(call layout,$*,place)
+
+# Per-level targets
+LEVELS := rtu_port rtu_top
+.PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-global $(level)-place)
+$(foreach level,$(LEVELS),$(eval $(level)-synth:     $(BUILD)/$(level)/synth.v))
+$(foreach level,$(LEVELS),$(eval $(level)-floorplan: $(BUILD)/$(level)/2_floorplan.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-global:    $(BUILD)/$(level)/3_global.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-place:     $(BUILD)/$(level)/3_place.odb))
+
+# -----------------------------------------------------------------------------
+# Continuous integration: partition through global placement
+# -----------------------------------------------------------------------------
+.PHONY: ci-flow
+ci-flow: $(BUILD)/rtu_port/3_global.odb
+	$(call layout,rtu_port,checks,STAGE=3_global)
+	$(call unmatched_constraints,$(BUILD)/rtu_port/logs/checks.log)
+	$(call equivalence,rtu_port,$(BUILD)/rtu_port/3_global.v,core_clk,$(PORT_RTL))
+
+.PHONY: clean-%
+clean-%:
+	rm -rf $(BUILD)/$*

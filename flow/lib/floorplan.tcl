@@ -1,0 +1,18 @@
+# =============================================================================
+# floorplan.tcl : floorplan stage, from netlist to grid and scan flops
+# =============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/lib/scan.tcl
+
+read_verilog $build_dir/synth.v
+link_design $block
+read_constraints
+
+source $flow_dir/$block/floorplan.tcl
+
+# Scan flops
+swap_scan_flops
+global_connect
+
+save_stage 2_floorplan

@@ -1,0 +1,46 @@
+# =============================================================================
+# setup.tcl : session setup shared by every layout stage
+# =============================================================================
+
+set flow_dir  [file normalize [file join [file dirname [info script]] ..]]
+set root_dir  [file dirname $flow_dir]
+set block     $::env(BLOCK)
+set build_dir [file normalize $::env(BUILD_DIR)]
+set threads   $::env(THREADS)
+set corner    [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+
+source $flow_dir/lib/platform.tcl
+source $flow_dir/$block/setup.tcl
+
+set_thread_count $threads
+
+# -----------------------------------------------------------------------------
+# Views
+# -----------------------------------------------------------------------------
+read_lef [technology_lef]
+foreach lef [concat [cell_lefs] [macro_lefs] $block_lefs] {
+    read_lef $lef
+}
+
+foreach lib [concat [cell_libraries $corner] [macro_libraries] [block_libraries $corner]] {
+    read_liberty $lib
+}
+
+# -----------------------------------------------------------------------------
+# Stage helpers
+# -----------------------------------------------------------------------------
+proc load_stage {name} {
+    read_db $::build_dir/$name.odb
+}
+
+proc save_stage {name} {
+    write_db  $::build_dir/$name.odb
+    write_def $::build_dir/$name.def
+}
+
+# Functional constraints, wires and barred cells
+proc read_constraints {} {
+    read_sdc $::root_dir/constraints/${::block}_func.sdc
+    source $::platform_dir/setRC.tcl
+    set_dont_use $::dont_use_cells
+}

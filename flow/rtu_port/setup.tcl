@@ -1,0 +1,27 @@
+# =============================================================================
+# setup.tcl : port partition settings
+# =============================================================================
+
+# No hardened blocks below the partition
+set block_lefs {}
+proc block_libraries {corner} { return {} }
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+# Core side is set from the synthesized area at 52% until the outline is
+# frozen; a fixed value here overrides it.
+set core_utilization 0.52
+set core_side        {}
+set core_margin      2.16
+
+# -----------------------------------------------------------------------------
+# Routing and placement
+# -----------------------------------------------------------------------------
+set signal_layers    M2-M6
+set clock_layers     M4-M6
+set place_density    0.62
+set scan_chains      8
+
+# One clock, eight chains on scan_in[7:0] and scan_out[7:0]
+set scan_specs {{core_clk 0 8}}
