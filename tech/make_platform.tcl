@@ -28,7 +28,7 @@ proc keep_file {path} {
     # SLVT and the SRAM-array threshold are left out, clock cells included
     if {[regexp {SLVT|_SL_|_SL\.|SRAM} $name]} { return 0 }
 
-    # The 250407 SIMPLE library repeats the 211120 cells at FF
+    # The kit's SIMPLE RVT FF library of 211120 is a link to this one
     if {[string match *_250407.lib* $name]} { return 0 }
 
     if {[is_macro_file $name]} { return [expr {$stem in $macros}] }
@@ -60,6 +60,10 @@ proc copy_tree {from to} {
         if {[file isdirectory $path]} {
             copy_tree $path [file join $to $name]
         } elseif {[keep_file $path]} {
+            # Links in the kit are copied as the files they name
+            while {[file type $path] eq "link"} {
+                set path [file join [file dirname $path] [file readlink $path]]
+            }
             if {[string match *.lef $name]} {
                 filter_lef $path [file join $to $name]
             } else {
