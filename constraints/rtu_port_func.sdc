@@ -95,8 +95,11 @@ set_output_delay {*}$outside -min 0   [get_ports cfg_wr_ready]
 # -----------------------------------------------------------------------------
 # Scan ports
 # -----------------------------------------------------------------------------
-set scan_inputs [get_ports {scan_en scan_in[*]}]
-set_input_delay  {*}$outside -max 600 $scan_inputs
-set_input_delay  {*}$outside -min 0   $scan_inputs
-set_output_delay {*}$outside -max 600 [get_ports scan_out[*]]
+# The chains run to the unit's west edge, up to 400 um away, so the top takes
+# most of the cycle and the partition keeps 280 ps.
+set_input_delay  {*}$outside -max 600 [get_ports scan_en]
+set_input_delay  {*}$outside -min 0   [get_ports scan_en]
+set_input_delay  {*}$outside -max 800 [get_ports scan_in[*]]
+set_input_delay  {*}$outside -min 0   [get_ports scan_in[*]]
+set_output_delay {*}$outside -max 800 [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0   [get_ports scan_out[*]]

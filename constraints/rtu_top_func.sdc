@@ -79,11 +79,18 @@ set_output_delay {*}$outside -min 0   [get_ports cfg_ready]
 # -----------------------------------------------------------------------------
 # Unit number and scan ports (west edge)
 # -----------------------------------------------------------------------------
-set other_inputs [get_ports {unit_id[*] scan_en scan_in[*]}]
+set other_inputs [get_ports {unit_id[*] scan_en scan_in[71:0]}]
 set_input_delay  {*}$outside -max 500 $other_inputs
 set_input_delay  {*}$outside -min 0   $other_inputs
-set_output_delay {*}$outside -max 500 [get_ports scan_out[*]]
-set_output_delay {*}$outside -min 0   [get_ports scan_out[*]]
+set_output_delay {*}$outside -max 500 [get_ports scan_out[71:0]]
+set_output_delay {*}$outside -min 0   [get_ports scan_out[71:0]]
+
+# The last chain holds the tick_clk flops, so its ports are on that clock
+set tick_outside [at_mean_arrival tick_clk]
+set_input_delay  {*}$tick_outside -max 500 [get_ports scan_in[72]]
+set_input_delay  {*}$tick_outside -min 0   [get_ports scan_in[72]]
+set_output_delay {*}$tick_outside -max 500 [get_ports scan_out[72]]
+set_output_delay {*}$tick_outside -min 0   [get_ports scan_out[72]]
 
 # -----------------------------------------------------------------------------
 # Resets and the clock crossing

@@ -40,13 +40,24 @@ set outside [at_mean_arrival core_clk]
 # -----------------------------------------------------------------------------
 # Every port
 # -----------------------------------------------------------------------------
-# The top's own chain on tick_clk is timed from the core_clk port budget too,
-# because both clocks run at 100 MHz here and no port is on tick_clk alone.
-set inputs [all_inputs -no_clocks]
-set_input_delay  {*}$outside -max 4000 $inputs
-set_input_delay  {*}$outside -min 0    $inputs
-set_output_delay {*}$outside -max 4000 [all_outputs]
-set_output_delay {*}$outside -min 0    [all_outputs]
+set core_inputs [get_ports {hdr_valid[*] hdr_data[*] cred_level[*] cred_vl_ready[*] tx_ready[*]
+                            dec_ready[*] enq_valid[*] enq_vl[*] enq_desc[*]
+                            stat_w_in[*] stat_e_in[*] cfg_valid cfg_sop cfg_data[*]
+                            unit_id[*] scan_en scan_in[71:0]}]
+set core_outputs [get_ports {hdr_ready[*] tx_valid[*] tx_drop[*] tx_vl[*] tx_desc[*]
+                             dec_valid[*] dec_drop[*] dec_port[*] dec_vl[*] dec_desc[*] enq_ready[*]
+                             stat_w_out[*] stat_e_out[*] cfg_ready scan_out[71:0]}]
+set_input_delay  {*}$outside -max 4000 $core_inputs
+set_input_delay  {*}$outside -min 0    $core_inputs
+set_output_delay {*}$outside -max 4000 $core_outputs
+set_output_delay {*}$outside -min 0    $core_outputs
+
+# The last chain holds the tick_clk flops, so its ports are on that clock
+set tick_outside [at_mean_arrival tick_clk]
+set_input_delay  {*}$tick_outside -max 4000 [get_ports scan_in[72]]
+set_input_delay  {*}$tick_outside -min 0    [get_ports scan_in[72]]
+set_output_delay {*}$tick_outside -max 4000 [get_ports scan_out[72]]
+set_output_delay {*}$tick_outside -min 0    [get_ports scan_out[72]]
 
 # -----------------------------------------------------------------------------
 # Resets and the clock crossing
