@@ -64,3 +64,18 @@ ci-flow: $(BUILD)/rtu_port/3_global.odb
 .PHONY: clean-%
 clean-%:
 	rm -rf $(BUILD)/$*
+
+# -----------------------------------------------------------------------------
+# Partition views for the top
+# -----------------------------------------------------------------------------
+PORT_VIEWS := $(BUILD)/rtu_port/views/rtu_port.lef
+
+$(PORT_VIEWS): $(BUILD)/rtu_port/3_place.odb flow/lib/views.tcl constraints/rtu_port_func.sdc
+	$(call layout,rtu_port,views,CORNER=SS)
+	$(call layout,rtu_port,views,CORNER=TT)
+	$(call layout,rtu_port,views,CORNER=FF)
+
+.PHONY: rtu_port-views
+rtu_port-views: $(PORT_VIEWS)
+
+$(BUILD)/rtu_top/2_floorplan.odb: $(PORT_VIEWS)
