@@ -44,13 +44,17 @@ $(BUILD)/%/3_global.odb: $(BUILD)/%/2_floorplan.odb flow/lib/global.tcl
 $(BUILD)/%/3_place.odb: $(BUILD)/%/3_global.odb flow/lib/place.tcl flow/%/eco.tcl
 	$(call layout,$*,place)
 
+$(BUILD)/%/4_clock.odb: $(BUILD)/%/3_place.odb flow/lib/clock.tcl flow/%/clock.tcl
+	$(call layout,$*,clock)
+
 # Per-level targets
 LEVELS := rtu_port rtu_top
-.PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-global $(level)-place)
+.PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-global $(level)-place $(level)-clock)
 $(foreach level,$(LEVELS),$(eval $(level)-synth:     $(BUILD)/$(level)/synth.v))
 $(foreach level,$(LEVELS),$(eval $(level)-floorplan: $(BUILD)/$(level)/2_floorplan.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-global:    $(BUILD)/$(level)/3_global.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-place:     $(BUILD)/$(level)/3_place.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-clock:     $(BUILD)/$(level)/4_clock.odb))
 
 # -----------------------------------------------------------------------------
 # Continuous integration: partition through global placement
