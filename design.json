@@ -1,0 +1,87 @@
+{
+  "top": "rtu_top",
+  "files": [
+    "rtl/rtu_pkg.sv",
+    "rtl/rtu_sync.sv",
+    "rtl/rtu_clock_gate.sv",
+    "rtl/rtu_sram_256x64.sv",
+    "rtl/rtu_sram_256x32.sv",
+    "rtl/rtu_rf_128x64.sv",
+    "rtl/rtu_lookup.sv",
+    "rtl/rtu_select.sv",
+    "rtl/rtu_decision.sv",
+    "rtl/rtu_port_cfg.sv",
+    "rtl/rtu_egress_age.sv",
+    "rtl/rtu_egress_arbiter.sv",
+    "rtl/rtu_egress_free.sv",
+    "rtl/rtu_egress_vl.sv",
+    "rtl/rtu_egress.sv",
+    "rtl/rtu_port.sv",
+    "rtl/rtu_reset.sv",
+    "rtl/rtu_timebase.sv",
+    "rtl/rtu_status.sv",
+    "rtl/rtu_limiter.sv",
+    "rtl/rtu_cfg_decoder.sv",
+    "rtl/rtu_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "tick_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "tick_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "rtu_tb",
+    "files": [
+      "tb/rtu_model_pkg.sv",
+      "tb/rtu_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/rtu_model_pkg.sv",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeregfile_128x64",
+    "rtu_port"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/rtu_top/setup.tcl",
+    "sdc": [
+      "constraints/rtu_top_func.sdc",
+      "constraints/rtu_top_shift.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
