@@ -44,7 +44,7 @@ $(BUILD)/%/3_global.odb: $(BUILD)/%/2_floorplan.odb flow/lib/global.tcl
 $(BUILD)/%/3_place.odb: $(BUILD)/%/3_global.odb flow/lib/place.tcl flow/%/eco.tcl
 	$(call layout,$*,place)
 
-$(BUILD)/%/4_clock.odb: $(BUILD)/%/3_place.odb flow/lib/clock.tcl flow/%/clock.tcl
+$(BUILD)/%/4_clock.odb: $(BUILD)/%/3_place.odb flow/lib/clock.tcl flow/lib/timing.tcl flow/%/clock.tcl
 	$(call layout,$*,clock)
 
 # Per-level targets

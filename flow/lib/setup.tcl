@@ -22,8 +22,22 @@ foreach lef [concat [cell_lefs] [macro_lefs] $block_lefs] {
     read_lef $lef
 }
 
-foreach lib [concat [cell_libraries $corner] [macro_libraries] [block_libraries $corner]] {
-    read_liberty $lib
+# Stages that set corners first (SS FF) time them all in one session. Views
+# are written with one corner loaded.
+if {![info exists corners]} {
+    set corners [list $corner]
+}
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach view $corners {
+        foreach lib [concat [cell_libraries $view] [macro_libraries] [block_libraries $view]] {
+            read_liberty -corner $view $lib
+        }
+    }
+} else {
+    foreach lib [concat [cell_libraries $corner] [macro_libraries] [block_libraries $corner]] {
+        read_liberty $lib
+    }
 }
 
 # -----------------------------------------------------------------------------
