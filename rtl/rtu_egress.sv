@@ -66,7 +66,6 @@ module rtu_egress (
   logic        grant_more;
   logic        take;
   logic        load;
-  logic [7:0]  dequeue;
 
   // Array read of the entry after the next one
   logic [6:0]  read_addr;
@@ -99,6 +98,7 @@ module rtu_egress (
   logic [6:0]  held_q;
   logic [6:0]  held_up;
   logic [6:0]  held_down;
+  logic [6:0]  held_taken;
   logic [9:0]  fits;
   logic [7:0]  busy;
   logic [3:0]  idle_count;
@@ -232,7 +232,8 @@ module rtu_egress (
       .store_desc    (enq_desc_q),
       .store_link    (link),
       .tail          (tail[v]),
-      .dequeue       (dequeue[v]),
+      .granted       (grant[v]),
+      .take          (take),
       .head_valid    (head_valid[v]),
       .head_expired  (head_expired[v]),
       .head_desc     (head_desc[v]),
@@ -282,7 +283,6 @@ module rtu_egress (
   // arbitration or the array address waits for the pin.
   assign take    = !tx_valid || tx_ready;
   assign load    = grant_valid && take;
-  assign dequeue = take ? grant : 8'd0;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -333,14 +333,15 @@ module rtu_egress (
   // ---------------------------------------------------------------------------
   // Descriptors held
   // ---------------------------------------------------------------------------
-  assign held_up   = held_q + 7'(accept);
-  assign held_down = held_q - 7'(!accept);
+  assign held_up    = held_q + 7'(accept);
+  assign held_down  = held_q - 7'(!accept);
+  assign held_taken = grant_valid ? held_down : held_up;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       held_q <= '0;
     end else begin
-      held_q <= load ? held_down : held_up;
+      held_q <= take ? held_taken : held_up;
     end
   end
 

@@ -17,8 +17,9 @@ module rtu_egress_vl #(
   input  logic [6:0]  store_link,
   output logic [6:0]  tail,
 
-  // Head
-  input  logic        dequeue,
+  // Head, dequeued when granted and taken
+  input  logic        granted,
+  input  logic        take,
   output logic        head_valid,
   output logic        head_expired,
   output logic [31:0] head_desc,
@@ -54,10 +55,12 @@ module rtu_egress_vl #(
   logic        life_expired;
   logic        head_hoq_aged;
   logic        head_life_aged;
-  logic        hoq_idle;
-  logic        life_idle;
-  logic        life_new;
+  logic        hoq_stay;
+  logic        life_stay;
+  logic        hoq_taken;
+  logic        life_taken;
 
+  logic        dequeue;
   logic        head_load;
   logic        next_load;
   logic        head_clk;
@@ -85,6 +88,8 @@ module rtu_egress_vl #(
   // ---------------------------------------------------------------------------
   // Valid bits and tail slot
   // ---------------------------------------------------------------------------
+  assign dequeue = take && granted;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
@@ -185,19 +190,22 @@ module rtu_egress_vl #(
     .expired (head_life_aged)
   );
 
-  // A fresh head has waited no time at the head, and a store has just
-  // arrived. Dequeue selects last, because it comes from tx_ready.
-  assign hoq_idle  = head_hoq_aged && head_valid;
-  assign life_idle = head_life_aged && head_valid;
-  assign life_new  = next_valid && next_expired;
+  // Flags without and with a dequeue. A fresh head has waited no time at the
+  // head, and a store into an empty VL has just arrived.
+  assign hoq_stay   = head_hoq_aged && head_valid;
+  assign life_stay  = head_life_aged && head_valid;
+  assign hoq_taken  = hoq_stay && !granted;
+  assign life_taken = granted ? next_valid && next_expired : life_stay;
 
+  // take comes from tx_ready late in the cycle, so both outcomes are formed
+  // from the grant ahead of it and take only selects between them.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hoq_expired  <= 1'b0;
       life_expired <= 1'b0;
     end else begin
-      hoq_expired  <= dequeue ? 1'b0 : hoq_idle;
-      life_expired <= dequeue ? life_new : life_idle;
+      hoq_expired  <= take ? hoq_taken  : hoq_stay;
+      life_expired <= take ? life_taken : life_stay;
     end
   end
 
