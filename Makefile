@@ -10,6 +10,7 @@ all: rtu_port-place
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/backend.mk
 
 # -----------------------------------------------------------------------------
 # Threshold voltage report

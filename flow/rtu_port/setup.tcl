@@ -25,3 +25,14 @@ set scan_chains      8
 
 # One clock, eight chains on scan_in[7:0] and scan_out[7:0]
 set scan_specs {{core_clk 0 8}}
+
+# -----------------------------------------------------------------------------
+# Fill
+# -----------------------------------------------------------------------------
+# Each threshold needs fillers of its own implant
+set fill_cells {}
+foreach vt {R L} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
