@@ -33,6 +33,11 @@ define layout
 	    || (tail -30 logs/$(2).log; exit 1)
 endef
 
+# Command of a layout session in build/BLOCK, for a script that reports
+# itself: $(call layout_session,BLOCK,ENV) SCRIPT
+layout_session = cd $(BUILD)/$(1) && $(2) BLOCK=$(1) BUILD_DIR=$(REAL_BUILD)/$(1) THREADS=$(THREADS) \
+    PLATFORM_DIR=$(REAL_BUILD)/platform $(LAYOUT_TOOL) -exit
+
 # A name in the constraints that matches nothing only warns in the timer
 define unmatched_constraints
 	! grep -E 'STA-036[3-7]|STA-0471|SDC-002' $(1)
