@@ -83,3 +83,11 @@ $(PORT_VIEWS): $(BUILD)/rtu_port/3_place.odb flow/lib/views.tcl constraints/rtu_
 rtu_port-views: $(PORT_VIEWS)
 
 $(BUILD)/rtu_top/2_floorplan.odb: $(PORT_VIEWS)
+
+# -----------------------------------------------------------------------------
+# Bump feed points in the top's sign-off configuration
+# -----------------------------------------------------------------------------
+.PHONY: power-sources
+power-sources: $(BUILD)/rtu_top/2_floorplan.odb
+	$(call layout,rtu_top,power_sources,SIGNOFF_CONFIG=$(CURDIR)/signoff/rtu_top.toml)
+	grep 'power sources:' $(BUILD)/rtu_top/logs/power_sources.log

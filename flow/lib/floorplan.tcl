@@ -15,4 +15,9 @@ source $flow_dir/$block/floorplan.tcl
 swap_scan_flops
 global_connect
 
+# Each supply grid in one piece
+foreach net {VDD VSS} {
+    check_power_grid -net $net -floorplanning
+}
+
 save_stage 2_floorplan

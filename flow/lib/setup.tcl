@@ -56,5 +56,9 @@ proc save_stage {name} {
 proc read_constraints {} {
     read_sdc $::root_dir/constraints/${::block}_func.sdc
     source $::platform_dir/setRC.tcl
+    # The platform leaves M8 and M9 without resistance, which stops the grid
+    # analysis: the extraction rules' values at minimum width
+    set_layer_rc -layer M8 -resistance 8.45e-3
+    set_layer_rc -layer M9 -resistance 8.89e-3
     set_dont_use $::dont_use_cells
 }

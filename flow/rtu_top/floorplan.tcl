@@ -64,25 +64,69 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Rails on M1 and M2, straps on M5 to M7 in the channels
-define_pdn_grid -name core -voltage_domains CORE -pins M7
+# Rails on M1 and M2, straps on M5 to M7 in the channels and an M8 and M9
+# mesh over the whole die. The supply pins are the M9 straps.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54  -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54  -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4   -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4   -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8  -offset 1.0
+
+# M8 in three bands: wider over the forwarding-table strips at the north and
+# south edges, which draw about twice the die's mean power density
+set strip_straps  [expr {int(ceil(($south_y + $strip_depth - $core_margin) / $m8_pitch))}]
+set middle_straps [expr {int(floor(($die_height - 2 * $core_margin) / $m8_pitch)) - 2 * $strip_straps}]
+add_pdn_stripe -grid core -layer M8 -width $m8_strip_width -pitch $m8_pitch \
+    -offset $m8_offset -number_of_straps $strip_straps
+add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch \
+    -offset [expr {$m8_offset + $strip_straps * $m8_pitch}] -number_of_straps $middle_straps
+add_pdn_stripe -grid core -layer M8 -width $m8_strip_width -pitch $m8_pitch \
+    -offset [expr {$m8_offset + ($strip_straps + $middle_straps) * $m8_pitch}] \
+    -number_of_straps $strip_straps
+add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset $m9_offset
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Partitions have their supply pins on M6: M7 straps over them
+# Partitions have their supply pins on M6: M7 straps over them join those
+# pins to the M8 mesh. The halo is narrower than the rows' cut, so that the
+# channel straps still reach the last rail beside each partition.
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells rtu_port \
-    -halo {1.08 1.08 1.08 1.08}
+    -halo {0.54 0.54 0.54 0.54}
 add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid partition -layers {M7 M8}
 
 pdngen
+
+# M9 straps get a second, wider shape over each strip. A strap cannot change
+# width along its length in the grid generator, so the shape is added here.
+set m9_layer [[[ord::get_db] getTech] findLayer M9]
+set half     [expr {round($m9_strip_width * $dbu / 2)}]
+set strips   [list \
+    [list [expr {round($core_margin * $dbu)}] [expr {round(($south_y + $strip_depth) * $dbu)}]] \
+    [list [expr {round(($north_y + $port_height - $strip_depth) * $dbu)}] \
+          [expr {round(($die_height - $core_margin) * $dbu)}]]]
+foreach net_name {VDD VSS} {
+    foreach swire [[$db_block findNet $net_name] getSWires] {
+        set straps {}
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [$box getTechLayer] eq $m9_layer} { lappend straps $box }
+        }
+        foreach box $straps {
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            foreach strip $strips {
+                lassign $strip low high
+                odb::dbSBox_create $swire $m9_layer [expr {$x - $half}] $low [expr {$x + $half}] $high STRIPE
+            }
+        }
+    }
+}
 
 # -----------------------------------------------------------------------------
 # Pins

@@ -12,10 +12,33 @@ proc block_libraries {corner} {
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-set die_width      488.0
-set die_height     276.0
-set core_margin    2.16
+set die_width       488.0
+set die_height      276.0
+set core_margin     2.16
 set central_channel 40.0
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+# Forwarding-table strip: the partition's core margin and the bank height,
+# from the die-edge side of each row
+set strip_depth     44.16
+
+# Straps in um. M8 may be at most 2 um wide.
+set m8_width        1.0
+set m8_strip_width  2.0
+set m8_pitch        10.8
+set m8_offset       2.0
+set m9_width        1.6
+set m9_strip_width  3.2
+set m9_pitch        10.8
+set m9_offset       2.0
+
+# Supply bumps: each net on its own grid, with VSS offset by half a pitch
+# in both directions from VDD. The origin is the centre of the first VDD bump.
+set bump_pitch      50.0
+set bump_pad        16.0
+set bump_origin     {19.0 13.0}
 
 # -----------------------------------------------------------------------------
 # Routing and placement
