@@ -22,3 +22,26 @@ vt-report: $(BUILD)/rtu_port/3_place.v $(BUILD)/rtu_top/3_place.v
 # The SLVT case must be rejected
 vt-report-case:
 	! python3 scripts/vt_report.py tests/cases/vt_report_slvt.v
+
+# -----------------------------------------------------------------------------
+# Floorplan and scan targets of the placed levels
+# -----------------------------------------------------------------------------
+# $(call floorplan_check,LEVEL,ENV,LOG) leaves the check's exit code in status
+floorplan_check = mkdir -p $(BUILD)/$(1)/logs && $(call layout_session,$(1),$(2)) \
+    $(CURDIR)/scripts/floorplan_check.tcl > logs/$(3).log 2>&1; status=$$?; \
+    grep -E '^(PASS|FAIL) ' logs/$(3).log || tail -5 logs/$(3).log
+
+.PHONY: floorplan-check floorplan-check-port floorplan-check-top floorplan-check-case
+floorplan-check: floorplan-check-port floorplan-check-top
+
+floorplan-check-port: $(BUILD)/rtu_port/3_place.odb
+	$(call floorplan_check,rtu_port,,floorplan_check); exit $$status
+
+floorplan-check-top: $(BUILD)/rtu_top/3_place.odb
+	$(call floorplan_check,rtu_top,,floorplan_check); exit $$status
+
+# Partition settings that route on M7 must be refused
+floorplan-check-case: $(BUILD)/rtu_port/3_place.odb
+	$(call floorplan_check,rtu_port,CHECK_SETTINGS=$(CURDIR)/tests/cases/floorplan_port_layers.tcl \
+	    CHECK_REPORT=$(REAL_BUILD)/rtu_port/reports/floorplan_check_case.txt,floorplan_check_case); \
+	    test $$status -ne 0 && echo "floorplan check: the bad case is refused"

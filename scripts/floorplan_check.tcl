@@ -1,0 +1,528 @@
+# =============================================================================
+# floorplan_check.tcl : floorplan and scan targets of a placed level
+# =============================================================================
+
+source [file join [file dirname [info script]] .. flow lib setup.tcl]
+source $flow_dir/lib/scan.tcl
+
+# A case file can change the settings after the level's own
+if {[info exists ::env(CHECK_SETTINGS)] && $::env(CHECK_SETTINGS) ne ""} {
+    source $::env(CHECK_SETTINGS)
+}
+
+load_stage 3_place
+
+set db       [ord::get_db]
+set db_block [ord::get_db_block]
+set dbu      [$db_block getDbUnitsPerMicron]
+set die      [$db_block getDieArea]
+set core     [$db_block getCoreArea]
+
+# Plan rules
+set lft_channel_least   14.0
+set plain_channel_most  12.0
+set clock_corner_reach  20.0
+
+set report_file [expr {[info exists ::env(CHECK_REPORT)] ? $::env(CHECK_REPORT) : "$build_dir/reports/floorplan_check.txt"}]
+file mkdir [file dirname $report_file]
+set report [open $report_file w]
+set failures 0
+
+proc verdict {name misses text} {
+    set line [format "%-4s %-12s %s %s" [expr {[llength $misses] ? "FAIL" : "PASS"}] $name $::block $text]
+    if {[llength $misses]} {
+        append line ": " [join [lrange $misses 0 4] "; "]
+        if {[llength $misses] > 5} { append line " and [expr {[llength $misses] - 5}] more" }
+        incr ::failures
+    }
+    puts $line
+    puts $::report $line
+}
+
+# Runs one check; an error in the check counts as its failure
+proc check {name body} {
+    if {[catch {uplevel 1 $body} message]} {
+        verdict $name [list "check stopped: $message"] ""
+    }
+}
+
+proc microns {value} {
+    expr {double($value) / $::dbu}
+}
+
+proc area_of {master} {
+    expr {double([$master getWidth]) * [$master getHeight] / $::dbu / $::dbu}
+}
+
+proc is_tap {inst} {
+    string match TAPCELL* [[$inst getMaster] getName]
+}
+
+proc instances_of {master_name} {
+    set found {}
+    foreach inst [$::db_block getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} { lappend found $inst }
+    }
+    return $found
+}
+
+proc by_x {first second} {
+    expr {[[$first getBBox] xMin] - [[$second getBBox] xMin]}
+}
+
+# Side of an instance on which its signal pins lie, from the pin shapes
+proc pin_side {inst} {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set box [$iterm getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+        incr count
+    }
+    set box [$inst getBBox]
+    set dx [expr {$sum_x / $count - ([$box xMin] + [$box xMax]) / 2.0}]
+    set dy [expr {$sum_y / $count - ([$box yMin] + [$box yMax]) / 2.0}]
+    if {abs($dx) >= abs($dy)} {
+        return [expr {$dx > 0 ? "east" : "west"}]
+    }
+    return [expr {$dy > 0 ? "north" : "south"}]
+}
+
+# Die edge that a port's pins touch, or several
+proc port_sides {bterm} {
+    set sides {}
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[$box yMax] == [$::die yMax]} { lappend sides north }
+            if {[$box yMin] == [$::die yMin]} { lappend sides south }
+            if {[$box xMin] == [$::die xMin]} { lappend sides west }
+            if {[$box xMax] == [$::die xMax]} { lappend sides east }
+        }
+    }
+    lsort -unique $sides
+}
+
+proc routing_level {layer_name} {
+    [[$::db getTech] findLayer $layer_name] getRoutingLevel
+}
+
+proc highest_layer {range} {
+    lindex [split $range -] end
+}
+
+# Top routing layer of the level, from the specification's limits
+proc limit_layer {key} {
+    set channel [open $::root_dir/signoff/$::block.limits.toml]
+    set text [read $channel]
+    close $channel
+    if {![regexp -line "^$key\\s*=\\s*\"(\\w+)\"" $text -> layer]} { return "" }
+    return $layer
+}
+
+# -----------------------------------------------------------------------------
+# Utilization
+# -----------------------------------------------------------------------------
+check utilization {
+    set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+    set cell_area 0.0
+    set block_area 0.0
+    foreach inst [$db_block getInsts] {
+        if {[is_tap $inst]} continue
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            set block_area [expr {$block_area + [area_of $master]}]
+        } else {
+            set cell_area [expr {$cell_area + [area_of $master]}]
+        }
+    }
+    set misses {}
+    if {$block eq "rtu_port"} {
+        # Start: the synthesized cells and the macros, as the outline was sized
+        set synth_area 0.0
+        set channel [open $build_dir/synth.v]
+        while {[gets $channel line] >= 0} {
+            if {[regexp {^\s*([A-Za-z_]\w*)\s+\S+\s*\($} $line -> master_name]} {
+                set master [$db findMaster $master_name]
+                if {$master ne "NULL"} { set synth_area [expr {$synth_area + [area_of $master]}] }
+            }
+        }
+        close $channel
+        set start  [expr {$synth_area / $core_area}]
+        set placed [expr {($cell_area + $block_area) / $core_area}]
+        if {$start > $core_utilization + 0.005} {
+            lappend misses [format "started at %.1f%%, over %.0f%%" [expr {100 * $start}] [expr {100 * $core_utilization}]]
+        }
+        if {$placed > $place_density} {
+            lappend misses [format "placed at %.1f%%, over the placement density of %.0f%%" \
+                [expr {100 * $placed}] [expr {100 * $place_density}]]
+        }
+        set text [format "started at %.1f%% (limit %.0f%%), placed at %.1f%% (limit %.0f%%) of %.0f um2" \
+            [expr {100 * $start}] [expr {100 * $core_utilization}] [expr {100 * $placed}] \
+            [expr {100 * $place_density}] $core_area]
+    } else {
+        # The top's own cells fill the core less the partitions
+        set free_area [expr {$core_area - $block_area}]
+        set own [expr {$cell_area / $free_area}]
+        if {$own > $place_density} {
+            lappend misses [format "own cells at %.1f%%, over %.0f%%" [expr {100 * $own}] [expr {100 * $place_density}]]
+        }
+        set text [format "own cells %.0f um2 in %.0f um2 outside the partitions, %.1f%% (limit %.0f%%), %.1f%% of the core with the partitions" \
+            $cell_area $free_area [expr {100 * $own}] [expr {100 * $place_density}] \
+            [expr {100 * ($cell_area + $block_area) / $core_area}]]
+    }
+    verdict utilization $misses $text
+}
+
+# -----------------------------------------------------------------------------
+# Keep-outs
+# -----------------------------------------------------------------------------
+check keep-outs {
+    set misses {}
+    set widths {}
+    if {$block eq "rtu_port"} {
+        # Pairs of banks west to east, each pair around its logic channel
+        set banks [lsort -command by_x [instances_of fakeram_256x64]]
+        if {[llength $banks] != 4} { error "[llength $banks] forwarding-table banks, not 4" }
+        foreach {west east} $banks {
+            set width [microns [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
+            lappend widths [format %.2f $width]
+            if {$width < $lft_channel_least} {
+                lappend misses [format "channel between %s and %s is %.2f um" [$west getName] [$east getName] $width]
+            }
+        }
+        set text "forwarding-table pair channels [join $widths {, }] um (least $lft_channel_least)"
+    } else {
+        # Plain channels: between columns and at the die edges
+        set gaps {}
+        set south {}
+        set north {}
+        foreach inst [$db_block getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            set box [$inst getBBox]
+            if {[$box yMin] + [$box yMax] < [$die yMax]} { lappend south $inst } else { lappend north $inst }
+        }
+        foreach row [list $south $north] row_name {south north} {
+            set previous [$die xMin]
+            foreach inst [lsort -command by_x $row] {
+                lappend gaps [list "$row_name row before [$inst getName]" [expr {[[$inst getBBox] xMin] - $previous}]]
+                set previous [[$inst getBBox] xMax]
+            }
+            lappend gaps [list "$row_name row at the east edge" [expr {[$die xMax] - $previous}]]
+            foreach inst $row {
+                set box [$inst getBBox]
+                if {$row_name eq "south"} {
+                    lappend gaps [list "south edge below [$inst getName]" [expr {[$box yMin] - [$die yMin]}]]
+                } else {
+                    lappend gaps [list "north edge above [$inst getName]" [expr {[$die yMax] - [$box yMax]}]]
+                }
+            }
+        }
+        set widest 0.0
+        foreach gap $gaps {
+            lassign $gap where width
+            set width [microns $width]
+            set widest [expr {max($widest, $width)}]
+            if {$width > $plain_channel_most} { lappend misses [format "%s: %.2f um" $where $width] }
+        }
+        set central [microns [expr {[[[lindex $north 0] getBBox] yMin] - [[[lindex $south 0] getBBox] yMax]}]]
+        set text [format "widest plain channel %.2f um (most %.0f), central channel %.2f um" \
+            $widest $plain_channel_most $central]
+    }
+    verdict keep-outs $misses $text
+}
+
+# -----------------------------------------------------------------------------
+# Pin sides
+# -----------------------------------------------------------------------------
+check pin-sides {
+    set misses {}
+    set count 0
+    if {$block eq "rtu_port"} {
+        # Every signal pin on the channel-side edge, north as placed in R0
+        foreach bterm [$db_block getBTerms] {
+            if {[$bterm getSigType] in {POWER GROUND}} continue
+            incr count
+            if {[port_sides $bterm] ne "north"} {
+                lappend misses "[$bterm getName] on [join [port_sides $bterm] /]"
+            }
+        }
+        set text "$count signal pins on the north edge"
+    } else {
+        set groups {
+            {south      {hdr_* cred_* tx_*}}
+            {north      {dec_* enq_*}}
+            {west       {stat_w_* cfg_* unit_id* scan_*}}
+            {east       {stat_e_*}}
+            {south-west {core_clk tick_clk core_rst_n tick_rst_n}}
+        }
+        foreach bterm [$db_block getBTerms] {
+            if {[$bterm getSigType] in {POWER GROUND}} continue
+            set name [$bterm getName]
+            set wanted ""
+            foreach group $groups {
+                lassign $group side patterns
+                foreach pattern $patterns {
+                    if {[string match $pattern $name] && $wanted eq ""} { set wanted $side }
+                }
+            }
+            incr count
+            set sides [port_sides $bterm]
+            if {$wanted eq ""} {
+                lappend misses "$name belongs to no interface"
+            } elseif {$wanted eq "south-west"} {
+                set box [$bterm getBBox]
+                set reach [microns [expr {max([$box xMin] - [$die xMin], [$box yMin] - [$die yMin])}]]
+                if {[llength $sides] != 1 || [lindex $sides 0] ni {south west} || $reach > $clock_corner_reach} {
+                    lappend misses [format "%s %.1f um from the south-west corner" $name $reach]
+                }
+            } elseif {$sides ne $wanted} {
+                lappend misses "$name on [join $sides /], not $wanted"
+            }
+        }
+        set text "$count ports on the edges of their interfaces"
+    }
+    verdict pin-sides $misses $text
+}
+
+# -----------------------------------------------------------------------------
+# Macro orientation
+# -----------------------------------------------------------------------------
+check orientation {
+    set misses {}
+    set seen {}
+    if {$block eq "rtu_port"} {
+        # Banks face their pair channel, the side tables face the core
+        set banks [lsort -command by_x [instances_of fakeram_256x64]]
+        set wanted {}
+        foreach bank $banks orient {MY R0 MY R0} side {east west east west} {
+            lappend wanted [list $bank $orient $side]
+        }
+        set core_x [expr {([$core xMin] + [$core xMax]) / 2}]
+        foreach inst [concat [instances_of fakeram7_256x32] [instances_of fakeregfile_128x64]] {
+            set box [$inst getBBox]
+            if {[$box xMin] + [$box xMax] < 2 * $core_x} {
+                lappend wanted [list $inst MY east]
+            } else {
+                lappend wanted [list $inst R0 west]
+            }
+        }
+        foreach item $wanted {
+            lassign $item inst orient side
+            set actual [$inst getOrient]
+            lappend seen "[[$inst getMaster] getName] $actual"
+            if {$actual ne $orient || [pin_side $inst] ne $side} {
+                lappend misses "[$inst getName] is $actual with pins [pin_side $inst], not $orient with pins $side"
+            }
+        }
+        set text "[llength $wanted] macros, pins facing their channels and the core"
+    } else {
+        # South row R0 and north row MX, pins towards the central channel
+        foreach inst [$db_block getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            set box [$inst getBBox]
+            if {[$box yMin] + [$box yMax] < [$die yMax]} {
+                set orient R0
+                set side north
+            } else {
+                set orient MX
+                set side south
+            }
+            lappend seen [$inst getName]
+            if {[$inst getOrient] ne $orient || [pin_side $inst] ne $side} {
+                lappend misses "[$inst getName] is [$inst getOrient] with pins [pin_side $inst], not $orient with pins $side"
+            }
+        }
+        set text "[llength $seen] partitions, south row R0 and north row MX"
+    }
+    verdict orientation $misses $text
+}
+
+# -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+# Combinational cells with one input and one output, which a chain may pass
+proc is_buffer {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential]} { return 0 }
+    set inputs 0
+    set outputs 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        switch [$mterm getIoType] {
+            INPUT  { incr inputs }
+            OUTPUT { incr outputs }
+        }
+    }
+    expr {$inputs == 1 && $outputs == 1}
+}
+
+# Scan ends reached from a net through buffers: SI pins of flops, scan
+# inputs of partitions and scan output ports
+proc scan_ends {net} {
+    set ends {}
+    set nets [list $net]
+    set visited {}
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {[dict exists $visited [$net getName]]} continue
+        dict set visited [$net getName] 1
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} { lappend ends [list port [$bterm getName]] }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set pin  [[$iterm getMTerm] getName]
+            if {[[$inst getMaster] isBlock]} {
+                if {[string match scan_in* $pin]} { lappend ends [list block $inst $pin] }
+            } elseif {$pin eq "SI"} {
+                lappend ends [list flop $inst]
+            } elseif {[is_buffer $inst]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+                }
+            }
+        }
+    }
+    return $ends
+}
+
+check scan {
+    set misses {}
+    set chained [dict create]
+    set summary {}
+    foreach spec $scan_specs {
+        lassign $spec clock first chains
+        for {set index $first} {$index < $first + $chains} {incr index} {
+            set net [[$db_block findBTerm "scan_in\[$index\]"] getNet]
+            set flops {}
+            set last_end ""
+            while 1 {
+                set ends [scan_ends $net]
+                if {[llength $ends] != 1} {
+                    lappend misses "chain $index forks or stops after [llength $flops] flops ([llength $ends] ends)"
+                    break
+                }
+                lassign [lindex $ends 0] kind item
+                if {$kind ne "flop"} {
+                    set last_end $item
+                    break
+                }
+                if {[dict exists $chained [$item getName]]} {
+                    lappend misses "chain $index passes [$item getName] twice"
+                    break
+                }
+                dict set chained [$item getName] $index
+                lappend flops $item
+                set net [[$item findITerm QN] getNet]
+            }
+            if {$last_end ne "scan_out\[$index\]"} {
+                lappend misses "chain $index ends at '$last_end', not scan_out\[$index\]"
+            }
+            set clocks [lsort -unique [lmap flop $flops { clock_port [[$flop findITerm CLK] getNet] }]]
+            if {$clocks ne $clock} {
+                lappend misses "chain $index is on [join $clocks {, }], not $clock alone"
+            }
+            if {[llength $flops] && [string match *stage1* [[lindex $flops end] getName]]} {
+                lappend misses "chain $index ends on the synchronizer stage [[lindex $flops end] getName]"
+            }
+            lappend summary "$index:[llength $flops]"
+        }
+    }
+
+    # Partition chains pass the top from scan_in[8p+c] to scan_out[8p+c]
+    set passed 0
+    foreach inst [$db_block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        if {![regexp {_(\d+)$} [$inst getName] -> partition]} continue
+        foreach iterm [$inst getITerms] {
+            if {![regexp {^scan_in\[(\d+)\]$} [[$iterm getMTerm] getName] -> chain]} continue
+            set index [expr {8 * $partition + $chain}]
+            set ends [scan_ends [[$db_block findBTerm "scan_in\[$index\]"] getNet]]
+            set output [$inst findITerm "scan_out\[$chain\]"]
+            set out_ends [expr {[$output getNet] eq "NULL" ? {} : [scan_ends [$output getNet]]}]
+            if {[llength $ends] != 1 || [lindex $ends 0 1] ne $inst || [lindex $ends 0 2] ne "scan_in\[$chain\]"} {
+                lappend misses "scan_in\[$index\] does not reach [$inst getName]/scan_in\[$chain\] alone"
+            } elseif {$out_ends ne [list [list port "scan_out\[$index\]"]]} {
+                lappend misses "[$inst getName]/scan_out\[$chain\] does not reach scan_out\[$index\] alone"
+            } else {
+                incr passed
+            }
+        }
+    }
+
+    # Every flop on exactly one chain
+    set flop_count 0
+    foreach inst [$db_block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+        incr flop_count
+        if {![dict exists $chained [$inst getName]]} {
+            lappend misses "[$inst getName] is on no chain"
+        }
+    }
+    set text "[dict size $chained] of $flop_count flops on [llength $summary] chains ([join $summary { }])"
+    if {$passed} { append text ", $passed partition chains passed through" }
+    verdict scan $misses $text
+}
+
+# -----------------------------------------------------------------------------
+# Routing layers
+# -----------------------------------------------------------------------------
+check layers {
+    set misses {}
+    set top_layer [limit_layer top_layer]
+    set top_level [routing_level $top_layer]
+    foreach {name range} [list signal $signal_layers clock $clock_layers] {
+        if {[routing_level [highest_layer $range]] > $top_level} {
+            lappend misses "$name layers $range go above $top_layer"
+        }
+    }
+    foreach bterm [$db_block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+                    lappend misses "[$bterm getName] has a pin on [[$box getTechLayer] getName]"
+                }
+            }
+        }
+    }
+
+    # Supply pins on the supply layer of the limits, or on the mesh above
+    set supply_layer [limit_layer top_supply_layer]
+    if {$supply_layer eq ""} { set supply_layer M9 }
+    set supply_level [routing_level $supply_layer]
+    foreach net_name {VDD VSS} {
+        set layers {}
+        foreach bpin [[$db_block findBTerm $net_name] getBPins] {
+            foreach box [$bpin getBoxes] { lappend layers [[$box getTechLayer] getName] }
+        }
+        set layers [lsort -unique $layers]
+        if {$layers ne $supply_layer} {
+            lappend misses "$net_name pins on [join $layers {, }], not $supply_layer"
+        }
+        foreach swire [[$db_block findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} continue
+                if {[[$box getTechLayer] getRoutingLevel] > $supply_level} {
+                    lappend misses "$net_name has wires on [[$box getTechLayer] getName]"
+                    break
+                }
+            }
+        }
+    }
+    verdict layers [lsort -unique $misses] \
+        "signals $signal_layers, clock $clock_layers, supply pins on $supply_layer (top layer $top_layer)"
+}
+
+close $report
+if {$failures} {
+    puts "floorplan check: $failures of 6 checks failed on $block"
+    exit 1
+}
+puts "floorplan check: $block passes"
