@@ -65,6 +65,14 @@ ci-flow: $(BUILD)/rtu_port/3_global.odb
 	$(call unmatched_constraints,$(BUILD)/rtu_port/logs/checks.log)
 	$(call equivalence,rtu_port,$(BUILD)/rtu_port/3_global.v,core_clk,$(PORT_RTL))
 
+# Early sign-off of both placed levels: both run, and either failing fails
+.PHONY: ci-early
+ci-early: $(BUILD)/rtu_port/3_place.odb $(BUILD)/rtu_top/3_place.odb
+	status=0; \
+	signoff run signoff/rtu_port.toml --early $(BUILD)/rtu_port/3_place.def || status=1; \
+	signoff run signoff/rtu_top.toml --early $(BUILD)/rtu_top/3_place.def || status=1; \
+	exit $$status
+
 .PHONY: clean-%
 clean-%:
 	rm -rf $(BUILD)/$*

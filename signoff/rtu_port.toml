@@ -60,11 +60,12 @@ output_ns = [0.0, 0.600]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10.0
 
+# Scan shift: the top's 4.0 ns plus 500 ps for its own buffers and route
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
-input_ns  = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_ns  = [0.0, 4.5]
+output_ns = [0.0, 4.5]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10.0
 
