@@ -99,3 +99,9 @@ $(BUILD)/rtu_top/2_floorplan.odb: $(PORT_VIEWS)
 power-sources: $(BUILD)/rtu_top/2_floorplan.odb
 	$(call layout,rtu_top,power_sources,SIGNOFF_CONFIG=$(CURDIR)/signoff/rtu_top.toml)
 	grep 'power sources:' $(BUILD)/rtu_top/logs/power_sources.log
+
+# Static IR drop of the top at those points, against the specification's share
+.PHONY: rtu_top-ir
+rtu_top-ir: $(BUILD)/rtu_top/3_place.odb
+	$(call layout,rtu_top,ir)
+	grep '^ir:' $(BUILD)/rtu_top/logs/ir.log

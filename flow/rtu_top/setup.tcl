@@ -40,6 +40,11 @@ set bump_pitch      50.0
 set bump_pad        16.0
 set bump_origin     {19.0 13.0}
 
+# IR estimate: each partition's macros (16 mW) and about 9 mW of its logic,
+# at the typical supply that sign-off analyses
+set partition_power_mw 25.0
+set supply_volts       0.7
+
 # -----------------------------------------------------------------------------
 # Routing and placement
 # -----------------------------------------------------------------------------
