@@ -31,8 +31,10 @@ floorplan_check = mkdir -p $(BUILD)/$(1)/logs && $(call layout_session,$(1),$(2)
     $(CURDIR)/scripts/floorplan_check.tcl > logs/$(3).log 2>&1; status=$$?; \
     grep -E '^(PASS|FAIL) ' logs/$(3).log || tail -5 logs/$(3).log
 
-.PHONY: floorplan-check floorplan-check-port floorplan-check-top floorplan-check-case
+.PHONY: floorplan-check floorplan-check-port floorplan-check-top floorplan-check-case ci-floorplan-check
 floorplan-check: floorplan-check-port floorplan-check-top
+
+ci-floorplan-check: floorplan-check floorplan-check-case
 
 floorplan-check-port: $(BUILD)/rtu_port/3_place.odb
 	$(call floorplan_check,rtu_port,,floorplan_check); exit $$status
