@@ -31,7 +31,7 @@ module rtu_port_cfg
 
   // cfg_wr_ready keeps room for the write captured at the edge that loads it
   // and five more: the one on the bus as it falls and four cycles after that.
-  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_DEPTH       = 8;
   localparam int QUEUE_READY_LIMIT = QUEUE_DEPTH - 6;
 
   // ---------------------------------------------------------------------------
@@ -120,15 +120,15 @@ module rtu_port_cfg
   // ---------------------------------------------------------------------------
   // Table write queue
   // ---------------------------------------------------------------------------
-  logic                   entry_group [QUEUE_DEPTH];
-  logic [9:0]             entry_addr  [QUEUE_DEPTH];
-  logic [63:0]            entry_data  [QUEUE_DEPTH];
-  logic [2:0]             write_pointer;
-  logic [2:0]             read_pointer;
-  logic [2:0]             slot_pointer;
-  logic [3:0]             held;
-  logic [3:0]             waiting;
-  logic [3:0]             held_next;
+  logic        entry_group [QUEUE_DEPTH];
+  logic [9:0]  entry_addr  [QUEUE_DEPTH];
+  logic [63:0] entry_data  [QUEUE_DEPTH];
+  logic [2:0]  write_pointer;
+  logic [2:0]  read_pointer;
+  logic [2:0]  slot_pointer;
+  logic [3:0]  held;
+  logic [3:0]  waiting;
+  logic [3:0]  held_next;
 
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
     logic        entry_clk;
@@ -155,8 +155,8 @@ module rtu_port_cfg
   end
 
   // Head word, written at the lookup's slot
-  assign table_addr  = entry_addr[read_pointer];
-  assign table_data  = entry_data[read_pointer];
+  assign table_addr = entry_addr[read_pointer];
+  assign table_data = entry_data[read_pointer];
 
   // Oldest word without a slot
   assign table_pending       = (waiting != '0);
