@@ -394,7 +394,8 @@ high and each partition accepts one header in every cycle.
 
 A write to the forwarding table or the group table takes the slot of one
 lookup: ``hdr_ready`` is low for one cycle for each table word written to the
-partition.
+partition. A cycle in which ``hdr_ready`` is already low for lack of room
+serves as a slot, and a cycle in which ``hdr_valid`` is merely low does not.
 
 7. Egress queues
 ================
@@ -425,7 +426,8 @@ each VL, and obeys these rules.
 * A single VL can hold at least 112 descriptors while the other seven VLs are
   empty.
 * With one entry left for a VL, its bit may fall for a cycle after each
-  enqueue until the outcome is known.
+  enqueue until the outcome is known. While a VL's only room is its reserved
+  entry, its bit is high in every other cycle at most.
 
 The crossbar may withdraw or change an enqueue that has not been accepted.
 
@@ -453,7 +455,8 @@ records ``now`` when its enqueue is accepted (its arrival) and again when it
 becomes the head of its VL. The head of VL ``v`` is discarded when
 ``(now - head_stamp) mod 65536 > H`` with ``H`` non-zero, or
 ``(now - arrival) mod 65536 > L`` with ``L`` non-zero. A packet is judged when
-it is loaded into the output register. Once loaded as a transmission it leaves
+it is loaded into the output register, against the partition's registered
+``now`` of the cycle before that edge. Once loaded as a transmission it leaves
 as a transmission, however long it waits there.
 
 A descriptor becomes the head when it is enqueued into an empty VL, or when the
@@ -470,9 +473,10 @@ in the same cycle leave the new descriptor as the head, with its own data.
 ---------------
 
 ``stat_local`` holds ``cred_level`` as registered at the pins in bits 7:4, and
-the queue depth in bits 3:0. The queue depth is the number of descriptors held
-by the port, all VLs together, divided by 8 and saturated at 15. It follows
-the queue within 3 cycles.
+the queue depth in bits 3:0. The queue depth is the number of descriptors
+stored in the port's queues, all VLs together, divided by 8 and saturated at
+15. A descriptor in the output register, or accepted and not yet stored, is
+not counted. The depth follows the queue within 3 cycles.
 
 8. Status exchange
 ==================
