@@ -18,11 +18,15 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/5_1_global_route.odb flow/lib/route.tcl
 $(BUILD)/%/6_final.odb: $(BUILD)/%/5_route.odb flow/lib/finish.tcl flow/lib/timing.tcl
 	$(call layout,$*,finish)
 
+# Repair on the extraction, which also writes final.odb, final.def and final.v
+$(BUILD)/%/7_eco.odb: $(BUILD)/%/6_final.odb flow/lib/eco.tcl flow/lib/timing.tcl
+	$(call layout,$*,eco)
+
 # -----------------------------------------------------------------------------
 # GDS: the routed DEF with the cells' layouts
 # -----------------------------------------------------------------------------
 # The SRAMs have no layout in the kit and stay empty cells.
-$(BUILD)/%/final.gds: $(BUILD)/%/6_final.odb flow/lib/merge_gds.py flow/lib/view_list.tcl
+$(BUILD)/%/final.gds: $(BUILD)/%/7_eco.odb flow/lib/merge_gds.py flow/lib/view_list.tcl
 	klayout -zz -rd design=$(REAL_BUILD)/$*/final.def -rd out=$(REAL_BUILD)/$*/final.gds \
 	    -rd tech=$(REAL_BUILD)/platform/KLayout/asap7.lyt \
 	    -rd lefs="$$($(VIEW_LIST) lef)" -rd gds="$$($(VIEW_LIST) gds)" -rd empty='fake.*' \
@@ -34,10 +38,10 @@ $(BUILD)/%/final.gds: $(BUILD)/%/6_final.odb flow/lib/merge_gds.py flow/lib/view
 # -----------------------------------------------------------------------------
 ROUTED_VIEWS := $(BUILD)/rtu_port/routed_views/rtu_port.lef
 
-$(ROUTED_VIEWS): $(BUILD)/rtu_port/6_final.odb flow/lib/views.tcl constraints/rtu_port_func.sdc
-	$(call layout,rtu_port,views,STAGE=6_final CORNER=SS)
-	$(call layout,rtu_port,views,STAGE=6_final CORNER=TT)
-	$(call layout,rtu_port,views,STAGE=6_final CORNER=FF)
+$(ROUTED_VIEWS): $(BUILD)/rtu_port/7_eco.odb flow/lib/views.tcl constraints/rtu_port_func.sdc
+	$(call layout,rtu_port,views,STAGE=7_eco CORNER=SS)
+	$(call layout,rtu_port,views,STAGE=7_eco CORNER=TT)
+	$(call layout,rtu_port,views,STAGE=7_eco CORNER=FF)
 
 .PHONY: rtu_port-routed-views
 rtu_port-routed-views: $(ROUTED_VIEWS)
@@ -45,8 +49,9 @@ rtu_port-routed-views: $(ROUTED_VIEWS)
 # -----------------------------------------------------------------------------
 # Per-level targets
 # -----------------------------------------------------------------------------
-.PHONY: $(foreach level,$(BACKEND_LEVELS),$(level)-global-route $(level)-route $(level)-finish $(level)-gds)
+.PHONY: $(foreach level,$(BACKEND_LEVELS),$(level)-global-route $(level)-route $(level)-finish $(level)-eco $(level)-gds)
 $(foreach level,$(BACKEND_LEVELS),$(eval $(level)-global-route: $(BUILD)/$(level)/5_1_global_route.odb))
 $(foreach level,$(BACKEND_LEVELS),$(eval $(level)-route:        $(BUILD)/$(level)/5_route.odb))
 $(foreach level,$(BACKEND_LEVELS),$(eval $(level)-finish:       $(BUILD)/$(level)/6_final.odb))
+$(foreach level,$(BACKEND_LEVELS),$(eval $(level)-eco:          $(BUILD)/$(level)/7_eco.odb))
 $(foreach level,$(BACKEND_LEVELS),$(eval $(level)-gds:          $(BUILD)/$(level)/final.gds))

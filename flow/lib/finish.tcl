@@ -1,5 +1,5 @@
 # =============================================================================
-# finish.tcl : fill, extraction and final timing
+# finish.tcl : fill, extraction and timing of the routed layout
 # =============================================================================
 
 set corners {SS FF}
@@ -17,14 +17,7 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-# -----------------------------------------------------------------------------
-# Final views
-# -----------------------------------------------------------------------------
-# Written ahead of extraction, which drops the router's patches
 save_stage 6_final
-write_db  $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog -remove_cells [concat TAPCELL* $fill_cells] $build_dir/final.v
 
 # -----------------------------------------------------------------------------
 # Extraction and timing

@@ -6,7 +6,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-# STAGE names a routed database (6_final) for the hand-off views. Its own
+# STAGE names a routed database (7_eco) for the hand-off views. Its own
 # extraction and the built tree then time them, and they go to routed_views.
 set stage  [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "3_place"}]
 set spef   $build_dir/$stage.spef
