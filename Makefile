@@ -47,3 +47,13 @@ floorplan-check-case: $(BUILD)/rtu_port/3_place.odb
 	$(call floorplan_check,rtu_port,CHECK_SETTINGS=$(CURDIR)/tests/cases/floorplan_port_layers.tcl \
 	    CHECK_REPORT=$(REAL_BUILD)/rtu_port/reports/floorplan_check_case.txt,floorplan_check_case); \
 	    test $$status -ne 0 && echo "floorplan check: the bad case is refused"
+
+.PHONY: ci-vt-report
+ci-vt-report: vt-report vt-report-case
+
+# -----------------------------------------------------------------------------
+# Continuous integration: every landing
+# -----------------------------------------------------------------------------
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# =============================================================================
+# ci.sh : checks run on every landing
+# =============================================================================
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name: $*"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: pass ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name: FAIL ($((SECONDS - start)) s)"
+    fi
+}
+
+# A --only run ends in PARTIAL when every check it ran passed
+signoff_only() {
+    local config=$1
+    local checks=$2
+    local log=build/ci/$(basename "$config" .toml).$checks.log
+    mkdir -p build/ci
+    signoff run "$config" --only "$checks" 2>&1 | tee "$log"
+    grep -q "^SIGNOFF PARTIAL" "$log"
+}
+
+# -----------------------------------------------------------------------------
+# Function: lock, design files, testbench, mutants
+# -----------------------------------------------------------------------------
+step top-function     signoff_only signoff/rtu_top.toml lock,design,bench,mutants
+step port-function    signoff_only signoff/rtu_port.toml lock,design,bench,mutants
+
+# -----------------------------------------------------------------------------
+# Layout: partition through global placement, equivalence, early checks
+# -----------------------------------------------------------------------------
+step port-flow        make ci-flow
+step early            make ci-early
+step floorplan-check  make ci-floorplan-check
+step vt-report        make ci-vt-report
+
+echo
+if [ "$failed" -gt 0 ]; then
+    echo "failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
