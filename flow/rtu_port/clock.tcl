@@ -38,13 +38,15 @@ clock_tree_synthesis \
 # SRAM clock pins on the register tree
 # -----------------------------------------------------------------------------
 # The SRAMs' 50 ps hold and 218 ps read are the tight ends of their paths,
-# while their inputs keep over 100 ps of setup slack. Each SRAM therefore gets
+# while their inputs keep over 60 ps of setup slack. Each SRAM therefore gets
 # a buffer of its own, fed from the ungated tree net that brings it closest to
-# 30 ps ahead of the registers' mean arrival, nearer nets winning a tie.
-set sram_lead     30.0
-set sram_buffer   BUFx6f_ASAP7_75t_L
-set buffer_delay  55.0
-set ps_per_um     0.3
+# 30 ps ahead of the registers' mean arrival, nearer nets winning a tie. The
+# buffer with the SRAM's 25 fF clock pin adds about 55 ps to its feed.
+set sram_lead       30.0
+set sram_buffer     BUFx6f_ASAP7_75t_L
+set buffer_delay    55.0
+set ps_per_um       0.3
+set distance_weight 0.5
 
 proc ungated {net} {
     while {[llength [$net getBTerms]] == 0} {
@@ -58,11 +60,6 @@ proc ungated {net} {
         set net [[$driver findITerm A] getNet]
     }
     return 1
-}
-
-proc pin_location {iterm} {
-    set box [$iterm getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
 estimate_parasitics -placement
@@ -86,13 +83,15 @@ foreach inst [$db_block getInsts] {
 
 set dbu [$db_block getDbUnitsPerMicron]
 foreach pin $sram_clocks {
-    lassign [pin_location $pin] px py
+    set box [$pin getBBox]
+    set px  [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py  [expr {([$box yMin] + [$box yMax]) / 2}]
     set best Inf
     foreach feed $feeds {
         lassign $feed net arrival fx fy
         set distance [expr {double(abs($fx - $px) + abs($fy - $py)) / $dbu}]
         set cost [expr {abs($arrival + $buffer_delay + $ps_per_um * $distance - $target)
-                        + 0.5 * $distance}]
+                        + $distance_weight * $distance}]
         if {$cost < $best} {
             set best $cost
             set chosen $feed
