@@ -10,14 +10,25 @@ package rtu_model_pkg;
   // ---------------------------------------------------------------------------
   int unsigned error_count       = 0;
   int unsigned error_print_limit = 60;
+  int unsigned repeat_limit      = 3;
   longint      current_edge      = 0;
 
+  int unsigned kind_count [string];
+
+  // Errors of one kind, told apart by their text without numbers, are
+  // printed a few times each so that one fault does not hide another.
   function automatic void fail(string message);
+    string kind;
+    kind = "";
+    for (int i = 0; i < message.len(); i++)
+      if (message[i] < "0" || message[i] > "9")
+        kind = {kind, string'(message[i])};
     error_count++;
-    if (error_count <= error_print_limit)
+    if (!kind_count.exists(kind))
+      kind_count[kind] = 0;
+    kind_count[kind]++;
+    if (error_count <= error_print_limit && kind_count[kind] <= repeat_limit)
       $display("ERROR edge %0d: %s", current_edge, message);
-    if (error_count == error_print_limit)
-      $display("ERROR edge %0d: further errors are counted, not printed", current_edge);
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -590,6 +601,10 @@ package rtu_model_pkg;
       rtu_hypothesis hypothesis;
       settings = cfg;
       unit     = 0;
+      foreach (decided[p]) begin
+        decided[p] = 0;
+        taken[p]   = 0;
+      end
       for (int h = 0; h < count; h++) begin
         hypothesis = new(h);
         hypotheses.push_back(hypothesis);
