@@ -539,7 +539,7 @@ package rtu_model_pkg;
           busy = 1;
       end
       damp_ring[t % 16] = damp;
-      foreach (choice_ring[0][port])
+      for (int port = 0; port < 64; port++)
         choice_ring[t % 16][port] = 0;
     endfunction
 
@@ -1019,7 +1019,7 @@ package rtu_model_pkg;
       packet = queue[v][0];
       if (packet.desc != desc) begin
         found = 0;
-        foreach (queue[v][i])
+        for (int i = 0; i < queue[v].size(); i++)
           if (queue[v][i].desc == desc)
             found = 1;
         fail($sformatf("port %0d: tx offers VL %0d desc %08h, expected head %08h (%s)", port, v, desc,

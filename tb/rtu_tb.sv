@@ -3,11 +3,11 @@
 // =============================================================================
 module rtu_tb;
 
-  import rtu_pkg::*;
-  import rtu_model_pkg::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import rtu_pkg::*;
+  import rtu_model_pkg::*;
 
   // ---------------------------------------------------------------------------
   // Design under test
@@ -351,7 +351,6 @@ module rtu_tb;
   // edge are read, the model takes the transfers of the coming edge, and the
   // inputs for it are driven.
   event   stepped;
-  longint trace_from;
   bit     stepping;
 
   always @(negedge core_clk)
@@ -368,10 +367,6 @@ module rtu_tb;
       take_transfers(edge_index);
       decisions.edge_step(edge_index, stat_w_in, stat_e_in, stat_e_out[63:0]);
       drive_credit();
-      if (trace_from > 0 && edge_index >= trace_from && edge_index < trace_from + 300)
-        $display("TRACE %0d enq_ready %b valid %b vl %0d stored %0d held %0d tx_valid %b tx_ready %b", edge_index,
-                 enq_ready[7:0], enq_valid[0], enq_vl[2:0], egress[0].stored(), egress[0].held_valid, tx_valid[0],
-                 tx_ready[0]);
       ->stepped;
     end
 
@@ -509,10 +504,13 @@ module rtu_tb;
                          east_sent[(t - 2) % 16][64*(k-1) +: 64]));
     end
 
-    if (slot_counting)
+    if (slot_counting) begin
       for (int p = 0; p < 8; p++)
         if (hdr_ready[p] !== 1'b1)
           slot_low[p]++;
+      if (cfg_ready !== 1'b1)
+        fail("cfg_ready low with every decision FIFO open");
+    end
     if (measuring && hdr_ready !== 8'hFF)
       window_hdr_low = 1;
     if (cfg_ready !== 1'b1)
@@ -851,7 +849,7 @@ module rtu_tb;
       run(1);
     logging = 0;
     found = 0;
-    foreach (log_accept[probe][i])
+    for (int i = 0; i < log_accept[probe].size(); i++)
       if (!found && log_accept[probe][i] > x0 && log_port[probe][i] != log_port[probe][0]) begin
         found = 1;
         loop  = int'(log_accept[probe][i] + 4 - (x0 + 6));
@@ -1219,6 +1217,20 @@ module rtu_tb;
     wait_decisions(1500);
     header_gap[3] = 0;
 
+    // A counter held near the threshold, so that each decay pulse shows
+    limiter_setup(1, 2, 15, 12, 8);
+    header_gap[1] = 60;
+    header_gap[3] = 70;
+    for (int i = 0; i < 300; i++) begin
+      push_header(1, 16'd241);
+      push_header(3, 16'd240);
+    end
+    wait_decisions(3000);
+    header_gap[1] = 0;
+    header_gap[3] = 0;
+    if (decisions.live_count() > 4)
+      fail($sformatf("bench: %0d decay phases still fit after the decay run", decisions.live_count()));
+
     // Several partitions choosing A in one cycle: each counts
     limiter_setup(6, 0, 15, 12, 8);
     for (int burst = 1; burst <= 7; burst++) begin
@@ -1391,8 +1403,8 @@ module rtu_tb;
     // Lifetime limit alone
     cfg_limits(4'h5, 8'h02, 1, 1, 20);
     // Both, on every VL
-    cfg_limits(4'h4, 8'h04, 0, 8, 4);
-    cfg_limits(4'h5, 8'h04, 0, 8, 12);
+    cfg_limits(4'h4, 8'h04, 5, 8, 4);
+    cfg_limits(4'h5, 8'h04, 3, 8, 12);
     // Maximum values
     cfg_limits(4'h4, 8'h10, 0, 8, 65535);
     cfg_limits(4'h5, 8'h10, 0, 8, 65535);
@@ -1626,8 +1638,6 @@ module rtu_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    if (!$value$plusargs("trace=%d", trace_from))
-      trace_from = 0;
     if ($value$plusargs("errors=%d", repeat_limit))
       error_print_limit = repeat_limit * 20;
     if (!$value$plusargs("period_ns=%f", period_ns))
