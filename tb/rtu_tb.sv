@@ -937,7 +937,7 @@ module rtu_tb;
     // Again with the source's decisions held back for the whole stretch
     dec_percent[0] = 0;
     for (int i = 0; i < 5; i++)
-      push_header(0, 16'd400);
+      push_header(0, 16'd401);
     run(20);
     for (int q = 1; q < 8; q++)
       loop_round(0, q, 401, 402, worst);
@@ -945,7 +945,7 @@ module rtu_tb;
     drain(500);
     dec_percent[1] = 0;
     for (int i = 0; i < 5; i++)
-      push_header(1, 16'd400);
+      push_header(1, 16'd401);
     run(20);
     loop_round(1, 0, 401, 402, worst);
     drain(500);
@@ -961,7 +961,7 @@ module rtu_tb;
         push_header(p, 16'(random.range(low, high)));
   endtask
 
-  // R8: dropped decisions must not count.  Port A is port 0, which a
+  // Decisions with dec_drop must not count.  Port A is port 0, which a
   // dropped decision also carries on dec_port.
   task automatic dropped_choices(int probe, int invalid_dlid, int dlid_ab, int static_a);
     ring_mode = 0;
@@ -994,7 +994,6 @@ module rtu_tb;
 
   task automatic test_tables();
     logic [63:0] value;
-    logic [63:0] old_row;
 
     core_reset(12, 0);
     random_ring();
@@ -1085,7 +1084,6 @@ module rtu_tb;
     wait_decisions(600);
 
     // Lookups against rows and words that are being rewritten
-    old_row = 0;
     for (int round = 0; round < 6; round++) begin
       for (int i = 0; i < 60; i++) begin
         push_header(2, 16'(48 + i % 4));
@@ -1118,7 +1116,7 @@ module rtu_tb;
     lookups_everywhere(40, 0, 127);
     wait_decisions(600);
 
-    // R8 with an invalid entry whose port field is port 0
+    // Dropped decisions, with an invalid entry whose port field is port 0
     cfg_row(8'hFF, 60, {lft_invalid(0), lft_invalid(0), lft_adaptive(0, 60), lft_static(0)});
     cfg_header(4'h2, 8'hFF, 60);
     cfg_push(0, {candidate(1, 0), candidate(2, 0), candidate(9, 1), candidate(0, 1)});
@@ -1345,7 +1343,7 @@ module rtu_tb;
           fail($sformatf("port %0d: VL %0d sent only %0d packets beside a stopped VL", p, v, egress[p].sent_vl[v]));
     end
 
-    // Review case: a stopped VL holds most entries, another VL enqueues with tx_ready low
+    // A stopped VL holds most entries, another VL enqueues with tx_ready low
     for (int p = 0; p < 8; p++) begin
       tx_percent[p] = 0;
       enq_hold[p]   = 1;
@@ -1605,7 +1603,7 @@ module rtu_tb;
     cfg_gap = 30;
 
     // Table rewrites under traffic, limiter off
-    for (int i = 0; i < 12; i++) begin
+    for (int i = 0; i < 20; i++) begin
       cfg_random_rows(8'(random.next()), random.range(0, 60), 3, 32);
       cfg_random_groups(8'(random.next()), random.range(0, 28), 3, 80);
       run(100);
@@ -1626,7 +1624,7 @@ module rtu_tb;
       enq_gap[p]      = 20;
       cred_change[p]  = 4;
     end
-    run(1000);
+    run(2000);
     drain(4000);
   endtask
 
