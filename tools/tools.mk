@@ -5,6 +5,7 @@
 SYNTHESIS_TOOL   := gatesyn
 LAYOUT_TOOL      := laypnr
 EQUIVALENCE_TOOL := eqcheck
+SIMULATION_TOOL  := poppy
 
 # Both tools refuse some paths through the build symlink
 REAL_BUILD = $(realpath $(BUILD))
@@ -62,3 +63,11 @@ define equivalence
 	    > $(BUILD)/$(1)/equivalence/job.yaml
 	cd $(REAL_BUILD)/$(1)/equivalence && $(EQUIVALENCE_TOOL) --config job.yaml
 endef
+
+# -----------------------------------------------------------------------------
+# Simulation: $(call simulate,FILE_LIST,TOP,LOG)
+# -----------------------------------------------------------------------------
+# Four-state from X, cells without their specify blocks, on four threads.
+# The status is the run's, non-zero on $error.
+simulate = $(SIMULATION_TOOL) sim -f $(1) --top $(2) --seed 1 -nospecify --threads 4 \
+    --timescale 1ns/1ps > $(3) 2>&1
