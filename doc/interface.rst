@@ -599,6 +599,13 @@ that follow have it low. A packet ends at the next header. ``cfg_ready`` is
 registered. It is low while the decoder is in reset and while table writes
 back up, and otherwise high, so one word is taken in every cycle.
 
+A partition holds only a few table writes that wait for their lookup slots,
+and a group word's slot comes later in the lookup pipeline than an LFT row's.
+Over a run of configuration words with every decision FIFO open,
+``cfg_ready`` is therefore low for at most two cycles for each group word in
+the run, plus eight cycles. LFT rows and the other targets are taken at one
+word in every cycle.
+
 The packet header holds the fields below.
 
 .. list-table::
