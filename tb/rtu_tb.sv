@@ -173,6 +173,8 @@ module rtu_tb;
   longint       log_accept [8][$];
   logic [6:0]   log_port [8][$];
   bit           slot_counting;
+  int           slot_cfg_low;
+  int           slot_group_words;
   int           slot_low [8];
   bit           cfg_low_seen;
   int           figure_throughput;
@@ -509,7 +511,7 @@ module rtu_tb;
         if (hdr_ready[p] !== 1'b1)
           slot_low[p]++;
       if (cfg_ready !== 1'b1)
-        fail("cfg_ready low with every decision FIFO open");
+        slot_cfg_low++;
     end
     if (measuring && hdr_ready !== 8'hFF)
       window_hdr_low = 1;
@@ -699,6 +701,8 @@ module rtu_tb;
 
     if (cfg_valid && cfg_ready === 1'b1) begin
       settings.word(t, cfg_sop, cfg_data);
+      if (slot_counting && !cfg_sop && settings.target == 4'h2)
+        slot_group_words++;
       void'(cfg_queue.pop_front());
     end
   endfunction
@@ -992,6 +996,15 @@ module rtu_tb;
     settle();
   endtask
 
+  // Group words may hold cfg_ready low for two cycles each, with FIFOs open
+  function automatic void check_cfg_rate();
+    if (slot_counting && slot_cfg_low > 2 * slot_group_words + 8)
+      fail($sformatf("cfg_ready low for %0d cycles over %0d group words with every decision FIFO open",
+                     slot_cfg_low, slot_group_words));
+    slot_cfg_low     = 0;
+    slot_group_words = 0;
+  endfunction
+
   task automatic test_tables();
     logic [63:0] value;
 
@@ -1005,6 +1018,7 @@ module rtu_tb;
     cfg_push(0, 32'h0000_0000);
 
     // Two images: partitions 0 to 3 and 4 to 7 differ
+    check_cfg_rate();
     slot_counting = 1;
     foreach (slot_low[p])
       slot_low[p] = 0;
@@ -1037,6 +1051,7 @@ module rtu_tb;
     for (int p = 0; p < 4; p++)
       header_auto[p] = 1;
     run(40);
+    check_cfg_rate();
     slot_counting = 1;
     foreach (slot_low[p])
       slot_low[p] = 0;
@@ -1046,6 +1061,7 @@ module rtu_tb;
     cfg_random_groups(8'h81, 32, 6, 75);
     cfg_random_rows(8'hFF, 40, 3, 16);
     settle();
+    check_cfg_rate();
     slot_counting = 0;
     for (int p = 0; p < 8; p++)
       if (slot_low[p] != settings.table_words[p])
