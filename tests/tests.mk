@@ -1,0 +1,63 @@
+# =============================================================================
+# tests.mk : scan shift simulations of both levels
+# =============================================================================
+
+FLOW_HOME    ?= /opt/orfs/flow
+SIM_DIR      := $(BUILD)/sim
+CELL_DIR     := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS  := $(sort $(wildcard $(CELL_DIR)/asap7sc7p5t_*.v))
+MACRO_MODELS := $(sort $(wildcard macros/*.v))
+
+NETLIST_MODELS = $(CELL_MODELS) $(SIM_DIR)/lvt_aliases.v $(MACRO_MODELS)
+
+# The top holds the routed partition when there is one
+PORT_NETLISTS := $(BUILD)/rtu_port/3_place.v $(wildcard $(BUILD)/rtu_port/final.v)
+PORT_INSIDE    = $(lastword $(PORT_NETLISTS))
+TOP_NETLIST   := $(BUILD)/rtu_top/3_place.v
+NETLIST_DBS   := $(BUILD)/rtu_port/3_place.odb $(BUILD)/rtu_top/3_place.odb
+
+SCAN_BENCH  := tests/scan/scan_chain_check.sv
+
+$(SIM_DIR)/lvt_aliases.v: tests/sim/lvt_aliases.py
+	mkdir -p $(SIM_DIR)
+	python3 tests/sim/lvt_aliases.py $@ $(CELL_MODELS)
+
+# $(call simulation,NAME,TOP,FILES) runs one simulation in build/sim, prints
+# the testbench's own lines and fails as the run fails. A run that stops
+# before the testbench prints shows the end of its log instead.
+simulation = { printf '%s\n' $(abspath $(3)) > $(SIM_DIR)/$(1).f; \
+    $(call simulate,$(SIM_DIR)/$(1).f,$(2),$(SIM_DIR)/$(1).log); result=$$?; \
+    grep -E '(scan|reset): ' $(SIM_DIR)/$(1).log || tail -5 $(SIM_DIR)/$(1).log; \
+    test $$result -eq 0; }
+
+# -----------------------------------------------------------------------------
+# Scan shift
+# -----------------------------------------------------------------------------
+# $(call scan_netlist,NAME,BENCH,NETLISTS) also holds the lengths and
+# inversions found by the shift to those traced through the netlists
+scan_netlist = { $(call simulation,$(1),$(2),$(NETLIST_MODELS) $(3) $(SCAN_BENCH) tests/scan/$(2).sv) \
+    && python3 tests/scan/scan_chains.py compare $(SIM_DIR)/$(1).log $(3); }
+
+.PHONY: scan-sim scan-sim-case
+scan-sim: $(SIM_DIR)/lvt_aliases.v $(NETLIST_DBS)
+	status=0; \
+	$(foreach netlist,$(PORT_NETLISTS), \
+	    echo "=== scan: rtu_port $(netlist)"; \
+	    $(call scan_netlist,scan_port_$(basename $(notdir $(netlist))),scan_port_tb,$(netlist)) || status=1;) \
+	echo "=== scan: rtu_top $(TOP_NETLIST) with $(PORT_INSIDE)"; \
+	$(call scan_netlist,scan_top,scan_top_tb,$(TOP_NETLIST) $(PORT_INSIDE)) || status=1; \
+	exit $$status
+
+# A chain cut in the middle, in the partition and in the top's tick_clk
+# chain, must fail the shift
+scan-sim-case: $(SIM_DIR)/lvt_aliases.v $(NETLIST_DBS)
+	mkdir -p $(SIM_DIR)/cases
+	python3 tests/scan/scan_chains.py cut $(BUILD)/rtu_port/3_place.v $(SIM_DIR)/cases/rtu_port_cut.v 5
+	python3 tests/scan/scan_chains.py cut $(TOP_NETLIST) $(SIM_DIR)/cases/rtu_top_cut.v 72
+	! $(call simulation,scan_case_port,scan_port_tb,$(NETLIST_MODELS) \
+	    $(SIM_DIR)/cases/rtu_port_cut.v $(SCAN_BENCH) tests/scan/scan_port_tb.sv)
+	grep -q 'chain 5 passes no step' $(SIM_DIR)/scan_case_port.log
+	! $(call simulation,scan_case_top,scan_top_tb,$(NETLIST_MODELS) \
+	    $(SIM_DIR)/cases/rtu_top_cut.v $(PORT_INSIDE) $(SCAN_BENCH) tests/scan/scan_top_tb.sv)
+	grep -q 'chain 72 passes no step' $(SIM_DIR)/scan_case_top.log
+	@echo "scan: both cut chains are refused"
