@@ -1,5 +1,5 @@
 # =============================================================================
-# tests.mk : scan shift simulations of both levels
+# tests.mk : scan shift and reset simulations of both levels
 # =============================================================================
 
 FLOW_HOME    ?= /opt/orfs/flow
@@ -8,7 +8,9 @@ CELL_DIR     := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODELS  := $(sort $(wildcard $(CELL_DIR)/asap7sc7p5t_*.v))
 MACRO_MODELS := $(sort $(wildcard macros/*.v))
 
-NETLIST_MODELS = $(CELL_MODELS) $(SIM_DIR)/lvt_aliases.v $(MACRO_MODELS)
+# The RTL instantiates the clock gate cell, whose model is with the flops
+RTL_MODELS     := $(wildcard $(CELL_DIR)/*_SEQ_RVT_*.v) $(MACRO_MODELS)
+NETLIST_MODELS  = $(CELL_MODELS) $(SIM_DIR)/lvt_aliases.v $(MACRO_MODELS)
 
 # The top holds the routed partition when there is one
 PORT_NETLISTS := $(BUILD)/rtu_port/3_place.v $(wildcard $(BUILD)/rtu_port/final.v)
@@ -17,6 +19,7 @@ TOP_NETLIST   := $(BUILD)/rtu_top/3_place.v
 NETLIST_DBS   := $(BUILD)/rtu_port/3_place.odb $(BUILD)/rtu_top/3_place.odb
 
 SCAN_BENCH  := tests/scan/scan_chain_check.sv
+RESET_BENCH := tests/reset/reset_check_pkg.sv
 
 $(SIM_DIR)/lvt_aliases.v: tests/sim/lvt_aliases.py
 	mkdir -p $(SIM_DIR)
@@ -61,3 +64,36 @@ scan-sim-case: $(SIM_DIR)/lvt_aliases.v $(NETLIST_DBS)
 	    $(SIM_DIR)/cases/rtu_top_cut.v $(PORT_INSIDE) $(SCAN_BENCH) tests/scan/scan_top_tb.sv)
 	grep -q 'chain 72 passes no step' $(SIM_DIR)/scan_case_top.log
 	@echo "scan: both cut chains are refused"
+
+# -----------------------------------------------------------------------------
+# Reset
+# -----------------------------------------------------------------------------
+.PHONY: reset-sim reset-sim-case
+reset-sim: $(SIM_DIR)/lvt_aliases.v $(NETLIST_DBS)
+	status=0; \
+	echo "=== reset: rtu_port RTL"; \
+	$(call simulation,reset_port_rtl,reset_port_tb,$(RTL_MODELS) $(PORT_RTL) \
+	    $(RESET_BENCH) tests/reset/reset_port_tb.sv) || status=1; \
+	$(foreach netlist,$(PORT_NETLISTS), \
+	    echo "=== reset: rtu_port $(netlist)"; \
+	    $(call simulation,reset_port_$(basename $(notdir $(netlist))),reset_port_tb,$(NETLIST_MODELS) \
+	        $(netlist) $(RESET_BENCH) tests/reset/reset_port_tb.sv) || status=1;) \
+	echo "=== reset: rtu_top RTL"; \
+	$(call simulation,reset_top_rtl,reset_top_tb,$(RTL_MODELS) $(TOP_RTL) \
+	    $(RESET_BENCH) tests/reset/reset_top_tb.sv) || status=1; \
+	echo "=== reset: rtu_top $(TOP_NETLIST) with $(PORT_INSIDE)"; \
+	$(call simulation,reset_top,reset_top_tb,$(NETLIST_MODELS) $(TOP_NETLIST) $(PORT_INSIDE) \
+	    $(RESET_BENCH) tests/reset/reset_top_tb.sv) || status=1; \
+	exit $$status
+
+# The partition's hdr_ready register without its reset must fail
+reset-sim-case: $(SIM_DIR)/lvt_aliases.v $(NETLIST_DBS)
+	mkdir -p $(SIM_DIR)/cases
+	python3 tests/reset/reset_cut.py $(BUILD)/rtu_port/3_place.v $(SIM_DIR)/cases/rtu_port_unreset.v hdr_ready
+	! $(call simulation,reset_case_port,reset_port_tb,$(NETLIST_MODELS) \
+	    $(SIM_DIR)/cases/rtu_port_unreset.v $(RESET_BENCH) tests/reset/reset_port_tb.sv)
+	grep -q 'hdr_ready unknown' $(SIM_DIR)/reset_case_port.log
+	@echo "reset: the unreset register is refused"
+
+.PHONY: ci-sim
+ci-sim: scan-sim scan-sim-case reset-sim reset-sim-case
