@@ -57,10 +57,21 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 12,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=tables",
+      "+test=select",
+      "+test=limiter",
+      "+test=queues",
+      "+test=aging",
+      "+test=wrap",
+      "+test=resets",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=select +seed=2",
+      "+test=queues +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

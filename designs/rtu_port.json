@@ -47,8 +47,20 @@
     "instance": "dut.u_port_0",
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=tables",
+      "+test=select",
+      "+test=limiter",
+      "+test=queues",
+      "+test=aging",
+      "+test=wrap",
+      "+test=resets",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=select +seed=2",
+      "+test=queues +seed=2"
+    ],
+    "seconds": 12
   },
   "spec": "doc/interface.rst",
   "model": "tb/rtu_model_pkg.sv",

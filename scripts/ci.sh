@@ -47,6 +47,7 @@ step port-flow        make ci-flow
 step early            make ci-early
 step floorplan-check  make ci-floorplan-check
 step vt-report        make ci-vt-report
+step scan-reset-sim   make ci-sim
 
 echo
 if [ "$failed" -gt 0 ]; then
