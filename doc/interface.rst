@@ -70,7 +70,9 @@ configuration words inside the unit are lost.
 
 While the core logic is in reset, ``hdr_ready``, ``enq_ready``, ``cfg_ready``,
 ``dec_valid``, ``tx_valid`` and ``choice_valid`` are low and ``stat_w_out``
-and ``stat_e_out`` are zero. No port accepts a transfer. The ready outputs
+and ``stat_e_out`` are zero. These values are reached within 6 cycles after
+``core_rst_n`` falls, and the outputs are undefined before the first reset
+has reached them. No port accepts a transfer. The ready outputs
 rise within 8 cycles after the synchronized reset ends, and a transfer
 offered in the first cycle in which a ready output is high is accepted.
 

@@ -366,7 +366,9 @@ module rtu_tb;
       if (checks_on && core_low < 6)
         observe_loads(edge_index);
       choose_inputs(edge_index);
-      take_transfers(edge_index);
+      // Outputs are undefined until the first reset has reached them
+      if (checks_on || core_low == 0)
+        take_transfers(edge_index);
       decisions.edge_step(edge_index, stat_w_in, stat_e_in, stat_e_out[63:0]);
       drive_credit();
       ->stepped;
