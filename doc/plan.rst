@@ -577,6 +577,25 @@ nearest to 22,000. If all values fall short, it stays at 4 and the planned
 size is corrected, not padded. The planned sizes are tracked by the project's
 own cell count.
 
+The first synthesis at ``CANDIDATES`` = 4 gave the counts below, which every
+smaller value can only lower. ``CANDIDATES`` therefore stays at 4, and the
+corrected planned sizes are those counts. The locked cell limits are unchanged.
+
+================  ===============  ==========  ===============================
+Level             Logic cells      Flops       Estimate it replaces
+================  ===============  ==========  ===============================
+``rtu_port``      12,535           4,031       22,000 cells, 3,200 flops
+``rtu_top`` own   14,335           4,098       12,000 cells, 3,600 flops
+Unit              114,615          36,346      188,000 cells, 29,200 flops
+================  ===============  ==========  ===============================
+
+The partition is smaller than estimated because its wide state sits in the
+six SRAMs and the candidate multiplexers are four 64-to-1 selections of one
+byte each. It holds more flops than estimated because every input is
+registered at the pins (594 flops) and the table-write queue holds eight
+64-bit writes. The top is larger than estimated because the merged status is
+kept in four column copies of 512 bits each.
+
 12. Risks
 =========
 
