@@ -439,9 +439,15 @@ The crossbar may withdraw or change an enqueue that has not been accepted.
 The partition offers one packet at a time on ``tx_*`` from an output register.
 ``tx_ready`` takes it in the cycle of the transfer, and the next packet can be
 offered right after that edge. Discards are offered ahead of transmissions.
-Among the VLs that have a transmission ready, the arbiter serves in round-robin
-order. A VL is ready to transmit when its queue is not empty and its
+A VL is ready to transmit when its queue is not empty and its
 ``cred_vl_ready`` bit, as registered at the pins, is high.
+
+The arbiter serves in round-robin order. It keeps the VL of the last packet
+loaded into the output register, whether a discard or a transmission. The next
+packet comes from the lowest VL above that one that has a packet to offer, or,
+if there is none, from the lowest VL that has one. After reset the search
+starts at VL 0. Discards are chosen in the same way among the VLs whose head
+has expired, and a transmission is chosen only when no head has expired.
 
 ``cred_vl_ready[v]`` is a permission with a skid of two packets. After the
 bit falls, the partition offers at most two more transmissions of VL ``v``
