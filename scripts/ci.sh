@@ -24,14 +24,16 @@ step() {
     fi
 }
 
-# A --only run ends in PARTIAL when every check it ran passed
+# A --only run ends in PARTIAL, with exit 0, when every check it ran passed
+# or is listed in signoff/pending
 signoff_only() {
     local config=$1
     local checks=$2
     local log=build/ci/$(basename "$config" .toml).$checks.log
     mkdir -p build/ci
-    signoff run "$config" --only "$checks" 2>&1 | tee "$log"
-    grep -q "^SIGNOFF PARTIAL" "$log"
+    signoff run "$config" --only "$checks" --out "build/signoff/ci-$(basename "$config" .toml)" 2>&1 | tee "$log"
+    local status=${PIPESTATUS[0]}
+    [ "$status" -eq 0 ] && grep -q "^SIGNOFF PARTIAL" "$log"
 }
 
 # -----------------------------------------------------------------------------
