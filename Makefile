@@ -11,6 +11,7 @@ all: rtu_port-place
 include tools/tools.mk
 include flow/flow.mk
 include flow/backend.mk
+include flow/top.mk
 include tests/tests.mk
 
 # -----------------------------------------------------------------------------

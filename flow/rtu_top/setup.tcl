@@ -2,8 +2,14 @@
 # setup.tcl : routing unit top settings
 # =============================================================================
 
-# Hardened partition views, one Liberty file a corner
-set views_dir  [file normalize [file join $build_dir .. rtu_port views]]
+# Hardened partition views, one Liberty file a corner. Placement reads the
+# placed views, so that the top can be placed before the partition is
+# routed. The clock tree and later stages are given the routed views
+# (PORT_VIEWS), because only these carry the partition's own clock tree.
+set views_dir [file normalize [file join $build_dir .. rtu_port views]]
+if {[info exists ::env(PORT_VIEWS)]} {
+    set views_dir [file normalize $::env(PORT_VIEWS)]
+}
 set block_lefs [list $views_dir/rtu_port.lef]
 proc block_libraries {corner} {
     list $::views_dir/rtu_port_$corner.lib
@@ -55,3 +61,14 @@ set place_density  0.60
 # Eight core_clk chains on scan_in[71:64] and one tick_clk chain on
 # scan_in[72]; the partitions' chains pass straight to scan_in[63:0]
 set scan_specs {{core_clk 64 8} {tick_clk 72 1}}
+
+# -----------------------------------------------------------------------------
+# Fill
+# -----------------------------------------------------------------------------
+# Each threshold needs fillers of its own implant
+set fill_cells {}
+foreach vt {R L} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
