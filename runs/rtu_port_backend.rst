@@ -106,9 +106,12 @@ have little time. Run 7 swaps the 17 clock gates whose enable has under
 30 ps of slack to LVT (15 ps less setup), and the ECO stage repairs on the
 extraction.
 
-The whole sign-off run of run 7 gave these figures and verdicts.
+Two whole sign-off runs were made on run 7. The first failed
+``structure``, ``gatesim``, ``coverage``, ``mutants`` and ``record``. The
+second came after the testbench changes of the same hour and was recorded
+in ``runs/signoff.csv``. It gave these figures and verdicts.
 
-.. table:: Sign-off of run 7
+.. table:: Sign-off of run 7, second run
 
    ============================ ============================================
    Check or figure              Result
@@ -118,17 +121,14 @@ The whole sign-off run of run 7 gave these figures and verdicts.
    Router markers               0
    IR drop                      0.37% (limit 0.5%)
    Power                        36.9 mW, of which 33.7 mW in the SRAMs
-   Layout, decks, timing checks pass (placement, grid, macros, routing,
-                                drc, lvs, electrical, slack, clocks, sdc)
-   structure                    fails: 60 unread ``hdr_data`` inputs
-   gatesim                      fails on the synthesized and the final
-                                netlist alike, from edge 101 of the workload
-   coverage                     fails: 88.1% of branches (90 needed)
-   mutants                      fails: 40% of all, 65% of control (85, 70)
-   record                       fails: no row in ``runs/signoff.csv``
+   Passing checks               27, among them placement, grid, macros,
+                                routing, drc, lvs, electrical, slack,
+                                clocks, sdc, equiv, rtl, bench, gatesim,
+                                coverage and mutants
+   structure                    fails: 60 unread ``hdr_data`` inputs that
+                                no ``[[allow]]`` entry lists
    ============================ ============================================
 
-The failures left are not in the layout. The gate-level failure is the
-same on the synthesized netlist, so it lies in the RTL or the testbench and
-not in routing. Timing through the SRAMs rests on their typical views, so
-those paths are estimates.
+The failure left is not in the layout. The ``hdr_data`` bits are unread in
+the RTL, and the layout keeps their pins. Timing through the SRAMs rests on
+their typical views, so those paths are estimates.

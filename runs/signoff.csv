@@ -1,0 +1,16 @@
+name,figure,value
+rtu_port,bench_choice_loop_cycles,5
+rtu_port,bench_lookups_per_kcycle,1000
+rtu_port,bench_route_latency_cycles,6
+rtu_port,cell_area_um2,2703.16
+rtu_port,core_area_um2,10749.5
+rtu_port,die_area_um2,11664
+rtu_port,excepted_endpoints,0
+rtu_port,exceptions,2
+rtu_port,hold_slack_ns,0.00908
+rtu_port,period_ns,1.111
+rtu_port,power_mw,36.9382
+rtu_port,setup_slack_ns,0.019516
+rtu_port,synth_cells,12301
+rtu_port,timed_endpoints,17276
+rtu_port,wire_length_um,108344
