@@ -44,8 +44,12 @@ for cell in layout.each_cell():
         cell_names.add(cell.name)
         cell.clear()
 
+# A hardened block's GDS holds the kit's cells again: a cell read twice
+# replaces its first copy, where by default its shapes would be doubled.
+cell_options = pya.LoadLayoutOptions()
+cell_options.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
 for path in gds_files:
-    layout.read(path)
+    layout.read(path, cell_options)
 
 missing = []
 for name in sorted(cell_names):
