@@ -26,10 +26,13 @@ endef
 # -----------------------------------------------------------------------------
 # Layout stage: $(call layout,BLOCK,STAGE[,ENV])
 # -----------------------------------------------------------------------------
+# A level's scripts source the router's own settings from LAYOUT_HOOKS
+LAYOUT_HOOKS := $(CURDIR)/tools/hooks
+
 define layout
 	mkdir -p $(BUILD)/$(1)/logs
 	cd $(BUILD)/$(1) && $(3) BLOCK=$(1) BUILD_DIR=$(REAL_BUILD)/$(1) THREADS=$(THREADS) \
-	    PLATFORM_DIR=$(REAL_BUILD)/platform \
+	    PLATFORM_DIR=$(REAL_BUILD)/platform LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
 	    $(LAYOUT_TOOL) -exit $(CURDIR)/flow/lib/$(2).tcl > logs/$(2).log 2>&1 \
 	    || (tail -30 logs/$(2).log; exit 1)
 endef
