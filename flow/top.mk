@@ -15,7 +15,8 @@ $(BUILD)/rtu_top/4_clock.odb: $(BUILD)/rtu_top/3_place.odb flow/lib/clock.tcl \
 	$(call layout,rtu_top,clock,$(TOP_ENV))
 
 $(BUILD)/rtu_top/5_1_global_route.odb: $(BUILD)/rtu_top/4_clock.odb flow/lib/global_route.tcl \
-                                       flow/rtu_top/route.tcl $(TOP_BACKEND)
+                                       flow/rtu_top/route.tcl $(wildcard $(LAYOUT_HOOKS)/rtu_top_route.tcl) \
+                                       $(TOP_BACKEND)
 	$(call layout,rtu_top,global_route,$(TOP_ENV))
 
 $(BUILD)/rtu_top/5_route.odb: $(BUILD)/rtu_top/5_1_global_route.odb flow/lib/route.tcl
@@ -33,3 +34,31 @@ rtu_top-route:        $(BUILD)/rtu_top/5_route.odb
 rtu_top-finish:       $(BUILD)/rtu_top/6_final.odb
 rtu_top-eco:          $(BUILD)/rtu_top/7_eco.odb
 rtu_top-gds:          $(BUILD)/rtu_top/final.gds
+
+# -----------------------------------------------------------------------------
+# GDS: the top's DEF with the cells' layouts and the partition's GDS
+# -----------------------------------------------------------------------------
+# The partition's GDS is taken as it stands, because the top's sign-off needs
+# the very file that the partition's own sign-off judged. It is not made here.
+PORT_GDS := $(REAL_BUILD)/rtu_port/final.gds
+
+$(BUILD)/rtu_top/final.gds: $(BUILD)/rtu_top/7_eco.odb flow/lib/merge_gds.py flow/lib/view_list.tcl
+	test -f $(PORT_GDS)
+	klayout -zz -rd design=$(REAL_BUILD)/rtu_top/final.def -rd out=$(REAL_BUILD)/rtu_top/final.gds \
+	    -rd tech=$(REAL_BUILD)/platform/KLayout/asap7.lyt \
+	    -rd lefs="$$($(VIEW_LIST) lef) $(REAL_BUILD)/rtu_port/routed_views/rtu_port.lef" \
+	    -rd gds="$$($(VIEW_LIST) gds) $(PORT_GDS)" -rd empty='fake.*' \
+	    -r flow/lib/merge_gds.py > $(BUILD)/rtu_top/logs/gds.log 2>&1 \
+	    || (tail -20 $(BUILD)/rtu_top/logs/gds.log; exit 1)
+
+# -----------------------------------------------------------------------------
+# Partition views for the top's sign-off
+# -----------------------------------------------------------------------------
+# The top's sign-off configuration reads the partition's views from views/,
+# where placement left the placed ones. The routed Liberty views go there
+# before a sign-off run of the top; the LEF is the same file.
+.PHONY: rtu_top-signoff-views
+rtu_top-signoff-views: $(ROUTED_VIEWS)
+	cmp $(PORT_VIEWS) $(ROUTED_VIEWS)
+	cp $(foreach corner,SS TT FF,$(BUILD)/rtu_port/routed_views/rtu_port_$(corner).lib) \
+	    $(BUILD)/rtu_port/views/
