@@ -54,6 +54,27 @@ floorplan-check-case: $(BUILD)/rtu_port/3_place.odb
 ci-vt-report: vt-report vt-report-case
 
 # -----------------------------------------------------------------------------
+# Flat timing of the top with its partitions
+# -----------------------------------------------------------------------------
+# One session a mode and corner on both levels' routed netlists and
+# extractions; clock-report takes the clock figures of the functional runs
+FLAT_RUNS    := func_SS func_FF shift_SS shift_FF
+FLAT_REPORTS := $(foreach run,$(FLAT_RUNS),$(BUILD)/rtu_top/reports/flat_$(run).txt)
+
+$(BUILD)/rtu_top/reports/flat_%.txt: $(BUILD)/rtu_top/7_eco.odb $(BUILD)/rtu_port/7_eco.odb \
+                                     scripts/flat_timing.tcl constraints/rtu_top_func.sdc \
+                                     constraints/rtu_top_shift.sdc
+	$(call layout_session,rtu_top,MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*))) \
+	    $(CURDIR)/scripts/flat_timing.tcl > logs/flat_$*.log 2>&1 || (tail -20 logs/flat_$*.log; exit 1)
+
+.PHONY: flat-timing clock-report
+flat-timing: $(FLAT_REPORTS)
+	@grep -h ' flat ' $^; ! grep -q '^FAIL flat' $^
+
+clock-report: $(BUILD)/rtu_top/reports/flat_func_SS.txt $(BUILD)/rtu_top/reports/flat_func_FF.txt
+	@grep -h ' clock ' $^; ! grep -q '^FAIL clock' $^
+
+# -----------------------------------------------------------------------------
 # Continuous integration: every landing
 # -----------------------------------------------------------------------------
 .PHONY: ci
