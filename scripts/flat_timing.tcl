@@ -85,6 +85,8 @@ foreach check $checks {
 # counted as skew.
 set insertion_limit 600.0
 set skew_limit      100.0
+set pin_budget      330.0
+set pin_skew_budget 30.0
 
 if {$mode eq "func"} {
     set flops {}
@@ -107,5 +109,22 @@ if {$mode eq "func"} {
     verdict [format "clock %-2s skew      %6.1f ps, earliest %.1f ps at %s (limit %.0f ps)" \
         $corner [expr {$late - $early}] $early $early_pin $skew_limit] \
         [expr {$skew_limit - ($late - $early)}] 0.0
+
+    # Partition clock pins against the trunk's budget
+    set pins [lsort -real [lmap partition $partitions {
+        get_property [get_pins $partition/core_clk] arrival_max_rise
+    }]]
+    verdict [format "clock %-2s pins      %6.1f ps, latest partition clock pin (budget %.0f ps)" \
+        $corner [lindex $pins end] $pin_budget] [expr {$pin_budget - [lindex $pins end]}] 0.0
+    verdict [format "clock %-2s pin skew  %6.1f ps between partition clock pins (budget %.0f ps)" \
+        $corner [expr {[lindex $pins end] - [lindex $pins 0]}] $pin_skew_budget] \
+        [expr {$pin_skew_budget - ([lindex $pins end] - [lindex $pins 0])}] 0.0
+
+    # Spread of the top's own flops, for the record
+    set own [lsort -real [lmap pin $flops {
+        if {[string match u_port_* [get_full_name $pin]]} continue
+        get_property $pin arrival_max_rise
+    }]]
+    puts [format "clock %s: top's own flops %.1f to %.1f ps" $corner [lindex $own 0] [lindex $own end]]
 }
 close $summary
