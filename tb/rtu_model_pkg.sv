@@ -867,6 +867,9 @@ package rtu_model_pkg;
     int          discarded_vl [8];
     longint      changed_edge;
     longint      empty_since [8];
+    int          last_vl;
+    bit          permit_ring [8][16];
+    int          order_checked;
 
     function new(int number, rtu_config cfg, rtu_timebase tb);
       port      = number;
@@ -875,6 +878,9 @@ package rtu_model_pkg;
       accepted  = 0;
       sent      = 0;
       discarded = 0;
+      order_checked = 0;
+      foreach (permit_ring[v, i])
+        permit_ring[v][i] = 1;
       foreach (sent_vl[v]) begin
         sent_vl[v]      = 0;
         discarded_vl[v] = 0;
@@ -889,6 +895,7 @@ package rtu_model_pkg;
       end
       held_valid   = 0;
       changed_edge = t;
+      last_vl      = 7;
     endfunction
 
     function int stored();
@@ -1006,12 +1013,68 @@ package rtu_model_pkg;
       return -1;
     endfunction
 
+    // cred_vl_ready as driven for edge t
+    function void note_permit(longint t, int v, bit value);
+      permit_ring[v][t % 16] = value;
+    endfunction
+
+    // Whether VL w competes for the load at edge t: 0 never, 1 perhaps, 2 surely.
+    // The permission is the one registered at edge t - 1. A head enqueued in
+    // the last two edges and an expiry verdict still in doubt leave the VL open.
+    function int contender(longint t, int w, bit drop);
+      rtu_packet head;
+      int        judged;
+      bit        expired;
+      bit        recent;
+      if (queue[w].size() == 0)
+        return 0;
+      head    = queue[w][0];
+      recent  = head.enqueue_edge > t - 3;
+      judged  = verdict(t, head);
+      expired = judged == 1 && head.head_edge + 5 <= t && verdict(t - 3, head) == 1;
+      if (drop) begin
+        if (judged == 0)
+          return 0;
+        return (expired && !recent) ? 2 : 1;
+      end
+      if (expired)
+        return 0;
+      if (!permit_ring[w][(t - 1) % 16])
+        return 0;
+      return (judged == 0 && !recent) ? 2 : 1;
+    endfunction
+
+    // Round robin: the first contender above the last VL loaded
+    function void check_order(longint t, int v, bit drop);
+      bit allowed [8];
+      int state;
+      int w;
+      foreach (allowed[i])
+        allowed[i] = 0;
+      for (int k = 1; k <= 8; k++) begin
+        w     = (last_vl + k) % 8;
+        state = contender(t, w, drop);
+        if (state != 0)
+          allowed[w] = 1;
+        if (state == 2)
+          break;
+      end
+      order_checked++;
+      if (!allowed[v] && drop)
+        fail($sformatf("port %0d: discard of VL %0d loaded out of round-robin order after VL %0d", port, v, last_vl));
+      if (!allowed[v] && !drop)
+        fail($sformatf("port %0d: transmission of VL %0d loaded out of round-robin order after VL %0d", port, v,
+                       last_vl));
+      last_vl = v;
+    endfunction
+
     // Packet seen in the output register just after edge t
     function void load(longint t, int v, logic [31:0] desc, bit drop);
       rtu_packet packet;
       int        judged;
       int        late;
       bit        found;
+      check_order(t, v, drop);
       if (queue[v].size() == 0) begin
         fail($sformatf("port %0d: tx offers VL %0d desc %08h, which was never enqueued", port, v, desc));
         return;

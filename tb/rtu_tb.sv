@@ -714,6 +714,7 @@ module rtu_tb;
     for (int p = 0; p < 8; p++)
       for (int v = 0; v < 8; v++) begin
         cred_vl_ready[p*8 + v] = link[p].permit(v);
+        egress[p].note_permit(edge_index, v, link[p].permit(v));
         if (!link[p].permit(v))
           permit_since[p*8 + v] = edge_index + 1;
       end
@@ -1199,6 +1200,7 @@ module rtu_tb;
     cfg_row(8'hFF, 61, {lft_static(9), lft_static(20), lft_static(30), lft_static(40)});
     cfg_header(4'h2, 8'hFF, 60);
     cfg_push(0, {candidate(1, 0), candidate(2, 0), candidate(9, 1), candidate(0, 1)});
+    every_port_tables();
     settle();
 
     // Counting to the threshold and saturation at 255
@@ -1280,6 +1282,94 @@ module rtu_tb;
       for (int i = 0; i < 150; i++)
         push_header(p, 16'(random.chance(50) ? 241 : 240 + random.range(4, 7)));
     wait_decisions(1500);
+    drain(1000);
+
+    decay_runs();
+    for (int penalty = 1; penalty <= 8; penalty *= 2)
+      if (penalty != 2)
+        penalty_runs(penalty);
+  endtask
+
+  // LIDs 512 + X choose port X, LIDs 768 + X choose between X and X + 32 (group 64 + X)
+  function automatic void every_port_tables();
+    logic [63:0] value;
+    for (int row = 0; row < 16; row++) begin
+      for (int e = 0; e < 4; e++)
+        value[16*e +: 16] = lft_static(4 * row + e);
+      cfg_row(8'hFF, 128 + row, value);
+      for (int e = 0; e < 4; e++)
+        value[16*e +: 16] = lft_adaptive(4 * row + e, 64 + 4 * row + e);
+      cfg_row(8'hFF, 192 + row, value);
+    end
+    cfg_header(4'h2, 8'hFF, 64);
+    for (int x = 0; x < 64; x++)
+      cfg_push(0, {candidate(0, 0), candidate(0, 0), candidate((x + 32) % 64, 1), candidate(x, 1)});
+  endfunction
+
+  // A probe of port X whose flow hash starts the tie-break at candidate 0 (X)
+  function automatic void push_probe(int p, int port);
+    logic [127:0] header;
+    logic [7:0]   hash;
+    header = header_to(p, 16'(768 + port));
+    hash   = flow_hash(header);
+    header[97:96] = header[97:96] ^ hash[1:0];
+    header_queue[p].push_back(header);
+  endfunction
+
+  function automatic void even_status(int credit);
+    ring_mode = 0;
+    for (int port = 0; port < 64; port++)
+      set_unit_byte(port, credit, 0);
+  endfunction
+
+  // Each port's counter driven to 255 by seven partitions at once, then left
+  // to decay to zero while the eighth partition probes the ports in turn. All
+  // credits are equal, so a probe goes to X + 32 only while X alone is damped.
+  task automatic decay_runs();
+    int step;
+    core_reset(10, 2);
+    even_status(9);
+    cfg_top(4'h8, 100);
+    cfg_top(4'h9, 1);
+    cfg_top(4'hA, 4);
+    settle();
+    for (int x = 0; x < 64; x++)
+      for (int p = 0; p < 7; p++)
+        for (int i = 0; i < 40; i++)
+          push_header(p, 16'(512 + x));
+    step = 0;
+    while (header_queue[0].size() > 0) begin
+      push_probe(7, (step * 13) % 64);
+      step++;
+      run(8);
+    end
+    run(600);
+    for (int x = 0; x < 64; x++)
+      push_probe(x % 8, x);
+    wait_decisions(400);
+    drain(1000);
+  endtask
+
+  // Random credits near the penalty over windows of sixteen ports
+  task automatic penalty_runs(int penalty);
+    core_reset(10, 2);
+    ring_mode = 0;
+    for (int port = 0; port < 64; port++)
+      set_unit_byte(port, random.range(0, 15), random.range(0, 3));
+    cfg_top(4'h8, 2);
+    cfg_top(4'h9, 2);
+    cfg_top(4'hA, penalty);
+    settle();
+    ring_mode    = 1;
+    ring_percent = 4;
+    for (int window = 0; window < 4; window++) begin
+      for (int p = 0; p < 8; p++) begin
+        cred_change[p] = 5;
+        for (int i = 0; i < 120; i++)
+          push_header(p, 16'(768 + 16 * window + random.range(0, 15)));
+      end
+      wait_decisions(600);
+    end
     drain(1000);
   endtask
 
@@ -1405,6 +1495,91 @@ module rtu_tb;
         run(12);
       end
     drain(1000);
+
+    round_robin_runs();
+    back_to_back_runs();
+  endtask
+
+  // Round-robin order, checked at every load by the model
+  task automatic round_robin_runs();
+    int subset [8];
+
+    // After reset the search starts at VL 0: every VL waits for credit first
+    core_reset(12, 1);
+    for (int p = 0; p < 8; p++)
+      for (int v = 0; v < 8; v++)
+        link[p].stop(v);
+    for (int v = 7; v >= 0; v--)
+      for (int p = 0; p < 8; p++)
+        push_enqueue(p, v, 3);
+    run(40);
+    for (int p = 0; p < 8; p++) begin
+      link[p].open_all();
+      tx_percent[p] = p < 4 ? 100 : 35;
+    end
+    run(80);
+    drain(1000);
+
+    // Every VL backlogged with transmit stalls
+    for (int p = 0; p < 8; p++) begin
+      tx_percent[p] = 0;
+      for (int v = 0; v < 8; v++)
+        push_enqueue(p, (v + p) % 8, 6);
+    end
+    run(60);
+    for (int p = 0; p < 8; p++)
+      tx_percent[p] = 20 + 10 * p;
+    run(200);
+    drain(1000);
+
+    // Subsets of VLs, some with metered credit
+    for (int round = 0; round < 4; round++) begin
+      for (int p = 0; p < 8; p++) begin
+        subset[p] = random.range(1, 254);
+        tx_percent[p] = 0;
+        for (int v = 0; v < 8; v++)
+          if (subset[p] & (1 << v)) begin
+            push_enqueue(p, v, 5);
+            if (round % 2 == 1 && v % 3 == 0)
+              link[p].meter(v, 4);
+          end
+        link[p].return_percent = 30;
+      end
+      run(45);
+      for (int p = 0; p < 8; p++)
+        tx_percent[p] = random.range(40, 100);
+      run(120);
+      drain(1000);
+    end
+  endtask
+
+  // One VL a port: a queue of one to four behind the register, drained by
+  // dequeues on consecutive edges, and enqueues at edges around the first
+  // dequeue so that one meets the dequeue of each entry in turn.
+  task automatic back_to_back_runs();
+    for (int depth = 1; depth <= 4; depth++)
+      for (int offset = -1; offset <= depth + 1; offset++)
+        for (int round = 0; round < 8; round += (depth + offset) % 2 + 1) begin
+          for (int p = 0; p < 8; p++) begin
+            tx_percent[p] = 0;
+            push_enqueue(p, (p + round) % 8, depth + 1);
+          end
+          run(depth + 10);
+          if (offset < 0) begin
+            for (int p = 0; p < 8; p++)
+              push_enqueue(p, (p + round) % 8, 2);
+            run(1);
+          end
+          for (int p = 0; p < 8; p++)
+            tx_percent[p] = 100;
+          if (offset > 0)
+            run(offset);
+          if (offset >= 0)
+            for (int p = 0; p < 8; p++)
+              push_enqueue(p, (p + round) % 8, 2);
+          run(depth + 12);
+        end
+    drain(1000);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1468,6 +1643,84 @@ module rtu_tb;
     push_enqueue(7, 7, 8);
     run(500);
     drain(3000);
+
+    limit_runs();
+  endtask
+
+  function automatic int life_value(int p, int v);
+    return 6 + 5 * ((v + 3 * p) % 8);
+  endfunction
+
+  function automatic int hoq_value(int p, int v);
+    return 5 + 3 * ((v + 5 * p) % 8);
+  endfunction
+
+  // Identity SL-to-VL map. Its last word, 7, is no limit value of these runs,
+  // so a limit register that takes bus data outside its own write shows.
+  function automatic void cfg_identity_map();
+    cfg_header(4'h3, 8'hFF, 0);
+    for (int i = 0; i < 16; i++)
+      cfg_push(0, 32'(i % 8));
+  endfunction
+
+  // Every VL of every port stopped with its own packets
+  task automatic stopped_queues(int count, int cycles, bit expect_discards);
+    int earlier [64];
+    int expected;
+    for (int p = 0; p < 8; p++)
+      for (int v = 0; v < 8; v++) begin
+        link[p].stop(v);
+        earlier[p*8 + v] = egress[p].discarded_vl[v];
+        push_enqueue(p, v, count);
+      end
+    run(cycles);
+    expected = expect_discards ? count : 0;
+    for (int p = 0; p < 8; p++)
+      for (int v = 0; v < 8; v++)
+        if (egress[p].discarded_vl[v] - earlier[p*8 + v] != expected)
+          fail($sformatf("port %0d: VL %0d discarded %0d of %0d packets, %0d expected", p, v,
+                         egress[p].discarded_vl[v] - earlier[p*8 + v], count, expected));
+    drain(3000);
+  endtask
+
+  // Each VL of each port judged against limits of its own
+  task automatic limit_runs();
+    cfg_top(4'hB, 0);
+
+    // Lifetime limits alone
+    for (int p = 0; p < 8; p++) begin
+      cfg_header(4'h5, 8'(1 << p), 0);
+      for (int v = 0; v < 8; v++)
+        cfg_push(0, 32'(life_value(p, v)));
+    end
+    cfg_limits(4'h4, 8'hFF, 0, 8, 0);
+    cfg_identity_map();
+    settle();
+    stopped_queues(3, 520, 1);
+
+    // Head-of-queue limits alone
+    for (int p = 0; p < 8; p++) begin
+      cfg_header(4'h4, 8'(1 << p), 0);
+      for (int v = 0; v < 8; v++)
+        cfg_push(0, 32'(hoq_value(p, v)));
+    end
+    cfg_limits(4'h5, 8'hFF, 0, 8, 0);
+    cfg_identity_map();
+    settle();
+    stopped_queues(2, 560, 1);
+
+    // Both limits again, then a core reset turns every limit off
+    for (int p = 0; p < 8; p++) begin
+      cfg_header(4'h5, 8'(1 << p), 0);
+      for (int v = 0; v < 8; v++)
+        cfg_push(0, 32'(life_value(p, v)));
+    end
+    settle();
+    core_reset(12, 6);
+    cfg_top(4'hB, 0);
+    cfg_identity_map();
+    settle();
+    stopped_queues(2, 500, 0);
   endtask
 
   // Time base wrap: heads stamped just before now wraps are judged after it.
@@ -1476,21 +1729,43 @@ module rtu_tb;
   // cycles.  A tick then lands every cycle, so the limits are wide against
   // the synchronizer's uncertainty of a few ticks.
   task automatic test_wrap();
+    int last_vl;
     core_reset(12, 4);
     cfg_top(4'hB, 0);
-    cfg_limits(4'h4, 8'h01, 0, 1, 40);
-    cfg_limits(4'h5, 8'h02, 0, 1, 60);
+    // Port 0 VL 7 and port 1 VL 7 stopped, one limit each
+    cfg_limits(4'h4, 8'h01, 7, 1, 40);
+    cfg_limits(4'h5, 8'h02, 7, 1, 60);
+    // Elsewhere packets arrive before the wrap and become heads after it,
+    // aged about 60 when judged
+    cfg_limits(4'h5, 8'h1D, 0, 7, 72);
+    cfg_limits(4'h5, 8'h1C, 7, 1, 72);
+    cfg_limits(4'h5, 8'hE2, 0, 7, 58);
+    cfg_limits(4'h5, 8'hE0, 7, 1, 58);
     settle();
-    while (time_base.high(edge_index) < 65536 - 30)
+    while (time_base.high(edge_index) < 65536 - 150)
       run(100);
-    link[0].stop(0);
-    link[1].stop(0);
-    push_enqueue(0, 0, 5);
-    push_enqueue(1, 0, 5);
-    run(300);
+    while (time_base.high(edge_index) < 65536 - 50)
+      run(1);
+    for (int p = 0; p < 8; p++) begin
+      last_vl = p < 2 ? 6 : 7;
+      tx_percent[p] = 0;
+      for (int v = 0; v <= last_vl; v++)
+        push_enqueue(p, v, 4);
+    end
+    while (time_base.high(edge_index) < 65536 - 30)
+      run(1);
+    link[0].stop(7);
+    link[1].stop(7);
+    push_enqueue(0, 7, 5);
+    push_enqueue(1, 7, 5);
+    while (time_base.low(edge_index) < 65536 + 4)
+      run(1);
+    for (int p = 0; p < 8; p++)
+      tx_percent[p] = 100;
+    run(260);
     if (time_base.low(edge_index) < 65536 + 40)
       fail("time base did not pass the wrap");
-    if (egress[0].discarded < 3 || egress[1].discarded < 3)
+    if (egress[0].discarded_vl[7] < 3 || egress[1].discarded_vl[7] < 3)
       fail("no discards across the time base wrap");
     drain(2000);
   endtask
@@ -1776,8 +2051,8 @@ module rtu_tb;
       $display("FIGURE choice_loop_cycles %0d", figure_loop);
     end
     for (int p = 0; p < 8; p++)
-      $display("rtu_tb: port %0d: %0d decisions, %0d enqueued, %0d sent, %0d discarded", p, decisions.taken[p],
-               egress[p].accepted, egress[p].sent, egress[p].discarded);
+      $display("rtu_tb: port %0d: %0d decisions, %0d enqueued, %0d sent, %0d discarded, %0d loads in order", p,
+               decisions.taken[p], egress[p].accepted, egress[p].sent, egress[p].discarded, egress[p].order_checked);
     $display("rtu_tb: %0d edges, %0d errors, %0d decay phases left", edge_index, error_count,
              decisions.live_count());
     if (error_count == 0)
