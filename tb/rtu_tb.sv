@@ -1504,7 +1504,7 @@ module rtu_tb;
   task automatic round_robin_runs();
     int subset [8];
 
-    // After reset the search starts at VL 0: every VL waits for credit first
+    // Start at VL 0 after reset, every VL held back by credit
     core_reset(12, 1);
     for (int p = 0; p < 8; p++)
       for (int v = 0; v < 8; v++)
@@ -1553,9 +1553,8 @@ module rtu_tb;
     end
   endtask
 
-  // One VL a port: a queue of one to four behind the register, drained by
-  // dequeues on consecutive edges, and enqueues at edges around the first
-  // dequeue so that one meets the dequeue of each entry in turn.
+  // Queues of one to four behind the register, drained on consecutive edges,
+  // with enqueues that meet the dequeue of each entry in turn
   task automatic back_to_back_runs();
     for (int depth = 1; depth <= 4; depth++)
       for (int offset = -1; offset <= depth + 1; offset++)
@@ -1655,8 +1654,8 @@ module rtu_tb;
     return 5 + 3 * ((v + 5 * p) % 8);
   endfunction
 
-  // Identity SL-to-VL map. Its last word, 7, is no limit value of these runs,
-  // so a limit register that takes bus data outside its own write shows.
+  // Identity SL-to-VL map. Its last word, 7, is no limit value of these
+  // runs, so a limit register that takes other writes' data shows.
   function automatic void cfg_identity_map();
     cfg_header(4'h3, 8'hFF, 0);
     for (int i = 0; i < 16; i++)
@@ -1861,6 +1860,36 @@ module rtu_tb;
     core_rst_n = 1;
     run(100);
     drain(3000);
+
+    table_write_resets();
+  endtask
+
+  // Core reset at each cycle around a row write. The row written twice
+  // right after the previous reset must keep its second value.
+  task automatic table_write_resets();
+    logic [63:0] older;
+    logic [63:0] newer;
+    for (int offset = 0; offset < 10; offset++) begin
+      core_reset(12, 3);
+      older = {lft_static(1), lft_static(2), lft_static(3), lft_static(4)};
+      newer = {lft_static(5), lft_static(6), lft_static(7), lft_static(8)};
+      cfg_row(8'hFF, 80, older);
+      cfg_row(8'hFF, 80, newer);
+      settle();
+      cfg_row(8'hFF, 81, {lft_static(9), lft_static(10), lft_static(11), lft_static(12)});
+      while (cfg_queue.size() > 0)
+        run(1);
+      run(offset);
+      core_rst_n = 0;
+      run(12);
+      core_rst_n = 1;
+      run(16);
+      for (int p = 0; p < 8; p++)
+        for (int i = 0; i < 8; i++)
+          push_header(p, 16'(320 + i % 4));
+      wait_decisions(200);
+    end
+    drain(1000);
   endtask
 
   // ---------------------------------------------------------------------------
