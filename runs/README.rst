@@ -1,0 +1,39 @@
+..
+   ===========================================================================
+   README.rst : table of the decisive runs
+   ===========================================================================
+
+####################
+Altais-RTU run table
+####################
+
+1. Runs
+=======
+
+Each run below decided something, and each has its record in this folder.
+Slacks are at SS for setup and at FF for hold unless marked. WNS, TNS and hold
+are in ps, and area is the design area (cells, taps and macros or partitions,
+without fill) in um2. A dash marks a figure that the stage does not give.
+
+.. table:: Decisive runs
+
+   ==== ============================== ========== ============== ======= ======== ======= ========= ======= ==============
+   Run  Change                         Level      Stage          WNS     TNS      Hold    Overflow  Router  Area
+                                                                                                    markers
+   ==== ============================== ========== ============== ======= ======== ======= ========= ======= ==============
+   S1   first synthesis of the full    rtu_port   synthesis      --      --       --      --        --      5,484 cells
+        RTL, CANDIDATES = 4                                                                                 12,535 logic
+   S2   first synthesis                rtu_top    synthesis      --      --       --      --        --      14,335 logic
+   P1   first placement                rtu_port   placement      -85.1   -352.3   --      --        --      --
+   P2   egress ``tx_ready`` selects    rtu_port   placement      +33.5   0.0      --      --        --      5,970 (56%)
+        between ready-made flags
+   P3   top on the placed partition's  rtu_top    placement      +18.2   0.0      --      --        --      --
+        views
+   B7   partition tree, routing, ECO   rtu_port   ECO            +18.3   0.0      +11.6   0         0       6,187 (58%)
+   T5   top trunk, routing, ECO        rtu_top    ECO            +40.3   0.0      +11.8   4         0       97,029 (74%)
+   ==== ============================== ========== ============== ======= ======== ======= ========= ======= ==============
+
+Runs S1 to P3 are recorded in ``trial_netlist.rst``. Runs B1 to B7 of the
+partition are in ``rtu_port_backend.rst`` and runs T1 to T5 of the top in
+``rtu_top_backend.rst``. The sign-off figures of the latest whole runs are in
+``signoff.csv``.
