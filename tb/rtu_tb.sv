@@ -1074,6 +1074,16 @@ module rtu_tb;
       header_auto[p] = 0;
     wait_decisions(200);
 
+    // Rows at one address in each of the four banks, written in turn
+    for (int bank = 0; bank < 4; bank++)
+      cfg_random_rows(8'hFF, 256 * bank + 30, 2, 16);
+    settle();
+    for (int p = 0; p < 8; p++)
+      for (int bank = 0; bank < 4; bank++)
+        for (int i = 0; i < 8; i++)
+          push_header(p, 16'(1024 * bank + 120 + i));
+    wait_decisions(400);
+
     // Unknown targets and a header inside a row drop their words
     cfg_header(4'h0, 8'hFF, 2);
     cfg_push(0, 32'hFFFF_FFFF);
@@ -1741,6 +1751,20 @@ module rtu_tb;
     cfg_limits(4'h5, 8'hE2, 0, 7, 58);
     cfg_limits(4'h5, 8'hE0, 7, 1, 58);
     settle();
+
+    // Heads expire at time-base values all over the range
+    for (int mark = 1; mark < 16; mark++) begin
+      while (time_base.high(edge_index) < 4096 * mark + 1000 * (mark % 4))
+        run(100);
+      for (int p = 0; p < 8; p++)
+        for (int v = 0; v < 8; v++) begin
+          link[p].stop(v);
+          push_enqueue(p, v, 1);
+        end
+      run(200);
+      for (int p = 0; p < 8; p++)
+        link[p].open_all();
+    end
     while (time_base.high(edge_index) < 65536 - 150)
       run(100);
     while (time_base.high(edge_index) < 65536 - 50)
