@@ -37,10 +37,10 @@ signoff_only() {
 }
 
 # -----------------------------------------------------------------------------
-# Function: lock, design files, testbench, mutants
+# Function: lock, design files, testbench, coverage, mutants
 # -----------------------------------------------------------------------------
-step top-function     signoff_only signoff/rtu_top.toml lock,design,bench,mutants
-step port-function    signoff_only signoff/rtu_port.toml lock,design,bench,mutants
+step top-function     signoff_only signoff/rtu_top.toml lock,design,bench,coverage,mutants
+step port-function    signoff_only signoff/rtu_port.toml lock,design,bench,coverage,mutants
 
 # -----------------------------------------------------------------------------
 # Layout: partition through global placement, equivalence, early checks
