@@ -106,29 +106,29 @@ have little time. Run 7 swaps the 17 clock gates whose enable has under
 30 ps of slack to LVT (15 ps less setup), and the ECO stage repairs on the
 extraction.
 
-Two whole sign-off runs were made on run 7. The first failed
-``structure``, ``gatesim``, ``coverage``, ``mutants`` and ``record``. The
-second came after the testbench changes of the same hour and was recorded
-in ``runs/signoff.csv``. It gave these figures and verdicts.
+Four whole sign-off runs were made on run 7, on the same layout. The first
+failed ``structure``, ``gatesim``, ``coverage``, ``mutants`` and ``record``.
+The second came after the testbench changes of the same hour and was
+recorded in ``runs/signoff.csv``; only ``structure`` failed, on 60 unread
+``hdr_data`` inputs that the configuration did not list yet. The third,
+with those inputs listed, failed only on a pending row for ``mutants``
+that its own score no longer needed. The fourth, with that row removed,
+gave ``SIGNOFF PASS`` and these figures.
 
-.. table:: Sign-off of run 7, second run
+.. table:: Sign-off of run 7, fourth run
 
    ============================ ============================================
    Check or figure              Result
    ============================ ============================================
+   Verdict                      SIGNOFF PASS, 29 checks passed, 5 N/A
    Setup slack                  +19.5 ps (func, SS)
    Hold slack                   +9.1 ps (func, FF)
    Router markers               0
    IR drop                      0.37% (limit 0.5%)
    Power                        36.9 mW, of which 33.7 mW in the SRAMs
-   Passing checks               27, among them placement, grid, macros,
-                                routing, drc, lvs, electrical, slack,
-                                clocks, sdc, equiv, rtl, bench, gatesim,
-                                coverage and mutants
-   structure                    fails: 60 unread ``hdr_data`` inputs that
-                                no ``[[allow]]`` entry lists
+   Clock latency and skew       167 ps and 24.4 ps
    ============================ ============================================
 
-The failure left is not in the layout. The ``hdr_data`` bits are unread in
-the RTL, and the layout keeps their pins. Timing through the SRAMs rests on
-their typical views, so those paths are estimates.
+Timing through the SRAMs rests on their typical views, so those paths are
+estimates, as is the SRAMs' share of power and IR drop. ASAP7 has no
+antenna rules, so the antenna check does not apply.
