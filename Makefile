@@ -21,6 +21,11 @@ include tests/tests.mk
 vt-report: $(BUILD)/rtu_port/3_place.v $(BUILD)/rtu_top/3_place.v
 	python3 scripts/vt_report.py $^
 
+# The final netlists, ECOs included
+.PHONY: vt-report-final
+vt-report-final: $(BUILD)/rtu_port/7_eco.odb $(BUILD)/rtu_top/7_eco.odb
+	python3 scripts/vt_report.py $(BUILD)/rtu_port/final.v $(BUILD)/rtu_top/final.v
+
 # The SLVT case must be rejected
 vt-report-case:
 	! python3 scripts/vt_report.py tests/cases/vt_report_slvt.v
@@ -80,3 +85,10 @@ clock-report: $(BUILD)/rtu_top/reports/flat_func_SS.txt $(BUILD)/rtu_top/reports
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# -----------------------------------------------------------------------------
+# Sign-off: every level to GDS, the sign-off command and the own checks
+# -----------------------------------------------------------------------------
+.PHONY: signoff
+signoff:
+	bash scripts/signoff_all.sh

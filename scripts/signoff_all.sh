@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# =============================================================================
+# signoff_all.sh : both levels to GDS, sign-off and the project's own checks
+# =============================================================================
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name: $*"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: pass ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name: FAIL ($((SECONDS - start)) s)"
+    fi
+}
+
+# -----------------------------------------------------------------------------
+# Layout of both levels, ECOs included
+# -----------------------------------------------------------------------------
+step port-layout   make rtu_port-gds rtu_port-routed-views
+step top-layout    make build/rtu_top/final.gds
+
+# -----------------------------------------------------------------------------
+# Sign-off command, partition first since the top's level check needs it
+# -----------------------------------------------------------------------------
+step port-signoff  signoff run signoff/rtu_port.toml
+step top-signoff   signoff run signoff/rtu_top.toml
+
+# -----------------------------------------------------------------------------
+# The project's own checks
+# -----------------------------------------------------------------------------
+step flat-timing   make flat-timing
+step clock-report  make clock-report
+step floorplan     make floorplan-check
+step vt-report     make vt-report-final
+step scan-sim      make scan-sim
+step reset-sim     make reset-sim
+
+echo
+if [ "$failed" -gt 0 ]; then
+    echo "failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
