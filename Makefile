@@ -89,6 +89,11 @@ ci:
 # -----------------------------------------------------------------------------
 # Sign-off: every level to GDS, the sign-off command and the own checks
 # -----------------------------------------------------------------------------
-.PHONY: signoff
+.PHONY: signoff restamp
 signoff:
 	bash scripts/signoff_all.sh
+
+# Date tracked files by their last commit, so that a fresh checkout keeps the
+# build stages whose inputs are unchanged
+restamp:
+	bash scripts/restamp.sh

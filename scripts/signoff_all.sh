@@ -24,6 +24,9 @@ step() {
     fi
 }
 
+# Kept build stages stay valid while their inputs are unchanged in content
+bash scripts/restamp.sh
+
 # -----------------------------------------------------------------------------
 # Layout of both levels, ECOs included
 # -----------------------------------------------------------------------------
