@@ -95,10 +95,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Partitions have their supply pins on M6: M7 straps over them join those
 # pins to the M8 mesh. The halo is narrower than the rows' cut, so that the
-# channel straps still reach the last rail beside each partition.
+# channel straps still reach the last rail beside each partition. The straps
+# are twice as dense as over the channel, because the vias down to the
+# partition's pins were the steepest part of its drop (at 10.8 um, 18 mV at
+# sign-off against the 17.5 mV share).
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells rtu_port \
     -halo {0.54 0.54 0.54 0.54}
-add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid partition -layers {M7 M8}
 

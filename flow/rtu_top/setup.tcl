@@ -46,9 +46,9 @@ set bump_pitch      50.0
 set bump_pad        16.0
 set bump_origin     {19.0 13.0}
 
-# IR estimate: each partition's macros (16 mW) and about 9 mW of its logic,
-# at the typical supply that sign-off analyses
-set partition_power_mw 25.0
+# IR estimate: each partition at the power of its own sign-off run (33.7 mW
+# of it in the SRAMs), at the typical supply that sign-off analyses
+set partition_power_mw 36.9
 set supply_volts       0.7
 
 # -----------------------------------------------------------------------------
