@@ -9,10 +9,10 @@ proc block_libraries {corner} { return {} }
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-# Core side is set from the synthesized area at 52% until the outline is
-# frozen; a fixed value here overrides it.
+# The outline was set from the first synthesized area (5,554 um2) at 52% and
+# is frozen with the RTL; an empty core side would size it again.
 set core_utilization 0.52
-set core_side        {}
+set core_side        103.68
 set core_margin      2.16
 
 # -----------------------------------------------------------------------------
