@@ -13,30 +13,45 @@ partition (`rtu_port`) stand in two rows around the top's own logic
 
 ## Targets and results
 
-The table holds the specification's targets against the figures measured so
-far, each with the run that made it. Figures that rest on the SRAMs' typical
-views are estimates.
+The table holds the specification's targets against the measured figures,
+each with the run that made it. Timing through the SRAMs, and their share of
+power and IR drop, rest on the SRAMs' typical views, so those figures are
+estimates.
 
 | Target | Limit | rtu_port | rtu_top | Run |
 |---|---|---|---|---|
-| Setup slack, func, SS | >= 0 | +19.5 ps | see status | sign-off of the routed partition (`runs/rtu_port_backend.rst`) |
-| Hold slack, func, FF | >= 0 | +9.1 ps | see status | same |
-| Static IR drop per rail | 3% (0.5% + 2.5%) | 0.37% | 0.92% (estimate) | partition sign-off; top estimate at the bump feed points on the placed top |
-| Clock insertion at core_clk flops | <= 600 ps | 167 ps (own tree) | see status | partition sign-off |
-| Clock skew across the hierarchy | <= 100 ps | 24.4 ps (own tree) | see status | partition sign-off |
+| Setup slack, func, SS | >= 0 | +19.5 ps | +52.8 ps (flat) | partition sign-off; `make flat-timing` on the routed top |
+| Hold slack, func, SS and FF | >= 0 | +9.1 ps (FF) | +35.9 ps (SS), +11.6 ps (FF), flat | same |
+| Static IR drop per rail | 3% (0.5% + 2.5%) | 0.37% | 2.28% VDD, 2.34% VSS | sign-off `ir` at each level |
+| Clock insertion at core_clk flops | <= 600 ps | 167 ps in the partition | 536.2 ps across the hierarchy | partition sign-off; `make clock-report` |
+| Clock skew at core_clk flops | <= 100 ps | 24.4 ps in the partition | 70.0 ps across the hierarchy | same |
 | Header accepted to route decision | <= 8 cycles | 6 | 6 | testbench `workload` run |
 | Port choice in every status copy | <= 6 cycles | 5 | 5 | testbench `workload` run |
 | Lookups per 1,000 cycles per port | >= 1000 | 1000 | 1000 | testbench `workload` run |
-| SLVT instances | 0 | 0 | 0 | Vt report of the placed netlists |
-| RVT share of cells | >= 30% | 89.8% | 83.4% | Vt report of the placed netlists |
-| Synthesized logic cells | 44,000 / 24,000 (ceilings) | 12,291 | 14,335 | first synthesis (`doc/plan.rst`, section 11) |
+| SLVT instances | 0 | 0 | 0 | `make vt-report-final` |
+| RVT share of cells | >= 30% | 90.4% | 67.9% | `make vt-report-final` |
+| Synthesized logic cells | ceilings 44,000 and 24,000 | 12,291 | 14,335 | sign-off `size`; plan, section 11 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 28, 19 | 27, 19 | sign-off `mutants` |
+| Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | sign-off `coverage` |
+
+The partition's figures come from its whole sign-off run, which ends in
+SIGNOFF PASS (`runs/rtu_port_backend.rst`, `runs/signoff.csv`). The top's
+come from its routed layout (`runs/rtu_top_backend.rst`).
 
 ## Status
 
-The partition is routed and its whole sign-off run passes every check except
-those listed in `signoff/pending`. The top is being taken through its clock
-tree and routing. Neither level is signed off yet. Open items with their
-figures stand in `signoff/pending`.
+The RTL is frozen at commit `d8cd600`, the last that changed it. The freeze
+fixes these outlines.
+
+| Level | Die (um) | Core (um) |
+|---|---|---|
+| `rtu_port` | 108.00 x 108.00 | 103.68 x 103.68, 2.16 from the die edge |
+| `rtu_top` | 488.00 x 276.00 | 483.68 x 271.68, 2.16 from the die edge |
+
+Both levels are routed to GDS with no router marker. The partition signs
+off. The top's whole sign-off run and its open items are recorded in
+`runs/rtu_top_backend.rst` and `signoff/pending`; the unit is not signed off
+until the top's run also gives SIGNOFF PASS.
 
 ## Building and testing
 
@@ -46,12 +61,15 @@ the flow scripts of the machine image, and the tools listed in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks and mutants of both levels, the partition through global placement with its equivalence proof, early sign-off of both levels, the floorplan and scan check, the Vt report, and the scan shift and reset simulations |
+| `make ci` | the test command: function checks, coverage and mutants of both levels, the partition through global placement with its equivalence proof, early sign-off of both levels, the floorplan and scan check, the Vt report, and the scan shift and reset simulations |
 | `make rtu_port-place`, `make rtu_top-place` | one level through placement; each stage has its own target (`flow/README.rst`) |
-| `make floorplan-check`, `make vt-report`, `make scan-sim`, `make reset-sim` | the project's own checks |
+| `make signoff` | both levels to GDS, the sign-off command at each level, and the project's own checks |
+| `make flat-timing`, `make clock-report`, `make floorplan-check`, `make vt-report-final`, `make scan-sim`, `make reset-sim` | the project's own checks |
 
 Each stage saves its database under `build/LEVEL/` and make restarts from the
-stage whose inputs changed.
+stage whose inputs changed. `make restamp` dates every tracked file by its last
+commit, so that a fresh checkout beside a kept build folder redoes only the
+stages whose inputs changed in content (`make signoff` does this first).
 
 ## Documents
 
