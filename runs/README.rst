@@ -31,9 +31,11 @@ without fill) in um2. A dash marks a figure that the stage does not give.
         views
    B7   partition tree, routing, ECO   rtu_port   ECO            +18.3   0.0      +11.6   0         0       6,187 (58%)
    T5   top trunk, routing, ECO        rtu_top    ECO            +40.3   0.0      +11.8   4         0       97,029 (74%)
+   T6   M7 straps over the partitions  rtu_top    ECO            +66.3   0.0      +12.5   --        0       --
+        at 5.4 um (IR 2.57% to 2.28%)
    ==== ============================== ========== ============== ======= ======== ======= ========= ======= ==============
 
 Runs S1 to P3 are recorded in ``trial_netlist.rst``. Runs B1 to B7 of the
-partition are in ``rtu_port_backend.rst`` and runs T1 to T5 of the top in
+partition are in ``rtu_port_backend.rst`` and runs T1 to T6 of the top in
 ``rtu_top_backend.rst``. The sign-off figures of the latest whole runs are in
 ``signoff.csv``.
