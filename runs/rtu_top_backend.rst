@@ -180,3 +180,12 @@ covered a fifth of the die's windows, as every run does. The partitions are
 timed in sign-off by their routed views, and flat only by
 ``make flat-timing``. Power and IR rest on the SRAMs' typical views and are
 estimates.
+
+A whole run of run 6 was started after these group runs. When this record
+was committed it had passed 25 checks (lock, size, structure, design,
+placement, equiv, crossings, grid, parasitics, electrical, corners, slack,
+rtl, lvs, coverage, routing, macros, power, bench, ir, clocks, exceptions,
+constrained, sdc and gatesim), with ``mutants``, ``drc``, ``levels``,
+``goals`` and ``record`` still running. Its verdict was not reached, so the
+top is not signed off yet.
+

@@ -36,7 +36,7 @@ estimates.
 
 The partition's figures come from its whole sign-off run, which ends in
 SIGNOFF PASS (`runs/rtu_port_backend.rst`, `runs/signoff.csv`). The top's
-come from its routed layout (`runs/rtu_top_backend.rst`).
+come from its routed layout, run T6 (`runs/rtu_top_backend.rst`).
 
 ## Status
 
@@ -49,9 +49,13 @@ fixes these outlines.
 | `rtu_top` | 488.00 x 276.00 | 483.68 x 271.68, 2.16 from the die edge |
 
 Both levels are routed to GDS with no router marker. The partition signs
-off. The top's whole sign-off run and its open items are recorded in
-`runs/rtu_top_backend.rst` and `signoff/pending`; the unit is not signed off
-until the top's run also gives SIGNOFF PASS.
+off: its whole run ends in SIGNOFF PASS. The top's whole run on the previous
+layout (run T5) failed only `ir`, at 2.57% against its 2.5% share, and the
+committed layout (run T6) passes every check in runs by groups. A whole run
+of T6 had passed 25 checks (every one but `mutants`, `drc`, `levels`,
+`goals` and `record`, which were still running) when this revision was
+committed, so the top, and with it the unit, is not yet signed off. No check
+is known to miss, so `signoff/pending` is empty.
 
 ## Building and testing
 
