@@ -44,3 +44,9 @@ min    = 1000
 [[goal]]
 figure = "bench_route_latency_cycles"
 max    = 8
+
+# Outline frozen with the RTL: 108 x 108 um die, core 103.68 um square,
+# the first synthesized area at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 11664

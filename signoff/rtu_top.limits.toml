@@ -94,3 +94,9 @@ max    = 8
 [[goal]]
 figure = "bench_choice_loop_cycles"
 max    = 6
+
+# Outline frozen with the RTL: 488 x 276 um die, two rows of four
+# partitions, a 40 um central channel and plain channels under 12 um
+[[goal]]
+figure = "die_area_um2"
+max    = 134688
