@@ -70,7 +70,7 @@ ci-flow: $(BUILD)/rtu_port/3_global.odb
 ci-early: $(BUILD)/rtu_port/3_place.odb $(BUILD)/rtu_top/3_place.odb
 	status=0; \
 	signoff run signoff/rtu_port.toml --early $(BUILD)/rtu_port/3_place.def || status=1; \
-	signoff run signoff/rtu_top.toml --early $(BUILD)/rtu_top/3_place.def || status=1; \
+	signoff run signoff/rtu_top.toml -D port_views=views --early $(BUILD)/rtu_top/3_place.def || status=1; \
 	exit $$status
 
 .PHONY: clean-%

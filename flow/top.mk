@@ -38,27 +38,16 @@ rtu_top-gds:          $(BUILD)/rtu_top/final.gds
 # -----------------------------------------------------------------------------
 # GDS: the top's DEF with the cells' layouts and the partition's GDS
 # -----------------------------------------------------------------------------
-# The partition's GDS is taken as it stands, because the top's sign-off needs
-# the very file that the partition's own sign-off judged. It is not made here.
-PORT_GDS := $(REAL_BUILD)/rtu_port/final.gds
+# The top's GDS depends on the partition's GDS and abstract, so that a changed
+# partition is merged again. The top's sign-off names the routed views in
+# build/rtu_port/routed_views (signoff/rtu_top.toml, port_views).
+PORT_GDS := $(BUILD)/rtu_port/final.gds
 
-$(BUILD)/rtu_top/final.gds: $(BUILD)/rtu_top/7_eco.odb flow/lib/merge_gds.py flow/lib/view_list.tcl
-	test -f $(PORT_GDS)
+$(BUILD)/rtu_top/final.gds: $(BUILD)/rtu_top/7_eco.odb $(PORT_GDS) $(ROUTED_VIEWS) \
+                            flow/lib/merge_gds.py flow/lib/view_list.tcl
 	klayout -zz -rd design=$(REAL_BUILD)/rtu_top/final.def -rd out=$(REAL_BUILD)/rtu_top/final.gds \
 	    -rd tech=$(REAL_BUILD)/platform/KLayout/asap7.lyt \
 	    -rd lefs="$$($(VIEW_LIST) lef) $(REAL_BUILD)/rtu_port/routed_views/rtu_port.lef" \
-	    -rd gds="$$($(VIEW_LIST) gds) $(PORT_GDS)" -rd empty='fake.*' \
+	    -rd gds="$$($(VIEW_LIST) gds) $(REAL_BUILD)/rtu_port/final.gds" -rd empty='fake.*' \
 	    -r flow/lib/merge_gds.py > $(BUILD)/rtu_top/logs/gds.log 2>&1 \
 	    || (tail -20 $(BUILD)/rtu_top/logs/gds.log; exit 1)
-
-# -----------------------------------------------------------------------------
-# Partition views for the top's sign-off
-# -----------------------------------------------------------------------------
-# The top's sign-off configuration reads the partition's views from views/,
-# where placement left the placed ones. The routed Liberty views go there
-# before a sign-off run of the top; the LEF is the same file.
-.PHONY: rtu_top-signoff-views
-rtu_top-signoff-views: $(ROUTED_VIEWS)
-	cmp $(PORT_VIEWS) $(ROUTED_VIEWS)
-	cp $(foreach corner,SS TT FF,$(BUILD)/rtu_port/routed_views/rtu_port_$(corner).lib) \
-	    $(BUILD)/rtu_port/views/

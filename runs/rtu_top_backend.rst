@@ -162,8 +162,10 @@ both.
 
 The latency and skew that sign-off gives count the top's own registers
 alone, not the partitions' registers, which ``make clock-report`` covers.
-Sign-off times the partitions by their routed views, which
-``make rtu_top-signoff-views`` puts where its configuration reads them.
+Sign-off times the partitions by their routed views, which its
+configuration names (``port_views``); at the time of run 6 a make target
+copied them over the placed views, which a run started without that step
+would not have read.
 Power and drop rest on the partitions' own sign-off power, whose SRAM part
 comes from typical-only models, so both are estimates.
 

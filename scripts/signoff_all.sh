@@ -33,9 +33,6 @@ bash scripts/restamp.sh
 step port-layout   make rtu_port-gds rtu_port-routed-views
 step top-layout    make build/rtu_top/final.gds
 
-# The top's configuration reads the routed partition views
-step top-views     make rtu_top-signoff-views
-
 # -----------------------------------------------------------------------------
 # Sign-off command, partition first since the top's level check needs it
 # -----------------------------------------------------------------------------

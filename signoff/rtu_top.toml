@@ -6,6 +6,12 @@ include  = "signoff/rtu_top.limits.toml"
 design   = "design.json"
 patience = 4
 
+# The partition's views that the top is timed against: the routed ones from
+# the partition's final layout. The early run on the placed top selects the
+# placed ones with -D port_views=views.
+[vars]
+port_views = "routed_views"
+
 [files]
 synth = "build/rtu_top/synth.v"
 def   = "build/rtu_top/final.def"
@@ -27,9 +33,9 @@ sdc  = ["constraints/rtu_top_shift.sdc"]
 # -----------------------------------------------------------------------------
 [[macro]]
 name = "rtu_port"
-lef  = "build/rtu_port/views/rtu_port.lef"
+lef  = "build/rtu_port/$port_views/rtu_port.lef"
 gds  = "build/rtu_port/final.gds"
-lib  = { slow = "build/rtu_port/views/rtu_port_SS.lib", typical = "build/rtu_port/views/rtu_port_TT.lib", fast = "build/rtu_port/views/rtu_port_FF.lib" }
+lib  = { slow = "build/rtu_port/$port_views/rtu_port_SS.lib", typical = "build/rtu_port/$port_views/rtu_port_TT.lib", fast = "build/rtu_port/$port_views/rtu_port_FF.lib" }
 
 # The kit's models OR each write into the old word (the forwarding table
 # banks) or have the wrong ports (the link array), so the project's own serve.
