@@ -68,9 +68,9 @@ define equivalence
 endef
 
 # -----------------------------------------------------------------------------
-# Simulation: $(call simulate,FILE_LIST,TOP,LOG)
+# Simulation: $(call simulate,FILE_LIST,TOP,LOG[,PLUSARGS])
 # -----------------------------------------------------------------------------
 # Four-state from X, cells without their specify blocks, on four threads.
-# The status is the run's, non-zero on $error.
+# PLUSARGS go to the testbench. The status is the run's, non-zero on $error.
 simulate = $(SIMULATION_TOOL) sim -f $(1) --top $(2) --seed 1 -nospecify --threads 4 \
-    --timescale 1ns/1ps > $(3) 2>&1
+    --timescale 1ns/1ps $(4) > $(3) 2>&1
