@@ -48,6 +48,8 @@ step floorplan     make floorplan-check
 step vt-report     make vt-report-final
 step scan-sim      make scan-sim
 step reset-sim     make reset-sim
+step bench-sim     make bench-sim
+step model-sim     make model-sim
 
 echo
 if [ "$failed" -gt 0 ]; then

@@ -30,7 +30,7 @@ $(SIM_DIR)/lvt_aliases.v: tests/sim/lvt_aliases.py
 # before the testbench prints shows the end of its log instead.
 simulation = { printf '%s\n' $(abspath $(3)) > $(SIM_DIR)/$(1).f; \
     $(call simulate,$(SIM_DIR)/$(1).f,$(2),$(SIM_DIR)/$(1).log); result=$$?; \
-    grep -E '(scan|reset): ' $(SIM_DIR)/$(1).log || tail -5 $(SIM_DIR)/$(1).log; \
+    grep -E '(scan|reset|models): ' $(SIM_DIR)/$(1).log || tail -5 $(SIM_DIR)/$(1).log; \
     test $$result -eq 0; }
 
 # -----------------------------------------------------------------------------
@@ -95,5 +95,78 @@ reset-sim-case: $(SIM_DIR)/lvt_aliases.v $(NETLIST_DBS)
 	grep -q 'hdr_ready unknown' $(SIM_DIR)/reset_case_port.log
 	@echo "reset: the unreset register is refused"
 
+# -----------------------------------------------------------------------------
+# Macro models
+# -----------------------------------------------------------------------------
+# The models must leave read data unknown where the macros do not define it
+# (tests/models/macro_models_tb.sv); the former, holding models must fail.
+MODEL_BENCH := tests/models/macro_models_tb.sv
+
+.PHONY: model-sim model-sim-case
+model-sim:
+	mkdir -p $(SIM_DIR)
+	$(call simulation,models,macro_models_tb,$(MACRO_MODELS) $(MODEL_BENCH))
+	grep -q 'models: PASS' $(SIM_DIR)/models.log
+
+model-sim-case:
+	mkdir -p $(SIM_DIR)
+	! $(call simulation,models_case,macro_models_tb,tests/cases/macro_models_holding.v $(MODEL_BENCH))
+	grep -q 'expected unknown' $(SIM_DIR)/models_case.log
+	@echo "models: the holding models are refused"
+
+# -----------------------------------------------------------------------------
+# Testbench runs in four states
+# -----------------------------------------------------------------------------
+# Every run of design.json's bench, in the four-state simulator from X, on the
+# RTL, the synthesized netlists and the final netlists (the top's with the
+# partition's inside), with the macro models above. A run passes when it ends
+# without error and prints BENCH PASS.
+BENCH_TB    := rtl/rtu_pkg.sv tb/rtu_model_pkg.sv tb/rtu_tb.sv
+BENCH_ARGS  := +period_ns=1.111
+
+# $(call bench_level,NAME,FILES)
+bench_level = { printf '%s\n' $(abspath $(2)) > $(SIM_DIR)/bench_$(1).f; \
+    python3 tests/sim/bench_runs.py design.json | { status=0; \
+    while read -r run args; do \
+        log=$(SIM_DIR)/bench_$(1)_$$run.log; \
+        if $(call simulate,$(SIM_DIR)/bench_$(1).f,rtu_tb,$$log,$$args $(BENCH_ARGS)) \
+            && grep -q 'BENCH PASS' $$log; then \
+            echo "bench: $(1) $$run pass"; \
+        else \
+            echo "bench: $(1) $$run FAIL"; tail -5 $$log; status=1; \
+        fi; \
+    done; exit $$status; }; }
+
+BENCH_RTL   = $(RTL_MODELS) $(TOP_RTL) $(filter-out rtl/rtu_pkg.sv,$(BENCH_TB))
+BENCH_SYNTH = $(NETLIST_MODELS) $(BUILD)/rtu_top/synth.v $(BUILD)/rtu_port/synth.v $(BENCH_TB)
+BENCH_FINAL = $(NETLIST_MODELS) $(BUILD)/rtu_top/final.v $(BUILD)/rtu_port/final.v $(BENCH_TB)
+
+.PHONY: bench-sim bench-sim-early
+bench-sim: $(SIM_DIR)/lvt_aliases.v $(BUILD)/rtu_port/synth.v $(BUILD)/rtu_top/synth.v \
+           $(BUILD)/rtu_port/7_eco.odb $(BUILD)/rtu_top/7_eco.odb
+	status=0; \
+	$(call bench_level,rtl,$(BENCH_RTL)) || status=1; \
+	$(call bench_level,synth,$(BENCH_SYNTH)) || status=1; \
+	$(call bench_level,final,$(BENCH_FINAL)) || status=1; \
+	exit $$status
+
+# The RTL and the synthesized netlists alone, for CI, which builds no final one
+bench-sim-early: $(SIM_DIR)/lvt_aliases.v $(BUILD)/rtu_port/synth.v $(BUILD)/rtu_top/synth.v
+	status=0; \
+	$(call bench_level,rtl,$(BENCH_RTL)) || status=1; \
+	$(call bench_level,synth,$(BENCH_SYNTH)) || status=1; \
+	exit $$status
+
+# The tables run on the RTL with every macro read unknown must fail
+.PHONY: bench-sim-case
+bench-sim-case:
+	mkdir -p $(SIM_DIR)
+	printf '%s\n' $(abspath $(filter-out $(MACRO_MODELS),$(RTL_MODELS)) tests/cases/macro_models_unknown.v \
+	    $(TOP_RTL) $(filter-out rtl/rtu_pkg.sv,$(BENCH_TB))) > $(SIM_DIR)/bench_case.f
+	$(call simulate,$(SIM_DIR)/bench_case.f,rtu_tb,$(SIM_DIR)/bench_case.log,+test=tables $(BENCH_ARGS)) || true
+	! grep -q 'BENCH PASS' $(SIM_DIR)/bench_case.log
+	grep -q 'BENCH FAIL' $(SIM_DIR)/bench_case.log
+	@echo "bench: the run with unknown macro reads is refused"
+
 .PHONY: ci-sim
-ci-sim: scan-sim scan-sim-case reset-sim reset-sim-case
+ci-sim: scan-sim scan-sim-case reset-sim reset-sim-case model-sim model-sim-case bench-sim-early bench-sim-case
