@@ -80,6 +80,25 @@ clock-report: $(BUILD)/rtu_top/reports/flat_func_SS.txt $(BUILD)/rtu_top/reports
 	@grep -h ' clock ' $^; ! grep -q '^FAIL clock' $^
 
 # -----------------------------------------------------------------------------
+# Layout pictures of both routed levels (doc/images, committed)
+# -----------------------------------------------------------------------------
+# Outline, partitions, macros, logic cells and the power mesh in their own
+# colours: the partition's M5 straps, the top's M9 straps as outlines
+PICTURE_LEFS = $(addprefix $(REAL_BUILD)/platform/lef/,fakeram_256x64.lef fakeram7_256x32.lef \
+                                                      fakeregfile_128x64.lef)
+
+doc/images/rtu_port.png: $(BUILD)/rtu_port/final.gds scripts/layout_picture.py
+	klayout -b -rd gds=$< -rd png=$@ -rd width=600 -rd mesh=50 -rd strap=0.1 \
+	    -rd lefs="$(PICTURE_LEFS)" -r scripts/layout_picture.py
+
+doc/images/rtu_top.png: $(BUILD)/rtu_top/final.gds scripts/layout_picture.py
+	klayout -b -rd gds=$< -rd png=$@ -rd width=900 -rd mesh=90 -rd strap=1 -rd hollow=1 \
+	    -rd lefs="$(PICTURE_LEFS)" -r scripts/layout_picture.py
+
+.PHONY: images
+images: doc/images/rtu_port.png doc/images/rtu_top.png
+
+# -----------------------------------------------------------------------------
 # Continuous integration: every landing
 # -----------------------------------------------------------------------------
 .PHONY: ci
@@ -90,10 +109,11 @@ ci:
 # Sign-off: every level to GDS, the sign-off command and the own checks
 # -----------------------------------------------------------------------------
 .PHONY: signoff restamp
+RECORD ?= 0
 signoff:
-	bash scripts/signoff_all.sh
+	RECORD=$(RECORD) bash scripts/signoff_all.sh
 
-# Date tracked files by their last commit, so that a fresh checkout keeps the
+# Date tracked files by their content, so that a fresh checkout keeps the
 # build stages whose inputs are unchanged
 restamp:
 	bash scripts/restamp.sh

@@ -1,0 +1,162 @@
+# =============================================================================
+# layout_picture.py : legible PNG picture of a routed level, drawn by KLayout
+# =============================================================================
+# klayout -zz -rd gds=IN.gds -rd png=OUT.png -rd width=N -rd mesh=LAYERS \
+#         -rd strap=MIN_WIDTH_UM -rd lefs="A.lef B.lef" -r scripts/layout_picture.py
+#
+# Draws, each in its own colour on a dark ground:
+#   - the die outline (white frame);
+#   - hardened partitions (slate), found as instances of cells that hold
+#     macros;
+#   - SRAM and register-file macros (amber), sized from their LEF abstracts
+#     in 'lefs', since their GDS cells are empty;
+#   - the standard cells (green): each logic cell's outline, with fill, decap
+#     and tap cells left out, so that the picture shows where logic stands;
+#   - the power mesh (magenta): the level's own shapes on the layers in
+#     'mesh' (GDS layer numbers, comma separated) at least 'strap' um wide,
+#     drawn as outlines with -rd hollow=1.
+# Routing, fill and vias are left out, since at page size they hide the rest.
+
+import sys
+
+import pya
+
+
+def fail(message):
+    sys.stderr.write(f"layout_picture: {message}\n")
+    sys.exit(1)
+
+
+gds_file = gds
+png_file = png
+size = int(width)
+mesh_layers = [int(number) for number in mesh.split(",")]
+min_strap = float(strap)
+# The mesh is drawn solid, or as outlines where it covers most of the level
+mesh_dither = 1 if globals().get("hollow", "0") == "1" else 0
+
+source = pya.Layout()
+source.read(gds_file)
+top = source.top_cell()
+dbu = source.dbu
+
+
+def is_standard_cell(name):
+    # Logic cells only: fill, decap and tap cells would cover every row
+    if not "_ASAP7_75t_" in name:
+        return False
+    return not name.startswith(("FILLER", "DECAP", "TAPCELL"))
+
+
+def is_macro(name):
+    return name.startswith("fakeram") or name.startswith("fakeregfile")
+
+
+# Cells that hold macros themselves are hardened partitions
+partition_cells = set()
+for cell in source.each_cell():
+    if cell.cell_index() == top.cell_index():
+        continue
+    for child in cell.each_child_cell():
+        if is_macro(source.cell(child).name):
+            partition_cells.add(cell.name)
+            break
+
+# Macro sizes from the LEF abstracts
+macro_size = {}
+for lef in lefs.split():
+    name = None
+    with open(lef) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+            elif name and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
+                macro_size[name] = (float(words[1]), float(words[3]))
+for cell in source.each_cell():
+    if is_macro(cell.name) and cell.name not in macro_size:
+        fail(f"no LEF size for macro {cell.name}")
+
+partitions = pya.Region()
+macros = pya.Region()
+cells = pya.Region()
+iterator = top.begin_instances_rec()
+iterator.targets = [cell.cell_index() for cell in source.each_cell()
+                    if is_standard_cell(cell.name) or is_macro(cell.name)
+                    or cell.name in partition_cells]
+while not iterator.at_end():
+    cell = iterator.inst_cell()
+    name = cell.name
+    if is_standard_cell(name) or is_macro(name) or name in partition_cells:
+        box = cell.bbox()
+        if is_macro(name):
+            w, h = macro_size[name]
+            box = pya.Box(0, 0, int(round(w / dbu)), int(round(h / dbu)))
+        box = box.transformed(iterator.trans() * iterator.inst_trans())
+        if is_standard_cell(name):
+            cells.insert(box)
+        elif is_macro(name):
+            macros.insert(box)
+        else:
+            partitions.insert(box)
+    iterator.next()
+
+cells = cells.merged()
+
+# The level's own power straps: wide shapes on the mesh layers
+mesh_region = pya.Region()
+for number in mesh_layers:
+    index = source.find_layer(number, 0)
+    if index is None:
+        fail(f"no layer {number}/0 in {gds_file}")
+    shapes = pya.Region(top.shapes(index))
+    mesh_region += shapes.merged().with_bbox_min(int(round(min_strap / dbu)), None, False)
+if mesh_region.is_empty():
+    fail(f"no strap of {min_strap} um on layers {mesh} in {gds_file}")
+
+# -----------------------------------------------------------------------------
+# Picture layout: one layer for each class
+# -----------------------------------------------------------------------------
+picture = pya.Layout()
+picture.dbu = dbu
+canvas = picture.create_cell("picture")
+outline_box = top.bbox()
+frame = pya.Region(outline_box) - pya.Region(outline_box.enlarged(-int(round(outline_box.width() / 300)),
+                                                                  -int(round(outline_box.width() / 300))))
+classes = [
+    # Painted in this order, each over the ones before it:
+    # name, region, fill, frame, dither (0 solid, 1 hollow)
+    ("partitions", partitions, 0x33415c, 0x9fb4dc, 0),
+    ("cells", cells, 0x3cb371, 0x3cb371, 0),
+    ("macros", macros, 0xf0a830, 0x101418, 0),
+    ("mesh", mesh_region, 0xd040d0, 0xd040d0, mesh_dither),
+    ("outline", frame, 0xffffff, 0xffffff, 0),
+]
+for number, (name, region, fill, edge, dither) in enumerate(classes):
+    layer = picture.layer(number + 1, 0, name)
+    canvas.shapes(layer).insert(region)
+
+view = pya.LayoutView()
+view.set_config("background-color", "#101418")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+index = view.create_layout(True)
+view.cellview(index).layout().assign(picture)
+view.select_cell(view.cellview(index).layout().top_cell().cell_index(), index)
+view.clear_layers()
+for number, (name, region, fill, edge, dither) in enumerate(classes):
+    properties = pya.LayerPropertiesNode()
+    properties.source = f"{number + 1}/0@{index + 1}"
+    properties.fill_color = fill
+    properties.frame_color = edge
+    properties.dither_pattern = dither
+    properties.width = 1
+    properties.transparent = False
+    view.insert_layer(view.end_layers(), properties)
+view.max_hier()
+view.zoom_box(pya.DBox(outline_box.left * dbu, outline_box.bottom * dbu,
+                       outline_box.right * dbu, outline_box.top * dbu))
+height = int(size * outline_box.height() / outline_box.width())
+view.save_image(png_file, size, height)
+print(f"layout_picture: {png_file} {size} x {height}: {partitions.count()} partitions, "
+      f"{macros.count()} macros, {mesh_region.count()} straps")
