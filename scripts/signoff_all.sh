@@ -36,8 +36,14 @@ step top-layout    make build/rtu_top/final.gds
 # -----------------------------------------------------------------------------
 # Sign-off command, partition first since the top's level check needs it
 # -----------------------------------------------------------------------------
-step port-signoff  signoff run signoff/rtu_port.toml
-step top-signoff   signoff run signoff/rtu_top.toml
+# RECORD=1 (make signoff RECORD=1) writes each run's figures to
+# runs/signoff.csv, to be committed, in place of comparing them with it
+record=()
+if [ "${RECORD:-0}" = "1" ]; then
+    record=(--record)
+fi
+step port-signoff  signoff run signoff/rtu_port.toml "${record[@]}"
+step top-signoff   signoff run signoff/rtu_top.toml "${record[@]}"
 
 # -----------------------------------------------------------------------------
 # The project's own checks
@@ -50,6 +56,9 @@ step scan-sim      make scan-sim
 step reset-sim     make reset-sim
 step bench-sim     make bench-sim
 step model-sim     make model-sim
+
+# Layout pictures of both levels, from this run's GDS (doc/images)
+step pictures      make images
 
 echo
 if [ "$failed" -gt 0 ]; then
