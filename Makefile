@@ -99,6 +99,27 @@ doc/images/rtu_top.png: $(BUILD)/rtu_top/final.gds scripts/layout_picture.py
 images: doc/images/rtu_port.png doc/images/rtu_top.png
 
 # -----------------------------------------------------------------------------
+# Hand-off views of both levels (build/handoff, not committed)
+# -----------------------------------------------------------------------------
+# From the routed layouts, their views and each level's last whole sign-off
+# run; fails when a view is missing or empty
+.PHONY: handoff
+handoff: $(BUILD)/rtu_port/final.gds $(ROUTED_VIEWS) $(BUILD)/rtu_top/final.gds $(TOP_VIEWS)
+	status=0; \
+	bash scripts/handoff.sh rtu_port || status=1; \
+	bash scripts/handoff.sh rtu_top || status=1; \
+	exit $$status
+
+# A level with no layout must be refused
+.PHONY: handoff-case
+handoff-case:
+	mkdir -p $(BUILD)
+	! bash scripts/handoff.sh rtu_case > $(BUILD)/handoff_case.log 2>&1
+	grep -q 'rtu_case: FAIL, .* views missing or stale' $(BUILD)/handoff_case.log
+	rm -rf $(BUILD)/handoff/rtu_case
+	@echo "handoff: the level without a layout is refused"
+
+# -----------------------------------------------------------------------------
 # Continuous integration: every landing
 # -----------------------------------------------------------------------------
 .PHONY: ci

@@ -51,3 +51,18 @@ $(BUILD)/rtu_top/final.gds: $(BUILD)/rtu_top/7_eco.odb $(PORT_GDS) $(ROUTED_VIEW
 	    -rd gds="$$($(VIEW_LIST) gds) $(REAL_BUILD)/rtu_port/final.gds" -rd empty='fake.*' \
 	    -r flow/lib/merge_gds.py > $(BUILD)/rtu_top/logs/gds.log 2>&1 \
 	    || (tail -20 $(BUILD)/rtu_top/logs/gds.log; exit 1)
+
+# -----------------------------------------------------------------------------
+# Top views from the routed layout, one corner a session
+# -----------------------------------------------------------------------------
+# Written as the partition's are: its own extraction, the built tree, no port
+# drivers, and the routed partition views inside
+TOP_VIEWS := $(BUILD)/rtu_top/routed_views/rtu_top.lef
+
+$(TOP_VIEWS): $(BUILD)/rtu_top/7_eco.odb $(ROUTED_VIEWS) flow/lib/views.tcl constraints/rtu_top_func.sdc
+	$(call layout,rtu_top,views,$(TOP_ENV) STAGE=7_eco CORNER=SS)
+	$(call layout,rtu_top,views,$(TOP_ENV) STAGE=7_eco CORNER=TT)
+	$(call layout,rtu_top,views,$(TOP_ENV) STAGE=7_eco CORNER=FF)
+
+.PHONY: rtu_top-routed-views
+rtu_top-routed-views: $(TOP_VIEWS)

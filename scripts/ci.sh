@@ -50,6 +50,7 @@ step early            make ci-early
 step floorplan-check  make ci-floorplan-check
 step vt-report        make ci-vt-report
 step scan-reset-sim   make ci-sim
+step handoff-case     make handoff-case
 
 echo
 if [ "$failed" -gt 0 ]; then

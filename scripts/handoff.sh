@@ -1,0 +1,75 @@
+#!/usr/bin/env bash
+# =============================================================================
+# handoff.sh : hand-off views of one level into build/handoff/LEVEL
+# =============================================================================
+# scripts/handoff.sh LEVEL
+#
+# Collects the views that chip integration needs from the routed layout, its
+# views and the level's last whole sign-off run (build/signoff/LEVEL), writes
+# the Vt report of the final netlist, and fails when any view is missing or
+# empty. The views are built by make (make handoff); nothing here changes a
+# layout.
+set -u
+cd "$(dirname "$0")/.."
+
+level=$1
+build=build/$level
+signoff=build/signoff/$level
+out=build/handoff/$level
+
+rm -rf "$out"
+mkdir -p "$out"
+missing=0
+
+take() {
+    local from=$1 to=$2
+    if [ -s "$from" ]; then
+        cp "$from" "$out/$to"
+    else
+        echo "handoff: $level: $from is missing or empty"
+        missing=$((missing + 1))
+    fi
+}
+
+take "$build/final.gds"                      "$level.gds"
+take "$build/routed_views/$level.lef"        "$level.lef"
+for corner in SS TT FF; do
+    take "$build/routed_views/${level}_$corner.lib" "${level}_$corner.lib"
+done
+take "$build/final.v"                        "$level.v"
+for corner in SS FF; do
+    take "$signoff/parasitics/$corner.spef"  "${level}_$corner.spef"
+done
+for mode in func shift; do
+    take "constraints/${level}_$mode.sdc"    "${level}_$mode.sdc"
+done
+
+# Threshold voltages of the final netlist: no SLVT, RVT share
+if python3 scripts/vt_report.py "$build/final.v" > "$out/${level}_vt.txt" 2>&1; then
+    :
+else
+    echo "handoff: $level: the Vt report fails"
+    cat "$out/${level}_vt.txt"
+    missing=$((missing + 1))
+fi
+[ -s "$out/${level}_vt.txt" ] || { echo "handoff: $level: empty Vt report"; missing=$((missing + 1)); }
+
+# The sign-off run that the views come from, which must have read this very
+# layout: its recorded DEF and GDS hashes must match the files handed off
+if [ -s "$signoff/report.json" ]; then
+    if ! python3 scripts/handoff_run.py "$signoff/report.json" "$build/final.def" "$build/final.gds" \
+            > "$out/signoff_verdict.txt"; then
+        tail -1 "$out/signoff_verdict.txt"
+        missing=$((missing + 1))
+    fi
+else
+    echo "handoff: $level: no sign-off report at $signoff/report.json"
+    missing=$((missing + 1))
+fi
+
+ls -l "$out" | tail -n +2 | awk -v level="$level" '{printf "handoff: %s %-28s %12d bytes\n", level, $9, $5}'
+if [ "$missing" -gt 0 ]; then
+    echo "handoff: $level: FAIL, $missing views missing or stale"
+    exit 1
+fi
+echo "handoff: $level: PASS, every view present"
