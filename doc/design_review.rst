@@ -11,8 +11,9 @@ Altais-RTU design review
 ===========
 
 The plan was reviewed against the requirements before design work, by working
-concrete cases through it. Findings R1 to R12 come from the first review and
-S1 to S3 from a second reading of the plan and the requirements. Each row gives
+concrete cases through it. Findings R1 to R12 come from the first review,
+S1 to S3 from a second reading of the plan and the requirements, and F1 to F5
+from a review of the frozen design, its models, sign-off set-up and documents. Each row gives
 the failing case, its severity, the fix that is now in the plan or the
 specification, and the testbench run or layout run that covers it. Testbench
 runs are named by their ``+test=`` argument.
@@ -134,3 +135,59 @@ runs are named by their ``+test=`` argument.
        ``dec_ready`` does (interface section 9).
      - ``workload`` (``choice_loop_cycles`` also with one port's
        ``dec_ready`` held low)
+   * - F1
+     - The project's SRAM models kept their read data with the read disabled,
+       and the two-port array's returned the old word on a read of the
+       address written at the same edge. Logic that consumed a held output,
+       or a colliding read that the bypass misses, would pass every
+       simulation and fail on the macro.
+     - medium
+     - The models leave the read data unknown after an edge with the read
+       disabled, after a single-port write cycle and on a colliding read, and
+       unknown controls corrupt what they may write; writes stay corrected.
+       Every run passes with them, so the RTL is unchanged.
+     - ``make model-sim`` (and its case, the former models, refused);
+       ``make bench-sim``: all 12 runs in four states on the RTL, the
+       synthesized and the final netlists, 36 of 36 pass; sign-off
+       ``bench`` and ``gatesim`` at both levels; ``make reset-sim``
+   * - F2
+     - The top's sign-off read the partition's Liberty from the placed views'
+       folder, which held routed views only after a copying step; a run
+       without that step timed the top against placed abstracts and could
+       pass. The top's GDS was merged with whatever partition GDS existed.
+     - medium
+     - The configuration names the routed views (``port_views``); the early
+       run selects the placed ones with ``-D``. The top's GDS depends on the
+       partition's GDS and abstract.
+     - sign-off ``macros`` (routed LEF and Liberty compared), ``make ci-early``
+       with the placed views; ``make signoff`` from a clean checkout
+   * - F3
+     - The layout pictures showed the routing layers, so neither the macros
+       nor the channel's logic nor the clock trunk could be told apart at page
+       size.
+     - low
+     - ``scripts/layout_picture.py`` draws outline, partitions, macros, logic
+       cells and the power mesh in distinct colours (``make images``).
+     - ``doc/images/rtu_top.png``, ``doc/images/rtu_port.png``
+   * - F4
+     - The plan derived the outlines from the estimates (114.48 um
+       partitions, 6 um gaps) after they were frozen at 108 um and
+       488 x 276 um, and the README called the cell settings ceilings though
+       the size check allows 1.5 times them.
+     - low
+     - The plan derives the frozen outlines, the channels and the utilization
+       at each stage (plan, sections 7 and 11); the README states the size
+       limit as the check applies it.
+     - floorplan check (channels 11.23 um, central channel 38.88 um); area
+       reports of each stage
+   * - F5
+     - The flow hash is the XOR of ten bytes, but the tie-break reads only
+       ``h[1:0]``, so the other bits of the flow fields never reach it. Two
+       flows whose ``dest_qp`` differ only in bits 2 to 7 of a byte always
+       take the same candidate in a tie.
+     - medium (function)
+     - None in this release: the RTL stays frozen as specified (interface,
+       section 6.2). The case is a known weakness in the README and the
+       integration notes.
+     - sign-off ``structure``: the bits are listed as unread inputs of the
+       partition (60 with the reserved header bits, signoff/rtu_port.toml)

@@ -411,19 +411,47 @@ Total                                                      6,241
 Core at 52%                                                12,002
 =======================  ======  ============  ==========  ==========
 
-A square core of 12,002 um2 has a side of 109.6 um. The side is rounded up to
-110.16 um, a multiple of 2.16 um (the common step of rows and M4 tracks), which
-puts the utilization at 51.4%. A margin of 2.16 um on each side gives an
-outline of 114.48 um. The outline is set again from the first synthesized cell
-count and frozen at RTL freeze.
+A square core of 12,002 um2 has a side of 109.6 um. The estimate put the side
+at 110.16 um, a multiple of 2.16 um (the common step of rows and M4 tracks),
+with a margin of 2.16 um on each side. The outline was set again from the
+first synthesized netlist and frozen at RTL freeze, as derived below.
+
+=============================================  ==============================
+Item                                           Frozen outline
+=============================================  ==============================
+Synthesized cells and macros                   about 5,558 um2, of which
+                                               3,441 um2 macros
+Core side at 52%, sqrt(5,558 / 0.52)           103.4 um
+Core side, rounded up to 48 x 2.16 um          103.68 um (10,749.5 um2)
+Margin on each side                            2.16 um
+Die                                            108 x 108 um (11,664 um2)
+=============================================  ==============================
+
+The synthesized area is that of the netlist at RTL freeze, which the
+floorplan check reports as 51.7% of the frozen core.
+
+The utilization of the core (cells and macros over 10,749.5 um2) at each
+stage is given below, from the area reports of run R1 (``make signoff`` from a
+clean checkout, runs/README.rst), tap cells included. The floorplan check
+holds the placed design, tap cells left out (55.1%), under 62%.
+
+==========================  ==================  ===========
+Stage                       Cells and macros    Utilization
+==========================  ==================  ===========
+Synthesized netlist         about 5,558 um2     51.7%
+Placed and repaired         5,970 um2           55.5%
+Clock tree                  6,138 um2           57.1%
+Global route and repair     6,184 um2           57.5%
+Final, after the ECO        6,187 um2           57.6%
+==========================  ==================  ===========
 
 The partition is placed in two orientations (section 7.2), and is described
 here as placed in the south row, with its pins on the north edge.
 
 * The four forwarding-table banks stand along the south edge as two pairs,
   MY and R0, with each pair's pins facing a shared logic channel. The pairs
-  stand back to back in the middle, which leaves two channels of
-  (110.16 - 4 x 16.72) / 2 = 21.6 um, above the 14 um that a channel needs
+  stand back to back in the middle. On the frozen core each pair's channel
+  is 18.27 um wide (floorplan check), above the 14 um that a channel needs
   for tap cells and for the hold buffers on the SRAM inputs.
 * The group table stands on the west edge (MY) and the egress array on the
   east edge (R0), both above the banks and with their pins facing the core.
@@ -445,22 +473,49 @@ logic and its status distribution. The vertical channels between partitions and
 the margins at the die edges are plain channels no wider than 12 um. The five
 gaps across the width (three channels and two margins) are 6 um each.
 
-The top's outline follows from the partition outline.
+The top's outline followed from the estimated partition outline
+(114.48 um), with five gaps of 6 um across the width, to about 488 x 276 um.
+It was frozen at that size at RTL freeze, with the partitions at their frozen
+108 um, so the gaps and the central channel are those below (partition
+origins from the final DEF).
 
 ===========  ===============================================  ===========
 Dimension    Sum                                              Result
 ===========  ===============================================  ===========
-Width        4 x 114.48 um partitions + 5 x 6.0 um gaps       about 488 um
-Height       2 x 114.48 um partitions + 40 um channel +        about 276 um
-             2 x 3.5 um margins
+Width        11.232 um margin + 4 x 108 um partitions +        488 um
+             3 x 11.232 um channels + 11.072 um margin
+Height       10.8 um margin + 108 um south row + 38.88 um      276 um
+             central channel + 108 um north row + 10.32 um
+             margin
 ===========  ===============================================  ===========
+
+The plain channels and margins are thus about 11.2 um wide, within the
+12 um that the plan allows (floorplan check: widest 11.23 um), and the
+central channel is 38.88 um (floorplan check).
 
 The central channel carries at least 640 horizontal signals at its middle
 (the 512 status bits and 64 damp bits on their way to the column copies, and
-the partition write bus). Its 40 um width holds about 830 M4 tracks and
-620 M6 tracks, and these signals take less than half of them.
-At the partition's average cell area, the top's 12,000 cells take about
-1,500 um2 of the channel's 19,500 um2.
+the partition write bus). Its 38.88 um width holds about 810 M4 tracks
+(48 nm) and 600 M6 tracks (64 nm), and these signals take less than half of
+them. The top's own cells take 3,556 um2 of the 38,065 um2 outside the
+partitions at placement (9.3%, floorplan check).
+
+The utilization of the top's core (131,377 um2, partitions included) at each
+stage is given below, from the area reports of run R1. The top's own cells are
+the total less the eight partitions (93,312 um2).
+
+==========================  ===========  ==============  ===========
+Stage                       Total        Top's own       Utilization
+==========================  ===========  ==============  ===========
+Placed and repaired         97,176 um2   3,864 um2       74.0%
+Clock trunk and tree        96,911 um2   3,599 um2       73.8%
+Global route and repair     97,071 um2   3,759 um2       73.9%
+Final, after the ECO        97,072 um2   3,760 um2       73.9%
+==========================  ===========  ==============  ===========
+
+The floorplan check counts the top's own cells without tap and tie cells
+(3,556 um2 at placement), so its figure is a little lower than the area
+report's.
 
 Headers and link-layer signals cross the south row on M7, and decisions and
 crossbar signals cross the north row on M7. A port has 180 link-layer signals
@@ -555,17 +610,18 @@ buffers, and the RVT share is reported for each level in its Vt usage report.
 11. Sizes
 =========
 
-The sizes below are estimates. The specification's cell limits are twice
-these, because synthesis settings alone move the count by half, and they
-serve as ceilings.
+The sizes below are estimates. The specification's setting ``cells`` is
+twice these, because synthesis settings alone move the count by half. The
+sign-off size check allows 1.5 times that setting, so the limit as the check
+applies it is three times the estimate.
 
-================  ==========  ==========  ========  ===========
-Level             Cells       Flops       Macros    Cell limit
-================  ==========  ==========  ========  ===========
-``rtu_port``      22,000      3,200       6         44,000
-``rtu_top`` own   12,000      3,600       0         24,000
+================  ==========  ==========  ========  ===========  ============
+Level             Cells       Flops       Macros    ``cells``    Size check
+================  ==========  ==========  ========  ===========  ============
+``rtu_port``      22,000      3,200       6         44,000       66,000
+``rtu_top`` own   12,000      3,600       0         24,000       36,000
 Unit              188,000     29,200      48
-================  ==========  ==========  ========  ===========
+================  ==========  ==========  ========  ===========  ============
 
 The unit is eight partitions and the top's own logic: 8 x 22,000 + 12,000
 cells and 8 x 3,200 + 3,600 flops.
