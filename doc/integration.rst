@@ -23,23 +23,61 @@ Altais-RTU plan.
 2. Hand-off views
 =================
 
-The views below are delivered for both levels, ``rtu_top`` for placement in
-the chip and ``rtu_port`` for analysis inside it. They are built by make from
-the repository.
+``make handoff`` collects the views of both levels into
+``build/handoff/LEVEL/``, ``rtu_top`` for placement in the chip and
+``rtu_port`` for analysis inside it, from the routed layouts and the level's
+last whole sign-off run. It fails when a view is missing or empty, or when
+that sign-off run did not read the very DEF and GDS handed off. None of these
+files is committed; they are rebuilt from the repository.
 
-=================  ===================  ====================================
-View               Corners or modes     Contents
-=================  ===================  ====================================
-GDS                                     layout, partitions merged into the
-                                        top
-LEF                                     outline, pins and routing
-                                        obstructions
-Liberty            SS, TT, FF           timing abstract of the ports
-Verilog netlist                         final netlist with scan chains
-SPEF               SS, TT, FF           extracted parasitics
-SDC                ``func``, ``shift``  clocks, port budgets, derates
-Vt usage report                         cells by threshold, RVT share
-=================  ===================  ====================================
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 62
+
+   * - View
+     - File
+     - Contents and how it is made
+   * - GDS
+     - ``LEVEL.gds``
+     - the routed layout with the kit's cell layouts, merged by KLayout; the
+       top's holds the partition's own signed-off GDS eight times. The SRAM
+       macros are empty cells of their LEF size, to be filled by the macro
+       provider's layout.
+   * - LEF
+     - ``LEVEL.lef``
+     - abstract with every signal pin, obstructions on every layer it uses,
+       and the supply pins: ``rtu_port`` with its 912 signal pins on M5 and
+       VDD and VSS on M6; ``rtu_top`` with its 3,229 signal pins on M4 to M7
+       and VDD and VSS on M9
+   * - Liberty
+     - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - timing abstract of the ports in the ``func`` mode, from the routed
+       layout and its extraction, the built clock tree (propagated clocks),
+       and no port driver cell, so that no driver delay is counted into the
+       arcs; one corner a session (SS 0.63 V 100 C, TT 0.70 V 25 C, FF
+       0.77 V 0 C). The top's is written with its partitions' routed views.
+   * - Netlist
+     - ``LEVEL.v``
+     - the final Verilog netlist after the ECO stage, scan chains stitched;
+       the top's instantiates ``rtu_port``, whose netlist is
+       ``rtu_port/rtu_port.v``
+   * - SPEF
+     - ``LEVEL_SS.spef``, ``LEVEL_FF.spef``
+     - the extraction that the sign-off run timed (one set of RC rules serves
+       both corners)
+   * - SDC
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the constraints of each mode as delivered: clocks, port budgets, a
+       ``BUFx4_ASAP7_75t_R`` driver on inputs and 10 fF on outputs, 5% on-chip
+       variation, 10% on the typical-only SRAMs, every exception with its
+       reason
+   * - Vt report
+     - ``LEVEL_vt.txt``
+     - cells of the final netlist by threshold voltage, the RVT share, and no
+       SLVT instance
+   * - Sign-off
+     - ``signoff_verdict.txt``
+     - the verdict and figures of the sign-off run behind the views
 
 The SRAM macros have typical views only, which sign-off derates by 10%. Timing
 in the Liberty abstracts that passes through a macro rests on these views and
@@ -246,10 +284,93 @@ about twice the unit's average power density.
 
 The unit has 73 scan chains on ``scan_in[72:0]`` and ``scan_out[72:0]``:
 eight for each partition, eight for the top's ``core_clk`` logic and one for
-its ``tick_clk`` logic. No chain mixes clocks. The bit assignment is given in
-Altais-RTU interface, section 13.
+its ``tick_clk`` logic. No chain mixes clocks, and none ends on a
+synchronizer's first stage. The bit assignment is given in Altais-RTU
+interface, section 13. The lengths below are those that ``make scan-sim``
+finds by shifting through the final netlists and checks against the flops and
+inverters traced in them.
 
-``scan_en`` is high only in the ``shift`` mode, and is also the test enable
-of the clock gates. In shift both clocks run at 100 MHz, and every scan port
-has an external delay of 4.0 ns. The longest chain holds about 450 flops (an
-estimate) and loads in about 4.5 us.
+==============================  ============  ========  =======  ==========
+Chains                          Clock         Count     Length   Inverts
+==============================  ============  ========  =======  ==========
+``8p`` (partition ``p``, 0)     ``core_clk``  8         503      yes
+``8p + 1`` to ``8p + 7``        ``core_clk``  56        504      no
+64 (top)                        ``core_clk``  1         511      yes
+65 to 71 (top)                  ``core_clk``  7         512      no
+72 (top)                        ``tick_clk``  1         3        yes
+==============================  ============  ========  =======  ==========
+
+Every scan flop is an ``SDFH`` cell, whose output inverts, so a chain with an
+odd number of flops inverts. ``scan_en`` is high only in the ``shift`` mode,
+and is also the test enable of the clock gates. In shift both clocks run at
+100 MHz, and every scan port has an external delay of 4.0 ns. The longest
+chain holds 512 flops and loads in 5.12 us.
+
+13. Macros
+==========
+
+Each partition holds six SRAM macros of the platform, 48 in the unit. The
+design relies on the behaviour below, which the project's own models give
+(``macros/``) and which every simulation uses. The models are pessimistic
+where a macro leaves its output undefined, so that no simulation passes on
+behaviour the macro does not promise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 30 38
+
+   * - Macro
+     - Count
+     - Use
+     - Behaviour relied on
+   * - ``fakeram_256x64``
+     - 4 a partition
+     - forwarding-table banks, one read or one write a cycle
+     - a read returns the word on the next edge's output; a write stores the
+       whole word. The read data is unknown after an edge with ``ce_in`` low
+       or with ``we_in`` high; no testbench run consumes it then
+       (``make bench-sim``, four states).
+   * - ``fakeram7_256x32``
+     - 1 a partition
+     - group table
+     - as above, 32 bits wide
+   * - ``fakeregfile_128x64``
+     - 1 a partition
+     - egress descriptor array, one read and one write port on
+       ``core_clk``
+     - a write stores the bits that ``wmask_in`` selects; a read returns the
+       word on the next edge. The read data is unknown after an edge with
+       ``ren_in`` low and after a read of the address written at the same
+       edge; no testbench run consumes it then (``make bench-sim``, four
+       states).
+   * - all
+     -
+     - timing
+     - typical views only, derated by 10% at every corner: figures through
+       the macros are estimates, to be confirmed on the macro provider's
+       views
+
+14. Known weaknesses
+====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Weakness
+     - Effect and status
+   * - Flow hash tie-break (review F5)
+     - The flow hash is the XOR of ten bytes, but the tie-break reads only
+       ``h[1:0]``, so the other bits of the flow fields never reach it. Two
+       flows whose ``dest_qp`` differ only in bits 2 to 7 of a byte always
+       take the same candidate in a tie, which spreads such flows less than
+       a full hash would. The RTL stays as specified for this release.
+   * - SRAM figures on typical views
+     - Setup and hold through the 48 macros, and their share of power and IR
+       drop, rest on typical-only views with a 10% derate; these figures are
+       estimates.
+   * - Surviving mutants
+     - Four mutants of the sign-off mutation run survive at the top: two
+       that load the egress next-entry register more often, and two that
+       enable an SRAM on cycles whose read is never used. They are judged
+       equivalent at the ports; this is not proved.
