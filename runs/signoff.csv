@@ -9,8 +9,24 @@ rtu_port,excepted_endpoints,0
 rtu_port,exceptions,2
 rtu_port,hold_slack_ns,0.00908
 rtu_port,period_ns,1.111
-rtu_port,power_mw,36.9382
+rtu_port,power_mw,36.9924
 rtu_port,setup_slack_ns,0.019516
 rtu_port,synth_cells,12301
 rtu_port,timed_endpoints,17276
 rtu_port,wire_length_um,108344
+rtu_top,bench_choice_loop_cycles,5
+rtu_top,bench_lookups_per_kcycle,1000
+rtu_top,bench_route_latency_cycles,6
+rtu_top,cell_area_um2,3456.52
+rtu_top,core_area_um2,131377
+rtu_top,die_area_um2,134688
+rtu_top,excepted_endpoints,20
+rtu_top,exceptions,10
+rtu_top,hold_slack_ns,0.011259
+rtu_top,max_delays_ns,1
+rtu_top,period_ns,1.111
+rtu_top,power_mw,305.42
+rtu_top,setup_slack_ns,0.084408
+rtu_top,synth_cells,14345
+rtu_top,timed_endpoints,30662
+rtu_top,wire_length_um,967152
