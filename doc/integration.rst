@@ -90,22 +90,25 @@ The interfaces are grouped by edge as below. The external delays are those of
 the ``func`` mode, counted from the mean clock arrival at the unit's
 port registers.
 
-=================  =========================  ====================  ========
-Edge               Ports                      Partner               External
-=================  =========================  ====================  ========
-South              ``hdr_*``, ``cred_*``,     link layers           500 ps
+=================  =========================  ====================  ======  ========
+Edge               Ports                      Partner               Pins    External
+=================  =========================  ====================  ======  ========
+South              ``hdr_*``, ``cred_*``,     link layers           1,440   500 ps
                    ``tx_*``
-North              ``dec_*``, ``enq_*``       crossbar scheduler    550 ps
-West               ``stat_w_in``,             unit ``u`` - 1        600 ps
+North              ``dec_*``, ``enq_*``       crossbar scheduler    704     550 ps
+West               ``stat_w_in``,             unit ``u`` - 1        448     600 ps
                    ``stat_w_out``
-East               ``stat_e_in``,             unit ``u`` + 1        600 ps
+East               ``stat_e_in``,             unit ``u`` + 1        448     600 ps
                    ``stat_e_out``
-West               ``cfg_*``                  configuration source  450 ps
-West               ``unit_id``                strap                 500 ps
-West               ``scan_en``, ``scan_in``,  test controller       4.0 ns
-                   ``scan_out``                                     (shift)
-South-west corner  clocks and resets          clock spine, resets
-=================  =========================  ====================  ========
+West               ``cfg_*``                  configuration source  35      450 ps
+West               ``unit_id``                strap                 3       500 ps
+West               ``scan_en``, ``scan_in``,  test controller       147     4.0 ns
+                   ``scan_out``                                             (shift)
+South-west corner  clocks and resets          clock spine, resets   4
+=================  =========================  ====================  ======  ========
+
+The 3,229 signal pins are on M4 to M7 at the edges named, and the LEF gives
+each pin's place.
 
 The external delay is the part of the cycle that belongs to the chip. For an
 input, the chip's launching register and route must deliver the signal within
@@ -128,12 +131,29 @@ corner, where the chip's clock spine ends. ``tick_clk`` comes from the chip
 reference and is asynchronous to ``core_clk``, so the two need no balancing. In
 the ``shift`` mode both clocks run at 100 MHz.
 
-The unit's tree from the corner pin to its ``core_clk`` flops is budgeted at
-550 ps, within its limit of 600 ps, with a skew of no more than 100 ps across
-the unit. The chip's tree must balance the registers of the link layers, the
-crossbar scheduler and the neighbouring units against this insertion, because
-the port budgets of section 3 are counted from the clock arrival at the unit's
-port registers. The Liberty abstract gives that arrival.
+The unit's tree runs from the ``core_clk`` pin at the south-west corner,
+where the chip's spine is expected to end, along the central channel to the
+eight partition clock pins, and on through each partition's own tree. The
+insertion and skew below are measured flat over both levels' routed netlists
+and extractions (``make clock-report``, run R1).
+
+.. table:: Clock insertion of ``core_clk`` (run R1, flat)
+
+   ===================================== ============ ============ ============
+   Figure                                SS           FF           Budget
+   ===================================== ============ ============ ============
+   Root to the partition clock pins      315.3 ps     200.1 ps     330 ps
+   Skew between partition clock pins     0.4 ps       1.5 ps       30 ps
+   Insertion over all 36,343 flops       519.4 ps     313.4 ps     600 ps
+   Skew over all 36,343 flops            48.7 ps      26.3 ps      100 ps
+   Partition pin to its flops            166.6 ps     96.9 ps      220 ps
+   ===================================== ============ ============ ============
+
+The chip's tree must balance the registers of the link layers, the crossbar
+scheduler and the neighbouring units against this insertion, because the port
+budgets of section 3 are counted from the clock arrival at the unit's port
+registers. The Liberty abstract gives that arrival. ``tick_clk`` has its own
+small tree of three flops near the corner.
 
 5. Resets
 =========
@@ -268,16 +288,31 @@ mask, and a lookup sees either the whole old or the whole new entry.
 =========
 
 The unit has one supply pair, VDD and VSS. The top's M8 and M9 mesh carries
-power to the whole block and feeds the partitions' grids at their M6 pins. The
-chip must place VDD and VSS bumps over the unit on a regular grid, each supply
-50 um apart, and the unit's IR analysis feeds the mesh at source points spread
-over each bump's 16 um pad on the M9 straps.
+power to the whole block and feeds the partitions' grids at their M6 pins.
+The chip must place VDD and VSS bumps over the unit on a regular grid, each
+supply 50 um apart, and the unit's IR analysis feeds the mesh at source
+points spread over each bump's 16 um pad on the M9 straps (360 VDD and 280 VSS
+points, ``signoff/rtu_top.toml``).
 
-The static IR-drop limit of the unit is 3% per rail below the bumps, of which
-2.5% is the top's and 0.5% the partition's. The drop above the bumps belongs to
-the chip. The analysis uses 128 mW of macro power for the unit, most of it in
-the forwarding-table strips along the north and south edges, which run at
-about twice the unit's average power density.
+The static IR-drop limit of the unit is 3% per rail below the bumps, shared
+between the levels as below. The drop above the bumps belongs to the chip.
+
+.. table:: Supply pins and static IR drop (run R1)
+
+   ============ ============== ========= ============ ============ ==========
+   Level        Supply pins    Share     VDD drop     VSS drop     Power
+   ============ ============== ========= ============ ============ ==========
+   ``rtu_top``  M9 straps      2.5%      2.29%        2.34%        305.4 mW
+   ``rtu_port`` M6, 20 shapes  0.5%      0.37%        0.36%        37.0 mW
+   Unit                        3.0%      2.66%        2.70%
+   ============ ============== ========= ============ ============ ==========
+
+The unit's drop is the sum of the two levels' figures, an upper bound, since
+the partitions' worst points need not lie under the top's.
+Power is that of the testbench's workload at TT. Most of it (296 mW at the top,
+including the partitions) is the SRAM macros' power from their typical views,
+so both power and drop are estimates. The forwarding-table strips along the
+north and south edges run at about twice the unit's average power density.
 
 12. Scan
 ========

@@ -33,9 +33,14 @@ without fill) in um2. A dash marks a figure that the stage does not give.
    T5   top trunk, routing, ECO        rtu_top    ECO            +40.3   0.0      +11.8   4         0       97,029 (74%)
    T6   M7 straps over the partitions  rtu_top    ECO            +66.3   0.0      +12.5   --        0       --
         at 5.4 um (IR 2.57% to 2.28%)
+   R1   ``make signoff``, clean        rtu_port   sign-off       +19.5   0.0      +9.1    --        0       6,187 (58%)
+        checkout of ``0b7caff``
+   R1   the same run                   rtu_top    sign-off       +84.4   0.0      +11.3   --        0       97,072 (74%)
+        SIGNOFF PASS at both levels
    ==== ============================== ========== ============== ======= ======== ======= ========= ======= ==============
 
 Runs S1 to P3 are recorded in ``trial_netlist.rst``. Runs B1 to B7 of the
 partition are in ``rtu_port_backend.rst`` and runs T1 to T6 of the top in
-``rtu_top_backend.rst``. The sign-off figures of the latest whole runs are in
-``signoff.csv``.
+``rtu_top_backend.rst``. Run R1, the whole sign-off of both levels from a
+clean checkout, and the release runs are in ``release.rst``. The sign-off
+figures of run R1 are in ``signoff.csv``.

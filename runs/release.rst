@@ -1,0 +1,110 @@
+..
+   ===========================================================================
+   release.rst : clean-checkout sign-off and release 1.0
+   ===========================================================================
+
+##################################
+Sign-off from a clean checkout
+##################################
+
+1. Run R1
+=========
+
+Run R1 is ``make signoff RECORD=1`` on a fresh clone of commit ``0b7caff``
+with an empty build folder. It rebuilt both levels from the RTL to GDS, ran
+the sign-off command at each level with ``--record``, and then every own
+check. It took 3,391 s of wall time on this machine (15 cores), and every step
+passed.
+
+.. table:: Steps of run R1
+
+   ================ ======= ======= ===============================================
+   Step             Time s  Result  Figures
+   ================ ======= ======= ===============================================
+   port-layout      92      pass    synthesis to GDS and routed views, 0 markers
+   top-layout       189     pass    synthesis to merged GDS, 0 markers
+   port-signoff     1,012   pass    SIGNOFF PASS rtu_port: 28 passed, 6 n/a
+   top-signoff      1,899   pass    SIGNOFF PASS rtu_top: 29 passed, 5 n/a
+   flat-timing      50      pass    func setup +52.8 ps (SS), hold +35.9 ps (SS),
+                                    +11.6 ps (FF); shift setup +564.6 ps
+   clock-report     0       pass    insertion 519.4 ps, skew 48.7 ps (SS)
+   floorplan        2       pass    six targets at each level
+   vt-report        0       pass    no SLVT; RVT 90.4% and 68.4%
+   scan-sim         9       pass    8 and 73 chains shifted
+   reset-sim        4       pass    no control output unknown after reset
+   bench-sim        112     pass    36 of 36 four-state runs
+   model-sim        1       pass    macro models pessimistic
+   pictures         20      pass    ``doc/images``
+   ================ ======= ======= ===============================================
+
+The not-applicable checks are ``frozen`` (nothing is frozen), ``antenna``
+(the kit has no antenna rules), ``rebuilt`` (no committed view is compared),
+``faults`` (no project fault is listed) and ``record`` (written, not compared,
+under ``--record``), and at the partition ``levels`` (it holds no hardened
+block). ``runs/signoff.csv`` holds the figures that R1 recorded at both levels.
+
+2. Figures of run R1
+====================
+
+The sign-off figures of each level are listed below, with the limit each is
+held to.
+
+.. table:: Sign-off figures of run R1
+
+   ================================== ============= =========== ===========
+   Figure                             Limit         rtu_port    rtu_top
+   ================================== ============= =========== ===========
+   Setup slack, func, SS              >= 0          +19.5 ps    +84.4 ps
+   Hold slack, func, SS               >= 0          +24.1 ps    +43.3 ps
+   Hold slack, func, FF               >= 0          +9.1 ps     +11.3 ps
+   Setup slack, shift, SS             >= 0          +5,189.5 ps +573.6 ps
+   Static IR drop, worse rail         0.5%, 2.5%    0.37%       2.34% (VSS)
+   Power, workload, TT                                36.99 mW    305.4 mW
+   Clock latency, own registers       220 ps        166.6 ps    460.2 ps
+   Clock skew, own registers          40 ps         24.4 ps     37.7 ps
+   Synthesized logic cells            66,000,       12,291      14,335
+                                      36,000
+   Mutants caught, all and control    85%, 70%      29 of 30,   27 of 30,
+                                                    20 of 20    19 of 20
+   Lines and branches covered         90%           100%, 100%  100%, 100%
+   DRC and router markers             0             0, 0        0, 0
+   ================================== ============= =========== ===========
+
+The top's latency and skew count its own registers; over all 36,343
+``core_clk`` flops of the unit, flat, the insertion is 519.4 ps (limit 600)
+and the skew 48.7 ps (limit 100), with the eight partition clock pins at
+315.3 ps and 0.4 ps apart (budgets 330 ps and 30 ps). The power and drop of
+the SRAMs rest on typical views, so they are estimates.
+
+The surviving mutants are the partition's lost reset on the lookup's
+``e3_valid``, which the pipeline flushes within the first cycle of a reset
+held for the specified 8 cycles, and at the top two that load the egress
+next-entry register more often and two that enable an SRAM on a cycle whose
+read is never used. Each is judged equivalent at the ports; none is proved.
+
+3. Against run T6
+=================
+
+Run T6 was the top's committed layout of the previous revision, built by
+restarting stages as the flow changed. Its whole sign-off run, started at the
+beginning of this revision, was stopped after about 17 minutes, because the
+build folder's layout files were rebuilt under it; T6 therefore got no
+verdict. R1 rebuilds the same flow from nothing. Its partition is identical to
+run B7 (the same DEF), and its top differs from T6 in detail.
+
+.. table:: Top figures, T6 against R1
+
+   =============================== ============ ============
+   Figure                          T6           R1
+   =============================== ============ ============
+   Flow setup, SS, after the ECO   +66.3 ps     +75.6 ps
+   Flow hold, SS and FF            +44.4, +12.5 +39.8, +11.8
+   Sign-off setup, func, SS        +72.2 ps     +84.4 ps
+   IR drop, VDD and VSS            2.28%, 2.34% 2.29%, 2.34%
+   Insertion, all flops, flat SS   536.2 ps     519.4 ps
+   Skew, all flops, flat SS        70.0 ps      48.7 ps
+   =============================== ============ ============
+
+A second rebuild of the same commit in another build folder gave DEF,
+netlist, extraction and views identical to R1's, so the flow repeats exactly
+with its pinned thread count.
