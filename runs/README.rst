@@ -37,10 +37,14 @@ without fill) in um2. A dash marks a figure that the stage does not give.
         checkout of ``0b7caff``
    R1   the same run                   rtu_top    sign-off       +84.4   0.0      +11.3   --        0       97,072 (74%)
         SIGNOFF PASS at both levels
+   REL  release runs at ``d301169``    rtu_port   sign-off       +19.5   0.0      +9.1    --        0       6,187 (58%)
+        (``--release``), hand-off
+   REL  the same runs                  rtu_top    sign-off       +84.4   0.0      +11.3   --        0       97,072 (74%)
+        SIGNOFF PASS at both levels
    ==== ============================== ========== ============== ======= ======== ======= ========= ======= ==============
 
 Runs S1 to P3 are recorded in ``trial_netlist.rst``. Runs B1 to B7 of the
 partition are in ``rtu_port_backend.rst`` and runs T1 to T6 of the top in
 ``rtu_top_backend.rst``. Run R1, the whole sign-off of both levels from a
-clean checkout, and the release runs are in ``release.rst``. The sign-off
+clean checkout, and the release runs (REL) are in ``release.rst``. The sign-off
 figures of run R1 are in ``signoff.csv``.

@@ -108,3 +108,52 @@ run B7 (the same DEF), and its top differs from T6 in detail.
 A second rebuild of the same commit in another build folder gave DEF,
 netlist, extraction and views identical to R1's, so the flow repeats exactly
 with its pinned thread count.
+
+4. Release 1.0
+==============
+
+Release 1.0 is commit ``d301169``: commit ``0b7caff`` of run R1 with the
+sign-off record that R1 wrote (``runs/signoff.csv``), the hand-off target and
+documents. None of the commits between them changes an input of a layout
+stage or of sign-off other than the record, and make rebuilt nothing in R1's
+build folder at ``d301169``. In that checkout and build folder, the release
+runs below were made one after the other, and then ``make handoff``.
+
+.. table:: Release runs at ``d301169``
+
+   ================================================== ========= ====================================
+   Run                                                Time s    Verdict
+   ================================================== ========= ====================================
+   ``signoff run signoff/rtu_port.toml --release``    873       SIGNOFF PASS rtu_port: 29 passed
+   ``signoff run signoff/rtu_top.toml --release``     2,163     SIGNOFF PASS rtu_top: 30 passed
+   ``make handoff``                                   --        every view of both levels present
+   ================================================== ========= ====================================
+
+Under ``--release`` the ``record`` check compares the run's figures with
+``runs/signoff.csv`` and passed at both levels (17 and 18 figures within 2%),
+so the release runs repeat R1's figures. The hand-off views were built from
+these runs' databases: each level's ``signoff_verdict.txt`` names its run,
+``verdict: PASS`` and ``release: True``.
+
+5. Report excerpts
+==================
+
+The verdict lines of the release runs and the main items of the top's run are
+given below.
+
+.. code-block:: text
+
+   SIGNOFF PASS rtu_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rtu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+   slack setup/func/SS   0.084408 ns (at least 0), dec_ready[2] to u_port_2/dec_ready
+   slack hold/func/SS    0.043306 ns (at least 0), u_cfg_decoder.word_1[26]$_DFF_P_/QN to u_cfg_decoder.wr_data_lower[25]$_DFF_P_/SI
+   slack hold/func/FF    0.011259 ns (at least 0), u_status.stat_copy[955]$_SDFF_PP0_/QN to u_status.stat_copy[681]$_SDFF_PP0_/SI
+   ir drop/VDD           2.2877 % (at most 2.5), 16 mV at u_port_1 (184.464, 65.157)
+   ir drop/VSS           2.3439 % (at most 2.5), 16.4 mV at u_port_0 (65.232, 64.773)
+   mutants all           90 % (at least 85), 27 of 30 caught
+   mutants control       95 % (at least 70), 19 of 20 caught (2 others proved equivalent)
+
+   handoff: rtu_port: PASS, every view present
+   handoff: rtu_top: PASS, every view present
+
