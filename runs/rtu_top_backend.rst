@@ -191,3 +191,8 @@ constrained, sdc and gatesim), with ``mutants``, ``drc``, ``levels``,
 ``goals`` and ``record`` still running. Its verdict was not reached, so the
 top is not signed off yet.
 
+
+That whole run was stopped later, when the build folder's layouts were
+rebuilt under it, so run 6 never reached a verdict. The top was then signed
+off by run R1, ``make signoff`` from a clean checkout, whose layout is a
+rebuild of the same flow (``release.rst``).
