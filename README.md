@@ -46,7 +46,7 @@ SRAMs' typical views, so those figures are estimates.
 | Setup slack, func, SS | >= 0 | +19.5 ps | +84.4 ps; +52.8 ps flat | sign-off `slack`; `make flat-timing` |
 | Hold slack, func, SS and FF | >= 0 | +24.1 ps, +9.1 ps | +43.3 ps, +11.3 ps; +35.9 ps, +11.6 ps flat | same |
 | Setup slack, shift, SS | >= 0 | +5,189.5 ps | +573.6 ps; +564.6 ps flat | same |
-| Static IR drop per rail | 3% (0.5% + 2.5%) | 0.37% | 2.29% VDD, 2.34% VSS | sign-off `ir` |
+| Static IR drop per rail | 3% (0.5% + 2.5%) | 0.37% VDD, 0.36% VSS | 2.29% VDD, 2.34% VSS | sign-off `ir` |
 | Clock insertion at core_clk flops | <= 600 ps | 166.6 ps in the partition | 519.4 ps over all 36,343 flops | sign-off `clocks`; `make clock-report` |
 | Clock skew at core_clk flops | <= 100 ps | 24.4 ps in the partition | 48.7 ps over all flops | same |
 | Header accepted to route decision | <= 8 cycles | 6 | 6 | testbench `workload` run |
