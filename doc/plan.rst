@@ -497,8 +497,8 @@ The central channel carries at least 640 horizontal signals at its middle
 (the 512 status bits and 64 damp bits on their way to the column copies, and
 the partition write bus). Its 38.88 um width holds about 810 M4 tracks
 (48 nm) and 600 M6 tracks (64 nm), and these signals take less than half of
-them. The top's own cells take 3,556 um2 of the 38,065 um2 outside the
-partitions at placement (9.3%, floorplan check).
+them. The top's own cells take 3,560 um2 of the 38,065 um2 outside the
+partitions at placement (9.4%, floorplan check).
 
 The utilization of the top's core (131,377 um2, partitions included) at each
 stage is given below, from the area reports of run R1. The top's own cells are
@@ -514,7 +514,7 @@ Final, after the ECO        97,072 um2   3,760 um2       73.9%
 ==========================  ===========  ==============  ===========
 
 The floorplan check counts the top's own cells without tap and tie cells
-(3,556 um2 at placement), so its figure is a little lower than the area
+(3,560 um2 at placement), so its figure is a little lower than the area
 report's.
 
 Headers and link-layer signals cross the south row on M7, and decisions and
