@@ -366,19 +366,58 @@ The decision for a header is made as follows.
 3. Otherwise the valid candidates are compared on the status bytes of their
    ports as seen in the partition's status copy (section 8.2). The highest
    credit (bits 7:4) wins. Among equal credit the lowest queue depth (bits 3:0)
-   wins. Among candidates still equal, the tie is broken by the flow hash
-   ``h``: starting at candidate index ``h[1:0]`` and counting upwards modulo 4,
-   the first candidate that is still in the tie wins.
-
-The flow hash is the exclusive OR of ten bytes: ``dlid[7:0]``, ``dlid[15:8]``,
-``slid[7:0]``, ``slid[15:8]``, ``dest_qp[7:0]``, ``dest_qp[15:8]``,
-``dest_qp[23:16]``, ``flow_label[7:0]``, ``flow_label[15:8]`` and
-``{4'b0, flow_label[19:16]}``.
+   wins. Among candidates still equal, the tie is broken by the tie-break
+   index ``g`` of section 6.3: starting at candidate ``g`` and counting upwards
+   modulo 4, the first candidate that is still in the tie wins.
 
 In every decision, ``dec_vl`` is the SL-to-VL map's entry for ``sl``, and
 ``dec_desc`` is the header's ``desc``.
 
-6.3 Timing
+6.3 Flow hash
+-------------
+
+The flow hash ``h`` is the 8-bit exclusive OR of ten bytes: ``dlid[7:0]``,
+``dlid[15:8]``, ``slid[7:0]``, ``slid[15:8]``, ``dest_qp[7:0]``,
+``dest_qp[15:8]``, ``dest_qp[23:16]``, ``flow_label[7:0]``,
+``flow_label[15:8]`` and ``{4'b0, flow_label[19:16]}``. The two releases
+derive the tie-break index ``g`` from it as the table below gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Release
+     - Tie-break index ``g``
+     - Flow-field bits that reach ``g``
+   * - 1.0
+     - ``h[1:0]``
+     - Bits 1:0 of each byte only
+   * - 1.1
+     - ``h[1:0] ^ h[3:2] ^ h[5:4] ^ h[7:6]``
+     - Every bit
+
+In release 1.1, ``g[0]`` is the exclusive OR of every even bit of the ten bytes
+and ``g[1]`` that of every odd bit, so a change of any single flow-field bit
+changes exactly one bit of ``g``. In a tie of four candidates, any single-bit
+change of the header's flow fields therefore moves the decision to another
+candidate. Because ``dlid`` values of 4096 and above are dropped, bits 15:12 of
+``dlid`` never reach a tie in practice.
+
+Because ``g`` is linear in the header bits, a set of flows whose varied bits
+take every combination spreads evenly over the four values of ``g`` whenever
+those bits reach both bits of ``g``. For example, the 256 flows with
+``dest_qp[11:0] = {k[7:6], 2'b00, k[5:0], 2'b00}`` for ``k`` = 0 to 255, and all
+other fields equal, give
+
+``g = k[1:0] ^ k[3:2] ^ k[5:4] ^ k[7:6] ^ c``
+
+with ``c`` the same for every flow. Each value of ``g`` is taken by exactly 64
+of the flows, so with the four candidates of a group valid and their status
+bytes equal, each candidate wins exactly 64 of the 256 decisions. Release 1.0
+sends all 256 to one candidate, since the flows differ only in bits 7:2 of
+``dest_qp[7:0]`` and bits 3:2 of ``dest_qp[15:8]``.
+
+6.4 Timing
 ----------
 
 A header is accepted at edge E0 when ``hdr_valid`` and ``hdr_ready`` are both
