@@ -14,13 +14,18 @@ REAL_BUILD = $(realpath $(BUILD))
 # Synthesis: $(call synthesize,TOP,SDC,FILES)
 # -----------------------------------------------------------------------------
 define synthesize
-	rm -rf $(BUILD)/$(1)/synth
-	mkdir -p $(BUILD)/$(1)/synth $(BUILD)/$(1)/logs
+	$(call synthesize_in,$(1),$(1),$(2),$(3))
+endef
+
+# The same into another build folder: $(call synthesize_in,TOP,FOLDER,SDC,FILES)
+define synthesize_in
+	rm -rf $(BUILD)/$(2)/synth
+	mkdir -p $(BUILD)/$(2)/synth $(BUILD)/$(2)/logs
 	PLATFORM_DIR=$(REAL_BUILD)/platform $(SYNTHESIS_TOOL) tools/synth.tcl \
-	    $(1) $(REAL_BUILD)/$(1)/synth $(abspath $(2)) $(THREADS) $(abspath $(3)) \
-	    > $(BUILD)/$(1)/logs/synth.log 2>&1 || (tail -20 $(BUILD)/$(1)/logs/synth.log; exit 1)
-	grep -E 'FLOW-04[0-2]' $(BUILD)/$(1)/logs/synth.log || true
-	cp $(BUILD)/$(1)/synth/synth.v $(BUILD)/$(1)/synth.v
+	    $(1) $(REAL_BUILD)/$(2)/synth $(abspath $(3)) $(THREADS) $(abspath $(4)) \
+	    > $(BUILD)/$(2)/logs/synth.log 2>&1 || (tail -20 $(BUILD)/$(2)/logs/synth.log; exit 1)
+	grep -E 'FLOW-04[0-2]' $(BUILD)/$(2)/logs/synth.log || true
+	cp $(BUILD)/$(2)/synth/synth.v $(BUILD)/$(2)/synth.v
 endef
 
 # -----------------------------------------------------------------------------
@@ -35,6 +40,16 @@ define layout
 	    PLATFORM_DIR=$(REAL_BUILD)/platform LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
 	    $(LAYOUT_TOOL) -exit $(CURDIR)/flow/lib/$(2).tcl > logs/$(2).log 2>&1 \
 	    || (tail -30 logs/$(2).log; exit 1)
+endef
+
+# A level's own script in another build folder:
+# $(call layout_script,BLOCK,FOLDER,SCRIPT,LOG[,ENV])
+define layout_script
+	mkdir -p $(BUILD)/$(2)/logs
+	cd $(BUILD)/$(2) && $(5) BLOCK=$(1) BUILD_DIR=$(REAL_BUILD)/$(2) THREADS=$(THREADS) \
+	    PLATFORM_DIR=$(REAL_BUILD)/platform LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+	    $(LAYOUT_TOOL) -exit $(CURDIR)/$(3) > logs/$(4).log 2>&1 \
+	    || (tail -30 logs/$(4).log; exit 1)
 endef
 
 # Command of a layout session in build/BLOCK, for a script that reports
