@@ -13,6 +13,8 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/top.mk
 include tests/tests.mk
+include flow/eco.mk
+include tests/flow_hash.mk
 
 # -----------------------------------------------------------------------------
 # Threshold voltage report
