@@ -57,6 +57,11 @@ endef
 layout_session = cd $(BUILD)/$(1) && $(2) BLOCK=$(1) BUILD_DIR=$(REAL_BUILD)/$(1) THREADS=$(THREADS) \
     PLATFORM_DIR=$(REAL_BUILD)/platform $(LAYOUT_TOOL) -exit
 
+# The same for a level's database in another build folder:
+# $(call layout_session_in,BLOCK,FOLDER,ENV) SCRIPT
+layout_session_in = cd $(BUILD)/$(2) && $(3) BLOCK=$(1) BUILD_DIR=$(REAL_BUILD)/$(2) THREADS=$(THREADS) \
+    PLATFORM_DIR=$(REAL_BUILD)/platform $(LAYOUT_TOOL) -exit
+
 # A name in the constraints that matches nothing only warns in the timer
 define unmatched_constraints
 	! grep -E 'STA-036[3-7]|STA-0471|SDC-002' $(1)
