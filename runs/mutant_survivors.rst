@@ -1,0 +1,202 @@
+..
+   ===========================================================================
+   mutant_survivors.rst : the five surviving mutants of release 1.0
+   ===========================================================================
+
+##################################
+Surviving mutants of release 1.0
+##################################
+
+1. Survivors
+============
+
+The sign-off mutants check of release 1.0 left one survivor at the partition
+and four at the top. The RTL is frozen, so each survivor was to be caught by a
+new testbench run or proved to change no output from reset. Those that are
+neither stay open with their reason. The survivors are listed below, as the
+check drew them.
+
+.. table:: Surviving mutants
+
+   ===== ======== ========= ======================================================
+   Level Number   Draw      Change
+   ===== ======== ========= ======================================================
+   port  17       all       ``rtu_lookup.sv:229``, ``e3_valid`` and
+                            ``e3_adaptive`` lose their synchronous reset
+   top   0        all       ``rtu_egress_vl.sv:153``, ``!more`` stuck at 1 in
+                            ``next_load`` of ``u_port_1``, VL 2
+   top   17       all       ``rtu_sram_256x32.sv:13``, ``ce_in`` of the group
+                            table SRAM of ``u_port_6`` tied high
+   top   24       all       ``rtu_egress_vl.sv:151``, ``dequeue`` stuck at 0 in
+                            the first term of ``next_load`` of ``u_port_2``, VL 5
+   top   94       control   ``rtu_lookup.sv:133``, every LFT bank of
+                            ``u_port_5`` enabled on a lookup
+   ===== ======== ========= ======================================================
+
+By the reasoning of sections 2 and 3, none of the five changes an output of
+the top under a legal stimulus, so no testbench run was added. One is proved. The other four
+change only the pins of an SRAM or of the link array in cycles in which the
+macro's result is not used, and the equivalence checker compares macros at
+their pins, so they cannot be proved either. The answers are summarized below.
+
+.. table:: Answers
+
+   ======== ================================== ============================== ==========
+   Survivor What it changes                    Answer                         Result
+   ======== ================================== ============================== ==========
+   port 17  ``e3_*`` after a one-cycle reset   proof, ``rtu_lookup`` behind   proved
+                                               the core reset synchronizer
+   top 0    next-entry register while unused,  proof attempt at               open
+            link array read address while its  ``rtu_egress``
+            read is off
+   top 24   as top 0                           as top 0                       open
+   top 17   extra group table reads            proof attempt at               open
+                                               ``rtu_lookup``
+   top 94   extra reads of three LFT banks     as top 17                      open
+   ======== ================================== ============================== ==========
+
+2. Proof of the partition survivor
+==================================
+
+``e3_valid`` and ``e3_adaptive`` are loaded from ``e2_valid`` and
+``e2_adaptive``, which are reset. From the second edge of a reset they
+therefore hold 0 in the mutant too, and the registers that they feed (``candidate_stage_valid``
+and ``candidate_valid``) are reset themselves. The mutant differs from the
+released lookup only after a reset of a single cycle. Such a pulse on the
+partition's ``rst_n`` shows it on ``candidate_stage_valid`` at the edge after
+the pulse, which is also why the check's own proof, with ``rst_n`` free, could
+not replace it.
+
+The top never gives the partition such a pulse. ``core_rst_n`` passes the
+two-flop synchronizer of ``rtu_reset``, whose flops are reset synchronously,
+and then the ``port_rst_n`` register, so that a ``core_rst_n`` seen low at one
+edge already holds the partition in reset for two cycles. The proof is
+therefore made at ``rtu_lookup`` behind that synchronizer
+(``tests/cases/mutant_lookup_reset.sv``), with ``core_rst_n`` held low for the
+8 cycles of section 2 of the interface and free afterwards. Its outputs are
+the lookup's, and every other part of the partition is unchanged. The five
+SRAMs of the lookup are compared at their pins, which the mutant does not
+touch.
+
+The released RTL is the reference. The mutated copy is rebuilt from the
+released RTL with ``tests/cases/mutant_port17_e3_reset.patch`` and
+synthesized with its registers kept by name. The proof was run with the
+command below and ended with exit 0, equal from reset, in 12 s. The same
+mutant at ``rtu_lookup`` alone, with ``rst_n`` free, ends not equal at
+``candidate_stage_valid``, on a trace with a one-cycle pulse after the first
+reset.
+
+.. code-block:: text
+
+   make mutant-proofs MUTANT_DIR=$PWD/build/h-mut/proof
+
+The checker's verdict lines are kept in ``tools/mutant_proofs.txt``.
+
+3. Survivors that change only macro pins
+========================================
+
+3.1 Next-entry register (top 0 and 24)
+--------------------------------------
+
+Both mutants load a VL's next-entry register in a cycle in which the
+released design leaves it alone. Mutant 0 loads it from the store when a
+dequeue meets a store while more entries follow in the link array. Mutant 24
+loads it from the stage at a dequeue. In both cases the next cycle either
+stages that VL's entry again, which the VL takes instead of its register and
+copies into it unless it dequeues once more, or leaves ``next_valid`` low.
+The wrong contents therefore stay only while ``next_valid`` is low, which
+masks every use of the register but ``next_link``. That value reaches the link
+array's read address when the VL is granted, in a cycle in which
+``grant_more`` holds the read enable low, and the word read is never used.
+
+The proof attempts at ``rtu_egress`` end not equal, with the first
+difference at ``u_links.u_mem.raddr_in``. They take the clock gates as
+enables and hold ``scan_en`` low, because both mutants also move the enable
+of the next-entry clock gate. ``make mutant-pins`` repeats the four attempts
+and reports them without failing.
+
+3.2 Extra SRAM reads (top 17 and 94)
+------------------------------------
+
+Mutant 17 reads the group table in every cycle. Its word reaches
+``candidate_port`` and ``candidate_slot`` also without an adaptive lookup, but
+``candidate_valid`` is then low, so the selection takes the static port.
+Writes keep their own enable. Mutant 94 reads all four LFT banks on a lookup,
+and only the bank named by ``e1_bank`` is used. A table write never meets a
+lookup, because the write slot keeps the header out of E0, so the extra
+enables never join a write.
+
+The proof attempts at ``rtu_lookup`` end not equal, with the first
+difference at ``ce_in`` of the group SRAM and of LFT bank 1.
+
+3.3 Lockstep run of the testbench
+---------------------------------
+
+As a check of these arguments, the released top and a mutated copy were run
+side by side under every run of ``design.json`` in the four-state simulator,
+and the testbench saw the released top's outputs. A wrapper compared every
+output of the two tops at each falling edge, valid or not, and every macro pin
+at each rising edge. The mutation was applied to all eight partitions and every VL, more than
+the check's single instance. The wrapper and its script are work files in
+``build/h-mut/lockstep`` and are not kept in the repository. The results of
+the 12 runs of each mutant are given below.
+
+.. table:: Lockstep runs, totals of the 12 runs
+
+   ======== ========= ============== =================== =================
+   Survivor Outputs   Extra reads    Read addresses      Pins that differ
+            differing                differing, read off in any other way
+   ======== ========= ============== =================== =================
+   port 17  0         0              0                   0
+   top 0    0         0              602                 0
+   top 24   0         0              6,480               0
+   top 17   0         926,520        0                   0
+   top 94   0         410,856        0                   0
+   ======== ========= ============== =================== =================
+
+The group table also differed at 384 edges before the first reset had reached
+the partitions (four edges of each partition in each run), where the write
+enable is still unknown. The macro model then spoils the whole table in both
+designs, and every run writes the table afterwards.
+
+4. Mutants check figures
+========================
+
+The check was run again on both levels with the testbench unchanged, in
+folders of its own, to confirm the draw and the figures.
+
+.. code-block:: text
+
+   signoff run signoff/rtu_port.toml --only mutants -j 4 --out build/h-mut/so-port
+   signoff run signoff/rtu_top.toml --only mutants -j 4 --out build/h-mut/so-top
+
+The figures before and after are given below. They are the same, because no
+run was added and the check counts only what the testbench catches.
+
+.. table:: Mutants caught
+
+   ============================ =============== =============== ==========
+   Figure                       Release 1.0     This run        Bar
+   ============================ =============== =============== ==========
+   ``rtu_port``, all            29 of 30        29 of 30        85%
+   ``rtu_port``, control        20 of 20        20 of 20        70%
+   ``rtu_top``, all             27 of 30        27 of 30        85%
+   ``rtu_top``, control         19 of 20        19 of 20        70%
+   ============================ =============== =============== ==========
+
+The runs took 345 s and 722 s and listed the same survivors (port 17, top 0,
+17, 24 and 94).
+
+5. Open items
+=============
+
+Top survivors 0, 17, 24 and 94 stay open. Each changes only a macro's pins
+while the macro's result is unused, so no test at the ports can see it, and
+the equivalence checker cannot prove it while macros are compared at their
+pins. They are of the kind that the mutants check sets aside when its
+analysis finishes, which it did not on the top. Partition survivor 17 is
+proved but still counts as a survivor in the check's figures, which the proof
+does not enter.
+
+The proof of survivor 17 rests on the reset path of the top as released. A
+partition reset from any other source must also last two cycles or more.
