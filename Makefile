@@ -8,6 +8,37 @@ THREADS ?= 6
 .PHONY: all
 all: rtu_port-place
 
+# -----------------------------------------------------------------------------
+# Release whose layouts the own checks read
+# -----------------------------------------------------------------------------
+# 1.1 (the default) is the flow-hash ECO of both levels, with the patched RTL
+# and testbench; RELEASE=1.0 selects the released levels.
+RELEASE ?= 1.1
+
+ifeq ($(RELEASE),1.0)
+CHECK_PORT       := rtu_port
+CHECK_PORT_STAGE := 7_eco
+CHECK_TOP        := rtu_top
+CHECK_TOP_STAGE  := 7_eco
+CHECK_PORT_RTL    = $(PORT_RTL)
+CHECK_TOP_RTL     = $(TOP_RTL)
+CHECK_TB         := rtl/rtu_pkg.sv tb/rtu_model_pkg.sv tb/rtu_tb.sv
+CHECK_DESIGN     := design.json
+CHECK_SOURCES    :=
+else
+CHECK_PORT       := rtu_port_eco
+CHECK_PORT_STAGE := 8_flow_hash
+CHECK_TOP        := rtu_top_eco
+CHECK_TOP_STAGE  := 8_flow_hash
+CHECK_PORT_RTL    = $(ECO_PORT_RTL)
+CHECK_TOP_RTL     = $(ECO_TOP_RTL)
+CHECK_TB          = $(addprefix $(ECO_SRC)/,rtl/rtu_pkg.sv tb/rtu_model_pkg.sv tb/rtu_tb.sv)
+CHECK_DESIGN      = $(ECO_DIR)/design.json
+CHECK_SOURCES     = $(ECO_STAMP) $(ECO_DESIGNS)
+endif
+CHECK_PORT_DB = $(BUILD)/$(CHECK_PORT)/$(CHECK_PORT_STAGE).odb
+CHECK_TOP_DB  = $(BUILD)/$(CHECK_TOP)/$(CHECK_TOP_STAGE).odb
+
 include tools/tools.mk
 include flow/flow.mk
 include flow/backend.mk
@@ -15,6 +46,7 @@ include flow/top.mk
 include tests/tests.mk
 include flow/eco.mk
 include tests/flow_hash.mk
+include tests/mutants.mk
 
 # -----------------------------------------------------------------------------
 # Threshold voltage report
@@ -25,8 +57,8 @@ vt-report: $(BUILD)/rtu_port/3_place.v $(BUILD)/rtu_top/3_place.v
 
 # The final netlists, ECOs included
 .PHONY: vt-report-final
-vt-report-final: $(BUILD)/rtu_port/7_eco.odb $(BUILD)/rtu_top/7_eco.odb
-	python3 scripts/vt_report.py $(BUILD)/rtu_port/final.v $(BUILD)/rtu_top/final.v
+vt-report-final: $(CHECK_PORT_DB) $(CHECK_TOP_DB)
+	python3 scripts/vt_report.py $(BUILD)/$(CHECK_PORT)/final.v $(BUILD)/$(CHECK_TOP)/final.v
 
 # The SLVT case must be rejected
 vt-report-case:
@@ -35,8 +67,10 @@ vt-report-case:
 # -----------------------------------------------------------------------------
 # Floorplan and scan targets of the placed levels
 # -----------------------------------------------------------------------------
-# $(call floorplan_check,LEVEL,ENV,LOG) leaves the check's exit code in status
-floorplan_check = mkdir -p $(BUILD)/$(1)/logs && $(call layout_session,$(1),$(2)) \
+# $(call floorplan_check,LEVEL,ENV,LOG[,FOLDER]) leaves the check's exit code
+# in status
+floorplan_check = mkdir -p $(BUILD)/$(or $(4),$(1))/logs && \
+    $(call layout_session_in,$(1),$(or $(4),$(1)),$(2)) \
     $(CURDIR)/scripts/floorplan_check.tcl > logs/$(3).log 2>&1; status=$$?; \
     grep -E '^(PASS|FAIL) ' logs/$(3).log || tail -5 logs/$(3).log
 
@@ -45,11 +79,15 @@ floorplan-check: floorplan-check-port floorplan-check-top
 
 ci-floorplan-check: floorplan-check floorplan-check-case
 
-floorplan-check-port: $(BUILD)/rtu_port/3_place.odb
+# The placed levels, and in release 1.1 the ECO levels' final databases as
+# well, whose fill is not counted
+floorplan-check-port: $(BUILD)/rtu_port/3_place.odb $(if $(filter rtu_port_eco,$(CHECK_PORT)),$(CHECK_PORT_DB))
 	$(call floorplan_check,rtu_port,,floorplan_check); exit $$status
+	$(if $(filter rtu_port_eco,$(CHECK_PORT)),$(call floorplan_check,rtu_port,CHECK_STAGE=$(CHECK_PORT_STAGE),floorplan_check,rtu_port_eco); exit $$status)
 
-floorplan-check-top: $(BUILD)/rtu_top/3_place.odb
+floorplan-check-top: $(BUILD)/rtu_top/3_place.odb $(if $(filter rtu_top_eco,$(CHECK_TOP)),$(CHECK_TOP_DB))
 	$(call floorplan_check,rtu_top,,floorplan_check); exit $$status
+	$(if $(filter rtu_top_eco,$(CHECK_TOP)),$(call floorplan_check,rtu_top,$(ECO_TOP_ENV) CHECK_STAGE=$(CHECK_TOP_STAGE),floorplan_check,rtu_top_eco); exit $$status)
 
 # Partition settings that route on M7 must be refused
 floorplan-check-case: $(BUILD)/rtu_port/3_place.odb
@@ -66,19 +104,23 @@ ci-vt-report: vt-report vt-report-case
 # One session a mode and corner on both levels' routed netlists and
 # extractions; clock-report takes the clock figures of the functional runs
 FLAT_RUNS    := func_SS func_FF shift_SS shift_FF
-FLAT_REPORTS := $(foreach run,$(FLAT_RUNS),$(BUILD)/rtu_top/reports/flat_$(run).txt)
+FLAT_REPORTS := $(foreach run,$(FLAT_RUNS),$(BUILD)/$(CHECK_TOP)/reports/flat_$(run).txt)
+FLAT_LEVELS   = TOP_DIR=$(REAL_BUILD)/$(CHECK_TOP) TOP_SPEF=$(CHECK_TOP_STAGE).spef \
+                PORT_DIR=$(REAL_BUILD)/$(CHECK_PORT) PORT_SPEF=$(CHECK_PORT_STAGE).spef
 
-$(BUILD)/rtu_top/reports/flat_%.txt: $(BUILD)/rtu_top/7_eco.odb $(BUILD)/rtu_port/7_eco.odb \
+$(BUILD)/$(CHECK_TOP)/reports/flat_%.txt: $(CHECK_TOP_DB) $(CHECK_PORT_DB) \
                                      scripts/flat_timing.tcl constraints/rtu_top_func.sdc \
                                      constraints/rtu_top_shift.sdc
-	$(call layout_session,rtu_top,MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*))) \
+	mkdir -p $(BUILD)/$(CHECK_TOP)/logs
+	$(call layout_session,$(CHECK_TOP),$(FLAT_LEVELS) MODE=$(word 1,$(subst _, ,$*)) \
+	    CORNER=$(word 2,$(subst _, ,$*))) \
 	    $(CURDIR)/scripts/flat_timing.tcl > logs/flat_$*.log 2>&1 || (tail -20 logs/flat_$*.log; exit 1)
 
 .PHONY: flat-timing clock-report
 flat-timing: $(FLAT_REPORTS)
 	@grep -h ' flat ' $^; ! grep -q '^FAIL flat' $^
 
-clock-report: $(BUILD)/rtu_top/reports/flat_func_SS.txt $(BUILD)/rtu_top/reports/flat_func_FF.txt
+clock-report: $(BUILD)/$(CHECK_TOP)/reports/flat_func_SS.txt $(BUILD)/$(CHECK_TOP)/reports/flat_func_FF.txt
 	@grep -h ' clock ' $^; ! grep -q '^FAIL clock' $^
 
 # -----------------------------------------------------------------------------
@@ -89,11 +131,11 @@ clock-report: $(BUILD)/rtu_top/reports/flat_func_SS.txt $(BUILD)/rtu_top/reports
 PICTURE_LEFS = $(addprefix $(REAL_BUILD)/platform/lef/,fakeram_256x64.lef fakeram7_256x32.lef \
                                                       fakeregfile_128x64.lef)
 
-doc/images/rtu_port.png: $(BUILD)/rtu_port/final.gds scripts/layout_picture.py
+doc/images/rtu_port.png: $(BUILD)/$(CHECK_PORT)/final.gds scripts/layout_picture.py
 	klayout -b -rd gds=$< -rd png=$@ -rd width=600 -rd mesh=50 -rd strap=0.1 \
 	    -rd lefs="$(PICTURE_LEFS)" -r scripts/layout_picture.py
 
-doc/images/rtu_top.png: $(BUILD)/rtu_top/final.gds scripts/layout_picture.py
+doc/images/rtu_top.png: $(BUILD)/$(CHECK_TOP)/final.gds scripts/layout_picture.py
 	klayout -b -rd gds=$< -rd png=$@ -rd width=900 -rd mesh=90 -rd strap=1 -rd hollow=1 \
 	    -rd lefs="$(PICTURE_LEFS)" -r scripts/layout_picture.py
 
@@ -104,12 +146,19 @@ images: doc/images/rtu_port.png doc/images/rtu_top.png
 # Hand-off views of both levels (build/handoff, not committed)
 # -----------------------------------------------------------------------------
 # From the routed layouts, their views and each level's last whole sign-off
-# run; fails when a view is missing or empty
+# run; fails when a view is missing or empty. Release 1.1 hands off the ECO
+# partition and the top's GDS and views with it inside.
+ifeq ($(RELEASE),1.0)
+HANDOFF_INPUTS := $(BUILD)/rtu_port/final.gds $(ROUTED_VIEWS) $(BUILD)/rtu_top/final.gds $(TOP_VIEWS)
+else
+HANDOFF_INPUTS  = $(ECO_PORT)/final.gds $(ECO_PORT_VIEWS) $(ECO_TOP)/final.gds $(ECO_TOP_VIEWS)
+endif
+
 .PHONY: handoff
-handoff: $(BUILD)/rtu_port/final.gds $(ROUTED_VIEWS) $(BUILD)/rtu_top/final.gds $(TOP_VIEWS)
+handoff: $(HANDOFF_INPUTS)
 	status=0; \
-	bash scripts/handoff.sh rtu_port || status=1; \
-	bash scripts/handoff.sh rtu_top || status=1; \
+	bash scripts/handoff.sh rtu_port $(CHECK_PORT) || status=1; \
+	bash scripts/handoff.sh rtu_top $(CHECK_TOP) || status=1; \
 	exit $$status
 
 # A level with no layout must be refused
@@ -131,10 +180,14 @@ ci:
 # -----------------------------------------------------------------------------
 # Sign-off: every level to GDS, the sign-off command and the own checks
 # -----------------------------------------------------------------------------
-.PHONY: signoff restamp
+.PHONY: signoff signoff-1.0 restamp
 RECORD ?= 0
 signoff:
-	RECORD=$(RECORD) bash scripts/signoff_all.sh
+	RECORD=$(RECORD) RELEASE=1.1 bash scripts/signoff_all.sh
+
+# The released levels alone, from the same checkout
+signoff-1.0:
+	RECORD=$(RECORD) RELEASE=1.0 bash scripts/signoff_all.sh
 
 # Date tracked files by their content, so that a fresh checkout keeps the
 # build stages whose inputs are unchanged

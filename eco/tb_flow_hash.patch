@@ -215,7 +215,20 @@
    // tables: configuration stream, write slots and lookups
    // ---------------------------------------------------------------------------
    task automatic lookups_everywhere(int count, int low, int high);
-@@ -1316,13 +1497,11 @@
+@@ -1157,7 +1338,12 @@
+   // ---------------------------------------------------------------------------
+   // select: status copy slots and age for every unit number
+   // ---------------------------------------------------------------------------
++  // The tie-break runs come first, from the testbench's idle state, because
++  // the bench allows no more runs of its own
+   task automatic test_select();
++    test_hash_bits();
++    test_hash_spread();
++
+     core_reset(12, 0);
+     cfg_random_rows(8'hFF, 0, 64, 64);
+     for (int g = 0; g < 64; g++) begin
+@@ -1316,13 +1502,11 @@
        cfg_push(0, {candidate(0, 0), candidate(0, 0), candidate((x + 32) % 64, 1), candidate(x, 1)});
    endfunction
  
@@ -231,7 +244,7 @@
      header_queue[p].push_back(header);
    endfunction
  
-@@ -2087,6 +2266,8 @@
+@@ -2087,6 +2271,8 @@
  
      case (test_name)
        "workload":     test_workload();

@@ -39,7 +39,7 @@ eco-sources: $(ECO_STAMP) $(ECO_DESIGNS)
 ECO_PORT := $(BUILD)/rtu_port_eco
 
 $(ECO_PORT)/8_flow_hash.odb: $(BUILD)/rtu_port/7_eco.odb flow/rtu_port/eco_flow_hash.tcl \
-                             $(FLOW_LIB) flow/lib/timing.tcl flow/rtu_port/setup.tcl
+                             flow/lib/eco_round.tcl $(FLOW_LIB) flow/lib/timing.tcl flow/rtu_port/setup.tcl
 	$(call layout_script,rtu_port,rtu_port_eco,flow/rtu_port/eco_flow_hash.tcl,eco_flow_hash, \
 	    START_DIR=$(REAL_BUILD)/rtu_port)
 
@@ -72,34 +72,55 @@ $(ECO_PORT_VIEWS): $(ECO_PORT)/8_flow_hash.odb flow/lib/views.tcl constraints/rt
 	$(call layout_script,rtu_port,rtu_port_eco,flow/lib/views.tcl,views_FF,STAGE=8_flow_hash CORNER=FF)
 
 # -----------------------------------------------------------------------------
-# Top: the release's layout with the ECO partition inside
+# Top: a round of its own on the routed release 1.0
 # -----------------------------------------------------------------------------
-# The top's own netlist, placement, pins and wiring stay as released; only
-# its GDS and views take the partition's new ones.
-ECO_TOP := $(BUILD)/rtu_top_eco
+# The top's ECO adds buffers on the header wires that the released partition
+# left unread, which the ECO partition's views now time. Nothing of the
+# release moves or changes.
+ECO_TOP     := $(BUILD)/rtu_top_eco
+ECO_TOP_ENV  = PORT_VIEWS=$(REAL_BUILD)/rtu_port_eco/routed_views
 
-$(ECO_TOP)/final.gds: $(BUILD)/rtu_top/7_eco.odb $(ECO_PORT)/final.gds $(ECO_PORT_VIEWS) \
+$(ECO_TOP)/8_flow_hash.odb: $(BUILD)/rtu_top/7_eco.odb $(ECO_PORT_VIEWS) flow/rtu_top/eco_flow_hash.tcl \
+                            flow/lib/eco_round.tcl $(FLOW_LIB) flow/lib/timing.tcl flow/rtu_top/setup.tcl
+	$(call layout_script,rtu_top,rtu_top_eco,flow/rtu_top/eco_flow_hash.tcl,eco_flow_hash, \
+	    $(ECO_TOP_ENV) START_DIR=$(REAL_BUILD)/rtu_top)
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/8_flow_hash.odb $(ECO_PORT)/final.gds $(ECO_PORT_VIEWS) \
                       flow/lib/merge_gds.py flow/lib/view_list.tcl
-	mkdir -p $(ECO_TOP)/logs
-	klayout -zz -rd design=$(REAL_BUILD)/rtu_top/final.def -rd out=$(REAL_BUILD)/rtu_top_eco/final.gds \
+	klayout -zz -rd design=$(REAL_BUILD)/rtu_top_eco/final.def -rd out=$(REAL_BUILD)/rtu_top_eco/final.gds \
 	    -rd tech=$(REAL_BUILD)/platform/KLayout/asap7.lyt \
 	    -rd lefs="$$($(VIEW_LIST) lef) $(REAL_BUILD)/rtu_port_eco/routed_views/rtu_port.lef" \
 	    -rd gds="$$($(VIEW_LIST) gds) $(REAL_BUILD)/rtu_port_eco/final.gds" -rd empty='fake.*' \
 	    -r flow/lib/merge_gds.py > $(ECO_TOP)/logs/gds.log 2>&1 \
 	    || (tail -20 $(ECO_TOP)/logs/gds.log; exit 1)
 
-# The top's views, written from its released database with the ECO
-# partition's views
+# The top's views with the ECO partition's inside
 ECO_TOP_VIEWS := $(ECO_TOP)/routed_views/rtu_top.lef
 
-$(ECO_TOP_VIEWS): $(BUILD)/rtu_top/7_eco.odb $(ECO_PORT_VIEWS) flow/lib/views.tcl constraints/rtu_top_func.sdc
-	mkdir -p $(ECO_TOP)
-	cp $(BUILD)/rtu_top/7_eco.odb $(BUILD)/rtu_top/7_eco.spef $(ECO_TOP)/
-	$(call layout_script,rtu_top,rtu_top_eco,flow/lib/views.tcl,views_SS,$(ECO_TOP_ENV) STAGE=7_eco CORNER=SS)
-	$(call layout_script,rtu_top,rtu_top_eco,flow/lib/views.tcl,views_TT,$(ECO_TOP_ENV) STAGE=7_eco CORNER=TT)
-	$(call layout_script,rtu_top,rtu_top_eco,flow/lib/views.tcl,views_FF,$(ECO_TOP_ENV) STAGE=7_eco CORNER=FF)
-
-ECO_TOP_ENV = PORT_VIEWS=$(REAL_BUILD)/rtu_port_eco/routed_views
+$(ECO_TOP_VIEWS): $(ECO_TOP)/8_flow_hash.odb $(ECO_PORT_VIEWS) flow/lib/views.tcl constraints/rtu_top_func.sdc
+	$(call layout_script,rtu_top,rtu_top_eco,flow/lib/views.tcl,views_SS,$(ECO_TOP_ENV) STAGE=8_flow_hash CORNER=SS)
+	$(call layout_script,rtu_top,rtu_top_eco,flow/lib/views.tcl,views_TT,$(ECO_TOP_ENV) STAGE=8_flow_hash CORNER=TT)
+	$(call layout_script,rtu_top,rtu_top_eco,flow/lib/views.tcl,views_FF,$(ECO_TOP_ENV) STAGE=8_flow_hash CORNER=FF)
 
 .PHONY: eco-layout
-eco-layout: $(ECO_PORT)/synth.v $(ECO_PORT)/final.gds $(ECO_PORT_VIEWS) $(ECO_TOP)/final.gds $(ECO_TOP_VIEWS)
+eco-layout: $(ECO_PORT)/synth.v $(ECO_PORT)/final.gds $(ECO_PORT_VIEWS) $(ECO_TOP)/final.gds \
+            $(ECO_TOP_VIEWS)
+
+# -----------------------------------------------------------------------------
+# Sign-off configuration of the ECO top, written from the released one
+# -----------------------------------------------------------------------------
+signoff/rtu_top_eco.toml: signoff/rtu_top.toml eco/top_config.py
+	python3 eco/top_config.py signoff/rtu_top.toml $@
+
+.PHONY: eco-config
+eco-config: signoff/rtu_top_eco.toml
+
+# -----------------------------------------------------------------------------
+# Continuous integration: the partition's ECO database
+# -----------------------------------------------------------------------------
+# The early sign-off on the ECO partition's DEF, and its floorplan and scan
+# targets; the top's round and every whole run are left to make signoff.
+.PHONY: ci-eco
+ci-eco: $(ECO_PORT)/8_flow_hash.odb $(ECO_DESIGNS)
+	signoff run signoff/rtu_port_eco.toml --early $(ECO_PORT)/final.def
+	$(MAKE) floorplan-check-port

@@ -37,20 +37,33 @@ signoff_only() {
 }
 
 # -----------------------------------------------------------------------------
-# Function: lock, design files, testbench, coverage, mutants
+# Function of release 1.1: lock, design files, testbench, coverage, mutants
 # -----------------------------------------------------------------------------
-step top-function     signoff_only signoff/rtu_top.toml lock,design,bench,coverage,mutants
-step port-function    signoff_only signoff/rtu_port.toml lock,design,bench,coverage,mutants
+# The patched RTL and testbench; the released configurations' lock alone,
+# since their RTL is frozen and their testbench is the patch's base
+step eco-sources      make eco-sources eco-config
+step top-function     signoff_only signoff/rtu_top_eco.toml lock,design,bench,coverage,mutants
+step port-function    signoff_only signoff/rtu_port_eco.toml lock,design,bench,coverage,mutants
+step release-lock     signoff_only signoff/rtu_port.toml lock
+step release-lock-top signoff_only signoff/rtu_top.toml lock
 
 # -----------------------------------------------------------------------------
 # Layout: partition through global placement, equivalence, early checks
 # -----------------------------------------------------------------------------
 step port-flow        make ci-flow
 step early            make ci-early
-step floorplan-check  make ci-floorplan-check
+step floorplan-check  make RELEASE=1.0 ci-floorplan-check
 step vt-report        make ci-vt-report
-step scan-reset-sim   make ci-sim
+step scan-reset-sim   make RELEASE=1.0 ci-sim
 step handoff-case     make handoff-case
+
+# -----------------------------------------------------------------------------
+# Release 1.1: the partition's ECO on its routed release 1.0
+# -----------------------------------------------------------------------------
+step eco-partition    make ci-eco
+step eco-bench        make bench-sim-early
+step flow-hash-case   make flow-hash-case
+step mutant-proof     make mutant-proofs
 
 echo
 if [ "$failed" -gt 0 ]; then

@@ -4,7 +4,13 @@
 
 set root_dir  [file normalize [file join [file dirname [info script]] ..]]
 set build_dir [file normalize $::env(BUILD_DIR)]
-set port_dir  [file normalize [file join $build_dir .. rtu_port]]
+
+# The released levels by default; the ECO levels with TOP_DIR, TOP_SPEF,
+# PORT_DIR and PORT_SPEF
+set top_dir   [file normalize [expr {[info exists ::env(TOP_DIR)] ? $::env(TOP_DIR) : $build_dir}]]
+set port_dir  [file normalize [expr {[info exists ::env(PORT_DIR)] ? $::env(PORT_DIR) : [file join $build_dir .. rtu_port]}]]
+set port_spef [expr {[info exists ::env(PORT_SPEF)] ? $::env(PORT_SPEF) : "7_eco.spef"}]
+set top_spef  [expr {[info exists ::env(TOP_SPEF)] ? $::env(TOP_SPEF) : "7_eco.spef"}]
 set mode      $::env(MODE)
 set corner    $::env(CORNER)
 
@@ -20,7 +26,7 @@ foreach lib [concat [cell_libraries $corner] [macro_libraries]] {
 }
 
 read_verilog $port_dir/final.v
-read_verilog $build_dir/final.v
+read_verilog $top_dir/final.v
 link_design rtu_top
 
 set partitions {}
@@ -30,9 +36,9 @@ foreach cell [get_cells u_port_*] {
 if {[llength $partitions] != 8} { error "flat timing: [llength $partitions] partitions linked" }
 
 proc read_parasitics {} {
-    read_spef $::build_dir/7_eco.spef
+    read_spef $::top_dir/$::top_spef
     foreach partition $::partitions {
-        read_spef -path $partition $::port_dir/7_eco.spef
+        read_spef -path $partition $::port_dir/$::port_spef
     }
 }
 

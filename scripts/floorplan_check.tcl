@@ -10,7 +10,9 @@ if {[info exists ::env(CHECK_SETTINGS)] && $::env(CHECK_SETTINGS) ne ""} {
     source $::env(CHECK_SETTINGS)
 }
 
-load_stage 3_place
+# The placed database, or CHECK_STAGE (a routed one, whose fill is not counted)
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "3_place"}]
+load_stage $stage
 
 set db       [ord::get_db]
 set db_block [ord::get_db_block]
@@ -132,6 +134,7 @@ check utilization {
     foreach inst [$db_block getInsts] {
         if {[is_tap $inst]} continue
         set master [$inst getMaster]
+        if {[$master getName] in $fill_cells} continue
         if {[$master isBlock]} {
             set block_area [expr {$block_area + [area_of $master]}]
         } else {

@@ -2,10 +2,12 @@
 # =============================================================================
 # handoff.sh : hand-off views of one level into build/handoff/LEVEL
 # =============================================================================
-# scripts/handoff.sh LEVEL
+# scripts/handoff.sh LEVEL [FOLDER]
 #
+# FOLDER is the level's build folder and sign-off name (rtu_port_eco for the
+# ECO partition); the views keep the level's name.
 # Collects the views that chip integration needs from the routed layout, its
-# views and the level's last whole sign-off run (build/signoff/LEVEL), writes
+# views and the level's last whole sign-off run (build/signoff/FOLDER), writes
 # the Vt report of the final netlist, and fails when any view is missing or
 # empty. The views are built by make (make handoff); nothing here changes a
 # layout.
@@ -13,8 +15,9 @@ set -u
 cd "$(dirname "$0")/.."
 
 level=$1
-build=build/$level
-signoff=build/signoff/$level
+folder=${2:-$level}
+build=build/$folder
+signoff=build/signoff/$folder
 out=build/handoff/$level
 
 rm -rf "$out"

@@ -27,11 +27,26 @@ step() {
 # Kept build stages stay valid while their inputs are unchanged in content
 bash scripts/restamp.sh
 
+# Release 1.1 (the default) is the flow-hash ECO on the routed release 1.0;
+# RELEASE=1.0 (make signoff-1.0) signs off the released levels alone
+release=${RELEASE:-1.1}
+export RELEASE=$release
+if [ "$release" = "1.0" ]; then
+    port_config=signoff/rtu_port.toml
+    top_config=signoff/rtu_top.toml
+else
+    port_config=signoff/rtu_port_eco.toml
+    top_config=signoff/rtu_top_eco.toml
+fi
+
 # -----------------------------------------------------------------------------
 # Layout of both levels, ECOs included
 # -----------------------------------------------------------------------------
 step port-layout   make rtu_port-gds rtu_port-routed-views
 step top-layout    make build/rtu_top/final.gds
+if [ "$release" != "1.0" ]; then
+    step eco-layout make eco-sources eco-layout
+fi
 
 # -----------------------------------------------------------------------------
 # Sign-off command, partition first since the top's level check needs it
@@ -42,8 +57,8 @@ record=()
 if [ "${RECORD:-0}" = "1" ]; then
     record=(--record)
 fi
-step port-signoff  signoff run signoff/rtu_port.toml "${record[@]}"
-step top-signoff   signoff run signoff/rtu_top.toml "${record[@]}"
+step port-signoff  signoff run "$port_config" "${record[@]}"
+step top-signoff   signoff run "$top_config" "${record[@]}"
 
 # -----------------------------------------------------------------------------
 # The project's own checks
@@ -56,6 +71,10 @@ step scan-sim      make scan-sim
 step reset-sim     make reset-sim
 step bench-sim     make bench-sim
 step model-sim     make model-sim
+step mutant-proof  make mutant-proofs
+if [ "$release" != "1.0" ]; then
+    step flow-hash  make flow-hash-case
+fi
 
 # Layout pictures of both levels, from this run's GDS (doc/images)
 step pictures      make images

@@ -12,11 +12,19 @@ MACRO_MODELS := $(sort $(wildcard macros/*.v))
 RTL_MODELS     := $(wildcard $(CELL_DIR)/*_SEQ_RVT_*.v) $(MACRO_MODELS)
 NETLIST_MODELS  = $(CELL_MODELS) $(SIM_DIR)/lvt_aliases.v $(MACRO_MODELS)
 
-# The top holds the routed partition when there is one
+# Release 1.0: the placed and the routed partition, and the placed top with
+# the routed one inside when there is one. Release 1.1: the final netlists
+# of both ECO levels.
+ifeq ($(RELEASE),1.0)
 PORT_NETLISTS := $(BUILD)/rtu_port/3_place.v $(wildcard $(BUILD)/rtu_port/final.v)
-PORT_INSIDE    = $(lastword $(PORT_NETLISTS))
 TOP_NETLIST   := $(BUILD)/rtu_top/3_place.v
 NETLIST_DBS   := $(BUILD)/rtu_port/3_place.odb $(BUILD)/rtu_top/3_place.odb
+else
+PORT_NETLISTS  = $(BUILD)/rtu_port_eco/final.v
+TOP_NETLIST    = $(BUILD)/rtu_top_eco/final.v
+NETLIST_DBS    = $(CHECK_PORT_DB) $(CHECK_TOP_DB) $(CHECK_SOURCES)
+endif
+PORT_INSIDE    = $(lastword $(PORT_NETLISTS))
 
 SCAN_BENCH  := tests/scan/scan_chain_check.sv
 RESET_BENCH := tests/reset/reset_check_pkg.sv
@@ -72,14 +80,14 @@ scan-sim-case: $(SIM_DIR)/lvt_aliases.v $(NETLIST_DBS)
 reset-sim: $(SIM_DIR)/lvt_aliases.v $(NETLIST_DBS)
 	status=0; \
 	echo "=== reset: rtu_port RTL"; \
-	$(call simulation,reset_port_rtl,reset_port_tb,$(RTL_MODELS) $(PORT_RTL) \
+	$(call simulation,reset_port_rtl,reset_port_tb,$(RTL_MODELS) $(CHECK_PORT_RTL) \
 	    $(RESET_BENCH) tests/reset/reset_port_tb.sv) || status=1; \
 	$(foreach netlist,$(PORT_NETLISTS), \
 	    echo "=== reset: rtu_port $(netlist)"; \
 	    $(call simulation,reset_port_$(basename $(notdir $(netlist))),reset_port_tb,$(NETLIST_MODELS) \
 	        $(netlist) $(RESET_BENCH) tests/reset/reset_port_tb.sv) || status=1;) \
 	echo "=== reset: rtu_top RTL"; \
-	$(call simulation,reset_top_rtl,reset_top_tb,$(RTL_MODELS) $(TOP_RTL) \
+	$(call simulation,reset_top_rtl,reset_top_tb,$(RTL_MODELS) $(CHECK_TOP_RTL) \
 	    $(RESET_BENCH) tests/reset/reset_top_tb.sv) || status=1; \
 	echo "=== reset: rtu_top $(TOP_NETLIST) with $(PORT_INSIDE)"; \
 	$(call simulation,reset_top,reset_top_tb,$(NETLIST_MODELS) $(TOP_NETLIST) $(PORT_INSIDE) \
@@ -121,12 +129,12 @@ model-sim-case:
 # RTL, the synthesized netlists and the final netlists (the top's with the
 # partition's inside), with the macro models above. A run passes when it ends
 # without error and prints BENCH PASS.
-BENCH_TB    := rtl/rtu_pkg.sv tb/rtu_model_pkg.sv tb/rtu_tb.sv
+BENCH_TB     = $(CHECK_TB)
 BENCH_ARGS  := +period_ns=1.111
 
 # $(call bench_level,NAME,FILES)
 bench_level = { printf '%s\n' $(abspath $(2)) > $(SIM_DIR)/bench_$(1).f; \
-    python3 tests/sim/bench_runs.py design.json | { status=0; \
+    python3 tests/sim/bench_runs.py $(CHECK_DESIGN) | { status=0; \
     while read -r run args; do \
         log=$(SIM_DIR)/bench_$(1)_$$run.log; \
         if $(call simulate,$(SIM_DIR)/bench_$(1).f,rtu_tb,$$log,$$args $(BENCH_ARGS)) \
@@ -137,13 +145,13 @@ bench_level = { printf '%s\n' $(abspath $(2)) > $(SIM_DIR)/bench_$(1).f; \
         fi; \
     done; exit $$status; }; }
 
-BENCH_RTL   = $(RTL_MODELS) $(TOP_RTL) $(filter-out rtl/rtu_pkg.sv,$(BENCH_TB))
-BENCH_SYNTH = $(NETLIST_MODELS) $(BUILD)/rtu_top/synth.v $(BUILD)/rtu_port/synth.v $(BENCH_TB)
-BENCH_FINAL = $(NETLIST_MODELS) $(BUILD)/rtu_top/final.v $(BUILD)/rtu_port/final.v $(BENCH_TB)
+BENCH_RTL   = $(RTL_MODELS) $(CHECK_TOP_RTL) $(filter-out %/rtu_pkg.sv,$(BENCH_TB))
+BENCH_SYNTH = $(NETLIST_MODELS) $(BUILD)/rtu_top/synth.v $(BUILD)/$(CHECK_PORT)/synth.v $(BENCH_TB)
+BENCH_FINAL = $(NETLIST_MODELS) $(BUILD)/$(CHECK_TOP)/final.v $(BUILD)/$(CHECK_PORT)/final.v $(BENCH_TB)
 
 .PHONY: bench-sim bench-sim-early
-bench-sim: $(SIM_DIR)/lvt_aliases.v $(BUILD)/rtu_port/synth.v $(BUILD)/rtu_top/synth.v \
-           $(BUILD)/rtu_port/7_eco.odb $(BUILD)/rtu_top/7_eco.odb
+bench-sim: $(SIM_DIR)/lvt_aliases.v $(BUILD)/$(CHECK_PORT)/synth.v $(BUILD)/rtu_top/synth.v \
+           $(CHECK_PORT_DB) $(CHECK_TOP_DB) $(CHECK_SOURCES)
 	status=0; \
 	$(call bench_level,rtl,$(BENCH_RTL)) || status=1; \
 	$(call bench_level,synth,$(BENCH_SYNTH)) || status=1; \
@@ -151,7 +159,8 @@ bench-sim: $(SIM_DIR)/lvt_aliases.v $(BUILD)/rtu_port/synth.v $(BUILD)/rtu_top/s
 	exit $$status
 
 # The RTL and the synthesized netlists alone, for CI, which builds no final one
-bench-sim-early: $(SIM_DIR)/lvt_aliases.v $(BUILD)/rtu_port/synth.v $(BUILD)/rtu_top/synth.v
+bench-sim-early: $(SIM_DIR)/lvt_aliases.v $(BUILD)/$(CHECK_PORT)/synth.v $(BUILD)/rtu_top/synth.v \
+                 $(CHECK_SOURCES)
 	status=0; \
 	$(call bench_level,rtl,$(BENCH_RTL)) || status=1; \
 	$(call bench_level,synth,$(BENCH_SYNTH)) || status=1; \
@@ -162,7 +171,7 @@ bench-sim-early: $(SIM_DIR)/lvt_aliases.v $(BUILD)/rtu_port/synth.v $(BUILD)/rtu
 bench-sim-case:
 	mkdir -p $(SIM_DIR)
 	printf '%s\n' $(abspath $(filter-out $(MACRO_MODELS),$(RTL_MODELS)) tests/cases/macro_models_unknown.v \
-	    $(TOP_RTL) $(filter-out rtl/rtu_pkg.sv,$(BENCH_TB))) > $(SIM_DIR)/bench_case.f
+	    $(CHECK_TOP_RTL) $(filter-out %/rtu_pkg.sv,$(BENCH_TB))) > $(SIM_DIR)/bench_case.f
 	$(call simulate,$(SIM_DIR)/bench_case.f,rtu_tb,$(SIM_DIR)/bench_case.log,+test=tables $(BENCH_ARGS)) || true
 	! grep -q 'BENCH PASS' $(SIM_DIR)/bench_case.log
 	grep -q 'BENCH FAIL' $(SIM_DIR)/bench_case.log
