@@ -186,8 +186,14 @@ runs are named by their ``+test=`` argument.
        flows whose ``dest_qp`` differ only in bits 2 to 7 of a byte always
        take the same candidate in a tie.
      - medium (function)
-     - None in this release: the RTL stays frozen as specified (interface,
-       section 6.2). The case is a known weakness in the README and the
-       integration notes.
-     - sign-off ``structure``: the bits are listed as unread inputs of the
-       partition (60 with the reserved header bits, signoff/rtu_port.toml)
+     - Release 1.0 keeps it as specified. Release 1.1 starts the tie-break
+       at ``g = h[1:0] ^ h[3:2] ^ h[5:4] ^ h[7:6]`` (interface, section
+       6.3), made as an ECO on the routed release 1.0 (``eco/``,
+       ``flow/rtu_port/eco_flow_hash.tcl`` and a top round for the header
+       wires, ``runs/rtu_eco.rst``).
+     - testbench tests ``hash_bits`` (72 single-bit flips, each moves the
+       decision) and ``hash_spread`` (256 flows, 64 to each candidate), run
+       in both select runs; both fail on the 1.0 RTL (``make
+       flow-hash-case``); sign-off ``structure`` of ``rtu_port_eco`` lists
+       only the 16 reserved header bits as unread; ``equiv`` and ``rtl`` of
+       the ECO netlist

@@ -26,7 +26,8 @@ Altais-RTU plan.
 ``make handoff`` collects the views of both levels into
 ``build/handoff/LEVEL/``, ``rtu_top`` for placement in the chip and
 ``rtu_port`` for analysis inside it, from the routed layouts and the level's
-last whole sign-off run. It fails when a view is missing or empty, or when
+last whole sign-off run. It hands off release 1.1, the ECO levels of section
+15, and ``make handoff RELEASE=1.0`` hands off release 1.0. It fails when a view is missing or empty, or when
 that sign-off run did not read the very DEF and GDS handed off. None of these
 files is committed; they are rebuilt from the repository.
 
@@ -394,12 +395,15 @@ behaviour the macro does not promise.
 
    * - Weakness
      - Effect and status
-   * - Flow hash tie-break (review F5)
-     - The flow hash is the XOR of ten bytes, but the tie-break reads only
-       ``h[1:0]``, so the other bits of the flow fields never reach it. Two
-       flows whose ``dest_qp`` differ only in bits 2 to 7 of a byte always
-       take the same candidate in a tie, which spreads such flows less than
-       a full hash would. The RTL stays as specified for this release.
+   * - Flow hash tie-break of release 1.0 (review F5)
+     - Release 1.0 starts the tie-break at ``h[1:0]``, so only bits 1:0 of
+       each hashed byte reach it, and flows whose ``dest_qp`` differ only in
+       bits 2 to 7 of a byte always take the same candidate in a tie.
+       Release 1.1 folds every bit into the index (section 15).
+   * - Header timing of release 1.1
+     - The header bits that release 1.0 left unread are timed from release
+       1.1 on. Flat timing gives them 20.4 ps of setup slack at SS, the least
+       margin of the unit's functional paths after the ECO.
    * - SRAM figures on typical views
      - Setup and hold through the 48 macros, and their share of power and IR
        drop, rest on typical-only views with a 10% derate; these figures are
@@ -407,5 +411,41 @@ behaviour the macro does not promise.
    * - Surviving mutants
      - Four mutants of the sign-off mutation run survive at the top: two
        that load the egress next-entry register more often, and two that
-       enable an SRAM on cycles whose read is never used. They are judged
-       equivalent at the ports; this is not proved.
+       enable an SRAM on cycles whose read is never used. Each changes only
+       a macro's pins while its result is unused, so no test at the ports
+       sees it, and the equivalence checker, which compares macros at their
+       pins, cannot prove it. A lockstep run of the testbench found no
+       output difference. The partition's survivor (``e3_valid`` without
+       its reset) is proved equal from reset (``make mutant-proofs``).
+
+15. Release 1.1
+===============
+
+Release 1.1 changes the flow hash's tie-break index to
+``g = h[1:0] ^ h[3:2] ^ h[5:4] ^ h[7:6]`` (Altais-RTU interface, section
+6.3), so that every flow-field bit reaches it. It was made as an ECO on the
+routed layouts of release 1.0, and its changes for the chip are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Change from release 1.0
+   * - Function
+     - adaptive decisions in a tie follow the new index; every other rule of
+       the interface is unchanged
+   * - Partition layout
+     - 120 cells added: 56 buffers at the header pins that release 1.0 left
+       unread, 56 fold gates and 8 hold buffers. No cell of release 1.0 moved
+       or changed, and pins, pin order, outline and clock tree are those of
+       release 1.0.
+   * - Top layout
+     - 2 cells added: a buffer and a hold buffer on header wires that release
+       1.0 never timed. Pins, outline, clock tree and every other cell are
+       those of release 1.0.
+   * - Hand-off views
+     - new GDS, netlist, SPEF and Liberty of both levels; the LEFs keep their
+       pins and outline
+   * - Pins, clocks, power
+     - unchanged: the tables of sections 3 to 12 hold for both releases

@@ -90,7 +90,7 @@ E6     decision            best candidate written to the decision FIFO
 The decision is offered on ``dec_*`` right after E6. The latency from header
 acceptance to decision is therefore 6 cycles against the limit of 8. The two
 spare cycles are kept in reserve for timing. The decision rules and the flow
-hash are given in Altais-RTU interface, section 6.2.
+hash are given in Altais-RTU interface, sections 6.2 and 6.3.
 
 The two SRAM reads are separated by the E2 register. Without it, one cycle
 would have to hold the bank's clock-to-output of 240 ps (218 ps in the typical
