@@ -20,15 +20,16 @@ start  = "build/rtu_port/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "functional ECO of the flow hash on the routed release 1.0"
 
-# No cell of the release moves, and the change adds at most its fold gates,
-# port buffers and their hold buffers (runs/rtu_port_eco.rst)
+# No cell of the release moves. The change adds 56 port buffers and 56 fold
+# gates, and at most one hold buffer on each of the 56 new input paths
+# (runs/rtu_eco.rst).
 [[goal]]
 figure = "cells_moved"
 max    = 0
 
 [[goal]]
 figure = "cells_added"
-max    = 150
+max    = 168
 
 # -----------------------------------------------------------------------------
 # Modes

@@ -22,16 +22,19 @@ gds   = "build/rtu_top_eco/final.gds"
 # -----------------------------------------------------------------------------
 # ECO on the routed release 1.0
 # -----------------------------------------------------------------------------
-# The top's own netlist, placement, pins and wiring are the release's; only
-# the partition's views and GDS are new.
+# The top's round only adds buffers on header wires that the released
+# partition left unread: no cell of the release moves or changes, and pins,
+# clock tree and outline stay as released.
 [frozen]
 start  = "build/rtu_top/final.def"
-keep   = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-reason = "the flow-hash ECO changes the partition alone"
+keep   = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+reason = "top round of the flow-hash ECO"
 
+# Two header wires were under the setup margin at the start of the round,
+# each with at most a setup and a hold buffer (runs/rtu_eco.rst)
 [[goal]]
 figure = "cells_added"
-max    = 0
+max    = 4
 
 [[goal]]
 figure = "cells_moved"
