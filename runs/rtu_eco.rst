@@ -55,6 +55,9 @@ setup.
    E4   E3 with BUFx2, hold margin 8 ps   --           --           +11.6 ps     750
    E5   E3 with BUFx2, hold margin 3 ps,  +131.6 ps    +20.4 ps     +7.4 ps      120 + 2
         and the top round
+   E6   E5 with hold margin 8 ps on the   +121.4 ps    +1.4 ps      +14.1 ps     115 + 7
+        new paths alone (release nets
+        untouchable)
    ==== ================================= ============ ============ ============ =======
 
 Run E1 met timing in the partition but missed by 63.3 ps flat. The worst path
@@ -83,6 +86,16 @@ loaded the top's driver more, and hold repair turned one buffer into a delay
 cell (``HB1xp67``, 172 ps at SS), so the slack fell to -1.1 ps. Run E4 raised
 the hold margin to 8 ps for the new inputs, which padded 638 paths of the
 release as well, and was dropped.
+
+Run E6 came after a whole sign-off of the partition of E5, which passed with
+hold slack of +2.4 ps at FF on a new input path (the flow read +7.4 ps). It
+held the release's nets untouchable, so that hold repair padded the new paths
+alone to 8 ps. Hold repair then sized 23 new gates down and added 3 buffers,
+and the top's round started at -0.7 ps and ended at +5.0 ps, for +1.4 ps flat.
+Hold at the partition's pins counts from a minimum external delay of zero,
+while the top's wires give these paths over 100 ps at FF (flat hold at FF
+stays +11.6 ps, on a path of the release), so the setup margin of E5 was
+kept and E6 was dropped.
 
 The partition cannot close these paths alone, since their lateness lies in the
 top's wiring. The top therefore gets an ECO round of its own
