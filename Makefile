@@ -81,7 +81,8 @@ ci-floorplan-check: floorplan-check floorplan-check-case
 
 # The placed levels, and in release 1.1 the ECO levels' final databases as
 # well, whose fill is not counted
-floorplan-check-port: $(BUILD)/rtu_port/3_place.odb $(if $(filter rtu_port_eco,$(CHECK_PORT)),$(CHECK_PORT_DB))
+floorplan-check-port: $(BUILD)/rtu_port/3_place.odb \
+                      $(if $(filter rtu_port_eco,$(CHECK_PORT)),$(CHECK_PORT_DB) $(BUILD)/$(CHECK_PORT)/synth.v)
 	$(call floorplan_check,rtu_port,,floorplan_check); exit $$status
 	$(if $(filter rtu_port_eco,$(CHECK_PORT)),$(call floorplan_check,rtu_port,CHECK_STAGE=$(CHECK_PORT_STAGE),floorplan_check,rtu_port_eco); exit $$status)
 

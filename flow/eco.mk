@@ -121,6 +121,6 @@ eco-config: signoff/rtu_top_eco.toml
 # The early sign-off on the ECO partition's DEF, and its floorplan and scan
 # targets; the top's round and every whole run are left to make signoff.
 .PHONY: ci-eco
-ci-eco: $(ECO_PORT)/8_flow_hash.odb $(ECO_DESIGNS)
+ci-eco: $(ECO_PORT)/8_flow_hash.odb $(ECO_PORT)/synth.v $(ECO_DESIGNS)
 	signoff run signoff/rtu_port_eco.toml --early $(ECO_PORT)/final.def
 	$(MAKE) floorplan-check-port

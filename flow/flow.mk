@@ -65,13 +65,15 @@ ci-flow: $(BUILD)/rtu_port/3_global.odb
 	$(call unmatched_constraints,$(BUILD)/rtu_port/logs/checks.log)
 	$(call equivalence,rtu_port,$(BUILD)/rtu_port/3_global.v,core_clk,$(PORT_RTL))
 
-# Early sign-off of both placed levels: both run, and either failing fails
-.PHONY: ci-early
-ci-early: $(BUILD)/rtu_port/3_place.odb $(BUILD)/rtu_top/3_place.odb
-	status=0; \
-	signoff run signoff/rtu_port.toml --early $(BUILD)/rtu_port/3_place.def || status=1; \
-	signoff run signoff/rtu_top.toml -D port_views=views --early $(BUILD)/rtu_top/3_place.def || status=1; \
-	exit $$status
+# Early sign-off of both placed levels: both run, and either failing fails.
+# CI runs the top's alone (ci-early-top), and the partition's on its ECO
+# database (ci-eco).
+.PHONY: ci-early ci-early-top
+ci-early: $(BUILD)/rtu_port/3_place.odb ci-early-top
+	signoff run signoff/rtu_port.toml --early $(BUILD)/rtu_port/3_place.def
+
+ci-early-top: $(BUILD)/rtu_top/3_place.odb
+	signoff run signoff/rtu_top.toml -D port_views=views --early $(BUILD)/rtu_top/3_place.def
 
 .PHONY: clean-%
 clean-%:

@@ -50,16 +50,22 @@ step release-lock-top signoff_only signoff/rtu_top.toml lock
 # -----------------------------------------------------------------------------
 # Layout: partition through global placement, equivalence, early checks
 # -----------------------------------------------------------------------------
+# The scan, reset and model simulations on the placed release 1.0 netlists;
+# the four-state testbench runs on release 1.1 below
 step port-flow        make ci-flow
-step early            make ci-early
+step early-top        make ci-early-top
 step floorplan-check  make RELEASE=1.0 ci-floorplan-check
 step vt-report        make ci-vt-report
-step scan-reset-sim   make RELEASE=1.0 ci-sim
+step scan-reset-sim   make RELEASE=1.0 scan-sim scan-sim-case reset-sim reset-sim-case \
+                          model-sim model-sim-case bench-sim-case
 step handoff-case     make handoff-case
 
 # -----------------------------------------------------------------------------
 # Release 1.1: the partition's ECO on its routed release 1.0
 # -----------------------------------------------------------------------------
+# Early sign-off and floorplan check of the ECO partition, the four-state
+# runs on the patched RTL and its synthesized netlists, the hash runs on the
+# released RTL, and the mutant proof
 step eco-partition    make ci-eco
 step eco-bench        make bench-sim-early
 step flow-hash-case   make flow-hash-case
