@@ -41,10 +41,23 @@ without fill) in um2. A dash marks a figure that the stage does not give.
         (``--release``), hand-off
    REL  the same runs                  rtu_top    sign-off       +84.4   0.0      +11.3   --        0       97,072 (74%)
         SIGNOFF PASS at both levels
+   E1   flow-hash ECO, three XOR       rtu_port   ECO            -63.3   -849.1   +11.6   --        --      123 added
+        levels per bit                            (flat top)
+   E5   two LVT levels, pin buffers,   rtu_port,  ECO            +20.4   0.0      +11.6   --        --      120 + 2 added
+        top round on header wires      rtu_top    (flat top)
+   R2   ``make signoff`` of the ECO    rtu_port   sign-off       +18.1   0.0      +2.4    --        0       120 added,
+        levels, clean checkout of                                                                           0 moved
+        ``de11fa8``
+   R2   the same run                   rtu_top    sign-off       +24.5   0.0      +11.3   --        0       2 added,
+        SIGNOFF PASS at both levels                                                                         0 moved
    ==== ============================== ========== ============== ======= ======== ======= ========= ======= ==============
 
 Runs S1 to P3 are recorded in ``trial_netlist.rst``. Runs B1 to B7 of the
 partition are in ``rtu_port_backend.rst`` and runs T1 to T6 of the top in
 ``rtu_top_backend.rst``. Run R1, the whole sign-off of both levels from a
-clean checkout, and the release runs (REL) are in ``release.rst``. The sign-off
-figures of run R1 are in ``signoff.csv``.
+clean checkout, and the release runs (REL) are in ``release.rst``. The
+flow-hash ECO runs E1 to E6 are in ``rtu_eco.rst``, and run R2, the whole
+sign-off of the ECO levels from a clean checkout (release 1.1), in
+``release.rst``. The answers to the surviving mutants are in
+``mutant_survivors.rst``. The sign-off figures of runs R1 and R2 are in
+``signoff.csv``.

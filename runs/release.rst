@@ -1,6 +1,6 @@
 ..
    ===========================================================================
-   release.rst : clean-checkout sign-off and release 1.0
+   release.rst : clean-checkout sign-off, releases 1.0 and 1.1
    ===========================================================================
 
 ##################################
@@ -157,3 +157,101 @@ given below.
    handoff: rtu_port: PASS, every view present
    handoff: rtu_top: PASS, every view present
 
+6. Run R2 (release 1.1)
+=======================
+
+Run R2 is ``make signoff RECORD=1`` on a fresh clone of commit ``de11fa8``
+with an empty build folder. It rebuilt release 1.0 to GDS, applied the
+flow-hash ECO to both levels (``runs/rtu_eco.rst``), ran the sign-off command
+on the ECO configurations ``rtu_port_eco`` and ``rtu_top_eco`` with
+``--record``, and then every own check on the ECO levels. It took 3,623 s of
+wall time, and every step passed. The top's sign-off overlapped a CI run in
+another clone, which lengthened it.
+
+.. table:: Steps of run R2
+
+   ================ ======= ======= ===============================================
+   Step             Time s  Result  Figures
+   ================ ======= ======= ===============================================
+   port-layout      113     pass    release 1.0 partition to GDS and routed views
+   top-layout       206     pass    release 1.0 top to merged GDS
+   eco-layout       100     pass    patched sources and synthesis, both ECO
+                                    stages, their GDS and views
+   port-signoff     887     pass    SIGNOFF PASS rtu_port_eco: 29 passed, 5 n/a
+   top-signoff      2,112   pass    SIGNOFF PASS rtu_top_eco: 30 passed, 4 n/a
+   flat-timing      50      pass    func setup +20.4 ps (SS), hold +35.9 ps (SS),
+                                    +11.6 ps (FF); shift setup +564.6 ps
+   clock-report     0       pass    insertion 519.4 ps, skew 48.6 ps (SS)
+   floorplan        4       pass    six targets at each level, placed and ECO
+   vt-report        1       pass    no SLVT; RVT 89.9% and 68.4%
+   scan-sim         6       pass    8 and 73 chains shifted, ECO netlists
+   reset-sim        2       pass    no control output unknown after reset
+   bench-sim        115     pass    36 of 36 four-state runs, patched RTL,
+                                    its synthesis and the ECO netlists
+   model-sim        0       pass    macro models pessimistic
+   mutant-proof     5       pass    partition survivor equal from reset
+   flow-hash        1       pass    both tie-break runs fail on the 1.0 RTL
+   pictures         21      pass    ``doc/images``, from the ECO GDS
+   ================ ======= ======= ===============================================
+
+The not-applicable checks are ``antenna`` (the kit has no antenna rules),
+``rebuilt``, ``faults``, ``record`` (written under ``--record``) and, at the
+partition, ``levels``. ``runs/signoff.csv`` holds the figures that R2
+recorded for both ECO configurations, beside R1's.
+
+The sign-off figures of each ECO level are listed below, with release 1.0's
+(run R1) for comparison.
+
+.. table:: Sign-off figures of run R2
+
+   ================================== ============= ============= =============
+   Figure                             Limit         rtu_port_eco  rtu_top_eco
+                                                    (R1)          (R1)
+   ================================== ============= ============= =============
+   Setup slack, func, SS              >= 0          +18.1 ps      +24.5 ps
+                                                    (+19.5)       (+84.4)
+   Hold slack, func, SS               >= 0          +15.5 ps      +43.3 ps
+                                                    (+24.1)       (+43.3)
+   Hold slack, func, FF               >= 0          +2.4 ps       +11.3 ps
+                                                    (+9.1)        (+11.3)
+   Setup slack, shift, SS             >= 0          +5,127.2 ps   +573.6 ps
+   Static IR drop, worse rail         0.5%, 2.5%    0.37%         2.35% (VSS)
+   Power, workload, TT                              37.05 mW      305.9 mW
+   Clock latency, own registers       220 ps        166.8 ps      460.2 ps
+   Clock skew, own registers          40 ps         24.4 ps       37.7 ps
+   Synthesized logic cells            66,000,       12,351        14,335
+                                      36,000
+   Cells added, moved                 168 and 4, 0  120, 0        2, 0
+   Cells resized, nets rerouted                     0, 240        0, 4
+   Mutants caught, all and control    85%, 70%      29 of 30,     27 of 30,
+                                                    20 of 20      19 of 20
+   Lines and branches covered         90%           100%, 100%    100%, 100%
+   DRC and router markers             0             0, 0          0, 0
+   ================================== ============= ============= =============
+
+The ECO's new paths set the tightest figures. At the partition, the worst
+hold path at both corners runs from ``hdr_data[114]`` through its new pin
+buffer and one fold gate to ``e0_hash_bits[4]``. At the top, the worst setup
+path ends at the partition pin ``u_port_5/hdr_data[1]``. The shift setup of
+the partition starts at ``hdr_data[0]`` and now ends at a hash register.
+
+The ``frozen`` check held every item at both levels with 0 changes: ports,
+pins, pin order, outline, clock tree and placement (no cell of release 1.0
+moved or removed). The excerpt below is from the run's reports.
+
+.. code-block:: text
+
+   SIGNOFF PASS rtu_port_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS rtu_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+   frozen placement      rtu_port_eco: 0 changes; rtu_top_eco: 0 changes
+   figures rtu_port_eco  cells_added=120 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=240
+   figures rtu_top_eco   cells_added=2 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=4
+   slack hold/func/FF    0.002394 ns (at least 0), hdr_data[114] to u_lookup.e0_hash_bits[4]$_DFF_P_/D
+   slack setup/func/SS   0.024461 ns (at least 0), hdr_data[641] to u_port_5/hdr_data[1]
+   mutants all           96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+   ir drop/VSS           2.3477 % (at most 2.5), 16.4 mV at u_port_0 (65.232, 64.773)
+
+The mutants check drew the same survivors as at release 1.0 (the partition's
+``e3_valid`` reset, and the top's 0, 17, 24 and 94), whose answers are in
+``mutant_survivors.rst``. ``make mutant-proofs`` ran on the patched RTL in R2.

@@ -14,6 +14,21 @@ rtu_port,setup_slack_ns,0.019516
 rtu_port,synth_cells,12301
 rtu_port,timed_endpoints,17276
 rtu_port,wire_length_um,108344
+rtu_port_eco,bench_choice_loop_cycles,5
+rtu_port_eco,bench_lookups_per_kcycle,1000
+rtu_port_eco,bench_route_latency_cycles,6
+rtu_port_eco,cell_area_um2,2717.2
+rtu_port_eco,core_area_um2,10749.5
+rtu_port_eco,die_area_um2,11664
+rtu_port_eco,excepted_endpoints,0
+rtu_port_eco,exceptions,2
+rtu_port_eco,hold_slack_ns,0.002394
+rtu_port_eco,period_ns,1.111
+rtu_port_eco,power_mw,37.0539
+rtu_port_eco,setup_slack_ns,0.018105
+rtu_port_eco,synth_cells,12361
+rtu_port_eco,timed_endpoints,17276
+rtu_port_eco,wire_length_um,112039
 rtu_top,bench_choice_loop_cycles,5
 rtu_top,bench_lookups_per_kcycle,1000
 rtu_top,bench_route_latency_cycles,6
@@ -30,3 +45,19 @@ rtu_top,setup_slack_ns,0.084408
 rtu_top,synth_cells,14345
 rtu_top,timed_endpoints,30662
 rtu_top,wire_length_um,967152
+rtu_top_eco,bench_choice_loop_cycles,5
+rtu_top_eco,bench_lookups_per_kcycle,1000
+rtu_top_eco,bench_route_latency_cycles,6
+rtu_top_eco,cell_area_um2,3456.85
+rtu_top_eco,core_area_um2,131377
+rtu_top_eco,die_area_um2,134688
+rtu_top_eco,excepted_endpoints,20
+rtu_top_eco,exceptions,10
+rtu_top_eco,hold_slack_ns,0.011259
+rtu_top_eco,max_delays_ns,1
+rtu_top_eco,period_ns,1.111
+rtu_top_eco,power_mw,305.936
+rtu_top_eco,setup_slack_ns,0.024461
+rtu_top_eco,synth_cells,14345
+rtu_top_eco,timed_endpoints,31366
+rtu_top_eco,wire_length_um,967155
