@@ -255,3 +255,41 @@ moved or removed). The excerpt below is from the run's reports.
 The mutants check drew the same survivors as at release 1.0 (the partition's
 ``e3_valid`` reset, and the top's 0, 17, 24 and 94), whose answers are in
 ``mutant_survivors.rst``. ``make mutant-proofs`` ran on the patched RTL in R2.
+
+R2 rebuilt release 1.0's layouts with DEFs identical to those of release 1.0
+(run R1), and the ECO levels with DEFs identical to those of the development
+build in another folder, so the ECO repeats exactly as well. In R2's checkout,
+the own checks of release 1.0 also passed with ``RELEASE=1.0`` (flat func
+setup +52.8 ps, 36 of 36 four-state runs, scan, reset and floorplan). A whole
+``make signoff-1.0`` was not run.
+
+7. Release 1.1
+==============
+
+Release 1.1 is commit ``572ed22``: commit ``de11fa8`` of run R2 with the
+sign-off record that R2 wrote, the pictures of the ECO layouts, a CI change
+and documents. None of these is an input of a layout stage or of sign-off
+other than the record. In R2's checkout and build folder at ``572ed22``, the
+release runs below were made one after the other, and then ``make handoff``.
+
+.. table:: Release runs at ``572ed22``
+
+   ====================================================== ========= ========================================
+   Run                                                    Time s    Verdict
+   ====================================================== ========= ========================================
+   ``signoff run signoff/rtu_port_eco.toml --release``    986       SIGNOFF PASS rtu_port_eco: 30 passed
+   ``signoff run signoff/rtu_top_eco.toml --release``     2,049     SIGNOFF PASS rtu_top_eco: 31 passed
+   ``make handoff``                                       --        every view of both levels present
+   ====================================================== ========= ========================================
+
+The ``record`` check passed at both levels (17 and 18 figures within 2% of
+R2's). The hand-off views of release 1.1 come from the ECO levels and these
+runs. The partition's abstract has the same 914 pins, shapes and size as
+release 1.0's.
+
+.. code-block:: text
+
+   SIGNOFF PASS rtu_port_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS rtu_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   handoff: rtu_port: PASS, every view present
+   handoff: rtu_top: PASS, every view present

@@ -18,9 +18,9 @@ alone is in `doc/images/rtu_port.png`.
 
 ## Releases
 
-Release 1.1 is the commit tagged `release-1.1`, signed off at both levels. It changes the flow
-hash's tie-break index so that every flow-field bit reaches it (review
-finding F5), as an ECO on the routed layouts of release 1.0: the RTL and
+Release 1.1 is commit `572ed22`, signed off at both levels. It changes the
+flow hash's tie-break index so that every flow-field bit reaches it (review
+finding F5), as an ECO on the routed layouts of release 1.0. The RTL and
 testbench change is a patch in `eco/`, applied to a copy of the sources, and
 the layouts change by scripted ECO stages on the release's databases.
 
@@ -29,9 +29,14 @@ the layouts change by scripted ECO stages on the release's databases.
   both levels, and ended in SIGNOFF PASS at `rtu_port_eco` and `rtu_top_eco`
   in 60 minutes, with every own check passing and the `frozen` check
   holding every cell of release 1.0 in place.
-- The release commit adds R2's sign-off record (`runs/signoff.csv`), a CI change
-  and documents to `de11fa8`, and no input of a layout stage or of sign-off
-  besides the record.
+- Commit `572ed22` adds R2's sign-off record (`runs/signoff.csv`), a CI
+  change and documents to `de11fa8`, and no input of a layout stage or of
+  sign-off besides the record.
+- Release runs at `572ed22`, on R2's build folder: `signoff run
+  signoff/rtu_port_eco.toml --release` and `signoff run
+  signoff/rtu_top_eco.toml --release` both end in SIGNOFF PASS, with R2's
+  figures repeated within 2%, and `make handoff` built every view of both
+  levels from them.
 
 Release 1.0 is commit `d301169` (run R1 and its release runs,
 `runs/release.rst`). Its RTL, testbench base and stage scripts are unchanged,
