@@ -200,3 +200,7 @@ does not enter.
 
 The proof of survivor 17 rests on the reset path of the top as released. A
 partition reset from any other source must also last two cycles or more.
+
+The sign-off runs of release 1.1 (run R2, ``release.rst``) drew the same five
+survivors from the patched RTL, and ``make mutant-proofs`` proves the
+partition survivor on the patched RTL too (``RTL_DIR`` selects it).

@@ -87,16 +87,6 @@ cell (``HB1xp67``, 172 ps at SS), so the slack fell to -1.1 ps. Run E4 raised
 the hold margin to 8 ps for the new inputs, which padded 638 paths of the
 release as well, and was dropped.
 
-Run E6 came after a whole sign-off of the partition of E5, which passed with
-hold slack of +2.4 ps at FF on a new input path (the flow read +7.4 ps). It
-held the release's nets untouchable, so that hold repair padded the new paths
-alone to 8 ps. Hold repair then sized 23 new gates down and added 3 buffers,
-and the top's round started at -0.7 ps and ended at +5.0 ps, for +1.4 ps flat.
-Hold at the partition's pins counts from a minimum external delay of zero,
-while the top's wires give these paths over 100 ps at FF (flat hold at FF
-stays +11.6 ps, on a path of the release), so the setup margin of E5 was
-kept and E6 was dropped.
-
 The partition cannot close these paths alone, since their lateness lies in the
 top's wiring. The top therefore gets an ECO round of its own
 (``flow/rtu_top/eco_flow_hash.tcl``): with the ECO partition's views, the
@@ -111,6 +101,16 @@ these paths. Two wires were under it at the start of the round, and one
    7_eco        SS header pins: setup 10.6 ps
    8_flow_hash  SS header pins: setup 23.3 ps
    PASS flat func  SS setup     20.4 ps  tns       0.0 ps
+
+Run E6 came after a whole sign-off of the partition of E5, which passed with
+hold slack of +2.4 ps at FF on a new input path (the flow read +7.4 ps). It
+held the release's nets untouchable, so that hold repair padded the new paths
+alone to 8 ps. Hold repair then sized 23 new gates down and added 3 buffers,
+and the top's round started at -0.7 ps and ended at +5.0 ps, for +1.4 ps flat.
+Hold at the partition's pins counts from a minimum external delay of zero,
+while in the unit the top's wires come first: flat hold at FF stays +11.6 ps
+with E5, on a path of the release, so no new path is below that. The setup
+margin of E5 was therefore kept and E6 was dropped.
 
 3. ECO stages
 =============
@@ -154,3 +154,21 @@ hold repair adds at most one buffer to each of the 56 new input paths, so the
 ceiling is 168. The top's round started with two wires under its margin, each
 with at most a setup and a hold buffer, so its ceiling is 4. Neither level
 may move a cell of the release.
+
+5. Sign-off
+===========
+
+Run R2 (``release.rst``, section 6) rebuilt release 1.0 and both ECO stages
+from a clean checkout and signed off ``rtu_port_eco`` and ``rtu_top_eco``.
+Its ECO layouts are identical to run E5's. The ``frozen`` figures of R2 are
+given below against the ceilings of section 4.
+
+.. table:: Frozen figures of run R2
+
+   ================= ========= ======= ======= ======= ========
+   Level             Added     Removed Resized Moved   Nets
+                     (ceiling)                         rerouted
+   ================= ========= ======= ======= ======= ========
+   ``rtu_port_eco``  120 (168) 0       0       0       240
+   ``rtu_top_eco``   2 (4)     0       0       0       4
+   ================= ========= ======= ======= ======= ========
