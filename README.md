@@ -122,8 +122,9 @@ Open: nothing that a check reports. The known weaknesses below stand.
   +2.4 ps, against a minimum external delay of zero.
 - The SRAM macros have typical views only: setup and hold through them, and
   their share of power and drop, are estimates with a 10% derate.
-- The testbench allows 12 runs, so `hash_bits` and `hash_spread` run inside
-  both `select` runs rather than as runs of their own.
+- The sign-off bench takes at most 12 runs, so `hash_bits` and
+  `hash_spread` run inside both `select` runs rather than as runs of their
+  own.
 
 ## Building and testing
 
