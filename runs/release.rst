@@ -260,8 +260,7 @@ R2 rebuilt release 1.0's layouts with DEFs identical to those of release 1.0
 (run R1), and the ECO levels with DEFs identical to those of the development
 build in another folder, so the ECO repeats exactly as well. In R2's checkout,
 the own checks of release 1.0 also passed with ``RELEASE=1.0`` (flat func
-setup +52.8 ps, 36 of 36 four-state runs, scan, reset and floorplan). A whole
-``make signoff-1.0`` was not run.
+setup +52.8 ps, 36 of 36 four-state runs, scan, reset and floorplan).
 
 7. Release 1.1
 ==============
@@ -293,3 +292,23 @@ release 1.0's.
    SIGNOFF PASS rtu_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
    handoff: rtu_port: PASS, every view present
    handoff: rtu_top: PASS, every view present
+
+8. Release 1.0 from the same checkout
+=====================================
+
+After the release runs, ``make signoff-1.0`` was run in R2's checkout at
+``f7206b4`` and its build folder, in which R2 had rebuilt release 1.0. It
+found both levels' layouts up to date, signed off ``rtu_port`` and
+``rtu_top`` and ran every own check on release 1.0, with the released RTL and
+testbench. It took 2,891 s, and all 14 steps passed.
+
+.. code-block:: text
+
+   SIGNOFF PASS rtu_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rtu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   record                17 and 18 of 17 and 18 items passed, against R1's figures
+   14 passed, 0 failed
+
+The ``record`` check compared both runs with R1's figures in
+``runs/signoff.csv`` and passed, so the released levels sign off as they
+did at release 1.0.

@@ -76,8 +76,11 @@ if [ "$release" != "1.0" ]; then
     step flow-hash  make flow-hash-case
 fi
 
-# Layout pictures of both levels, from this run's GDS (doc/images)
-step pictures      make images
+# Layout pictures of both levels, from this run's GDS (doc/images), which
+# show the latest release
+if [ "$release" != "1.0" ]; then
+    step pictures  make images
+fi
 
 echo
 if [ "$failed" -gt 0 ]; then

@@ -42,7 +42,9 @@ Release 1.0 is commit `d301169` (run R1 and its release runs,
 `runs/release.rst`). Its RTL, testbench base and stage scripts are unchanged,
 so the same checkout still builds it: `make signoff-1.0` rebuilds and signs
 off release 1.0 alone, and `RELEASE=1.0` selects it for the own checks and
-`make handoff`.
+`make handoff`. In R2's checkout at `f7206b4`, `make signoff-1.0` ended in
+SIGNOFF PASS at `rtu_port` and `rtu_top`, with R1's figures repeated and
+every own check passing (`runs/release.rst`, section 8).
 
 ### Changes since release 1.0
 
