@@ -136,7 +136,7 @@ lists with their versions and the step each one runs.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, about 20 minutes: function checks, coverage and mutants of both release 1.1 levels (the lock alone for release 1.0), the partition through global placement with its equivalence proof, the ECO partition's early sign-off and floorplan check, the top's early sign-off, the floorplan and scan check, the Vt report, the scan, reset and macro-model simulations on the placed netlists, the four-state testbench runs on the patched RTL and its synthesis, the hash runs on the 1.0 RTL and the mutant proof, each check with its refused case |
+| `make ci` | the test command, 18 minutes on this machine (clean clone of `d7220c3`): function checks, coverage and mutants of both release 1.1 levels (the lock alone for release 1.0), the partition through global placement with its equivalence proof, the ECO partition's early sign-off and floorplan check, the top's early sign-off, the floorplan and scan check, the Vt report, the scan, reset and macro-model simulations on the placed netlists, the four-state testbench runs on the patched RTL and its synthesis, the hash runs on the 1.0 RTL and the mutant proof, each check with its refused case |
 | `make signoff` | release 1.0 to GDS, the ECO of both levels, the sign-off command at each ECO level and every own check; `RECORD=1` records the figures in `runs/signoff.csv` |
 | `make signoff-1.0` | the same for release 1.0 alone |
 | `make handoff` | the hand-off views of both levels into `build/handoff` (`doc/integration.rst`, section 2); `RELEASE=1.0` for release 1.0 |
