@@ -34,9 +34,13 @@ endef
 # A level's scripts source the router's own settings from LAYOUT_HOOKS
 LAYOUT_HOOKS := $(CURDIR)/tools/hooks
 
+# A level lays out its block: a compact level (rtu_port_compact) lays out
+# the same design (rtu_port) with the settings of its own folder
+block_of = $(patsubst %_compact,%,$(1))
+
 define layout
 	mkdir -p $(BUILD)/$(1)/logs
-	cd $(BUILD)/$(1) && $(3) BLOCK=$(1) BUILD_DIR=$(REAL_BUILD)/$(1) THREADS=$(THREADS) \
+	cd $(BUILD)/$(1) && $(3) BLOCK=$(call block_of,$(1)) LEVEL=$(1) BUILD_DIR=$(REAL_BUILD)/$(1) THREADS=$(THREADS) \
 	    PLATFORM_DIR=$(REAL_BUILD)/platform LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
 	    $(LAYOUT_TOOL) -exit $(CURDIR)/flow/lib/$(2).tcl > logs/$(2).log 2>&1 \
 	    || (tail -30 logs/$(2).log; exit 1)
@@ -54,12 +58,12 @@ endef
 
 # Command of a layout session in build/BLOCK, for a script that reports
 # itself: $(call layout_session,BLOCK,ENV) SCRIPT
-layout_session = cd $(BUILD)/$(1) && $(2) BLOCK=$(1) BUILD_DIR=$(REAL_BUILD)/$(1) THREADS=$(THREADS) \
+layout_session = cd $(BUILD)/$(1) && $(2) BLOCK=$(call block_of,$(1)) LEVEL=$(1) BUILD_DIR=$(REAL_BUILD)/$(1) THREADS=$(THREADS) \
     PLATFORM_DIR=$(REAL_BUILD)/platform $(LAYOUT_TOOL) -exit
 
 # The same for a level's database in another build folder:
 # $(call layout_session_in,BLOCK,FOLDER,ENV) SCRIPT
-layout_session_in = cd $(BUILD)/$(2) && $(3) BLOCK=$(1) BUILD_DIR=$(REAL_BUILD)/$(2) THREADS=$(THREADS) \
+layout_session_in = cd $(BUILD)/$(2) && $(3) BLOCK=$(call block_of,$(1)) LEVEL=$(1) BUILD_DIR=$(REAL_BUILD)/$(2) THREADS=$(THREADS) \
     PLATFORM_DIR=$(REAL_BUILD)/platform $(LAYOUT_TOOL) -exit
 
 # A name in the constraints that matches nothing only warns in the timer
@@ -68,21 +72,22 @@ define unmatched_constraints
 endef
 
 # -----------------------------------------------------------------------------
-# Equivalence: $(call equivalence,TOP,NETLIST,CLOCKS,FILES)
+# Equivalence: $(call equivalence,LEVEL,NETLIST,CLOCKS,FILES), in build/LEVEL
+# on the level's block
 # -----------------------------------------------------------------------------
 # The scan outputs are tied low in the RTL and carry the chains in the
 # netlist, so both sides lose them; scan_en is held low.
 define equivalence
 	rm -rf $(BUILD)/$(1)/equivalence
 	mkdir -p $(BUILD)/$(1)/equivalence/in
-	PLATFORM_DIR=$(REAL_BUILD)/platform $(SYNTHESIS_TOOL) ref --top $(1) \
+	PLATFORM_DIR=$(REAL_BUILD)/platform $(SYNTHESIS_TOOL) ref --top $(call block_of,$(1)) \
 	    $(foreach lib,$(shell PLATFORM_DIR=$(REAL_BUILD)/platform tclsh flow/lib/library_list.tcl),--lib $(lib)) \
 	    --remove-port scan_out --findings $(REAL_BUILD)/$(1)/equivalence/ref.found \
 	    -o $(REAL_BUILD)/$(1)/equivalence/in/ref.v $(abspath $(4)) \
 	    > $(BUILD)/$(1)/logs/reference.log 2>&1 || (tail -20 $(BUILD)/$(1)/logs/reference.log; exit 1)
 	python3 tools/drop_ports.py scan_out < $(2) > $(BUILD)/$(1)/equivalence/in/net.v
 	cp -r $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/equivalence/in/stages
-	PLATFORM_DIR=$(REAL_BUILD)/platform tclsh tools/equivalence_job.tcl $(1) "$(3)" \
+	PLATFORM_DIR=$(REAL_BUILD)/platform tclsh tools/equivalence_job.tcl $(call block_of,$(1)) "$(3)" \
 	    > $(BUILD)/$(1)/equivalence/job.yaml
 	cd $(REAL_BUILD)/$(1)/equivalence && $(EQUIVALENCE_TOOL) --config job.yaml
 endef
