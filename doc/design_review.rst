@@ -12,8 +12,10 @@ Altais-RTU design review
 
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it. Findings R1 to R12 come from the first review,
-S1 to S3 from a second reading of the plan and the requirements, and F1 to F5
-from a review of the frozen design, its models, sign-off set-up and documents. Each row gives
+S1 to S3 from a second reading of the plan and the requirements, F1 to F5
+from a review of the frozen design, its models, sign-off set-up and documents,
+and P1 to P9 from a review of the compact floorplan of release 2.0 (plan,
+section 14) against the requirements, before its layout. Each row gives
 the failing case, its severity, the fix that is now in the plan or the
 specification, and the testbench run or layout run that covers it. Testbench
 runs are named by their ``+test=`` argument.
@@ -197,3 +199,78 @@ runs are named by their ``+test=`` argument.
        flow-hash-case``); sign-off ``structure`` of ``rtu_port_eco`` lists
        only the 16 reserved header bits as unread; ``equiv`` and ``rtl`` of
        the ECO netlist
+   * - P1
+     - The requirements start a partition at 52% utilization, but the compact
+       partition starts at 5,494 / 8,626.7 = 63.7%. With the 9,450 um2 goal
+       even a die with no margin would start at 58.1%, so the two cannot
+       both hold, and the plan did not say so.
+     - high
+     - The plan states the conflict and the compact targets: a start of at
+       most 66%, 72% at placement and 75% at the end. The 52% start stays
+       release 1.0's. The floorplan check holds ``rtu_port_compact`` to the
+       compact targets.
+     - floorplan check (``utilization`` and ``outline``) on the placed and
+       the final compact partition; its bad case
+       (``tests/cases/floorplan_compact_outline.tcl``) is refused
+   * - P2
+     - The -15 ps input margin protects only paths from the inputs. A path
+       between two flops kept the final ECO's 3 ps, and reading 4 to 6 ps
+       worse in flat timing it would end at -3 ps at FF.
+     - high
+     - The compact partition's final ECO repairs hold with 10 ps
+       (``eco_hold_margin``), as the earlier stages do.
+     - sign-off ``slack`` of ``rtu_port_compact``; flat timing at FF
+       (``make flat-timing``) in run R3
+   * - P3
+     - The longest boundary route is not 108 um. North-row headers cross
+       the south row and the channel, 10.8 + 97.2 + 38.88 = 146.9 um, and
+       south-row decisions and ready inputs cross the north row.
+     - medium
+     - The plan's route table lists both crossings, 146.9 um against
+       157.7 um in release 1.1.
+     - flat timing in run R3; sign-off ``slack`` of ``rtu_top_compact``
+   * - P4
+     - The logic's power density rises by 7,308.5 / 5,186 = 1.41, not by a
+       quarter: the plan took 6,500 um2 for release 1.1's logic area, so
+       the rail-drop factor is 0.90, not 0.80.
+     - medium
+     - Figures corrected. The expected drop is about 0.33%, within 0.5%.
+     - sign-off ``ir`` of ``rtu_port_compact`` in run R3
+   * - P5
+     - The M5 straps at 4.32 um cover 7.2% of the M5 tracks under the pin
+       edge, so about 66 of the 912 pins stand on a strap's track and cannot
+       leave the edge on M5.
+     - medium
+     - The plan counts those pins. They leave on M4 or M6, and the
+       partition routes without violations.
+     - detailed route of run C1 (no violation); sign-off ``routing`` and
+       ``drc`` in run R3
+   * - P6
+     - The trunk lengths do not follow from the outline: the corner to the
+       channel's centre is 127.44 + 222.4 = 349.8 um, not 337 um, and the
+       total about 532 um, not 518 um.
+     - low
+     - Table corrected: the trunk is 8% shorter than release 1.1's.
+     - clock report (``make clock-report``) in run R3
+   * - P7
+     - The rejected 108 x 87.5 um partition gives a top of 488 x 235.48 um
+       (114,914 um2), over the goal, not 20 um2 under it.
+     - low
+     - Figures corrected. The square outline is the only one within both
+       goals among those considered.
+     - floorplan check ``outline`` of both compact levels
+   * - P8
+     - The area outside the partitions mixed a die figure for release 2.0
+       with a core figure for release 1.1, so the top's cell share does not
+       stay at 9.4%.
+     - low
+     - Both are core figures now: 38,065 um2 and 34,785 um2, so the top's
+       cells take 10.2% in place of 9.4%.
+     - floorplan check ``utilization`` of ``rtu_top_compact``
+   * - P9
+     - The pin table summed to 913 of 914 pins. The 914 include the two
+       supply pins, and release 1.1's edge use is 84% with the same corner
+       rule, not 81%.
+     - low
+     - Table corrected: 912 signal pins, the clock among them.
+     - floorplan check ``pin-sides`` (912 signal pins on the north edge)

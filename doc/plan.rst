@@ -750,3 +750,277 @@ after reset, flat timing across the hierarchy, the clock insertion and skew at
 ``core_clk`` flops, the Vt usage of each netlist, and a check of the placed
 design against the floorplan and scan plan (utilization, keep-outs, pin sides,
 macro orientation, chains and routing layers).
+
+14. Release 2.0: compact floorplan
+==================================
+
+Release 2.0 is an area-recovery derivative: release 1.1's function exactly
+(release 1.0's RTL with the flow-hash change of Altais-RTU interface,
+section 6.3), laid out anew from synthesis in smaller outlines. The levels are
+``rtu_port_compact`` and ``rtu_top_compact``; their limits are those of
+``rtu_port`` and ``rtu_top`` with the die area as a goal: at most 9,450 um2
+for the partition and 114,700 um2 for the top. The figures of release 1.1
+below are those of run R2 (runs/README.rst).
+
+14.1 Partition outline
+----------------------
+
+The outline is derived from release 1.1's cells and macros at the end of the
+flow, at about 72% of the core.
+
+=============================================  ==============================
+Item                                           Compact outline
+=============================================  ==============================
+Synthesized netlist of the 1.1 RTL             12,367 cells, 5,494 um2, of
+                                               which 3,441 um2 macros
+Cells and macros at the end of the flow (R2)   6,201 um2 (57.7% of 10,749.5)
+Core at 72%, 6,201 / 0.72                      8,612.5 um2, side 92.80 um
+Core side, rounded up to 43 x 2.16 um          92.88 um (8,626.7 um2)
+Margin on each side                            2.16 um
+Die                                            97.2 x 97.2 um (9,447.8 um2)
+Die area goal                                  9,450 um2
+=============================================  ==============================
+
+The core side stays a multiple of 2.16 um (rows and M4 tracks), so that the
+macros keep their pins on track. The next step, 44 x 2.16 um, gives a die of
+99.36 um (9,872 um2), over the goal, so the square core of 92.88 um is the only
+square outline of the release. At R2's end-of-flow area it is 71.9% utilized,
+and 63.7% at the synthesized area.
+
+The requirements start a partition at 52% utilization, which was release
+1.0's start. Release 2.0 recovers that area by its own die-area goal, which
+cannot hold at a 52% start: even a die of exactly 9,450 um2 with no margin
+would start at 5,494 / 9,450 = 58.1%. The compact partition therefore starts
+at 63.7%, and the floorplan check holds it to a start of at most 66%, to 72%
+at placement and to 75% at the end of the flow.
+
+A non-square outline was considered and not taken. The pin edge (below) fits
+on 97.2 um, and every um of partition width costs four um of top width,
+while every um of height costs two um of top height. A 108 x 87.5 um
+partition, which keeps release 1.1's pin edge, would give a top of
+488 x 235.48 um (114,914 um2), over its goal.
+
+14.2 Partition pins
+-------------------
+
+The partition has 912 signal pins, the clock among them, besides its two
+supply pins. They all stay on the channel-side (north) edge, on M5 at a
+pitch of two M5 tracks (96 nm), with 2 um kept free at each corner.
+
+==============================================  =============  ============
+Pins                                            Count          Edge (um)
+==============================================  =============  ============
+``stat_copy`` span, centred on the clock        512            49.2 of 52
+Other signals, on both sides of the span        399            38.3 of 41.2
+Clock, at the middle                            1
+Available edge, 97.2 um less 2 x 2 um corners                  93.2
+All signal pins at 96 nm                        912            87.6
+==============================================  =============  ============
+
+The edge is 94% used, against 84% in release 1.1 (104 um less the same
+corners). The pitch stays at two M5 tracks: one track would leave no M5 track
+between pins for their escape, and M3 on the same edge would put two pin
+layers under the status span. The floorplan stage stops if a pin does not fit
+(place_pins fails).
+
+The core's M5 straps (section 14.4) run on 7.2% of the M5 tracks under the
+pin edge, so about 66 of the pins stand on a strap's track and cannot leave
+the edge on M5. They leave on M4 or M6 instead, which the router does
+without violations (run C1, runs/rtu_compact.rst).
+
+14.3 Partition macros and logic
+-------------------------------
+
+The arrangement of release 1.0 (section 7.1) is kept, on the smaller core.
+
+* The four forwarding-table banks (16.72 x 42 um) stand along the south edge
+  as two pairs, MY and R0, each pair's pins facing a shared channel. The banks
+  take 66.88 um of the 92.88 um core, which leaves 26 um, and each channel is
+  about 13 um wide after the 0.432 um placement grid (floorplan check).
+* A channel needs room for a tap column (the taps stand 25 um apart in each
+  row, so a 13 um channel holds one tap a row) and for the hold buffers on
+  the SRAM inputs. A bank has about 75 inputs; at up to five buffers an input
+  of about 0.07 um2 each, a channel's two banks take about 55 um2 of its
+  546 um2 (13 x 42 um), 10%. The floorplan stage stops below 12 um.
+* The group table (8.36 x 42 um) stands on the west edge (MY) and the egress
+  array (8.36 x 33.6 um) on the east edge (R0), in the 50.9 um band above the
+  banks, both with their pins facing the core.
+* The logic takes the rest: 8,626.7 um2 less the 3,441 um2 of macros leaves
+  5,186 um2, of which R2's 2,760 um2 of cells at the end fill 53% (38% in
+  release 1.1). Global placement runs at a target density of 0.66 (0.62 in
+  release 1.1).
+
+The status copy registers and the candidate selection sit next to the pin
+edge, and the lookup registers between the macros and the selection, as in
+release 1.1.
+
+14.4 Partition timing, power and hold margin
+--------------------------------------------
+
+The partition's port budgets (section 6) are kept, so its constraints are
+release 1.1's. They assume 100 ps for the top's port buffer and the route
+from the die edge to the partition pins. Every such route is shorter in the
+compact top than in release 1.1 (section 14.8), so the budgets hold with more
+room than before.
+
+Release 1.1 left the partition's hold at FF at +2.4 ps (R2), on a header
+input that release 1.0 had left unread. That input was timed against a
+minimum external delay of zero, which the flow repaired with a margin of only
+3 ps in the ECO. The compact flow plans the margin at the ports instead:
+
+* every layout stage that repairs timing sees each input (the clock and
+  ``scan_en`` aside) with a minimum external delay of -15 ps, in place of
+  the constraints' zero (``flow_margins`` in the level's settings);
+* the stages repair hold with their own margin on top (10 ps from the clock
+  tree on, in the final ECO too), so each input path keeps at least 25 ps
+  at sign-off;
+* every other path keeps the stages' 10 ps, which covers the 4 to 6 ps by
+  which hold inside a block reads worse in the top's flat timing than in the
+  block alone (release 1.1 kept 3 ps in its final ECO).
+
+The views for the top are written from the unchanged constraints.
+
+The power density of the logic rises by 41% (21 mW of R2's 37.05 mW outside
+the SRAMs, over 5,186 um2 in place of 7,308.5 um2 of logic area), while the
+SRAMs keep theirs. R2's drop was 0.37% (VDD) and 0.36% (VSS) against the
+0.5% share. The rails' drop between two M5 straps grows with the current
+density and with the square of the strap pitch, so the core's M5 straps move
+from 5.4 um to 4.32 um: (4.32 / 5.4)^2 x 1.41 = 0.90 of release 1.1's rail
+drop. The M6 straps and supply pins keep their 5.4 um pitch, and
+the current that each carries changes little, because both the area and the
+strap length shrink with the side. The expected drop is therefore at or below
+0.37%, with the share's 0.5% as the limit. The denser M5 straps take 7.2% of
+the M5 tracks, against 5.8%.
+
+14.5 Top outline and channels
+-----------------------------
+
+The top keeps two rows of four partitions facing a central channel, south row
+R0 and north row MX.
+
+===========  ===============================================  ===========
+Dimension    Sum                                              Result
+===========  ===============================================  ===========
+Width        5 gaps of 11.2 um (3 channels, 2 margins) +      444.8 um
+             4 x 97.2 um partitions
+Height       10.8 um margin + 97.2 um south row + 38.88 um    254.88 um
+             central channel + 97.2 um north row + 10.8 um
+             margin
+Area         444.8 x 254.88 um                                113,370 um2
+Area goal                                                     114,700 um2
+===========  ===============================================  ===========
+
+The plain channels and margins are about 11.2 um wide (the partitions go on a
+0.432 um grid), within 12 um. The top's die is 15.8% smaller than release
+1.1's 134,688 um2.
+
+The central channel keeps its 38.88 um (18 x 2.16 um), derived from its
+tracks and the top's own cells:
+
+* At its middle it carries at least 640 horizontal signals (the 512 status
+  bits and 64 damp bits on their way to the column copies, and the partition
+  write bus). 38.88 um holds about 810 M4 tracks (48 nm) and 607 M6 tracks
+  (64 nm), so the signals take less than half of them, as in release 1.1.
+  The channel is also where each row's 914 pins per partition are reached
+  from, and where the clock trunk runs.
+* The top's own cells took 3,560 um2 at placement in release 1.1, 9.4% of
+  the 38,065 um2 of its core outside the partitions. The compact top has
+  34,785 um2 there (a core of 440.48 x 250.56 um less 8 x 9,447.8 um2), so
+  the same cells take 10.2%. The channel's length shrinks with the die by 9%,
+  and its cells' density rises by about the same.
+* A narrower channel would save 444.8 um2 per 1 um of width, but it would
+  crowd the status distribution that sets the top's setup slack, and the
+  area goal is met without it.
+
+Headers and link-layer signals still cross the south row on M7, and decisions
+and crossbar signals the north row: 1,440 and 704 signals, as in release 1.1.
+The four partitions of a row span 388.8 um, about 6,075 M7 tracks (64 nm),
+of which the M7 straps over the partitions (section 14.6) take 28%, which
+leaves about 4,370 tracks for the 1,440 signals.
+
+14.6 Top power grid and IR drop
+-------------------------------
+
+The supply bumps keep their 50 um grid and 16 um pads, VSS offset by half a
+pitch from VDD. On the smaller die the grid's origin is chosen so that each
+net keeps as many bumps as the die holds.
+
+==========  =====================  ============  ============  ==========
+Release     Die                    VDD bumps     VSS bumps     Drop (R2)
+==========  =====================  ============  ============  ==========
+1.1         488 x 276 um           10 x 6 = 60   9 x 5 = 45    2.29% VDD,
+                                                               2.35% VSS
+2.0         444.8 x 254.88 um      9 x 5 = 45    9 x 5 = 45
+==========  =====================  ============  ============  ==========
+
+The origin moves from (19, 13) um to (10, 10) um. The unit draws the same
+current (R2: 305.9 mW at TT), so each VSS bump carries what it did in
+release 1.1, and each VDD bump a third more. Release 1.1's two rails dropped
+nearly alike with 60 and 45 bumps, so the bumps' count is not the largest
+term of the drop. The steepest part in release 1.0 was the vias down to each
+partition's M6 supply pins, whose M7 straps were therefore made twice as
+dense over the partitions as over the channels. Each partition draws the same current over a
+fifth less area, so the M7 straps over the partitions move from 5.4 um to
+4.32 um, which gives each partition as many M7 to M6 vias a mW as before.
+The M8 and M9 mesh keeps its widths and pitch, and its straps are 9% shorter
+across and 8% shorter up the die.
+
+The expected drop is therefore that of release 1.1, about 2.35%, against
+the 2.5% share. It is checked by the IR estimate at placement (``make
+rtu_top_compact-ir``), before routing, and at sign-off. The partition's own
+drop (section 14.4) comes on top of it within the unit's 3%.
+
+14.7 Clock trunk and insertion
+------------------------------
+
+The root stays at the south-west corner, and the trunk keeps its shape: up
+the west edge to the middle of the central channel, east to the centre,
+then back out to the middle of each half and to each column, where one
+buffer drives the pins of the two partitions north and south of it.
+
+==========================================  ==========  ==========
+Trunk run                                   1.1 (um)    2.0 (um)
+==========================================  ==========  ==========
+Corner to the centre of the central channel 382         350
+Along the channel to each column            181         163
+Column to a partition clock pin             20          19
+Total, root to each partition pin           about 580   about 532
+==========================================  ==========  ==========
+
+The compact figures follow from the outline of section 14.5: the channel's
+middle is 127.4 um up and the centre 222.4 um across, and the columns stand
+at about 59.8, 168.0, 276.8 and 385.0 um.
+
+The trunk is about 8% shorter, and inside a partition the tree reaches at
+most 48.6 + 97.2 = 146 um from its pin at the middle of the north edge, in
+place of 162 um. R2 measured 519.4 ps of insertion and 48.6 ps of skew over
+every ``core_clk`` flop across the hierarchy, so the budgets of section 5
+(600 ps and 100 ps) hold with more margin. The top's trunk script derives
+every position from the placed partitions, so it is unchanged.
+
+14.8 Port budgets across the boundary
+-------------------------------------
+
+The top's port budgets are the specification's and do not change. The
+partition's budgets (section 6) add 100 ps to the top's for its port buffer
+and the route to the partition pin, and keep 300 ps inside the partition for
+``tx_ready`` and ``dec_ready``. With the compact outlines every route that
+these budgets cover is shorter:
+
+==========================================  ==========  ==========
+Route                                       1.1 (um)    2.0 (um)
+==========================================  ==========  ==========
+South die edge to a south-row pin           118.8       108.0
+North die edge to a north-row pin           118.8       108.0
+South die edge to a north-row pin, across   157.7       146.9
+the south row and the central channel
+North die edge to a south-row pin, across   157.7       146.9
+the north row and the central channel
+==========================================  ==========  ==========
+
+The longest routes are the north row's headers and the south row's
+decisions and ready inputs, which cross the other row and the channel.
+
+The partition therefore keeps release 1.1's budgets. Flat timing of the top
+with its eight partitions checks them on the final netlists and extractions.
+
