@@ -11,12 +11,13 @@ read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
-source $flow_dir/$block/clock.tcl
+source $flow_dir/$level/clock.tcl
 
 # Port budgets follow the tree: the constraints are read again with the tree
 # built, so that each budget counts from the registers' mean clock arrival
 set ::clock_tree_built 1
 read_sdc $root_dir/constraints/${block}_func.sdc
+level_constraints
 estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------

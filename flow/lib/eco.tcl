@@ -27,10 +27,15 @@ foreach inst [$db_block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# A level may keep a wider hold margin in this last repair (eco_hold_margin)
+if {![info exists eco_hold_margin]} {
+    set eco_hold_margin 3
+}
+
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin 3
-repair_hold 3
+repair_hold $eco_hold_margin
 detailed_placement
 
 # Wires of every net at a new, resized or moved cell are routed again

@@ -9,7 +9,7 @@ read_verilog $build_dir/synth.v
 link_design $block
 read_constraints
 
-source $flow_dir/$block/floorplan.tcl
+source $flow_dir/$level/floorplan.tcl
 
 # Scan flops
 swap_scan_flops

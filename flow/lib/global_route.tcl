@@ -17,7 +17,7 @@ file mkdir $reports
 # -----------------------------------------------------------------------------
 # Global route
 # -----------------------------------------------------------------------------
-source $flow_dir/$block/route.tcl
+source $flow_dir/$level/route.tcl
 global_route -congestion_iterations 50 \
     -congestion_report_file $reports/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing

@@ -19,10 +19,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # Feed points of the sign-off configuration, one source file a net
-set channel [open $root_dir/signoff/$block.toml]
+set channel [open $root_dir/signoff/$level.toml]
 set config [read $channel]
 close $channel
-set channel [open $root_dir/signoff/$block.limits.toml]
+set channel [open $root_dir/signoff/$level.limits.toml]
 regexp -line {^ir_drop_pct\s*=\s*([\d.]+)} [read $channel] -> drop_limit
 close $channel
 

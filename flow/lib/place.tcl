@@ -14,7 +14,7 @@ estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement
 
-source $flow_dir/$block/eco.tcl
+source $flow_dir/$level/eco.tcl
 
 detailed_placement
 check_placement -verbose

@@ -5,12 +5,15 @@
 set flow_dir  [file normalize [file join [file dirname [info script]] ..]]
 set root_dir  [file dirname $flow_dir]
 set block     $::env(BLOCK)
+# The level names the settings folder (flow/LEVEL) and the sign-off
+# configuration; the compact levels lay out the same design as their block
+set level     [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : $block}]
 set build_dir [file normalize $::env(BUILD_DIR)]
 set threads   $::env(THREADS)
 set corner    [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 
 source $flow_dir/lib/platform.tcl
-source $flow_dir/$block/setup.tcl
+source $flow_dir/$level/setup.tcl
 
 set_thread_count $threads
 
@@ -61,4 +64,13 @@ proc read_constraints {} {
     set_layer_rc -layer M8 -resistance 8.45e-3
     set_layer_rc -layer M9 -resistance 8.89e-3
     set_dont_use $::dont_use_cells
+    level_constraints
+}
+
+# A level may tighten the flow's constraints over sign-off's (the compact
+# partition's hold margin at its inputs). View-writing sessions, which set
+# ::rtu_no_port_drivers, keep the constraints as they are.
+proc level_constraints {} {
+    if {[info exists ::rtu_no_port_drivers]} return
+    if {[info procs ::flow_margins] ne ""} { ::flow_margins }
 }

@@ -1,0 +1,82 @@
+# =============================================================================
+# setup.tcl : compact routing unit top settings (release 2.0)
+# =============================================================================
+
+# Hardened partition views, one Liberty file a corner. Placement reads the
+# placed views, so that the top can be placed before the partition is
+# routed. The clock tree and later stages are given the routed views
+# (PORT_VIEWS), because only these carry the partition's own clock tree.
+set views_dir [file normalize [file join $build_dir .. rtu_port_compact views]]
+if {[info exists ::env(PORT_VIEWS)]} {
+    set views_dir [file normalize $::env(PORT_VIEWS)]
+}
+set block_lefs [list $views_dir/rtu_port.lef]
+proc block_libraries {corner} {
+    list $::views_dir/rtu_port_$corner.lib
+}
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+# Four 97.2 um partitions and five gaps of 11.2 um across, two rows, two
+# margins of 10.8 um and the central channel up
+set die_width       444.8
+set die_height      254.88
+set core_margin     2.16
+set central_channel 40.0
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+# Forwarding-table strip: the partition's core margin and the bank height,
+# from the die-edge side of each row
+set strip_depth     44.16
+
+# Straps in um. M8 may be at most 2 um wide.
+set m8_width        1.0
+set m8_strip_width  2.0
+set m8_pitch        10.8
+set m8_offset       2.0
+set m9_width        1.6
+set m9_strip_width  3.2
+set m9_pitch        10.8
+set m9_offset       2.0
+
+# Supply bumps: each net on its own grid, with VSS offset by half a pitch
+# in both directions from VDD. The origin is the centre of the first VDD bump.
+# The origin gives each net 9 x 5 bumps on the compact die
+set bump_pitch      50.0
+set bump_pad        16.0
+set bump_origin     {10.0 10.0}
+
+# IR estimate: each partition at the power of release 1.1's sign-off run,
+# at the typical supply that sign-off analyses
+set partition_power_mw 37.1
+set supply_volts       0.7
+
+# -----------------------------------------------------------------------------
+# Routing and placement
+# -----------------------------------------------------------------------------
+set signal_layers  M2-M7
+set clock_layers   M4-M7
+set place_density  0.60
+
+# M7 straps over each partition, down to its M6 supply pins. The partition's
+# current is the same on a fifth less area, so they are a fifth closer than
+# release 1.0's 5.4 um.
+set partition_m7_pitch 4.32
+
+# Eight core_clk chains on scan_in[71:64] and one tick_clk chain on
+# scan_in[72]; the partitions' chains pass straight to scan_in[63:0]
+set scan_specs {{core_clk 64 8} {tick_clk 72 1}}
+
+# -----------------------------------------------------------------------------
+# Fill
+# -----------------------------------------------------------------------------
+# Each threshold needs fillers of its own implant
+set fill_cells {}
+foreach vt {R L} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
