@@ -11,25 +11,39 @@ all: rtu_port-place
 # -----------------------------------------------------------------------------
 # Release whose layouts the own checks read
 # -----------------------------------------------------------------------------
-# 1.1 (the default) is the flow-hash ECO of both levels, with the patched RTL
-# and testbench; RELEASE=1.0 selects the released levels.
-RELEASE ?= 1.1
+# 2.0 (the default) is the compact derivative of release 1.1, laid out anew;
+# RELEASE=1.1 selects the flow-hash ECO of both levels and RELEASE=1.0 the
+# released levels. Releases 1.1 and 2.0 share the patched RTL and testbench.
+RELEASE ?= 2.0
 
 ifeq ($(RELEASE),1.0)
 CHECK_PORT       := rtu_port
 CHECK_PORT_STAGE := 7_eco
 CHECK_TOP        := rtu_top
 CHECK_TOP_STAGE  := 7_eco
+PLACED_PORT      := rtu_port
+PLACED_TOP       := rtu_top
 CHECK_PORT_RTL    = $(PORT_RTL)
 CHECK_TOP_RTL     = $(TOP_RTL)
 CHECK_TB         := rtl/rtu_pkg.sv tb/rtu_model_pkg.sv tb/rtu_tb.sv
 CHECK_DESIGN     := design.json
 CHECK_SOURCES    :=
 else
+ifeq ($(RELEASE),1.1)
 CHECK_PORT       := rtu_port_eco
 CHECK_PORT_STAGE := 8_flow_hash
 CHECK_TOP        := rtu_top_eco
 CHECK_TOP_STAGE  := 8_flow_hash
+PLACED_PORT      := rtu_port
+PLACED_TOP       := rtu_top
+else
+CHECK_PORT       := rtu_port_compact
+CHECK_PORT_STAGE := 7_eco
+CHECK_TOP        := rtu_top_compact
+CHECK_TOP_STAGE  := 7_eco
+PLACED_PORT      := rtu_port_compact
+PLACED_TOP       := rtu_top_compact
+endif
 CHECK_PORT_RTL    = $(ECO_PORT_RTL)
 CHECK_TOP_RTL     = $(ECO_TOP_RTL)
 CHECK_TB          = $(addprefix $(ECO_SRC)/,rtl/rtu_pkg.sv tb/rtu_model_pkg.sv tb/rtu_tb.sv)
@@ -45,6 +59,7 @@ include flow/backend.mk
 include flow/top.mk
 include tests/tests.mk
 include flow/eco.mk
+include flow/compact.mk
 include tests/flow_hash.mk
 include tests/mutants.mk
 
@@ -52,8 +67,8 @@ include tests/mutants.mk
 # Threshold voltage report
 # -----------------------------------------------------------------------------
 .PHONY: vt-report vt-report-case
-vt-report: $(BUILD)/rtu_port/3_place.v $(BUILD)/rtu_top/3_place.v
-	python3 scripts/vt_report.py $^
+vt-report: $(BUILD)/$(PLACED_PORT)/3_place.odb $(BUILD)/$(PLACED_TOP)/3_place.odb
+	python3 scripts/vt_report.py $(BUILD)/$(PLACED_PORT)/3_place.v $(BUILD)/$(PLACED_TOP)/3_place.v
 
 # The final netlists, ECOs included
 .PHONY: vt-report-final
@@ -77,24 +92,53 @@ floorplan_check = mkdir -p $(BUILD)/$(or $(4),$(1))/logs && \
 .PHONY: floorplan-check floorplan-check-port floorplan-check-top floorplan-check-case ci-floorplan-check
 floorplan-check: floorplan-check-port floorplan-check-top
 
-ci-floorplan-check: floorplan-check floorplan-check-case
+ci-floorplan-check: floorplan-check-placed floorplan-check-case
 
-# The placed levels, and in release 1.1 the ECO levels' final databases as
+# The placed levels, and the final databases of releases 1.1 and 2.0 as
 # well, whose fill is not counted
-floorplan-check-port: $(BUILD)/rtu_port/3_place.odb \
-                      $(if $(filter rtu_port_eco,$(CHECK_PORT)),$(CHECK_PORT_DB) $(BUILD)/$(CHECK_PORT)/synth.v)
-	$(call floorplan_check,rtu_port,,floorplan_check); exit $$status
-	$(if $(filter rtu_port_eco,$(CHECK_PORT)),$(call floorplan_check,rtu_port,CHECK_STAGE=$(CHECK_PORT_STAGE),floorplan_check,rtu_port_eco); exit $$status)
+ifeq ($(RELEASE),1.0)
+floorplan-check-port: floorplan-check-placed-port
+floorplan-check-top: floorplan-check-placed-top
+else ifeq ($(RELEASE),1.1)
+floorplan-check-port: floorplan-check-placed-port $(CHECK_PORT_DB) $(BUILD)/$(CHECK_PORT)/synth.v
+	$(call floorplan_check,rtu_port,CHECK_STAGE=$(CHECK_PORT_STAGE),floorplan_check,rtu_port_eco); exit $$status
 
-floorplan-check-top: $(BUILD)/rtu_top/3_place.odb $(if $(filter rtu_top_eco,$(CHECK_TOP)),$(CHECK_TOP_DB))
-	$(call floorplan_check,rtu_top,,floorplan_check); exit $$status
-	$(if $(filter rtu_top_eco,$(CHECK_TOP)),$(call floorplan_check,rtu_top,$(ECO_TOP_ENV) CHECK_STAGE=$(CHECK_TOP_STAGE),floorplan_check,rtu_top_eco); exit $$status)
+floorplan-check-top: floorplan-check-placed-top $(CHECK_TOP_DB)
+	$(call floorplan_check,rtu_top,$(ECO_TOP_ENV) CHECK_STAGE=$(CHECK_TOP_STAGE),floorplan_check,rtu_top_eco); exit $$status
+else
+floorplan-check-port: floorplan-check-placed-port $(CHECK_PORT_DB)
+	$(call floorplan_check,rtu_port_compact,CHECK_STAGE=$(CHECK_PORT_STAGE) \
+	    CHECK_REPORT=$(REAL_BUILD)/rtu_port_compact/reports/floorplan_check_final.txt,floorplan_check_final); \
+	    exit $$status
 
-# Partition settings that route on M7 must be refused
-floorplan-check-case: $(BUILD)/rtu_port/3_place.odb
-	$(call floorplan_check,rtu_port,CHECK_SETTINGS=$(CURDIR)/tests/cases/floorplan_port_layers.tcl \
-	    CHECK_REPORT=$(REAL_BUILD)/rtu_port/reports/floorplan_check_case.txt,floorplan_check_case); \
+floorplan-check-top: floorplan-check-placed-top $(CHECK_TOP_DB)
+	$(call floorplan_check,rtu_top_compact,$(COMPACT_TOP_ENV) CHECK_STAGE=$(CHECK_TOP_STAGE) \
+	    CHECK_REPORT=$(REAL_BUILD)/rtu_top_compact/reports/floorplan_check_final.txt,floorplan_check_final); \
+	    exit $$status
+endif
+
+.PHONY: floorplan-check-placed floorplan-check-placed-port floorplan-check-placed-top
+floorplan-check-placed: floorplan-check-placed-port floorplan-check-placed-top
+
+floorplan-check-placed-port: $(BUILD)/$(PLACED_PORT)/3_place.odb
+	$(call floorplan_check,$(PLACED_PORT),,floorplan_check); exit $$status
+
+floorplan-check-placed-top: $(BUILD)/$(PLACED_TOP)/3_place.odb
+	$(call floorplan_check,$(PLACED_TOP),,floorplan_check); exit $$status
+
+# Partition settings that route on M7 must be refused, and in release 2.0 a
+# compact partition whose die and one bank channel are out of its targets
+floorplan-check-case: $(BUILD)/$(PLACED_PORT)/3_place.odb
+	$(call floorplan_check,$(PLACED_PORT),CHECK_SETTINGS=$(CURDIR)/tests/cases/floorplan_port_layers.tcl \
+	    CHECK_REPORT=$(REAL_BUILD)/$(PLACED_PORT)/reports/floorplan_check_case.txt,floorplan_check_case); \
 	    test $$status -ne 0 && echo "floorplan check: the bad case is refused"
+ifneq ($(filter 1.0 1.1,$(RELEASE)),$(RELEASE))
+	$(call floorplan_check,rtu_port_compact,CHECK_SETTINGS=$(CURDIR)/tests/cases/floorplan_compact_outline.tcl \
+	    CHECK_REPORT=$(REAL_BUILD)/rtu_port_compact/reports/floorplan_check_outline.txt,floorplan_check_outline); \
+	    test $$status -ne 0 && grep -q '^FAIL outline' logs/floorplan_check_outline.log \
+	    && grep -q '^FAIL keep-outs' logs/floorplan_check_outline.log \
+	    && echo "floorplan check: the oversized compact partition is refused"
+endif
 
 .PHONY: ci-vt-report
 ci-vt-report: vt-report vt-report-case
@@ -132,16 +176,25 @@ clock-report: $(BUILD)/$(CHECK_TOP)/reports/flat_func_SS.txt $(BUILD)/$(CHECK_TO
 PICTURE_LEFS = $(addprefix $(REAL_BUILD)/platform/lef/,fakeram_256x64.lef fakeram7_256x32.lef \
                                                       fakeregfile_128x64.lef)
 
-doc/images/rtu_port.png: $(BUILD)/$(CHECK_PORT)/final.gds scripts/layout_picture.py
+# Releases 1.0 and 1.1 share one pair of pictures, release 2.0 has its own
+ifneq ($(filter 1.0 1.1,$(RELEASE)),)
+PICTURE_PORT := doc/images/rtu_port.png
+PICTURE_TOP  := doc/images/rtu_top.png
+else
+PICTURE_PORT := doc/images/rtu_port_compact.png
+PICTURE_TOP  := doc/images/rtu_top_compact.png
+endif
+
+$(PICTURE_PORT): $(BUILD)/$(CHECK_PORT)/final.gds scripts/layout_picture.py
 	klayout -b -rd gds=$< -rd png=$@ -rd width=600 -rd mesh=50 -rd strap=0.1 \
 	    -rd lefs="$(PICTURE_LEFS)" -r scripts/layout_picture.py
 
-doc/images/rtu_top.png: $(BUILD)/$(CHECK_TOP)/final.gds scripts/layout_picture.py
+$(PICTURE_TOP): $(BUILD)/$(CHECK_TOP)/final.gds scripts/layout_picture.py
 	klayout -b -rd gds=$< -rd png=$@ -rd width=900 -rd mesh=90 -rd strap=1 -rd hollow=1 \
 	    -rd lefs="$(PICTURE_LEFS)" -r scripts/layout_picture.py
 
 .PHONY: images
-images: doc/images/rtu_port.png doc/images/rtu_top.png
+images: $(PICTURE_PORT) $(PICTURE_TOP)
 
 # -----------------------------------------------------------------------------
 # Hand-off views of both levels (build/handoff, not committed)
@@ -151,8 +204,10 @@ images: doc/images/rtu_port.png doc/images/rtu_top.png
 # partition and the top's GDS and views with it inside.
 ifeq ($(RELEASE),1.0)
 HANDOFF_INPUTS := $(BUILD)/rtu_port/final.gds $(ROUTED_VIEWS) $(BUILD)/rtu_top/final.gds $(TOP_VIEWS)
-else
+else ifeq ($(RELEASE),1.1)
 HANDOFF_INPUTS  = $(ECO_PORT)/final.gds $(ECO_PORT_VIEWS) $(ECO_TOP)/final.gds $(ECO_TOP_VIEWS)
+else
+HANDOFF_INPUTS  = $(COMPACT_PORT)/final.gds $(COMPACT_PORT_VIEWS) $(COMPACT_TOP)/final.gds $(COMPACT_TOP_VIEWS)
 endif
 
 .PHONY: handoff
@@ -181,12 +236,15 @@ ci:
 # -----------------------------------------------------------------------------
 # Sign-off: every level to GDS, the sign-off command and the own checks
 # -----------------------------------------------------------------------------
-.PHONY: signoff signoff-1.0 restamp
+.PHONY: signoff signoff-1.1 signoff-1.0 restamp
 RECORD ?= 0
 signoff:
+	RECORD=$(RECORD) RELEASE=2.0 bash scripts/signoff_all.sh
+
+# The earlier releases alone, from the same checkout
+signoff-1.1:
 	RECORD=$(RECORD) RELEASE=1.1 bash scripts/signoff_all.sh
 
-# The released levels alone, from the same checkout
 signoff-1.0:
 	RECORD=$(RECORD) RELEASE=1.0 bash scripts/signoff_all.sh
 

@@ -37,37 +37,43 @@ signoff_only() {
 }
 
 # -----------------------------------------------------------------------------
-# Function of release 1.1: lock, design files, testbench, coverage, mutants
+# Function of releases 1.1 and 2.0: lock, design files, testbench, coverage,
+# mutants
 # -----------------------------------------------------------------------------
-# The patched RTL and testbench; the released configurations' lock alone,
-# since their RTL is frozen and their testbench is the patch's base
-step eco-sources      make eco-sources eco-config
-step top-function     signoff_only signoff/rtu_top_eco.toml lock,design,bench,coverage,mutants
-step port-function    signoff_only signoff/rtu_port_eco.toml lock,design,bench,coverage,mutants
-step release-lock     signoff_only signoff/rtu_port.toml lock
-step release-lock-top signoff_only signoff/rtu_top.toml lock
+# Release 2.0 has release 1.1's patched RTL and testbench. The earlier
+# configurations are checked for their lock alone; make signoff-1.1 and
+# make signoff-1.0 sign them off.
+step sources          make eco-sources eco-config
+step top-function     signoff_only signoff/rtu_top_compact.toml lock,design,bench,coverage,mutants
+step port-function    signoff_only signoff/rtu_port_compact.toml lock,design,bench,coverage,mutants
+release_locks() {
+    local config
+    for config in rtu_port rtu_top rtu_port_eco rtu_top_eco; do
+        signoff_only "signoff/$config.toml" lock || return 1
+    done
+}
+step release-lock     release_locks
 
 # -----------------------------------------------------------------------------
-# Layout: partition through global placement, equivalence, early checks
+# Layout: compact partition through global placement, early sign-off
 # -----------------------------------------------------------------------------
-# The scan, reset and model simulations on the placed release 1.0 netlists;
-# the four-state testbench runs on release 1.1 below
-step port-flow        make ci-flow
-step early-top        make ci-early-top
-step floorplan-check  make RELEASE=1.0 ci-floorplan-check
+# Equivalence of the placed partition with the patched RTL, the early
+# sign-off of both placed compact levels and their floorplan and scan
+# targets; the scan, reset and bench runs on the placed netlists
+step compact-flow     make ci-compact-flow
+step compact-early    make ci-compact-early
+step floorplan-check  make ci-floorplan-check
 step vt-report        make ci-vt-report
-step scan-reset-sim   make RELEASE=1.0 scan-sim scan-sim-case reset-sim reset-sim-case \
+step scan-reset-sim   make SIM_PLACED=1 scan-sim scan-sim-case reset-sim reset-sim-case \
                           model-sim model-sim-case bench-sim-case
 step handoff-case     make handoff-case
 
 # -----------------------------------------------------------------------------
-# Release 1.1: the partition's ECO on its routed release 1.0
+# Release 2.0's function on its RTL and synthesized netlists
 # -----------------------------------------------------------------------------
-# Early sign-off and floorplan check of the ECO partition, the four-state
-# runs on the patched RTL and its synthesized netlists, the hash runs on the
-# released RTL, and the mutant proof
-step eco-partition    make ci-eco
-step eco-bench        make bench-sim-early
+# The four-state runs on the patched RTL and both compact netlists, the hash
+# runs on the released RTL, and the mutant proof
+step bench-early      make bench-sim-early
 step flow-hash-case   make flow-hash-case
 step mutant-proof     make mutant-proofs
 

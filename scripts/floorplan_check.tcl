@@ -5,14 +5,14 @@
 source [file join [file dirname [info script]] .. flow lib setup.tcl]
 source $flow_dir/lib/scan.tcl
 
-# A case file can change the settings after the level's own
-if {[info exists ::env(CHECK_SETTINGS)] && $::env(CHECK_SETTINGS) ne ""} {
-    source $::env(CHECK_SETTINGS)
-}
-
 # The placed database, or CHECK_STAGE (a routed one, whose fill is not counted)
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "3_place"}]
 load_stage $stage
+
+# A case file can change the settings or the database after they are read
+if {[info exists ::env(CHECK_SETTINGS)] && $::env(CHECK_SETTINGS) ne ""} {
+    source $::env(CHECK_SETTINGS)
+}
 
 set db       [ord::get_db]
 set db_block [ord::get_db_block]
@@ -20,10 +20,22 @@ set dbu      [$db_block getDbUnitsPerMicron]
 set die      [$db_block getDieArea]
 set core     [$db_block getCoreArea]
 
-# Plan rules
-set lft_channel_least   14.0
+# Plan rules. The partition's outline was sized from its synthesized area
+# (release 1.0) or from release 1.1's area at the end of the flow (compact).
 set plain_channel_most  12.0
 set clock_corner_reach  20.0
+if {$level eq "rtu_port_compact"} {
+    set lft_channel_least 12.0
+    set start_most        0.66
+    set placed_most       0.72
+    set final_most        0.75
+} else {
+    set lft_channel_least 14.0
+    set start_most        [expr {$core_utilization + 0.005}]
+    set placed_most       $place_density
+    set final_most        $place_density
+}
+set used_most [expr {$stage eq "3_place" ? $placed_most : $final_most}]
 
 set report_file [expr {[info exists ::env(CHECK_REPORT)] ? $::env(CHECK_REPORT) : "$build_dir/reports/floorplan_check.txt"}]
 file mkdir [file dirname $report_file]
@@ -31,7 +43,7 @@ set report [open $report_file w]
 set failures 0
 
 proc verdict {name misses text} {
-    set line [format "%-4s %-12s %s %s" [expr {[llength $misses] ? "FAIL" : "PASS"}] $name $::block $text]
+    set line [format "%-4s %-12s %s %s" [expr {[llength $misses] ? "FAIL" : "PASS"}] $name $::level $text]
     if {[llength $misses]} {
         append line ": " [join [lrange $misses 0 4] "; "]
         if {[llength $misses] > 5} { append line " and [expr {[llength $misses] - 5}] more" }
@@ -117,11 +129,22 @@ proc highest_layer {range} {
 
 # Top routing layer of the level, from the specification's limits
 proc limit_layer {key} {
-    set channel [open $::root_dir/signoff/$::block.limits.toml]
+    set channel [open $::root_dir/signoff/$::level.limits.toml]
     set text [read $channel]
     close $channel
     if {![regexp -line "^$key\\s*=\\s*\"(\\w+)\"" $text -> layer]} { return "" }
     return $layer
+}
+
+# Most die area of the level, from the goal in the specification's limits
+proc limit_die_area {} {
+    set channel [open $::root_dir/signoff/$::level.limits.toml]
+    set text [read $channel]
+    close $channel
+    if {![regexp {figure\s*=\s*"die_area_um2"\s*\nmax\s*=\s*([0-9.]+)} $text -> area]} {
+        error "no die_area_um2 goal in signoff/$::level.limits.toml"
+    }
+    return $area
 }
 
 # -----------------------------------------------------------------------------
@@ -155,16 +178,15 @@ check utilization {
         close $channel
         set start  [expr {$synth_area / $core_area}]
         set placed [expr {($cell_area + $block_area) / $core_area}]
-        if {$start > $core_utilization + 0.005} {
-            lappend misses [format "started at %.1f%%, over %.0f%%" [expr {100 * $start}] [expr {100 * $core_utilization}]]
+        if {$start > $start_most} {
+            lappend misses [format "started at %.1f%%, over %.1f%%" [expr {100 * $start}] [expr {100 * $start_most}]]
         }
-        if {$placed > $place_density} {
-            lappend misses [format "placed at %.1f%%, over the placement density of %.0f%%" \
-                [expr {100 * $placed}] [expr {100 * $place_density}]]
+        if {$placed > $used_most} {
+            lappend misses [format "%s at %.1f%%, over %.1f%%" $stage [expr {100 * $placed}] [expr {100 * $used_most}]]
         }
-        set text [format "started at %.1f%% (limit %.0f%%), placed at %.1f%% (limit %.0f%%) of %.0f um2" \
-            [expr {100 * $start}] [expr {100 * $core_utilization}] [expr {100 * $placed}] \
-            [expr {100 * $place_density}] $core_area]
+        set text [format "started at %.1f%% (limit %.1f%%), %s at %.1f%% (limit %.1f%%) of %.0f um2" \
+            [expr {100 * $start}] [expr {100 * $start_most}] $stage [expr {100 * $placed}] \
+            [expr {100 * $used_most}] $core_area]
     } else {
         # The top's own cells fill the core less the partitions
         set free_area [expr {$core_area - $block_area}]
@@ -177,6 +199,21 @@ check utilization {
             [expr {100 * ($cell_area + $block_area) / $core_area}]]
     }
     verdict utilization $misses $text
+}
+
+# -----------------------------------------------------------------------------
+# Outline
+# -----------------------------------------------------------------------------
+check outline {
+    set misses {}
+    set width  [microns [$die dx]]
+    set height [microns [$die dy]]
+    set area   [expr {$width * $height}]
+    set most   [limit_die_area]
+    if {$area > $most + 0.005} {
+        lappend misses [format "die of %.1f um2 over %.0f um2" $area $most]
+    }
+    verdict outline $misses [format "die %.2f x %.2f um, %.1f um2 (most %.0f)" $width $height $area $most]
 }
 
 # -----------------------------------------------------------------------------
@@ -525,7 +562,7 @@ check layers {
 
 close $report
 if {$failures} {
-    puts "floorplan check: $failures of 6 checks failed on $block"
+    puts "floorplan check: $failures of 7 checks failed on $level"
     exit 1
 }
-puts "floorplan check: $block passes"
+puts "floorplan check: $level passes"

@@ -27,25 +27,39 @@ step() {
 # Kept build stages stay valid while their inputs are unchanged in content
 bash scripts/restamp.sh
 
-# Release 1.1 (the default) is the flow-hash ECO on the routed release 1.0;
-# RELEASE=1.0 (make signoff-1.0) signs off the released levels alone
-release=${RELEASE:-1.1}
+# Release 2.0 (the default) is the compact derivative, laid out anew from
+# the patched RTL; RELEASE=1.1 (make signoff-1.1) signs off the flow-hash ECO
+# on the routed release 1.0, and RELEASE=1.0 (make signoff-1.0) the released
+# levels alone
+release=${RELEASE:-2.0}
 export RELEASE=$release
-if [ "$release" = "1.0" ]; then
-    port_config=signoff/rtu_port.toml
-    top_config=signoff/rtu_top.toml
-else
-    port_config=signoff/rtu_port_eco.toml
-    top_config=signoff/rtu_top_eco.toml
-fi
+case "$release" in
+    1.0)
+        port_config=signoff/rtu_port.toml
+        top_config=signoff/rtu_top.toml
+        ;;
+    1.1)
+        port_config=signoff/rtu_port_eco.toml
+        top_config=signoff/rtu_top_eco.toml
+        ;;
+    *)
+        port_config=signoff/rtu_port_compact.toml
+        top_config=signoff/rtu_top_compact.toml
+        ;;
+esac
 
 # -----------------------------------------------------------------------------
-# Layout of both levels, ECOs included
+# Layout of both levels
 # -----------------------------------------------------------------------------
-step port-layout   make rtu_port-gds rtu_port-routed-views
-step top-layout    make build/rtu_top/final.gds
-if [ "$release" != "1.0" ]; then
-    step eco-layout make eco-sources eco-layout
+if [ "$release" = "2.0" ]; then
+    step sources        make eco-sources
+    step compact-layout make compact-layout
+else
+    step port-layout   make rtu_port-gds rtu_port-routed-views
+    step top-layout    make build/rtu_top/final.gds
+    if [ "$release" = "1.1" ]; then
+        step eco-layout make eco-sources eco-layout
+    fi
 fi
 
 # -----------------------------------------------------------------------------
@@ -76,8 +90,8 @@ if [ "$release" != "1.0" ]; then
     step flow-hash  make flow-hash-case
 fi
 
-# Layout pictures of both levels, from this run's GDS (doc/images), which
-# show the latest release
+# Layout pictures of both levels, from this run's GDS (doc/images): release
+# 2.0's own, and release 1.1's, which releases 1.0 and 1.1 share
 if [ "$release" != "1.0" ]; then
     step pictures  make images
 fi

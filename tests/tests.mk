@@ -14,15 +14,27 @@ NETLIST_MODELS  = $(CELL_MODELS) $(SIM_DIR)/lvt_aliases.v $(MACRO_MODELS)
 
 # Release 1.0: the placed and the routed partition, and the placed top with
 # the routed one inside when there is one. Release 1.1: the final netlists
-# of both ECO levels.
+# of both ECO levels. Release 2.0: the placed and the final compact
+# partition, and the final compact top.
 ifeq ($(RELEASE),1.0)
 PORT_NETLISTS := $(BUILD)/rtu_port/3_place.v $(wildcard $(BUILD)/rtu_port/final.v)
 TOP_NETLIST   := $(BUILD)/rtu_top/3_place.v
 NETLIST_DBS   := $(BUILD)/rtu_port/3_place.odb $(BUILD)/rtu_top/3_place.odb
-else
+else ifeq ($(RELEASE),1.1)
 PORT_NETLISTS  = $(BUILD)/rtu_port_eco/final.v
 TOP_NETLIST    = $(BUILD)/rtu_top_eco/final.v
 NETLIST_DBS    = $(CHECK_PORT_DB) $(CHECK_TOP_DB) $(CHECK_SOURCES)
+else
+PORT_NETLISTS  = $(BUILD)/rtu_port_compact/3_place.v $(BUILD)/rtu_port_compact/final.v
+TOP_NETLIST    = $(BUILD)/rtu_top_compact/final.v
+NETLIST_DBS    = $(BUILD)/rtu_port_compact/3_place.odb $(CHECK_PORT_DB) $(CHECK_TOP_DB) $(CHECK_SOURCES)
+endif
+# SIM_PLACED=1 takes the placed netlists of the release's levels, for CI,
+# which routes none
+ifeq ($(SIM_PLACED),1)
+PORT_NETLISTS  = $(BUILD)/$(PLACED_PORT)/3_place.v
+TOP_NETLIST    = $(BUILD)/$(PLACED_TOP)/3_place.v
+NETLIST_DBS    = $(BUILD)/$(PLACED_PORT)/3_place.odb $(BUILD)/$(PLACED_TOP)/3_place.odb $(CHECK_SOURCES)
 endif
 PORT_INSIDE    = $(lastword $(PORT_NETLISTS))
 
@@ -63,7 +75,7 @@ scan-sim: $(SIM_DIR)/lvt_aliases.v $(NETLIST_DBS)
 # chain, must fail the shift
 scan-sim-case: $(SIM_DIR)/lvt_aliases.v $(NETLIST_DBS)
 	mkdir -p $(SIM_DIR)/cases
-	python3 tests/scan/scan_chains.py cut $(BUILD)/rtu_port/3_place.v $(SIM_DIR)/cases/rtu_port_cut.v 5
+	python3 tests/scan/scan_chains.py cut $(BUILD)/$(PLACED_PORT)/3_place.v $(SIM_DIR)/cases/rtu_port_cut.v 5
 	python3 tests/scan/scan_chains.py cut $(TOP_NETLIST) $(SIM_DIR)/cases/rtu_top_cut.v 72
 	! $(call simulation,scan_case_port,scan_port_tb,$(NETLIST_MODELS) \
 	    $(SIM_DIR)/cases/rtu_port_cut.v $(SCAN_BENCH) tests/scan/scan_port_tb.sv)
@@ -97,7 +109,7 @@ reset-sim: $(SIM_DIR)/lvt_aliases.v $(NETLIST_DBS)
 # The partition's hdr_ready register without its reset must fail
 reset-sim-case: $(SIM_DIR)/lvt_aliases.v $(NETLIST_DBS)
 	mkdir -p $(SIM_DIR)/cases
-	python3 tests/reset/reset_cut.py $(BUILD)/rtu_port/3_place.v $(SIM_DIR)/cases/rtu_port_unreset.v hdr_ready
+	python3 tests/reset/reset_cut.py $(BUILD)/$(PLACED_PORT)/3_place.v $(SIM_DIR)/cases/rtu_port_unreset.v hdr_ready
 	! $(call simulation,reset_case_port,reset_port_tb,$(NETLIST_MODELS) \
 	    $(SIM_DIR)/cases/rtu_port_unreset.v $(RESET_BENCH) tests/reset/reset_port_tb.sv)
 	grep -q 'hdr_ready unknown' $(SIM_DIR)/reset_case_port.log
@@ -146,11 +158,11 @@ bench_level = { printf '%s\n' $(abspath $(2)) > $(SIM_DIR)/bench_$(1).f; \
     done; exit $$status; }; }
 
 BENCH_RTL   = $(RTL_MODELS) $(CHECK_TOP_RTL) $(filter-out %/rtu_pkg.sv,$(BENCH_TB))
-BENCH_SYNTH = $(NETLIST_MODELS) $(BUILD)/rtu_top/synth.v $(BUILD)/$(CHECK_PORT)/synth.v $(BENCH_TB)
+BENCH_SYNTH = $(NETLIST_MODELS) $(BUILD)/$(PLACED_TOP)/synth.v $(BUILD)/$(CHECK_PORT)/synth.v $(BENCH_TB)
 BENCH_FINAL = $(NETLIST_MODELS) $(BUILD)/$(CHECK_TOP)/final.v $(BUILD)/$(CHECK_PORT)/final.v $(BENCH_TB)
 
 .PHONY: bench-sim bench-sim-early
-bench-sim: $(SIM_DIR)/lvt_aliases.v $(BUILD)/$(CHECK_PORT)/synth.v $(BUILD)/rtu_top/synth.v \
+bench-sim: $(SIM_DIR)/lvt_aliases.v $(BUILD)/$(CHECK_PORT)/synth.v $(BUILD)/$(PLACED_TOP)/synth.v \
            $(CHECK_PORT_DB) $(CHECK_TOP_DB) $(CHECK_SOURCES)
 	status=0; \
 	$(call bench_level,rtl,$(BENCH_RTL)) || status=1; \
@@ -159,7 +171,7 @@ bench-sim: $(SIM_DIR)/lvt_aliases.v $(BUILD)/$(CHECK_PORT)/synth.v $(BUILD)/rtu_
 	exit $$status
 
 # The RTL and the synthesized netlists alone, for CI, which builds no final one
-bench-sim-early: $(SIM_DIR)/lvt_aliases.v $(BUILD)/$(CHECK_PORT)/synth.v $(BUILD)/rtu_top/synth.v \
+bench-sim-early: $(SIM_DIR)/lvt_aliases.v $(BUILD)/$(CHECK_PORT)/synth.v $(BUILD)/$(PLACED_TOP)/synth.v \
                  $(CHECK_SOURCES)
 	status=0; \
 	$(call bench_level,rtl,$(BENCH_RTL)) || status=1; \
