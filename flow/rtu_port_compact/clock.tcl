@@ -45,6 +45,12 @@ clock_tree_synthesis \
 set sram_lead       30.0
 set sram_buffer     BUFx6f_ASAP7_75t_L
 set buffer_delay    55.0
+
+# The SRAM grid's halo cuts the core's M5 straps beside each macro, so a
+# buffer at the clock pin sits on rails fed from one side only: release
+# 1.1's worst drop was at such a buffer, and so was the first compact
+# layout's (0.49% of 0.5%). Each buffer stands one strap pitch into the core.
+set buffer_offset   4.32
 set ps_per_um       0.3
 set distance_weight 0.5
 
@@ -105,7 +111,9 @@ foreach pin $sram_clocks {
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output
     $pin connect $output
-    $buffer setLocation $px $py
+    set macro_box [[$pin getInst] getBBox]
+    set side [expr {2 * $px > [$macro_box xMin] + [$macro_box xMax] ? 1 : -1}]
+    $buffer setLocation [expr {$px + $side * round($buffer_offset * $dbu)}] $py
     $buffer setPlacementStatus PLACED
     puts [format "clock: %s/%s on %s (%.1f ps, target %.1f ps)" [[$pin getInst] getName] \
         [[$pin getMTerm] getName] [$net getName] $arrival $target]

@@ -107,30 +107,6 @@ add_pdn_connect -grid partition -layers {M7 M8}
 
 pdngen
 
-# M9 straps get a second, wider shape over each strip. A strap cannot change
-# width along its length in the grid generator, so the shape is added here.
-# Its outer end is the strap's own end: a shape that stopped 9 nm short of it
-# left a min-step marker at every strap.
-set m9_layer     [[[ord::get_db] getTech] findLayer M9]
-set half         [expr {round($m9_strip_width * $dbu / 2)}]
-set south_strip  [expr {round(($south_y + $strip_depth) * $dbu)}]
-set north_strip  [expr {round(($north_y + $port_height - $strip_depth) * $dbu)}]
-foreach net_name {VDD VSS} {
-    foreach swire [[$db_block findNet $net_name] getSWires] {
-        set straps {}
-        foreach box [$swire getWires] {
-            if {![$box isVia] && [$box getTechLayer] eq $m9_layer} { lappend straps $box }
-        }
-        foreach box $straps {
-            set x [expr {([$box xMin] + [$box xMax]) / 2}]
-            odb::dbSBox_create $swire $m9_layer [expr {$x - $half}] [$box yMin] \
-                [expr {$x + $half}] $south_strip STRIPE
-            odb::dbSBox_create $swire $m9_layer [expr {$x - $half}] $north_strip \
-                [expr {$x + $half}] [$box yMax] STRIPE
-        }
-    }
-}
-
 # -----------------------------------------------------------------------------
 # Pins
 # -----------------------------------------------------------------------------

@@ -32,14 +32,18 @@ set central_channel 40.0
 # from the die-edge side of each row
 set strip_depth     44.16
 
-# Straps in um. M8 may be at most 2 um wide.
+# Straps in um. The same current as in release 1.1 comes from 45 bumps a
+# net on a smaller die, and the first compact top dropped 2.60% (VDD) at 10.8
+# um: M8 and M9 are twice as dense, which also puts two to three straps of
+# each net under every bump. At 5.4 um a strap wider than 1.7 um would break
+# the 1 um spacing of wide metal, so the strips get 1.6 um on M8 and no wider
+# M9.
 set m8_width        1.0
-set m8_strip_width  2.0
-set m8_pitch        10.8
+set m8_strip_width  1.6
+set m8_pitch        5.4
 set m8_offset       2.0
 set m9_width        1.6
-set m9_strip_width  3.2
-set m9_pitch        10.8
+set m9_pitch        5.4
 set m9_offset       2.0
 
 # Supply bumps: each net on its own grid, with VSS offset by half a pitch
