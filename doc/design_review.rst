@@ -213,12 +213,13 @@ runs are named by their ``+test=`` argument.
        the final compact partition; its bad case
        (``tests/cases/floorplan_compact_outline.tcl``) is refused
    * - P2
-     - The -15 ps input margin protects only paths from the inputs. A path
-       between two flops kept the final ECO's 3 ps, and reading 4 to 6 ps
-       worse in flat timing it would end at -3 ps at FF.
+     - The input margin of the plan protects only paths from the inputs. A
+       path between two flops kept the final ECO's 3 ps, and reading 4 to
+       6 ps worse in flat timing it would end at -3 ps at FF.
      - high
      - The compact partition's final ECO repairs hold with 10 ps
-       (``eco_hold_margin``), as the earlier stages do.
+       (``eco_hold_margin``), as the earlier stages do, and the inputs keep
+       5 ps more.
      - sign-off ``slack`` of ``rtu_port_compact``; flat timing at FF
        (``make flat-timing``) in run R3
    * - P3

@@ -869,14 +869,20 @@ minimum external delay of zero, which the flow repaired with a margin of only
 3 ps in the ECO. The compact flow plans the margin at the ports instead:
 
 * every layout stage that repairs timing sees each input (the clock and
-  ``scan_en`` aside) with a minimum external delay of -15 ps, in place of
+  ``scan_en`` aside) with a minimum external delay of -5 ps, in place of
   the constraints' zero (``flow_margins`` in the level's settings);
 * the stages repair hold with their own margin on top (10 ps from the clock
-  tree on, in the final ECO too), so each input path keeps at least 25 ps
+  tree on, in the final ECO too), so each input path keeps at least 15 ps
   at sign-off;
 * every other path keeps the stages' 10 ps, which covers the 4 to 6 ps by
   which hold inside a block reads worse in the top's flat timing than in the
   block alone (release 1.1 kept 3 ps in its final ECO).
+
+The input margin is not larger because hold cells on an input path cost its
+setup about 2.5 times their FF delay at SS. The header inputs are the
+unit's tightest setup paths in flat timing, and with 15 ps at the inputs
+(25 ps in all) the top missed setup into the north row by 3.1 ps (run C4,
+runs/rtu_compact.rst).
 
 The views for the top are written from the unchanged constraints.
 

@@ -120,3 +120,43 @@ foreach pin $sram_clocks {
 }
 global_connect
 detailed_placement
+
+# -----------------------------------------------------------------------------
+# Clock gates on the ready inputs
+# -----------------------------------------------------------------------------
+# The egress gates take their enables from tx_ready, which keeps 300 ps in the
+# partition, but the tree puts each gate about 115 ps ahead of the registers'
+# mean arrival. A gate still 15 ps short after the LVT swap that follows gets
+# up to two buffers of about 20 ps on its clock input, so that the gate and
+# its registers come later by that much.
+set ::clock_tree_built 1
+read_sdc $root_dir/constraints/${block}_func.sdc
+level_constraints
+estimate_parasitics -placement
+
+set gate_buffer BUFx4f_ASAP7_75t_L
+set gate_floor  -15.0
+set gate_step   20.0
+foreach inst [$db_block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set slack [get_property [get_pins "[$inst getName]/ENA"] slack_max]
+    if {$slack >= $gate_floor} continue
+    set count [expr {min(2, int(ceil(($gate_floor - $slack) / $gate_step)))}]
+    set clock_pin [$inst findITerm CLK]
+    lassign [$inst getLocation] gate_x gate_y
+    set name [regsub -all {\W} [$inst getName] _]
+    for {set index 0} {$index < $count} {incr index} {
+        set buffer [odb::dbInst_create $db_block [[ord::get_db] findMaster $gate_buffer] \
+            "clock_delay_${name}_$index"]
+        set output [odb::dbNet_create $db_block "clock_delay_net_${name}_$index"]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect [$clock_pin getNet]
+        [$buffer findITerm Y] connect $output
+        $clock_pin connect $output
+        $buffer setLocation $gate_x $gate_y
+        $buffer setPlacementStatus PLACED
+    }
+    puts [format "clock: %s enable slack %.1f ps, %d delay buffers" [$inst getName] $slack $count]
+}
+global_connect
+detailed_placement

@@ -41,9 +41,11 @@ set scan_specs {{core_clk 0 8}}
 set eco_hold_margin 10
 
 # Sign-off times every input from a minimum external delay of zero. The flow
-# repairs against 15 ps less, so the inputs keep that margin over the stage's
-# own hold margin at sign-off and inside the top's flat timing.
-set port_hold_margin 15
+# repairs against 5 ps less, so the inputs keep at least 15 ps at sign-off.
+# Each ps more costs the header inputs about 2 ps of setup through the hold
+# cells at SS, which the top's longest header routes cannot spare: with 15 ps
+# here, the top missed setup by 3.1 ps into the north row.
+set port_hold_margin 5
 proc flow_margins {} {
     set inputs {}
     foreach port [all_inputs] {

@@ -1,0 +1,125 @@
+..
+   ===========================================================================
+   rtu_compact.rst : compact levels of release 2.0
+   ===========================================================================
+
+##############################
+Compact levels (release 2.0)
+##############################
+
+1. Start
+========
+
+Release 2.0 lays release 1.1's function out anew in smaller outlines: the
+partition on a 97.2 um square die (core 92.88 um) and the top on
+444.8 x 254.88 um (Altais-RTU plan, section 14). Both levels start from a
+fresh synthesis of the patched RTL. The partition's netlist has 12,367 cells
+and 5,494 um2 and is the same netlist as release 1.1's ECO synthesis, since
+synthesis is deterministic on the same sources. The runs below were judged at
+global route and on the final layouts' reports, and the sign-off trials ran
+on each run's own build folder.
+
+2. Runs
+=======
+
+Slacks are the flow's figures at SS for setup and at FF for hold, where the
+partition's flow sees its inputs with the extra hold margin of its settings.
+Sign-off figures are marked.
+
+.. table:: Compact runs
+
+   ==== ==================================== ============ ========== ========== ============== =========
+   Run  Change                               Level        Setup      Hold, FF   IR, worst rail Area
+   ==== ==================================== ============ ========== ========== ============== =========
+   C1   first compact partition: input       rtu_port     +7.0       +11.3      0.487% VDD     6,226
+        hold margin 15 ps, last repair 3 ps               +6.4 s/o   +11.0 s/o  (sign-off)     (72%)
+   C2   first compact top on C1, M8 and M9   rtu_top      +10.9      +12.5      2.60% VDD      --
+        at 10.8 um as in release 1.1                                            (sign-off)
+   C3   last repair 10 ps (review P2),       rtu_port     +5.0       +14.0      0.309% VDD     6,267
+        SRAM clock buffers 4.32 um into                   +5.3 s/o   +13.8 s/o  (sign-off)     (73%)
+        the core
+   C4   top on C3, M8 and M9 at 5.4 um       rtu_top      -3.1       +12.6      estimate       --
+                                                                                halved
+   C5   input hold margin 5 ps               rtu_port     -22.2      +12.9      --             6,258
+   C6   C5 with delay buffers on the clock   rtu_port     +11.5      +13.3      --             6,231
+        of the egress gates                                                                    (72%)
+   ==== ==================================== ============ ========== ========== ============== =========
+
+C1. The partition routed without a violation and passed every check of a
+whole sign-off run but ``record`` (no row yet for the new level). Its worst
+drop was 0.487% of the 0.5% share, at the buffer that feeds the group table's
+clock, which stood beside the macro's corner:
+
+.. code-block:: text
+
+   drop/VDD 0.48657 % (at most 0.5), 3.41 mV at clock_buffer_u_lookup_u_group_u_mem_clk (11.988, 89.37)
+
+The SRAM grid's halo cuts the core's M5 straps beside each macro, and the
+nearest VDD strap to that buffer started 1.4 um above it. Release 1.1's worst
+drop (0.37%) was at the same kind of buffer, beside forwarding-table bank 0.
+From C3 on, each SRAM clock buffer stands one strap pitch (4.32 um) into the
+core, and the worst drop fell to 0.309%, now at the egress array.
+
+C2. The first top routed cleanly, but sign-off's drop was over the share at
+both rails:
+
+.. code-block:: text
+
+   fail drop/VDD: 2.5984 % (at most 2.5), 18.2 mV at u_port_6 (276.696, 195.123)
+   fail drop/VSS: 2.5621 % (at most 2.5), 17.9 mV at u_port_1 (168.264, 59.373)
+
+The worst points are partitions whose centres lie 15 to 25 um from the
+nearest bump of their net, so the drop is the lateral path through the M9
+and M8 mesh. The largest currents of release 1.1's analysis (up to 7 mA in
+one segment) were on the M9 straps next to the feed points. C4 puts M8 and
+M9 at 5.4 um, twice as dense, which also puts two to three straps of each net
+under every bump. The flow's own estimate at placement (``make
+rtu_top_compact-ir``) fell from 0.94% and 1.00% to 0.45% and 0.50%, so about
+1.3% is expected at sign-off.
+
+C3 and C4. With the last repair at 10 ps as well, the header inputs kept
+25 ps of hold at FF through hold cells that cost them about 2.5 times as much
+at SS. The top then missed setup into the north row, whose header routes are
+the unit's longest (146.9 um, three buffers, 104 ps):
+
+.. code-block:: text
+
+   Startpoint: hdr_data[910] (input port clocked by core_clk)
+   Endpoint: u_port_7 (rising edge-triggered flip-flop clocked by core_clk)
+        1    7.3   13.1   28.5 1086.0 v rebuffer15690/Y (BUFx12f_ASAP7_75t_L)
+                              -256.4 1085.7   library setup time
+                              -3.1   slack (VIOLATED)
+
+Release 1.1 saw the same trade in its run E6 (``rtu_eco.rst``). From C5 on,
+the inputs take 5 ps over the stages' 10 ps.
+
+C5. The partition then missed setup from ``tx_ready`` into the enables of
+the egress clock gates. The tree had placed each gate about 115 ps ahead of
+the registers' mean arrival, and after the tree the enables were 45 to 67 ps
+short before their LVT swap:
+
+.. code-block:: text
+
+   Startpoint: tx_ready (input port clocked by core_clk)
+   Endpoint: u_egress.g_vl[3].u_vl.u_next_gate.u_icg
+                       68.3 1179.3   clock network delay (propagated)
+                              -22.2   slack (VIOLATED)
+
+C6. Each gate whose enable is still 15 ps short after the coming LVT swap gets
+one or two BUFx4f buffers on its clock input (``flow/rtu_port_compact/
+clock.tcl``), which moves the gate and its registers later by about 15 ps a
+buffer. Sixteen gates took 27 buffers. The clock stage ended at -3.9 ps in
+place of -40.6 ps, global route at +2.6 ps, and the final layout at +11.5 ps
+with its hold at +13.3 ps. The registers' clock arrivals spread from 176.2 to
+220.4 ps, against 169.4 to 195.8 ps in C3.
+
+3. Traps
+========
+
+* A top's sign-off run takes each partition's power from the partition's own
+  whole sign-off run. A run of the top's ``ir`` alone after the partition
+  had been laid out again, with no whole run of it since, gave every
+  partition 0 mW and a drop of 0.28%, which judges nothing.
+* Changing a level's settings file reruns the level from its floorplan, so
+  a change that only the clock stage needs is better kept in the level's
+  clock script.
