@@ -29,9 +29,12 @@ if {$level eq "rtu_port_compact"} {
     set start_most        0.66
     set placed_most       0.72
     set final_most        0.75
-} else {
+} elseif {$block eq "rtu_port"} {
     set lft_channel_least 14.0
     set start_most        [expr {$core_utilization + 0.005}]
+    set placed_most       $place_density
+    set final_most        $place_density
+} else {
     set placed_most       $place_density
     set final_most        $place_density
 }

@@ -192,8 +192,12 @@ estimate_parasitics -placement
 # and their registers came out about 95 ps after the others. Each gate is
 # moved up the tree to the net whose arrival, with the wire to the gate,
 # best makes up for the delay through the gate and its own tree.
+# The configuration decoder's gates stand at the west end of the channel,
+# where the nearest nets arrive 30 to 60 ps later than the gates want. At
+# 0.5 ps a um of distance the near late net won, and its registers came 80 ps
+# after the rest (run C7), so distance weighs 0.1 ps a um here.
 set ps_per_um       0.3
-set distance_weight 0.5
+set distance_weight 0.1
 
 set feeds {}
 foreach net [tree_nets $tap_net] {
