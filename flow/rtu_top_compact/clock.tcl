@@ -263,6 +263,19 @@ set pins [lmap iterm $partition_pins { get_pins [[$iterm getInst] getName]/core_
 set pin_arrival [mean [lmap pin $pins { get_property $pin arrival_max_rise }]]
 set pin_slew    [mean [lmap pin $pins { get_property $pin slew_max_rise }]]
 set target      [expr {$pin_arrival + 1.05 * [view_latency $pin_slew]}]
+
+# The view gives the partition's latest register. Its delay buffers on the
+# egress gates put that 26 ps after the registers' mean (run C6), where
+# release 1.0 had it close, and balanced to the latest the top's registers
+# came 20 ps after the partitions' in flat timing (run C8). The partition's
+# own report gives the spread, which is taken off.
+set channel [open [file join $views_dir .. reports 7_eco_summary.txt]]
+set summary [read $channel]
+close $channel
+if {![regexp {latency ([\d.]+) to ([\d.]+) ps, mean ([\d.]+) ps} $summary -> earliest latest middle]} {
+    error "clock: no register latency in the partition's summary"
+}
+set target [expr {$target - ($latest - $middle)}]
 puts [format "clock: partition pins at %.1f ps (slew %.1f ps), their registers at %.1f ps" \
     $pin_arrival $pin_slew $target]
 
