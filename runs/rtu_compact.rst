@@ -41,8 +41,14 @@ Sign-off figures are marked.
    C4   top on C3, M8 and M9 at 5.4 um       rtu_top      -3.1       +12.6      estimate       --
                                                                                 halved
    C5   input hold margin 5 ps               rtu_port     -22.2      +12.9      --             6,258
-   C6   C5 with delay buffers on the clock   rtu_port     +11.5      +13.3      --             6,231
-        of the egress gates                                                                    (72%)
+   C6   C5 with delay buffers on the clock   rtu_port     +11.5      +13.3      0.309% VDD     6,231
+        of the egress gates                               +17.5 s/o             (sign-off)     (72%)
+   C7   top on C6                            rtu_top      +16.0      +13.1      --             --
+                                                          flat +16.6 flat +5.6
+   C8   top gates choose their feed with     rtu_top      -2.6       +13.4      --             --
+        distance at 0.1 ps a um
+   C9   top registers balanced to the        rtu_top      +32.9      +12.3      --             --
+        partitions' mean arrival                          flat +16.6 flat +6.9
    ==== ==================================== ============ ========== ========== ============== =========
 
 C1. The partition routed without a violation and passed every check of a
@@ -112,6 +118,45 @@ buffer. Sixteen gates took 27 buffers. The clock stage ended at -3.9 ps in
 place of -40.6 ps, global route at +2.6 ps, and the final layout at +11.5 ps
 with its hold at +13.3 ps. The registers' clock arrivals spread from 176.2 to
 220.4 ps, against 169.4 to 195.8 ps in C3.
+
+C6 passed every check of a whole sign-off run but ``record``, with +17.5 ps
+of setup and a drop of 0.309%.
+
+C7. The top met timing, but the clock report failed its skew:
+
+.. code-block:: text
+
+   PASS clock SS insertion  580.8 ps at u_cfg_decoder.cfg_wr_addr[6]$_DFF_P_/CLK (limit 600 ps, 36343 flops)
+   FAIL clock SS skew       118.9 ps, earliest 461.9 ps at u_port_6/u_egress.echo_desc_q[31]$_DFF_P_/CLK (limit 100 ps)
+
+143 registers of the configuration decoder arrived 80 ps after the top's
+others. Their four clock gates stand at the west end of the channel, and
+each took the nearest tree net, which arrived 30 to 60 ps later than the
+gate wanted, because distance cost 0.5 ps a um in the choice. From C8 on it
+costs 0.1 ps a um, and the gates took nets within 20 ps of what they wanted.
+
+C8. The header inputs into the north row then missed setup by 2.6 ps at the
+top. Flat timing of C8 showed why: the top's registers had a mean arrival of
+503.7 ps and the partitions' registers 483.2 ps at SS, so every top input
+into a partition started 20 ps late. The top balances its registers to the
+partition's view, whose clock-tree path is the partition's latest register;
+C6's gate delays put that 26 ps after the mean (176.2 to 220.4 ps, mean
+194.4 ps). C9 takes that spread, from the partition's own report, off the
+target.
+
+C9. The top's setup rose to +32.9 ps, and every flat check and the clock
+report passed:
+
+.. code-block:: text
+
+   PASS flat func  SS setup     16.6 ps  tns       0.0 ps
+   PASS flat func  FF hold       6.9 ps  tns       0.0 ps
+   PASS clock SS insertion  512.6 ps at u_port_1/u_egress.g_vl[5].u_vl.head_desc_q[31]$_DFF_P_/CLK (limit 600 ps, 36343 flops)
+   PASS clock SS skew        65.2 ps, earliest 447.5 ps at u_status.east_q[148]$_SDFF_PP0_/CLK (limit 100 ps)
+
+The flat setup figure is a path inside the partitions (``enq_vl_q`` to
+``enq_ready``), and the flat hold figure a top input of the status ring
+(``stat_w_in[229]``).
 
 3. Traps
 ========
