@@ -312,3 +312,31 @@ testbench. It took 2,891 s, and all 14 steps passed.
 The ``record`` check compared both runs with R1's figures in
 ``runs/signoff.csv`` and passed, so the released levels sign off as they
 did at release 1.0.
+
+9. Release 1.1 from the release 2.0 checkout (run R4)
+=====================================================
+
+Release 2.0 changes the shared flow scripts: a level names its settings
+folder, the constraints may be tightened by a level, and the last repair's
+hold margin may be set by a level. Release 1.1's levels use none of these.
+Run R4 shows that they build and sign off as before: ``make signoff-1.1`` on a
+clean checkout of ``9e5e76b`` with an empty build folder rebuilt release 1.0
+to GDS, applied the flow-hash ECO and signed off both ECO levels in 3,745 s.
+
+.. code-block:: text
+
+   SIGNOFF PASS rtu_port_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS rtu_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   15 passed, 1 failed
+
+The four final DEFs (``rtu_port``, ``rtu_top``, ``rtu_port_eco`` and
+``rtu_top_eco``) are byte-identical to R2's (``cmp``), and the ``record``
+check found R2's figures again (setup +18.1 ps and +24.5 ps, hold at FF
++2.4 ps and +11.3 ps).
+
+The failed step was the floorplan check of the top, which stopped with an
+error in the check script itself (``can't read "core_utilization"``): the
+compact targets had been added to the script for the partition alone. The
+fix is in ``48e5142``. In R4's checkout updated to ``bc81b79``, whose layout
+stages found R4's databases up to date, ``make RELEASE=1.1 floorplan-check``
+passed all 28 lines, for the placed and the final levels.
