@@ -47,8 +47,12 @@ Sign-off figures are marked.
                                                           flat +16.6 flat +5.6
    C8   top gates choose their feed with     rtu_top      -2.6       +13.4      --             --
         distance at 0.1 ps a um
-   C9   top registers balanced to the        rtu_top      +32.9      +12.3      --             --
-        partitions' mean arrival                          flat +16.6 flat +6.9
+   C9   top registers balanced to the        rtu_top      +32.9      +12.3      1.72% VDD      --
+        partitions' mean arrival                          flat +16.6 flat +6.9  (sign-off)
+                                                          +46.9 s/o  +3.0 s/o
+   C10  status and configuration inputs      rtu_top      +21.9      +13.1      --             --
+        repaired at -8 ps minimum delay                   flat +16.6 flat +13.1
+                                                          +46.1 s/o  +9.2 s/o
    ==== ==================================== ============ ========== ========== ============== =========
 
 C1. The partition routed without a violation and passed every check of a
@@ -156,7 +160,23 @@ report passed:
 
 The flat setup figure is a path inside the partitions (``enq_vl_q`` to
 ``enq_ready``), and the flat hold figure a top input of the status ring
-(``stat_w_in[229]``).
+(``stat_w_in[229]``). Sign-off's ``ir`` and ``slack`` of C9, run with the
+partition's whole sign-off run of C6 in place, gave 1.72% (VDD, at
+``u_port_7``) and 1.48% (VSS) of drop, setup +46.9 ps and hold +3.0 ps at FF
+on that same status input:
+
+.. code-block:: text
+
+   drop/VDD 1.7199 % (at most 2.5), 12 mV at u_port_7 (385.128, 195.123)
+   hold/func/FF 0.003048 ns (at least 0), stat_w_in[229] to u_status.west_q[229]$_SDFF_PP0_/D
+
+C10. The status ring, configuration and unit-number inputs end in the top's
+own registers at the die edges, where the last repair's 3 ps was all their
+hold. The top's flow now repairs them against a minimum delay of -8 ps
+(``flow_margins`` in ``flow/rtu_top_compact/setup.tcl``). The header and
+crossbar inputs keep zero, because they end in the partitions and hold cells
+there cost the unit's tightest setup paths. Flat hold at FF rose to +13.1 ps,
+and sign-off's hold at FF to +9.2 ps, now on a scan input.
 
 3. Traps
 ========

@@ -75,6 +75,23 @@ set partition_m7_pitch 4.32
 set scan_specs {{core_clk 64 8} {tick_clk 72 1}}
 
 # -----------------------------------------------------------------------------
+# Hold margin at the status and configuration inputs
+# -----------------------------------------------------------------------------
+# These inputs go straight into the top's own registers at the die edges,
+# timed from a minimum external delay of zero. The first compact top kept
+# 3.0 ps of hold at FF there (the last repair's margin), so the flow repairs
+# them against 8 ps less. The header and crossbar inputs, which end in the
+# partitions, keep their delay: hold cells there cost the unit's tightest
+# setup paths.
+set port_hold_margin 8
+proc flow_margins {} {
+    set inputs [get_ports {stat_w_in[*] stat_e_in[*] cfg_valid cfg_sop cfg_data[*] unit_id[*]}]
+    set reference [expr {[info exists ::outside] ? $::outside : [at_mean_arrival core_clk]}]
+    set_input_delay {*}$reference -min [expr {-$::port_hold_margin}] $inputs
+    puts "flow margins: [llength $inputs] inputs at -$::port_hold_margin ps minimum delay"
+}
+
+# -----------------------------------------------------------------------------
 # Fill
 # -----------------------------------------------------------------------------
 # Each threshold needs fillers of its own implant
