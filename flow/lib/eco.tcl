@@ -36,6 +36,10 @@ remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin 3
 repair_hold $eco_hold_margin
+# A level may repair more after the hold repair (eco_after_hold)
+if {[llength [info procs eco_after_hold]]} {
+    eco_after_hold
+}
 detailed_placement
 
 # Wires of every net at a new, resized or moved cell are routed again

@@ -92,6 +92,18 @@ proc flow_margins {} {
 }
 
 # -----------------------------------------------------------------------------
+# Slew after the last hold repair
+# -----------------------------------------------------------------------------
+# Hold repair puts delay cells (HB*xp67) in front of some status outputs,
+# which then drive the port's 10 fF alone: three of them ended at 328 to
+# 346 ps against the 320 ps limit, and sign-off read 324 and 339 ps. The last
+# repair therefore mends slew again after its hold repair, with a 10% margin
+# for the difference between the flow's and sign-off's extraction.
+proc eco_after_hold {} {
+    repair_design -slew_margin 10 -cap_margin 10
+}
+
+# -----------------------------------------------------------------------------
 # Fill
 # -----------------------------------------------------------------------------
 # Each threshold needs fillers of its own implant
