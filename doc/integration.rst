@@ -26,8 +26,10 @@ Altais-RTU plan.
 ``make handoff`` collects the views of both levels into
 ``build/handoff/LEVEL/``, ``rtu_top`` for placement in the chip and
 ``rtu_port`` for analysis inside it, from the routed layouts and the level's
-last whole sign-off run. It hands off release 1.1, the ECO levels of section
-15, and ``make handoff RELEASE=1.0`` hands off release 1.0. It fails when a view is missing or empty, or when
+last whole sign-off run. It hands off release 2.0, the compact levels of
+section 16, and ``make handoff RELEASE=1.1`` and ``make handoff RELEASE=1.0``
+hand off the earlier releases. The views keep the names ``rtu_top`` and
+``rtu_port`` in every release. It fails when a view is missing or empty, or when
 that sign-off run did not read the very DEF and GDS handed off. None of these
 files is committed; they are rebuilt from the repository.
 
@@ -449,3 +451,93 @@ routed layouts of release 1.0, and its changes for the chip are listed below.
        pins and outline
    * - Pins, clocks, power
      - unchanged: the tables of sections 3 to 12 hold for both releases
+
+16. Release 2.0
+===============
+
+Release 2.0 has release 1.1's function, ports, registers and port budgets,
+laid out anew in smaller outlines (Altais-RTU plan, section 14). Sections 3
+to 13 hold for it except where the table below says otherwise. The figures
+are those of run R3 (runs/README.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - Release 1.1
+     - Release 2.0
+   * - Unit outline
+     - 488 x 276 um (134,688 um2)
+     - 444.8 x 254.88 um (113,370.6 um2)
+   * - Unit pins
+     - 3,229 signal pins on the edges of section 3, M4 to M7
+     - the same pins on the same edges and layers, closer together on the
+       shorter edges; the LEF gives each pin's place
+   * - Partition abstract
+     - 108 x 108 um
+     - 97.2 x 97.2 um
+   * - Partition pins
+     - 912 signal pins on the north edge, M5, 96 nm apart, from 2.0 to
+       105.9 um; ``stat_copy`` from 28.0 to 80.0 um
+     - the same pins and pitch from 2.0 to 95.1 um; ``stat_copy`` from
+       22.7 to 74.5 um, the clock at 48.6 um
+   * - Partition supply pins
+     - VDD and VSS on M6
+     - VDD and VSS on M6, 19 shapes each
+   * - Supply bumps
+     - each net 50 um apart, VDD from (19, 13) um, 60 VDD and 45 VSS bumps
+     - each net 50 um apart, VDD from (10, 10) um and VSS from (35, 35) um,
+       45 bumps each, 540 VDD and 520 VSS feed points
+   * - Top mesh
+     - M8 and M9 at 10.8 um
+     - M8 and M9 at 5.4 um, M7 over the partitions at 4.32 um
+   * - Port budgets
+     - section 3
+     - unchanged
+   * - Hand-off views
+     - ``make handoff RELEASE=1.1``
+     - ``make handoff``, with the same file names
+
+The clock enters at the same corner. Its insertion and skew at the partition
+pins and over every ``core_clk`` flop are given below (``make clock-report``,
+run R3).
+
+.. table:: Clock insertion of ``core_clk`` in release 2.0 (run R3, flat)
+
+   ===================================== ============ ============ ============
+   Figure                                SS           FF           Budget
+   ===================================== ============ ============ ============
+   Root to the latest partition pin      297.5 ps     186.4 ps     330 ps
+   Skew between partition clock pins     3.3 ps       2.3 ps       30 ps
+   Insertion over all 36,343 flops       505.5 ps     307.8 ps     600 ps
+   Skew over all 36,343 flops            61.1 ps      41.8 ps      100 ps
+   ===================================== ============ ============ ============
+
+Behind its clock pin, the partition's registers are clocked 176.3 ps later
+on the mean at SS (127.5 ps at TT, 100.4 ps at FF), and spread over 41.9 ps
+at SS (sign-off ``clocks``, run R3), against 166.8 ps and 24.4 ps in release
+1.1. They spread further because the egress clock gates whose enables come
+from ``tx_ready`` get delay buffers on their clocks. The Liberty abstract's
+clock-tree path gives the latest of them, and the top balances its own
+registers to the partitions' mean; an integrator who times the partition
+from its abstract alone sees the latest arrival, not the mean.
+
+The static drop of each level, with the same shares as before, is given
+below (sign-off ``ir``, run R3).
+
+.. table:: Static IR drop in release 2.0 (run R3)
+
+   ============ ============== ========= ============ ============ ==========
+   Level        Supply pins    Share     VDD drop     VSS drop     Power
+   ============ ============== ========= ============ ============ ==========
+   ``rtu_top``  M9 straps      2.5%      1.72%        1.48%        306.6 mW
+   ``rtu_port`` M6, 19 shapes  0.5%      0.31%        0.30%        37.2 mW
+   ============ ============== ========= ============ ============ ==========
+
+The top's drop is at the partitions ``u_port_7`` (VDD) and ``u_port_1``
+(VSS), with each partition at the 37.15 mW of its own sign-off run, fed from
+the 540 VDD and 520 VSS points under the bumps; the partition's is at the
+egress link array. Release 1.1 dropped 2.29% and 2.35% at the top and 0.37%
+and 0.36% in the partition. The two add up to at most 2.03%, inside the 3%
+of the unit.

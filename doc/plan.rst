@@ -987,7 +987,7 @@ buffer drives the pins of the two partitions north and south of it.
 ==========================================  ==========  ==========
 Trunk run                                   1.1 (um)    2.0 (um)
 ==========================================  ==========  ==========
-Corner to the centre of the central channel 382         350
+Corner to the central channel's centre      382         350
 Along the channel to each column            181         163
 Column to a partition clock pin             20          19
 Total, root to each partition pin           about 580   about 532
@@ -1030,3 +1030,85 @@ decisions and ready inputs, which cross the other row and the channel.
 The partition therefore keeps release 1.1's budgets. Flat timing of the top
 with its eight partitions checks them on the final netlists and extractions.
 
+
+14.9 Results against release 1.1
+--------------------------------
+
+The table compares release 1.1 (run R2) with release 2.0 (run R3), from each
+run's sign-off reports and own checks. Utilization is the design area
+(cells, taps and macros or partitions, without fill) over the core, from the
+flow's area reports after placement and at the end of the flow. Release
+1.1's cell counts by Vt are from ``make RELEASE=1.1 vt-report-final`` on its
+levels rebuilt at ``c7ec7a8``, whose DEFs are those of R2 (runs/release.rst,
+section 9). The SRAMs' share of timing, power and drop rests on their
+typical views.
+
+.. list-table:: Release 1.1 (run R2) against release 2.0 (run R3)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1 (R2)
+     - Release 2.0 (R3)
+   * - Die, unit
+     - 488 x 276 um, 134,688 um2
+     - 444.8 x 254.88 um, 113,370.6 um2 (-15.8%)
+   * - Die, partition
+     - 108 x 108 um, 11,664 um2
+     - 97.2 x 97.2 um, 9,447.8 um2 (-19.0%)
+   * - Partition core
+     - 103.68 um square, 10,749.5 um2
+     - 92.88 um square, 8,626.7 um2
+   * - Partition utilization, placement and end
+     - 55.5% and 57.7% (5,970 and 6,201 um2)
+     - 69.2% and 72.2% (5,966 and 6,231 um2)
+   * - Top utilization with the partitions, placement and end
+     - 74.0% and 73.9% (97,176 and 97,072 um2)
+     - 72.0% and 71.9% (79,482 and 79,309 um2)
+   * - Setup slack, func, SS: partition, top, flat
+     - +18.1, +24.5, +20.4 ps
+     - +17.5, +46.1, +16.6 ps
+   * - Hold slack, func, SS: partition, top, flat
+     - +15.5, +43.3, +35.9 ps
+     - +38.3, +37.4, +38.4 ps
+   * - Hold slack, func, FF: partition, top, flat
+     - +2.4, +11.3, +11.6 ps
+     - +12.8, +9.2, +13.1 ps
+   * - IR drop, partition, VDD and VSS (share 0.5%)
+     - 0.37%, 0.36%
+     - 0.31%, 0.30%
+   * - IR drop, top, VDD and VSS (share 2.5%)
+     - 2.29%, 2.35%
+     - 1.72%, 1.48%
+   * - Clock insertion and skew over all core_clk flops, SS, flat
+     - 519.4 ps, 48.6 ps
+     - 505.5 ps, 61.1 ps
+   * - Clock inside the partition, mean insertion and skew, SS
+     - 166.8 ps, 24.4 ps
+     - 176.3 ps, 41.9 ps
+   * - Wire length, partition and top
+     - 112,039 um, 967,155 um
+     - 107,839 um, 895,358 um
+   * - Power, workload at TT, partition and unit
+     - 37.05 mW, 305.9 mW
+     - 37.15 mW, 306.6 mW
+   * - Cells by Vt, partition: RVT, LVT, SLVT
+     - 14,290 (89.9%), 1,600, 0
+     - 14,923 (91.1%), 1,466, 0
+   * - Cells by Vt, top: RVT, LVT, SLVT
+     - 18,018 (68.4%), 8,308, 0
+     - 18,212 (69.6%), 7,945, 0
+
+The partition gave up 19% of its die and the unit 16%, for the same function,
+synthesized cells and Vt mix within two points. Timing, drop, insertion and
+skew stay inside their limits. The partition's utilization at the end rose
+from 57.7% to 72.2%, the 72% that section 14.1 set out from. The top's drop
+fell, because its denser M8 and M9 mesh more than makes up for the smaller
+die, and the wire length fell with the outlines.
+
+One plan budget is exceeded. The skew among the partition's own registers is
+41.9 ps at SS, against the 40 ps of section 5, because the delay buffers on
+the clocks of 16 egress clock gates (run C6, runs/rtu_compact.rst) move those gates'
+registers later by 15 to 30 ps on purpose, to give their enables time. The
+skew across the hierarchy, which the limit bounds, is 61.1 ps, inside both
+the plan's 80 ps and the limit's 100 ps.

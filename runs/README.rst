@@ -17,40 +17,60 @@ without fill) in um2. A dash marks a figure that the stage does not give.
 
 .. table:: Decisive runs
 
-   ==== ============================== ========== ============== ======= ======== ======= ========= ======= ==============
-   Run  Change                         Level      Stage          WNS     TNS      Hold    Overflow  Router  Area
-                                                                                                    markers
-   ==== ============================== ========== ============== ======= ======== ======= ========= ======= ==============
-   S1   first synthesis of the full    rtu_port   synthesis      --      --       --      --        --      5,484 cells
-        RTL, CANDIDATES = 4                                                                                 12,535 logic
-   S2   first synthesis                rtu_top    synthesis      --      --       --      --        --      14,335 logic
-   P1   first placement                rtu_port   placement      -85.1   -352.3   --      --        --      --
-   P2   egress ``tx_ready`` selects    rtu_port   placement      +33.5   0.0      --      --        --      5,970 (56%)
+   ==== ============================== ================ ============== ======= ======== ======= ========= ======= ==============
+   Run  Change                         Level            Stage          WNS     TNS      Hold    Overflow  Router  Area
+                                                                                                          markers
+   ==== ============================== ================ ============== ======= ======== ======= ========= ======= ==============
+   S1   first synthesis of the full    rtu_port         synthesis      --      --       --      --        --      5,484 cells
+        RTL, CANDIDATES = 4                                                                                       12,535 logic
+   S2   first synthesis                rtu_top          synthesis      --      --       --      --        --      14,335 logic
+   P1   first placement                rtu_port         placement      -85.1   -352.3   --      --        --      --
+   P2   egress ``tx_ready`` selects    rtu_port         placement      +33.5   0.0      --      --        --      5,970 (56%)
         between ready-made flags
-   P3   top on the placed partition's  rtu_top    placement      +18.2   0.0      --      --        --      --
+   P3   top on the placed partition's  rtu_top          placement      +18.2   0.0      --      --        --      --
         views
-   B7   partition tree, routing, ECO   rtu_port   ECO            +18.3   0.0      +11.6   0         0       6,187 (58%)
-   T5   top trunk, routing, ECO        rtu_top    ECO            +40.3   0.0      +11.8   4         0       97,029 (74%)
-   T6   M7 straps over the partitions  rtu_top    ECO            +66.3   0.0      +12.5   --        0       --
+   B7   partition tree, routing, ECO   rtu_port         ECO            +18.3   0.0      +11.6   0         0       6,187 (58%)
+   T5   top trunk, routing, ECO        rtu_top          ECO            +40.3   0.0      +11.8   4         0       97,029 (74%)
+   T6   M7 straps over the partitions  rtu_top          ECO            +66.3   0.0      +12.5   --        0       --
         at 5.4 um (IR 2.57% to 2.28%)
-   R1   ``make signoff``, clean        rtu_port   sign-off       +19.5   0.0      +9.1    --        0       6,187 (58%)
+   R1   ``make signoff``, clean        rtu_port         sign-off       +19.5   0.0      +9.1    --        0       6,187 (58%)
         checkout of ``0b7caff``
-   R1   the same run                   rtu_top    sign-off       +84.4   0.0      +11.3   --        0       97,072 (74%)
+   R1   the same run                   rtu_top          sign-off       +84.4   0.0      +11.3   --        0       97,072 (74%)
         SIGNOFF PASS at both levels
-   REL  release runs at ``d301169``    rtu_port   sign-off       +19.5   0.0      +9.1    --        0       6,187 (58%)
+   REL  release runs at ``d301169``    rtu_port         sign-off       +19.5   0.0      +9.1    --        0       6,187 (58%)
         (``--release``), hand-off
-   REL  the same runs                  rtu_top    sign-off       +84.4   0.0      +11.3   --        0       97,072 (74%)
+   REL  the same runs                  rtu_top          sign-off       +84.4   0.0      +11.3   --        0       97,072 (74%)
         SIGNOFF PASS at both levels
-   E1   flow-hash ECO, three XOR       rtu_port   ECO            -63.3   -849.1   +11.6   --        --      123 added
-        levels per bit                            (flat top)
-   E5   two LVT levels, pin buffers,   rtu_port,  ECO            +20.4   0.0      +11.6   --        --      120 + 2 added
-        top round on header wires      rtu_top    (flat top)
-   R2   ``make signoff`` of the ECO    rtu_port   sign-off       +18.1   0.0      +2.4    --        0       120 added,
-        levels, clean checkout of                                                                           0 moved
+   E1   flow-hash ECO, three XOR       rtu_port         ECO            -63.3   -849.1   +11.6   --        --      123 added
+        levels per bit                                  (flat top)
+   E5   two LVT levels, pin buffers,   rtu_port,        ECO            +20.4   0.0      +11.6   --        --      120 + 2 added
+        top round on header wires      rtu_top          (flat top)
+   R2   ``make signoff`` of the ECO    rtu_port         sign-off       +18.1   0.0      +2.4    --        0       120 added,
+        levels, clean checkout of                                                                                 0 moved
         ``de11fa8``
-   R2   the same run                   rtu_top    sign-off       +24.5   0.0      +11.3   --        0       2 added,
-        SIGNOFF PASS at both levels                                                                         0 moved
-   ==== ============================== ========== ============== ======= ======== ======= ========= ======= ==============
+   R2   the same run                   rtu_top          sign-off       +24.5   0.0      +11.3   --        0       2 added,
+        SIGNOFF PASS at both levels                                                                               0 moved
+   C1   first compact partition, 97.2  rtu_port_compact ECO            +7.0    0.0      +11.3   --        0       6,226 (72%)
+        um die
+   C2   first compact top, M8 and M9   rtu_top_compact  ECO            +10.9   0.0      +12.5   --        0       --
+        at 10.8 um (IR 2.60%)
+   C6   delay buffers on the egress    rtu_port_compact ECO            +11.5   0.0      +13.3   --        0       6,231 (72%)
+        gates' clocks
+   C9   top registers balanced to the  rtu_top_compact  ECO            +32.9   0.0      +12.3   --        0       --
+        partitions' mean (IR 1.72%)
+   C10  status and configuration       rtu_top_compact  ECO            +21.9   0.0      +13.1   --        0       --
+        inputs at -8 ps minimum delay
+   C11  slew mended after the last     rtu_top_compact  ECO            +21.9   0.0      +13.1   --        0       79,309 (72%)
+        hold repair
+   R3   ``make signoff``, clean        rtu_port_compact sign-off       +17.5   0.0      +12.8   --        0       6,231 (72%)
+        checkout of ``c7ec7a8``
+   R3   the same run, SIGNOFF PASS at  rtu_top_compact  sign-off       +46.1   0.0      +9.2    --        0       79,309 (72%)
+        both compact levels
+   R4   ``make signoff-1.1``, clean    rtu_port_eco     sign-off       +18.1   0.0      +2.4    --        0       R2's DEFs
+        checkout of ``9e5e76b``
+   R4   the same run, SIGNOFF PASS at  rtu_top_eco      sign-off       +24.5   0.0      +11.3   --        0       R2's DEFs
+        both ECO levels
+   ==== ============================== ================ ============== ======= ======== ======= ========= ======= ==============
 
 Runs S1 to P3 are recorded in ``trial_netlist.rst``. Runs B1 to B7 of the
 partition are in ``rtu_port_backend.rst`` and runs T1 to T6 of the top in
@@ -58,6 +78,12 @@ partition are in ``rtu_port_backend.rst`` and runs T1 to T6 of the top in
 clean checkout, and the release runs (REL) are in ``release.rst``. The
 flow-hash ECO runs E1 to E6 are in ``rtu_eco.rst``, and run R2, the whole
 sign-off of the ECO levels from a clean checkout (release 1.1), in
-``release.rst``. The answers to the surviving mutants are in
-``mutant_survivors.rst``. The sign-off figures of runs R1 and R2 are in
+``release.rst``. The compact runs C1 to C11 of release 2.0 are in ``rtu_compact.rst``, and
+run R3, the whole sign-off of the compact levels from a clean checkout, with
+its release runs (REL2), in ``release.rst``, as is run R4, which rebuilt and
+signed off release 1.1 from the release 2.0 checkout. The compact runs' area
+is the design area after the final ECO. Their global-route overflow is not
+tabulated; in R3 the global routes of both levels ended with 4 tracks over,
+which detailed routing cleared with no violation. The answers to the surviving mutants are in
+``mutant_survivors.rst``. The sign-off figures of runs R1, R2 and R3 are in
 ``signoff.csv``.

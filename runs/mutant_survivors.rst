@@ -204,3 +204,27 @@ partition reset from any other source must also last two cycles or more.
 The sign-off runs of release 1.1 (run R2, ``release.rst``) drew the same five
 survivors from the patched RTL, and ``make mutant-proofs`` proves the
 partition survivor on the patched RTL too (``RTL_DIR`` selects it).
+
+6. Compact levels (release 2.0)
+===============================
+
+Release 2.0 has release 1.1's patched RTL and locked testbench, so the
+mutants check of ``rtu_port_compact`` and ``rtu_top_compact`` works on the
+same sources as at release 1.1. Run R3 (``release.rst``, section 10) drew
+the same survivors as release 1.1:
+
+.. code-block:: text
+
+   rtu_port_compact  all      29 of 30 caught (1 others proved equivalent); survivor 17
+   rtu_port_compact  control  20 of 20 caught (1 others proved equivalent)
+   rtu_top_compact   all      27 of 30 caught (0 others proved equivalent); survivors 0, 17, 24
+   rtu_top_compact   control  19 of 20 caught (2 others proved equivalent); survivor 94
+
+Each survivor is the same change as in section 1; the two in
+``rtu_lookup.sv`` stand six lines later in the patched file (lines 235 and
+139, for 229 and 133). The answers of sections 2 and 3 therefore hold
+unchanged: partition survivor 17 is proved
+equal from reset on the patched RTL (``make mutant-proofs``, run in R3), and
+top survivors 0, 17, 24 and 94 change only a macro's pins while its result is
+unused, and stay open for the reasons of section 5. The testbench cannot
+change in this release, so no run was added for them.

@@ -1,6 +1,6 @@
 ..
    ===========================================================================
-   release.rst : clean-checkout sign-off, releases 1.0 and 1.1
+   release.rst : clean-checkout sign-off, releases 1.0, 1.1 and 2.0
    ===========================================================================
 
 ##################################
@@ -340,3 +340,124 @@ compact targets had been added to the script for the partition alone. The
 fix is in ``48e5142``. In R4's checkout updated to ``bc81b79``, whose layout
 stages found R4's databases up to date, ``make RELEASE=1.1 floorplan-check``
 passed all 28 lines, for the placed and the final levels.
+
+After R4, the shared last-repair stage (``flow/lib/eco.tcl``) gained a call
+of a level's ``eco_after_hold`` (``c7ec7a8``), which only the compact top
+defines. To show that release 1.1 still rebuilds as before,
+``make eco-sources eco-layout`` was run on clean checkouts of ``9e5e76b``
+(R4's commit) and of ``c7ec7a8``, each with an empty build folder. The four
+final DEFs of the two builds are byte-identical (``cmp``). No sign-off run
+was repeated on them.
+
+10. Run R3 (release 2.0)
+========================
+
+Run R3 is ``make signoff RECORD=1`` on a fresh clone of commit ``c7ec7a8``
+with an empty build folder. It patched the sources, synthesized the patched
+RTL for both compact levels, laid both out to GDS (``make compact-layout``),
+ran the sign-off command on ``rtu_port_compact`` and ``rtu_top_compact``
+with ``--record``, and then every own check on the compact levels. It took
+2,038 s of wall time, and all 15 steps passed.
+
+.. table:: Steps of run R3
+
+   ================ ======= ======= ===============================================
+   Step             Time s  Result  Figures
+   ================ ======= ======= ===============================================
+   sources          0       pass    patched RTL and testbench, bench runs
+   compact-layout   205     pass    both compact levels, synthesis to GDS and
+                                    views
+   port-signoff     635     pass    SIGNOFF PASS rtu_port_compact: 28 passed,
+                                    6 n/a
+   top-signoff      1,088   pass    SIGNOFF PASS rtu_top_compact: 29 passed,
+                                    5 n/a
+   flat-timing      31      pass    func setup +16.6 ps (SS), hold +38.4 ps (SS),
+                                    +13.1 ps (FF); shift setup +637.8 ps
+   clock-report     0       pass    insertion 505.5 ps, skew 61.1 ps (SS);
+                                    partition pins 297.5 ps, 3.3 ps apart
+   floorplan        3       pass    seven targets at each level, placed and
+                                    final
+   vt-report        0       pass    no SLVT; RVT 91.1% and 69.6%
+   scan-sim         5       pass    8 and 73 chains shifted, final netlists
+   reset-sim        2       pass    no control output unknown after reset
+   bench-sim        55      pass    36 of 36 four-state runs, patched RTL,
+                                    compact synthesis and final netlists
+   model-sim        0       pass    macro models pessimistic
+   mutant-proof     2       pass    partition survivor equal from reset
+   flow-hash        1       pass    both tie-break runs fail on the 1.0 RTL
+   pictures         11      pass    ``doc/images/rtu_*_compact.png``
+   ================ ======= ======= ===============================================
+
+The not-applicable checks are ``frozen`` (the compact levels freeze
+nothing), ``antenna`` (the kit has no antenna rules), ``rebuilt``,
+``faults``, ``record`` (written under ``--record``) and, at the partition,
+``levels``. ``runs/signoff.csv`` holds the figures that R3 recorded for both
+compact configurations, beside those of R1 and R2.
+
+.. table:: Sign-off figures of run R3
+
+   ================================== ============= ================ ================
+   Figure                             Limit         rtu_port_compact rtu_top_compact
+   ================================== ============= ================ ================
+   Die area (goal)                    9,450,        9,447.8 um2      113,370.6 um2
+                                      114,700 um2
+   Setup slack, func, SS              >= 0          +17.5 ps         +46.1 ps
+   Hold slack, func, SS               >= 0          +38.3 ps         +37.4 ps
+   Hold slack, func, FF               >= 0          +12.8 ps         +9.2 ps
+   Setup slack, shift, SS             >= 0          +5,057.0 ps      +656.9 ps
+   Static IR drop, VDD and VSS        0.5%, 2.5%    0.31%, 0.30%     1.72%, 1.48%
+   Power, workload, TT                              37.15 mW         306.6 mW
+   Clock latency and skew, own                      176.3 ps,        436.3 ps,
+   registers                                        41.9 ps          36.3 ps
+   Worst slew, func, SS               320 ps        --               261.6 ps
+   Synthesized logic cells            66,000,       12,351           14,335
+                                      36,000
+   Wire length                                      107,839 um       895,358 um
+   Mutants caught, all and control    85%, 70%      29 of 30,        27 of 30,
+                                                    20 of 20         19 of 20
+   Lines and branches covered         90%           100%, 100%       100%, 100%
+   DRC and router markers             0             0, 0             0, 0
+   ================================== ============= ================ ================
+
+The tightest paths: at the partition, setup from ``dec_ready`` into the
+decision queue's head register and hold at FF between two scan-linked
+decision registers; at the top, setup from a header input to the partition
+pin ``u_port_7/hdr_data[3]`` and hold at FF from ``scan_in[64]``. The
+excerpt below is from the run's reports and log.
+
+.. code-block:: text
+
+   SIGNOFF PASS rtu_port_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS rtu_top_compact: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+   slack setup/func/SS   0.017533 ns (at least 0), dec_ready to u_decision.head[9]$_DFFE_PP_/D
+   slack hold/func/FF    0.012754 ns (at least 0), u_decision.g_entry[6].stored_decision[37]$_DFF_P_/QN to u_decision.g_entry[10].stored_decision[37]$_DFF_P_/SI
+   slack setup/func/SS   0.046103 ns (at least 0), hdr_data[899] to u_port_7/hdr_data[3]
+   slack hold/func/FF    0.009245 ns (at least 0), scan_in[64] to u_status.stat_w_out[10]$_SDFF_PP0_/SI
+   ir drop/VDD           0.30914 % (at most 0.5), 2.16 mV at u_egress.u_links.u_mem (90.58, 68.784)
+   ir drop/VDD           1.72 % (at most 2.5), 12 mV at u_port_7 (385.128, 195.123)
+   ir drop/VSS           1.4766 % (at most 2.5), 10.3 mV at u_port_1 (168.264, 59.373)
+   goals die_area_um2    1.1337e+05 (at most 1.147e+05)
+   PASS utilization  rtu_port_compact started at 64.5% (limit 66.0%), 7_eco at 71.8% (limit 75.0%) of 8627 um2
+   PASS keep-outs    rtu_top_compact widest plain channel 11.23 um (most 12), central channel 38.88 um
+   15 passed, 0 failed
+
+The mutants check drew release 1.1's survivors (``mutant_survivors.rst``,
+section 6). Both final DEFs of R3 are byte-identical to those of the
+development build in another folder, on which sign-off's ``electrical`` and
+``slack`` had been run with ``--only`` (``rtu_compact.rst``, C11).
+
+First attempt. The first ``make signoff RECORD=1`` for release 2.0, on a
+fresh clone of ``6da4cfe``, signed off the partition (SIGNOFF PASS
+rtu_port_compact: 28 passed, with the figures above) but failed the top:
+
+.. code-block:: text
+
+   fail slew/func/SS: 2 pins over; worst hold21655/Y 0.3387 ns (at most 0.32), hold21654/Y 0.3235 ns (at most 0.32)
+   SIGNOFF FAIL rtu_top_compact (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+   failed steps: top-signoff
+   14 passed, 1 failed
+
+Every other check of the top passed, and every own check passed. The cause
+and the fix (``c7ec7a8``) are in ``rtu_compact.rst``, C11; R3 is the run on
+the fixed commit.

@@ -53,6 +53,8 @@ Sign-off figures are marked.
    C10  status and configuration inputs      rtu_top      +21.9      +13.1      --             --
         repaired at -8 ps minimum delay                   flat +16.6 flat +13.1
                                                           +46.1 s/o  +9.2 s/o
+   C11  slew mended after the last hold      rtu_top      +21.9      +13.1      --             --
+        repair (``eco_after_hold``)                       +46.1 s/o  +9.2 s/o
    ==== ==================================== ============ ========== ========== ============== =========
 
 C1. The partition routed without a violation and passed every check of a
@@ -178,6 +180,27 @@ crossbar inputs keep zero, because they end in the partitions and hold cells
 there cost the unit's tightest setup paths. Flat hold at FF rose to +13.1 ps,
 and sign-off's hold at FF to +9.2 ps, now on a scan input.
 
+C11. The first whole sign-off run of C10's top, in the first attempt at run
+R3 (``release.rst``, section 10), failed ``electrical`` alone:
+
+.. code-block:: text
+
+   fail slew/func/SS: 2 pins over; worst hold21655/Y 0.3387 ns (at most 0.32), hold21654/Y 0.3235 ns (at most 0.32)
+
+Both are delay cells (HB1xp67) that the hold repair on the global routes had
+put in front of the status outputs ``stat_e_out[26]`` and ``[18]``, where
+they drive the port's 10 fF alone. The repair of slew runs before the hold
+repair in that stage, so nothing mended them, and the flow's own report
+showed three such pins over the limit (328 to 346 ps) at every later stage.
+The level now defines ``eco_after_hold``, which the last repair
+(``flow/lib/eco.tcl``) calls after its hold repair: ``repair_design`` with a
+10% margin on slew and capacitance. It resized the three cells to BUFx2 and
+routed 14 nets again. The flow's slack did not move (+21.9 ps, +13.1 ps at
+FF), the flow's report lists no pin over the limit, and sign-off's
+``electrical`` and ``slack`` (``--only``) passed 13 of 13 and 36 of 36 items,
+with setup +46.1 ps and hold at FF +9.2 ps as before. The partition, which
+does not define the procedure, rebuilt to a byte-identical DEF.
+
 3. Traps
 ========
 
@@ -185,6 +208,10 @@ and sign-off's hold at FF to +9.2 ps, now on a scan input.
   whole sign-off run. A run of the top's ``ir`` alone after the partition
   had been laid out again, with no whole run of it since, gave every
   partition 0 mW and a drop of 0.28%, which judges nothing.
+* A stage's own electrical report is no gate: the flow goes on past a pin
+  over its slew limit. Read ``reports/*_electrical.txt`` of the last stage
+  before a whole sign-off run, or run sign-off's ``electrical`` with
+  ``--only``, as C10 did not.
 * Changing a level's settings file reruns the level from its floorplan, so
   a change that only the clock stage needs is better kept in the level's
   clock script.

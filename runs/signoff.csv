@@ -14,6 +14,21 @@ rtu_port,setup_slack_ns,0.019516
 rtu_port,synth_cells,12301
 rtu_port,timed_endpoints,17276
 rtu_port,wire_length_um,108344
+rtu_port_compact,bench_choice_loop_cycles,5
+rtu_port_compact,bench_lookups_per_kcycle,1000
+rtu_port_compact,bench_route_latency_cycles,6
+rtu_port_compact,cell_area_um2,2754.1
+rtu_port_compact,core_area_um2,8626.69
+rtu_port_compact,die_area_um2,9447.84
+rtu_port_compact,excepted_endpoints,0
+rtu_port_compact,exceptions,2
+rtu_port_compact,hold_slack_ns,0.012754
+rtu_port_compact,period_ns,1.111
+rtu_port_compact,power_mw,37.1516
+rtu_port_compact,setup_slack_ns,0.017533
+rtu_port_compact,synth_cells,12361
+rtu_port_compact,timed_endpoints,17276
+rtu_port_compact,wire_length_um,107839
 rtu_port_eco,bench_choice_loop_cycles,5
 rtu_port_eco,bench_lookups_per_kcycle,1000
 rtu_port_eco,bench_route_latency_cycles,6
@@ -45,6 +60,22 @@ rtu_top,setup_slack_ns,0.084408
 rtu_top,synth_cells,14345
 rtu_top,timed_endpoints,30662
 rtu_top,wire_length_um,967152
+rtu_top_compact,bench_choice_loop_cycles,5
+rtu_top_compact,bench_lookups_per_kcycle,1000
+rtu_top_compact,bench_route_latency_cycles,6
+rtu_top_compact,cell_area_um2,3451.29
+rtu_top_compact,core_area_um2,110366
+rtu_top_compact,die_area_um2,113371
+rtu_top_compact,excepted_endpoints,20
+rtu_top_compact,exceptions,10
+rtu_top_compact,hold_slack_ns,0.009245
+rtu_top_compact,max_delays_ns,1
+rtu_top_compact,period_ns,1.111
+rtu_top_compact,power_mw,306.624
+rtu_top_compact,setup_slack_ns,0.046103
+rtu_top_compact,synth_cells,14345
+rtu_top_compact,timed_endpoints,31366
+rtu_top_compact,wire_length_um,895358
 rtu_top_eco,bench_choice_loop_cycles,5
 rtu_top_eco,bench_lookups_per_kcycle,1000
 rtu_top_eco,bench_route_latency_cycles,6
