@@ -70,6 +70,10 @@ without fill) in um2. A dash marks a figure that the stage does not give.
         checkout of ``9e5e76b``
    R4   the same run, SIGNOFF PASS at  rtu_top_eco      sign-off       +24.5   0.0      +11.3   --        0       R2's DEFs
         both ECO levels
+   REL2 release runs at ``e0b5082``    rtu_port_compact sign-off       +17.5   0.0      +12.8   --        0       6,231 (72%)
+        (``--release``), hand-off
+   REL2 the same runs, SIGNOFF PASS    rtu_top_compact  sign-off       +46.1   0.0      +9.2    --        0       79,309 (72%)
+        at both compact levels
    ==== ============================== ================ ============== ======= ======== ======= ========= ======= ==============
 
 Runs S1 to P3 are recorded in ``trial_netlist.rst``. Runs B1 to B7 of the

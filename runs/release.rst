@@ -461,3 +461,38 @@ rtu_port_compact: 28 passed, with the figures above) but failed the top:
 Every other check of the top passed, and every own check passed. The cause
 and the fix (``c7ec7a8``) are in ``rtu_compact.rst``, C11; R3 is the run on
 the fixed commit.
+
+11. Release 2.0
+===============
+
+Release 2.0 is commit ``e0b5082``: commit ``c7ec7a8`` of run R3 with the
+sign-off record that R3 wrote, the layout pictures of the compact levels,
+documents, and one project row in ``signoff/pending`` (the requirements'
+52% partition start, which the compact die goal cannot hold; the sign-off
+command does not judge that row). None of these is an input of a layout
+stage or of sign-off other than the record and the pending list. In R3's
+checkout, fast-forwarded to ``e0b5082``, and its build folder, the release
+runs below were made one after the other, and then ``make handoff``.
+
+.. table:: Release runs at ``e0b5082``
+
+   ========================================================== ========= ============================================
+   Run                                                        Time s    Verdict
+   ========================================================== ========= ============================================
+   ``signoff run signoff/rtu_port_compact.toml --release``    527       SIGNOFF PASS rtu_port_compact: 29 passed
+   ``signoff run signoff/rtu_top_compact.toml --release``     913       SIGNOFF PASS rtu_top_compact: 30 passed
+   ``make handoff``                                           1         every view of both levels present
+   ========================================================== ========= ============================================
+
+The ``record`` check passed at both levels (17 and 18 figures within 2% of
+R3's). The hand-off views of release 2.0 come from the compact levels and
+these runs; the partition's abstract is 97.2 um square, with the same 914
+pins (912 signal pins and the two supplies) as release 1.1's, and the top's
+is 444.8 x 254.88 um.
+
+.. code-block:: text
+
+   SIGNOFF PASS rtu_port_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rtu_top_compact: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   handoff: rtu_port: PASS, every view present
+   handoff: rtu_top: PASS, every view present

@@ -21,11 +21,11 @@ releases 1.0 and 1.1 are in `doc/images/rtu_top.png` and
 
 ## Releases
 
-Release 2.0 is signed off at both compact levels, `rtu_port_compact` and
-`rtu_top_compact`. It is release 1.1's function laid out anew, from
-synthesis, in outlines 19% and 16% smaller (Altais-RTU plan, section 14). Its
-RTL is release 1.1's (`eco/rtl_flow_hash.patch` applied to release 1.0's),
-and its testbench is release 1.1's, which is locked.
+Release 2.0 is commit `e0b5082`, signed off at both compact levels,
+`rtu_port_compact` and `rtu_top_compact`. It is release 1.1's function laid
+out anew, from synthesis, in outlines 19% and 16% smaller (Altais-RTU plan,
+section 14). Its RTL is release 1.1's (`eco/rtl_flow_hash.patch` applied to
+release 1.0's), and its testbench is release 1.1's, which is locked.
 
 - Run R3: at commit `c7ec7a8`, `make signoff RECORD=1` on a clean checkout
   with an empty build folder synthesized the patched RTL, laid out both
@@ -34,11 +34,16 @@ and its testbench is release 1.1's, which is locked.
   passing (`runs/release.rst`, section 10). A first attempt at `6da4cfe`
   failed the top's `electrical` check on two slew limits, which `c7ec7a8`
   mended (`runs/rtu_compact.rst`, C11).
-- The release commit adds R3's sign-off record (`runs/signoff.csv`), the
+- Commit `e0b5082` adds R3's sign-off record (`runs/signoff.csv`), the
   layout pictures and documents to `c7ec7a8`, and no input of a layout
   stage or of sign-off besides the record and one project row in
-  `signoff/pending` (below). The release runs (`--release`) and the hand-off
-  are made on it, in R3's build folder (`runs/release.rst`, section 11).
+  `signoff/pending` (below).
+- Release runs at `e0b5082`, on R3's build folder: `signoff run
+  signoff/rtu_port_compact.toml --release` and `signoff run
+  signoff/rtu_top_compact.toml --release` both end in SIGNOFF PASS (29 and
+  30 passed, the `record` check finding R3's figures within 2%), and
+  `make handoff` built every view of both levels from them
+  (`runs/release.rst`, section 11).
 
 Release 1.1 is commit `572ed22` (run R2), the flow-hash ECO on the routed
 layouts of release 1.0, and release 1.0 is commit `d301169` (run R1). The
