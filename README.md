@@ -195,7 +195,7 @@ lists with their versions and the step each one runs.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, 18 minutes on this machine (clean clone of `6da4cfe`); see below |
+| `make ci` | the test command, 9 minutes on this machine (clean clone of `8d8b8c8`, with an empty HOME); see below |
 | `make signoff` | release 2.0: the patched sources, both compact levels to GDS, the sign-off command at each compact level and every own check; `RECORD=1` records the figures in `runs/signoff.csv` |
 | `make signoff-1.1`, `make signoff-1.0` | the same for release 1.1 (release 1.0 and its ECO) and for release 1.0 alone |
 | `make handoff` | the hand-off views of both levels into `build/handoff` (`doc/integration.rst`, section 2); `RELEASE=1.1` or `RELEASE=1.0` for the earlier releases |
