@@ -496,3 +496,21 @@ is 444.8 x 254.88 um.
    SIGNOFF PASS rtu_top_compact: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    handoff: rtu_port: PASS, every view present
    handoff: rtu_top: PASS, every view present
+
+12. Release 1.0 from the release 2.0 checkout
+=============================================
+
+After the release runs of release 2.0, ``make signoff-1.0`` was run at
+``2217f33`` in a development checkout whose build folder held release 1.0's
+layouts, rebuilt in this folder from an empty start by ``make eco-sources
+eco-layout`` at the same content (their DEFs are those of section 9). It
+signed off ``rtu_port`` and ``rtu_top`` and ran every own check on release
+1.0 in 1,757 s, and all 13 steps passed; the ``record`` check found R1's
+figures again at both levels.
+
+.. code-block:: text
+
+   SIGNOFF PASS rtu_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rtu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   record                17 and 18 items passed, against R1's figures
+   13 passed, 0 failed

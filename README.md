@@ -53,8 +53,9 @@ same checkout still builds and signs off both:
   off `rtu_port_eco` and `rtu_top_eco`. Run R4, on a clean checkout of
   `9e5e76b` with an empty build folder, ended in SIGNOFF PASS at both, with
   the four final DEFs byte-identical to R2's (`runs/release.rst`, section 9).
-- `make signoff-1.0` rebuilds and signs off release 1.0 alone
-  (`runs/release.rst`, section 8).
+- `make signoff-1.0` rebuilds and signs off release 1.0 alone. At
+  `2217f33` it ended in SIGNOFF PASS at `rtu_port` and `rtu_top`, with R1's
+  figures and all 13 steps passing (`runs/release.rst`, sections 8 and 12).
 - `RELEASE=1.1` or `RELEASE=1.0` selects an earlier release for every own
   check and for `make handoff`; the default is 2.0.
 
