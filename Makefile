@@ -11,10 +11,11 @@ all: rtu_port-place
 # -----------------------------------------------------------------------------
 # Release whose layouts the own checks read
 # -----------------------------------------------------------------------------
-# 2.0 (the default) is the compact derivative of release 1.1, laid out anew;
-# RELEASE=1.1 selects the flow-hash ECO of both levels and RELEASE=1.0 the
-# released levels. Releases 1.1 and 2.0 share the patched RTL and testbench.
-RELEASE ?= 2.0
+# 3.0 (the default) is the 1 GHz speed grade of release 2.0, laid out anew;
+# RELEASE=2.0 selects the compact derivative of release 1.1, RELEASE=1.1 the
+# flow-hash ECO of both levels and RELEASE=1.0 the released levels. Releases
+# 1.1, 2.0 and 3.0 share the patched RTL and testbench.
+RELEASE ?= 3.0
 
 ifeq ($(RELEASE),1.0)
 CHECK_PORT       := rtu_port
@@ -36,20 +37,33 @@ CHECK_TOP        := rtu_top_eco
 CHECK_TOP_STAGE  := 8_flow_hash
 PLACED_PORT      := rtu_port
 PLACED_TOP       := rtu_top
-else
+else ifeq ($(RELEASE),2.0)
 CHECK_PORT       := rtu_port_compact
 CHECK_PORT_STAGE := 7_eco
 CHECK_TOP        := rtu_top_compact
 CHECK_TOP_STAGE  := 7_eco
 PLACED_PORT      := rtu_port_compact
 PLACED_TOP       := rtu_top_compact
+else
+CHECK_PORT       := rtu_port_1ghz
+CHECK_PORT_STAGE := 7_eco
+CHECK_TOP        := rtu_top_1ghz
+CHECK_TOP_STAGE  := 7_eco
+PLACED_PORT      := rtu_port_1ghz
+PLACED_TOP       := rtu_top_1ghz
 endif
 CHECK_PORT_RTL    = $(ECO_PORT_RTL)
 CHECK_TOP_RTL     = $(ECO_TOP_RTL)
 CHECK_TB          = $(addprefix $(ECO_SRC)/,rtl/rtu_pkg.sv tb/rtu_model_pkg.sv tb/rtu_tb.sv)
+ifeq ($(RELEASE),3.0)
+CHECK_DESIGN      = $(ECO_DIR)/design_1ghz.json
+CHECK_SOURCES     = $(ECO_STAMP) $(ECO_DESIGNS) $(SPEED_DESIGNS)
+else
 CHECK_DESIGN      = $(ECO_DIR)/design.json
 CHECK_SOURCES     = $(ECO_STAMP) $(ECO_DESIGNS)
 endif
+endif
+CHECK_TOP_ENV = PORT_VIEWS=$(REAL_BUILD)/$(CHECK_PORT)/routed_views
 CHECK_PORT_DB = $(BUILD)/$(CHECK_PORT)/$(CHECK_PORT_STAGE).odb
 CHECK_TOP_DB  = $(BUILD)/$(CHECK_TOP)/$(CHECK_TOP_STAGE).odb
 
@@ -60,6 +74,7 @@ include flow/top.mk
 include tests/tests.mk
 include flow/eco.mk
 include flow/compact.mk
+include flow/1ghz.mk
 include tests/flow_hash.mk
 include tests/mutants.mk
 
@@ -107,13 +122,13 @@ floorplan-check-top: floorplan-check-placed-top $(CHECK_TOP_DB)
 	$(call floorplan_check,rtu_top,$(ECO_TOP_ENV) CHECK_STAGE=$(CHECK_TOP_STAGE),floorplan_check,rtu_top_eco); exit $$status
 else
 floorplan-check-port: floorplan-check-placed-port $(CHECK_PORT_DB)
-	$(call floorplan_check,rtu_port_compact,CHECK_STAGE=$(CHECK_PORT_STAGE) \
-	    CHECK_REPORT=$(REAL_BUILD)/rtu_port_compact/reports/floorplan_check_final.txt,floorplan_check_final); \
+	$(call floorplan_check,$(CHECK_PORT),CHECK_STAGE=$(CHECK_PORT_STAGE) \
+	    CHECK_REPORT=$(REAL_BUILD)/$(CHECK_PORT)/reports/floorplan_check_final.txt,floorplan_check_final); \
 	    exit $$status
 
 floorplan-check-top: floorplan-check-placed-top $(CHECK_TOP_DB)
-	$(call floorplan_check,rtu_top_compact,$(COMPACT_TOP_ENV) CHECK_STAGE=$(CHECK_TOP_STAGE) \
-	    CHECK_REPORT=$(REAL_BUILD)/rtu_top_compact/reports/floorplan_check_final.txt,floorplan_check_final); \
+	$(call floorplan_check,$(CHECK_TOP),$(CHECK_TOP_ENV) CHECK_STAGE=$(CHECK_TOP_STAGE) \
+	    CHECK_REPORT=$(REAL_BUILD)/$(CHECK_TOP)/reports/floorplan_check_final.txt,floorplan_check_final); \
 	    exit $$status
 endif
 
@@ -126,15 +141,16 @@ floorplan-check-placed-port: $(BUILD)/$(PLACED_PORT)/3_place.odb
 floorplan-check-placed-top: $(BUILD)/$(PLACED_TOP)/3_place.odb
 	$(call floorplan_check,$(PLACED_TOP),,floorplan_check); exit $$status
 
-# Partition settings that route on M7 must be refused, and in release 2.0 a
-# compact partition whose die and one bank channel are out of its targets
+# Partition settings that route on M7 must be refused, and in releases 2.0
+# and 3.0 a partition whose die and one bank channel are out of the compact
+# outline's targets
 floorplan-check-case: $(BUILD)/$(PLACED_PORT)/3_place.odb
 	$(call floorplan_check,$(PLACED_PORT),CHECK_SETTINGS=$(CURDIR)/tests/cases/floorplan_port_layers.tcl \
 	    CHECK_REPORT=$(REAL_BUILD)/$(PLACED_PORT)/reports/floorplan_check_case.txt,floorplan_check_case); \
 	    test $$status -ne 0 && echo "floorplan check: the bad case is refused"
 ifneq ($(filter 1.0 1.1,$(RELEASE)),$(RELEASE))
-	$(call floorplan_check,rtu_port_compact,CHECK_SETTINGS=$(CURDIR)/tests/cases/floorplan_compact_outline.tcl \
-	    CHECK_REPORT=$(REAL_BUILD)/rtu_port_compact/reports/floorplan_check_outline.txt,floorplan_check_outline); \
+	$(call floorplan_check,$(PLACED_PORT),CHECK_SETTINGS=$(CURDIR)/tests/cases/floorplan_compact_outline.tcl \
+	    CHECK_REPORT=$(REAL_BUILD)/$(PLACED_PORT)/reports/floorplan_check_outline.txt,floorplan_check_outline); \
 	    test $$status -ne 0 && grep -q '^FAIL outline' logs/floorplan_check_outline.log \
 	    && grep -q '^FAIL keep-outs' logs/floorplan_check_outline.log \
 	    && echo "floorplan check: the oversized compact partition is refused"
@@ -150,11 +166,13 @@ ci-vt-report: vt-report vt-report-case
 # extractions; clock-report takes the clock figures of the functional runs
 FLAT_RUNS    := func_SS func_FF shift_SS shift_FF
 FLAT_REPORTS := $(foreach run,$(FLAT_RUNS),$(BUILD)/$(CHECK_TOP)/reports/flat_$(run).txt)
+FLAT_SDC     := $(if $(filter 3.0,$(RELEASE)),constraints/rtu_top_1ghz_func.sdc,constraints/rtu_top_func.sdc)
 FLAT_LEVELS   = TOP_DIR=$(REAL_BUILD)/$(CHECK_TOP) TOP_SPEF=$(CHECK_TOP_STAGE).spef \
-                PORT_DIR=$(REAL_BUILD)/$(CHECK_PORT) PORT_SPEF=$(CHECK_PORT_STAGE).spef
+                PORT_DIR=$(REAL_BUILD)/$(CHECK_PORT) PORT_SPEF=$(CHECK_PORT_STAGE).spef \
+                FUNC_SDC=$(CURDIR)/$(FLAT_SDC)
 
 $(BUILD)/$(CHECK_TOP)/reports/flat_%.txt: $(CHECK_TOP_DB) $(CHECK_PORT_DB) \
-                                     scripts/flat_timing.tcl constraints/rtu_top_func.sdc \
+                                     scripts/flat_timing.tcl $(FLAT_SDC) \
                                      constraints/rtu_top_shift.sdc
 	mkdir -p $(BUILD)/$(CHECK_TOP)/logs
 	$(call layout_session,$(CHECK_TOP),$(FLAT_LEVELS) MODE=$(word 1,$(subst _, ,$*)) \
@@ -176,13 +194,14 @@ clock-report: $(BUILD)/$(CHECK_TOP)/reports/flat_func_SS.txt $(BUILD)/$(CHECK_TO
 PICTURE_LEFS = $(addprefix $(REAL_BUILD)/platform/lef/,fakeram_256x64.lef fakeram7_256x32.lef \
                                                       fakeregfile_128x64.lef)
 
-# Releases 1.0 and 1.1 share one pair of pictures, release 2.0 has its own
+# Releases 1.0 and 1.1 share one pair of pictures, releases 2.0 and 3.0
+# have their own
 ifneq ($(filter 1.0 1.1,$(RELEASE)),)
 PICTURE_PORT := doc/images/rtu_port.png
 PICTURE_TOP  := doc/images/rtu_top.png
 else
-PICTURE_PORT := doc/images/rtu_port_compact.png
-PICTURE_TOP  := doc/images/rtu_top_compact.png
+PICTURE_PORT := doc/images/$(CHECK_PORT).png
+PICTURE_TOP  := doc/images/$(CHECK_TOP).png
 endif
 
 $(PICTURE_PORT): $(BUILD)/$(CHECK_PORT)/final.gds scripts/layout_picture.py
@@ -206,8 +225,10 @@ ifeq ($(RELEASE),1.0)
 HANDOFF_INPUTS := $(BUILD)/rtu_port/final.gds $(ROUTED_VIEWS) $(BUILD)/rtu_top/final.gds $(TOP_VIEWS)
 else ifeq ($(RELEASE),1.1)
 HANDOFF_INPUTS  = $(ECO_PORT)/final.gds $(ECO_PORT_VIEWS) $(ECO_TOP)/final.gds $(ECO_TOP_VIEWS)
-else
+else ifeq ($(RELEASE),2.0)
 HANDOFF_INPUTS  = $(COMPACT_PORT)/final.gds $(COMPACT_PORT_VIEWS) $(COMPACT_TOP)/final.gds $(COMPACT_TOP_VIEWS)
+else
+HANDOFF_INPUTS  = $(SPEED_PORT)/final.gds $(SPEED_PORT_VIEWS) $(SPEED_TOP)/final.gds $(SPEED_TOP_VIEWS)
 endif
 
 .PHONY: handoff
@@ -236,12 +257,15 @@ ci:
 # -----------------------------------------------------------------------------
 # Sign-off: every level to GDS, the sign-off command and the own checks
 # -----------------------------------------------------------------------------
-.PHONY: signoff signoff-1.1 signoff-1.0 restamp
+.PHONY: signoff signoff-2.0 signoff-1.1 signoff-1.0 restamp
 RECORD ?= 0
 signoff:
-	RECORD=$(RECORD) RELEASE=2.0 bash scripts/signoff_all.sh
+	RECORD=$(RECORD) RELEASE=3.0 bash scripts/signoff_all.sh
 
 # The earlier releases alone, from the same checkout
+signoff-2.0:
+	RECORD=$(RECORD) RELEASE=2.0 bash scripts/signoff_all.sh
+
 signoff-1.1:
 	RECORD=$(RECORD) RELEASE=1.1 bash scripts/signoff_all.sh
 

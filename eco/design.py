@@ -4,11 +4,20 @@
 # =============================================================================
 # Writes build/eco/design.json (rtu_top) and build/eco/rtu_port.json, in which
 # the RTL, testbench and model point at the patched copy, and the testbench
-# runs of eco/bench_runs.txt follow the released ones.
+# runs of eco/bench_runs.txt follow the released ones. A speed grade also
+# gives core_clk's period (--period) and its flow settings and constraints
+# (--flow CONFIG SDC...).
+import argparse
 import json
-import sys
 
-source, output, runs_file = sys.argv[1:4]
+parser = argparse.ArgumentParser()
+parser.add_argument("source")
+parser.add_argument("output")
+parser.add_argument("runs_file")
+parser.add_argument("--period", type=float)
+parser.add_argument("--flow", nargs="+")
+arguments = parser.parse_args()
+source, output, runs_file = arguments.source, arguments.output, arguments.runs_file
 prefix = "build/eco/src/"
 
 with open(source) as handle:
@@ -27,6 +36,14 @@ if "model" in design:
 with open(runs_file) as handle:
     extra = [line.strip() for line in handle if line.strip() and not line.startswith("#")]
 design["bench"]["plusargs"] = design["bench"]["plusargs"] + extra
+
+if arguments.period is not None:
+    for clock in design["clocks"]:
+        if clock["port"] == "core_clk":
+            clock["period_ns"] = arguments.period
+            clock["target_ns"] = arguments.period
+if arguments.flow:
+    design["flow"] = {"config": arguments.flow[0], "sdc": arguments.flow[1:]}
 
 with open(output, "w") as handle:
     json.dump(design, handle, indent=2)

@@ -14,6 +14,12 @@ set top_spef  [expr {[info exists ::env(TOP_SPEF)] ? $::env(TOP_SPEF) : "7_eco.s
 set mode      $::env(MODE)
 set corner    $::env(CORNER)
 
+# The functional constraints of the release (FUNC_SDC), the shift ones of all
+set sdc $root_dir/constraints/rtu_top_$mode.sdc
+if {$mode eq "func" && [info exists ::env(FUNC_SDC)]} {
+    set sdc [file normalize $::env(FUNC_SDC)]
+}
+
 source $root_dir/flow/lib/platform.tcl
 set_thread_count $::env(THREADS)
 
@@ -48,7 +54,7 @@ proc read_parasitics {} {
 # read again.
 read_parasitics
 set ::clock_tree_built 1
-read_sdc $root_dir/constraints/rtu_top_$mode.sdc
+read_sdc $sdc
 read_parasitics
 
 # The SRAMs have typical views only and are derated by 10%, as in the

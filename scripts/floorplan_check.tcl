@@ -21,10 +21,11 @@ set die      [$db_block getDieArea]
 set core     [$db_block getCoreArea]
 
 # Plan rules. The partition's outline was sized from its synthesized area
-# (release 1.0) or from release 1.1's area at the end of the flow (compact).
+# (release 1.0) or from release 1.1's area at the end of the flow (the
+# compact outline of releases 2.0 and 3.0).
 set plain_channel_most  12.0
 set clock_corner_reach  20.0
-if {$level eq "rtu_port_compact"} {
+if {$level in {rtu_port_compact rtu_port_1ghz}} {
     set lft_channel_least 12.0
     set start_most        0.66
     set placed_most       0.72

@@ -27,11 +27,11 @@ step() {
 # Kept build stages stay valid while their inputs are unchanged in content
 bash scripts/restamp.sh
 
-# Release 2.0 (the default) is the compact derivative, laid out anew from
-# the patched RTL; RELEASE=1.1 (make signoff-1.1) signs off the flow-hash ECO
-# on the routed release 1.0, and RELEASE=1.0 (make signoff-1.0) the released
-# levels alone
-release=${RELEASE:-2.0}
+# Release 3.0 (the default) is the 1 GHz speed grade of release 2.0, laid out
+# anew; RELEASE=2.0 (make signoff-2.0) signs off the compact derivative of
+# release 1.1, RELEASE=1.1 (make signoff-1.1) the flow-hash ECO on the routed
+# release 1.0, and RELEASE=1.0 (make signoff-1.0) the released levels alone
+release=${RELEASE:-3.0}
 export RELEASE=$release
 case "$release" in
     1.0)
@@ -42,16 +42,23 @@ case "$release" in
         port_config=signoff/rtu_port_eco.toml
         top_config=signoff/rtu_top_eco.toml
         ;;
-    *)
+    2.0)
         port_config=signoff/rtu_port_compact.toml
         top_config=signoff/rtu_top_compact.toml
+        ;;
+    *)
+        port_config=signoff/rtu_port_1ghz.toml
+        top_config=signoff/rtu_top_1ghz.toml
         ;;
 esac
 
 # -----------------------------------------------------------------------------
 # Layout of both levels
 # -----------------------------------------------------------------------------
-if [ "$release" = "2.0" ]; then
+if [ "$release" = "3.0" ]; then
+    step sources        make eco-sources speed-sources
+    step speed-layout   make speed-layout
+elif [ "$release" = "2.0" ]; then
     step sources        make eco-sources
     step compact-layout make compact-layout
 else
@@ -90,8 +97,8 @@ if [ "$release" != "1.0" ]; then
     step flow-hash  make flow-hash-case
 fi
 
-# Layout pictures of both levels, from this run's GDS (doc/images): release
-# 2.0's own, and release 1.1's, which releases 1.0 and 1.1 share
+# Layout pictures of both levels, from this run's GDS (doc/images): those of
+# releases 3.0 and 2.0, and release 1.1's, which releases 1.0 and 1.1 share
 if [ "$release" != "1.0" ]; then
     step pictures  make images
 fi

@@ -14,8 +14,8 @@ NETLIST_MODELS  = $(CELL_MODELS) $(SIM_DIR)/lvt_aliases.v $(MACRO_MODELS)
 
 # Release 1.0: the placed and the routed partition, and the placed top with
 # the routed one inside when there is one. Release 1.1: the final netlists
-# of both ECO levels. Release 2.0: the placed and the final compact
-# partition, and the final compact top.
+# of both ECO levels. Releases 2.0 and 3.0: the placed and the final
+# partition, and the final top.
 ifeq ($(RELEASE),1.0)
 PORT_NETLISTS := $(BUILD)/rtu_port/3_place.v $(wildcard $(BUILD)/rtu_port/final.v)
 TOP_NETLIST   := $(BUILD)/rtu_top/3_place.v
@@ -25,9 +25,9 @@ PORT_NETLISTS  = $(BUILD)/rtu_port_eco/final.v
 TOP_NETLIST    = $(BUILD)/rtu_top_eco/final.v
 NETLIST_DBS    = $(CHECK_PORT_DB) $(CHECK_TOP_DB) $(CHECK_SOURCES)
 else
-PORT_NETLISTS  = $(BUILD)/rtu_port_compact/3_place.v $(BUILD)/rtu_port_compact/final.v
-TOP_NETLIST    = $(BUILD)/rtu_top_compact/final.v
-NETLIST_DBS    = $(BUILD)/rtu_port_compact/3_place.odb $(CHECK_PORT_DB) $(CHECK_TOP_DB) $(CHECK_SOURCES)
+PORT_NETLISTS  = $(BUILD)/$(PLACED_PORT)/3_place.v $(BUILD)/$(CHECK_PORT)/final.v
+TOP_NETLIST    = $(BUILD)/$(CHECK_TOP)/final.v
+NETLIST_DBS    = $(BUILD)/$(PLACED_PORT)/3_place.odb $(CHECK_PORT_DB) $(CHECK_TOP_DB) $(CHECK_SOURCES)
 endif
 # SIM_PLACED=1 takes the placed netlists of the release's levels, for CI,
 # which routes none
@@ -142,7 +142,7 @@ model-sim-case:
 # partition's inside), with the macro models above. A run passes when it ends
 # without error and prints BENCH PASS.
 BENCH_TB     = $(CHECK_TB)
-BENCH_ARGS  := +period_ns=1.111
+BENCH_ARGS  := +period_ns=$(if $(filter 3.0,$(RELEASE)),1.0,1.111)
 
 # $(call bench_level,NAME,FILES)
 bench_level = { printf '%s\n' $(abspath $(2)) > $(SIM_DIR)/bench_$(1).f; \

@@ -16,7 +16,7 @@ source $flow_dir/$level/clock.tcl
 # Port budgets follow the tree: the constraints are read again with the tree
 # built, so that each budget counts from the registers' mean clock arrival
 set ::clock_tree_built 1
-read_sdc $root_dir/constraints/${block}_func.sdc
+read_sdc $func_sdc
 level_constraints
 estimate_parasitics -placement
 

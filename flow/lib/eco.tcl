@@ -27,14 +27,18 @@ foreach inst [$db_block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# A level may keep a wider hold margin in this last repair (eco_hold_margin)
+# A level may keep wider margins in this last repair (eco_setup_margin,
+# eco_hold_margin)
+if {![info exists eco_setup_margin]} {
+    set eco_setup_margin 3
+}
 if {![info exists eco_hold_margin]} {
     set eco_hold_margin 3
 }
 
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin 3
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_hold $eco_hold_margin
 # A level may repair more after the hold repair (eco_after_hold)
 if {[llength [info procs eco_after_hold]]} {

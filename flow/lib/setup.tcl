@@ -12,6 +12,9 @@ set build_dir [file normalize $::env(BUILD_DIR)]
 set threads   $::env(THREADS)
 set corner    [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 
+# A level may time its block against constraints of its own (func_sdc)
+set func_sdc  $root_dir/constraints/${block}_func.sdc
+
 source $flow_dir/lib/platform.tcl
 source $flow_dir/$level/setup.tcl
 
@@ -57,7 +60,7 @@ proc save_stage {name} {
 
 # Functional constraints, wires and barred cells
 proc read_constraints {} {
-    read_sdc $::root_dir/constraints/${::block}_func.sdc
+    read_sdc $::func_sdc
     source $::platform_dir/setRC.tcl
     # The platform leaves M8 and M9 without resistance, which stops the grid
     # analysis: the extraction rules' values at minimum width

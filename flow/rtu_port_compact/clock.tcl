@@ -130,7 +130,7 @@ detailed_placement
 # up to two buffers of about 20 ps on its clock input, so that the gate and
 # its registers come later by that much.
 set ::clock_tree_built 1
-read_sdc $root_dir/constraints/${block}_func.sdc
+read_sdc $func_sdc
 level_constraints
 estimate_parasitics -placement
 
