@@ -37,31 +37,30 @@ signoff_only() {
 }
 
 # -----------------------------------------------------------------------------
-# Function of releases 1.1 and 2.0: lock, design files, testbench, coverage,
-# mutants
+# Function of release 3.0: lock, design files, testbench, coverage, mutants
 # -----------------------------------------------------------------------------
-# Release 2.0 has release 1.1's patched RTL and testbench. The earlier
-# configurations are checked for their lock alone; make signoff-1.1 and
-# make signoff-1.0 sign them off.
-step sources          make eco-sources eco-config
-step top-function     signoff_only signoff/rtu_top_compact.toml lock,design,bench,coverage,mutants
-step port-function    signoff_only signoff/rtu_port_compact.toml lock,design,bench,coverage,mutants
+# Releases 1.1, 2.0 and 3.0 have the patched RTL and testbench. The earlier
+# configurations are checked for their lock alone; make signoff-2.0,
+# make signoff-1.1 and make signoff-1.0 sign them off.
+step sources          make eco-sources eco-config speed-sources
+step top-function     signoff_only signoff/rtu_top_1ghz.toml lock,design,bench,coverage,mutants
+step port-function    signoff_only signoff/rtu_port_1ghz.toml lock,design,bench,coverage,mutants
 release_locks() {
     local config
-    for config in rtu_port rtu_top rtu_port_eco rtu_top_eco; do
+    for config in rtu_port rtu_top rtu_port_eco rtu_top_eco rtu_port_compact rtu_top_compact; do
         signoff_only "signoff/$config.toml" lock || return 1
     done
 }
 step release-lock     release_locks
 
 # -----------------------------------------------------------------------------
-# Layout: compact partition through global placement, early sign-off
+# Layout: 1 GHz partition through global placement, early sign-off
 # -----------------------------------------------------------------------------
 # Equivalence of the placed partition with the patched RTL, the early
-# sign-off of both placed compact levels and their floorplan and scan
-# targets; the scan, reset and bench runs on the placed netlists
-step compact-flow     make ci-compact-flow
-step compact-early    make ci-compact-early
+# sign-off of both placed 1 GHz levels and their floorplan and scan targets;
+# the scan, reset and bench runs on the placed netlists
+step speed-flow       make ci-speed-flow
+step speed-early      make ci-speed-early
 step floorplan-check  make ci-floorplan-check
 step vt-report        make ci-vt-report
 step scan-reset-sim   make SIM_PLACED=1 scan-sim scan-sim-case reset-sim reset-sim-case \
@@ -69,9 +68,9 @@ step scan-reset-sim   make SIM_PLACED=1 scan-sim scan-sim-case reset-sim reset-s
 step handoff-case     make handoff-case
 
 # -----------------------------------------------------------------------------
-# Release 2.0's function on its RTL and synthesized netlists
+# Release 3.0's function on its RTL and synthesized netlists
 # -----------------------------------------------------------------------------
-# The four-state runs on the patched RTL and both compact netlists, the hash
+# The four-state runs on the patched RTL and both 1 GHz netlists, the hash
 # runs on the released RTL, and the mutant proof
 step bench-early      make bench-sim-early
 step flow-hash-case   make flow-hash-case
