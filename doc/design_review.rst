@@ -14,8 +14,10 @@ The plan was reviewed against the requirements before design work, by working
 concrete cases through it. Findings R1 to R12 come from the first review,
 S1 to S3 from a second reading of the plan and the requirements, F1 to F5
 from a review of the frozen design, its models, sign-off set-up and documents,
-and P1 to P9 from a review of the compact floorplan of release 2.0 (plan,
-section 14) against the requirements, before its layout. Each row gives
+P1 to P9 from a review of the compact floorplan of release 2.0 (plan,
+section 14) against the requirements, before its layout, and Q1 to Q8 from a
+review of the 1 GHz speed grade of release 3.0 (plan, section 15) against the
+requirements and the 1 GHz limits, before run R5. Each row gives
 the failing case, its severity, the fix that is now in the plan or the
 specification, and the testbench run or layout run that covers it. Testbench
 runs are named by their ``+test=`` argument.
@@ -275,3 +277,72 @@ runs are named by their ``+test=`` argument.
      - low
      - Table corrected: 912 signal pins, the clock among them.
      - floorplan check ``pin-sides`` (912 signal pins on the north edge)
+   * - Q1
+     - The gain table did not leave every class 20 ps of margin, as the text
+       claimed: crossbar and link routes 40 ps against -20.3 ps, and the flat
+       boundary classes had no breakdown of their own. The Vt figures did
+       not follow from 20 to 30% of the paths' RVT delay (84 to 127 ps and
+       148 to 222 ps).
+     - medium
+     - Each flat class has its own row, the Vt figures are corrected, the
+       claim is replaced by the least margin of each class, and the
+       precomputed ``enq_ready`` is named as the fallback.
+     - timing by class of the first 1 GHz layouts (runs G2 and G7); flat
+       timing in run R5
+   * - Q2
+     - The claim that the split holds wherever the top's own check passes
+       is broken by R3's own figures: flat timing reads the header inputs
+       at -23.4 ps where the top reads -12.7 ps.
+     - medium
+     - Claim dropped. The top's last repair keeps 15 ps of setup margin,
+       and flat timing is the check of the sum.
+     - run G7 (flat setup +9.7 ps, from +3.0 ps); flat timing in run R5
+   * - Q3
+     - Useful skew of up to 30 ps on the accept count, and a skew reserve
+       for the partition, cannot fit the partition's 45 ps or the 100 ps
+       limit (41.9 + 30 ps inside the partition).
+     - low
+     - No useful skew is planned; any later use comes out of the top's
+       40 ps.
+     - sign-off ``clocks`` and the clock report in run R5
+   * - Q4
+     - The top's 26,157 final cells in R3 exceed the ``cells`` limit of
+       24,000, and repair at 1.0 ns adds more.
+     - medium
+     - The limit bounds the synthesized logic cells (sign-off ``size``, at
+       most 1.5 times 24,000), which were 14,335 in R3. The plan now says
+       so and gives the final counts separately.
+     - sign-off ``size`` of both levels in run R5
+   * - Q5
+     - The partition starts at 64.5% against the required 52%, and the
+       section gave no bound on the growth from repair at 1.0 ns.
+     - medium
+     - The start stays a listed open item (``start_utilization_rtu_port_1ghz``).
+       The floorplan check bounds placement at 72% and the end at 75%, and
+       R3's partition global route ended with no overflow.
+     - floorplan check of ``rtu_port_1ghz``; global route of run G2
+   * - Q6
+     - A lower placement density was not shown to act on wire demand in a
+       channel that holds 18% cells.
+     - low
+     - Judged at global route: 6 tracks over at 0.60 (G3), 2 at 0.45 (G5),
+       1 at 0.40 with 16 ps worse setup (G6). 0.45 is kept and the 2 tracks
+       are listed as open.
+     - global route of runs G3 to G6 and R5
+   * - Q7
+     - The hold margins were not tied to R3's figures: the top kept +9.2 ps,
+       not the 10 ps that the text gave it, and the estimate of hold cells
+       had no basis.
+     - low
+     - The margins of each level are given as set (10 ps in the partition,
+       3 ps in the top's final ECO, inputs at -5 and -8 ps), with R3's
+       worst paths and hold-cell counts.
+     - hold at FF by sign-off and flat timing in run R5
+   * - Q8
+     - The leakage share was given as about 1%, where the SRAMs alone are
+       1.9% of the partition's expected power, and the expected drops did
+       not show R3's figures that they scale.
+     - low
+     - Share corrected to about 2%; R3's drops per rail and the factor of
+       1.11 are given.
+     - sign-off ``power`` and ``ir`` of both levels in run R5

@@ -1112,3 +1112,302 @@ the clocks of 16 egress clock gates (run C6, runs/rtu_compact.rst) move those ga
 registers later by 15 to 30 ps on purpose, to give their enables time. The
 skew across the hierarchy, which the limit bounds, is 61.1 ps, inside both
 the plan's 80 ps and the limit's 100 ps.
+
+
+15. Release 3.0: 1 GHz speed grade
+==================================
+
+Release 3.0 is a faster speed grade of release 2.0: the same function, the
+same outlines and the same cycle behaviour at every port, with ``core_clk`` at
+1.0 ns at SS, 0.63 V, 100 C. The levels are ``rtu_port_1ghz`` and
+``rtu_top_1ghz``. Their limits are release 2.0's with these changes:
+``core_clk`` at 1.0 ns, the top's external delays at the share of the cycle
+that they have at 900 MHz (450 ps for the link layers and the unit number,
+540 ps for status, 405 ps for configuration and 495 ps for the crossbar), and
+the macros' power for IR analysis scaled with the clock (3.34, 2.23 and
+2.23 mW). ``tick_clk``, scan shift, the uncertainties, the 5% OCV, the die
+goals and the ban on SLVT stay. The figures of release 2.0 below are those of
+run R3 (runs/README.rst), and the G runs are recorded in runs/rtu_1ghz.rst.
+
+15.1 Release 2.0 at 1.0 ns
+--------------------------
+
+Release 2.0's synthesized netlists and R3's routed databases were timed at
+1.0 ns, with the budgets of section 15.3 and without a new layout (run G1,
+``scripts/timing_classes.tcl``). Each endpoint below 0 ps is counted once, in
+the class of its worst path. The routed figures use R3's extraction and
+propagated clocks, the synthesized ones ideal clocks and no wires.
+
+.. table:: Failing setup endpoints of release 2.0 at 1.0 ns, SS
+
+   ======================================  ===========  =========  ==========
+   Class                                   Endpoints    Worst      Source
+   ======================================  ===========  =========  ==========
+   Partition, registers of ``u_egress``    24           -94.4 ps   R3 routed
+   Partition, registers of ``u_select``    8            -49.0 ps   R3 routed
+   Partition, into the egress array        1            -35.6 ps   R3 routed
+   Partition, inputs and outputs           0            +3.8 ps    R3 routed
+   Partition, ready inputs, gate enables   0            +15.7 ps   R3 routed
+   included
+   Partition, other clock-gate enables     0            +299.8 ps  R3 routed
+   Partition, out of the SRAMs             0            +549.1 ps  R3 routed
+   Top, scan outputs                       11           -48.3 ps   R3 routed
+   Top, crossbar outputs                   7            -20.3 ps   R3 routed
+   Top, link-layer inputs                  7            -12.7 ps   R3 routed
+   Top, link-layer outputs                 2            -10.0 ps   R3 routed
+   Top, registers and other ports          0            +30.0 ps   R3 routed
+   Flat, partition to top                  12           -41.9 ps   R3 routed
+   Flat, top to partition                  14           -23.4 ps   R3 routed
+   Flat, inside the partitions             8 x 33       -94.4 ps   R3 routed
+   Partition, ``dec_ready`` and            57           -29.6 ps   synthesized
+   ``tx_ready``
+   Partition, registers of ``u_egress``    5            -13.5 ps   synthesized
+   Top, registers of ``u_timebase``        5            -144.5 ps  synthesized
+   ======================================  ===========  =========  ==========
+
+The ready inputs keep 300 ps inside the partition at 1.0 ns as at 900 MHz,
+so they do not fail in the routed partition. Their failures in the
+synthesized netlist, like the time base's, are fanout that synthesis leaves
+to layout: the ``now`` bus drives 128 partition pins with no buffer.
+
+15.2 Sources of the missing time
+--------------------------------
+
+Each failing class was traced to its worst paths in R3. The table gives, for
+each class, what the path is made of and how much each means is expected to
+give. The estimates use the SS libraries: an LVT cell is 20 to 30% faster
+than its RVT twin at 0.63 V, and a full adder (``FAx1``) driving a fanout of
+six takes 151 ps in RVT.
+
+.. list-table:: Expected gain by source, ps at SS
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Class (worst)
+     - Vt
+     - Sizing and buffering
+     - Placement
+     - Clock
+     - RTL
+     - Floorplan
+   * - ``u_egress`` accept count to ``enq_ready`` (-94.4): 22 cells, 9 of
+       them RVT with 422 ps, three full adders in a row
+     - 84 to 127
+     - 40 to 60
+     - 0
+     - 0
+     - fallback
+     - 0
+   * - ``u_select`` candidate compare (-49.0): 16 cells, 12 RVT with 740 ps
+     - 148 to 222
+     - 30
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``pending_q`` to the array's read enable (-35.6): two inverters
+       driving 45 and 40 loads at 140 ps slew
+     - 20
+     - 50
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Top scan outputs (-48.3) and flat partition to top (-41.9, the same
+       scan routes): partition scan out to the west edge, up to 400 um
+     - 20
+     - 40 to 60
+     - 10
+     - 0
+     - 0
+     - 0
+   * - Top crossbar and link ports (-20.3 to -10.0): routes across a row
+       on M7 and their port buffers
+     - 10
+     - 20 to 30
+     - 10
+     - 0
+     - 0
+     - 0
+   * - Flat top to partition (-23.4): header inputs into the flow hash, the
+       top's route and the partition's hash logic
+     - 10 to 20
+     - 20 to 30
+     - 10
+     - 0
+     - 0
+     - 0
+
+Resynthesis at 1.0 ns carries most of the Vt and structure gain: release 2.0
+was synthesized against 1,111 ps, where these paths met with room, so
+synthesis kept them small and RVT. Timing repair after placement, after the
+tree and on the routes does the sizing and buffering, and may take the LVT
+twin of any cell. The Vt figures take the LVT twin as 20 to 30% faster on the
+path's RVT delay.
+
+The smallest expected gain of each class exceeds its miss. The margin is
+least on the flat header inputs (40 ps against 23.4 ps) and on the crossbar
+outputs (40 ps against 20.3 ps), because flat timing reads the boundary
+paths about 11 ps worse than the top's own timing against the partition's
+views (R3: -23.4 ps flat against -12.7 ps at the top). The top's last repair
+therefore keeps a setup margin of 15 ps in place of 3 ps, so that it works
+on those paths before flat timing sees them. No class plans useful skew,
+because the partition's own skew budget is already spent (section 15.5), and
+no class needs a change of the floorplan. Should the accept count still miss
+after repair, ``enq_ready`` can be computed a cycle early from the counts of
+the cycle before, which keeps every port's cycle behaviour; that change is
+the fallback and is not made unless a path report calls for it.
+
+15.3 Partition port budgets at 1.0 ns
+-------------------------------------
+
+The partition's budgets are derived as in section 6, from the top's at
+1.0 ns. What is left for the unit is 1,000 ps less the external delay and the
+30 ps uncertainty: 520 ps for the link layers, 475 ps for the crossbar and
+430 ps for status.
+
+.. table:: Partition budgets at 1.0 ns
+
+   ==================================  ========  ========  ==================
+   Partition ports                     Delay     Left      Derived from
+   ==================================  ========  ========  ==================
+   Link layer, registered              550 ps    420 ps    450 + 100 ps
+   Crossbar, registered                595 ps    375 ps    495 + 100 ps
+   ``tx_ready``, ``dec_ready``         670 ps    300 ps    logic kept inside
+   Status, choice, time base, write    540 ps    430 ps    600 x 0.9
+   bus, reset
+   Scan inputs and outputs             720 ps    250 ps    800 x 0.9
+   ==================================  ========  ========  ==================
+
+The top is timed against the partition's timing views, which carry each
+pin's own setup time, and the budgets above only bound the partition. Flat
+timing checks the sum on the final netlists, and it reads paths at the
+boundary and into the top's edge registers 10 to 12 ps worse than the top's
+own timing, because it counts every budget from the mean clock arrival over
+all 36,343 flops of the unit, the partitions' later ones among them (R3 at
+1.0 ns: -23.4 ps flat against -12.7 ps at the top on the header inputs). The
+top's last repair keeps 15 ps of setup margin for that reason (section
+15.2).
+
+R3's routes from a top port to a partition pin took up to 212 ps
+(``cred_vl_ready``) at 1.0 ns. The longest sit on inputs that meet a bare
+register at the pin, which needs well under 100 ps inside, and carry the
+top's hold cells. The header bits that enter the flow hash need the most
+inside the partition (``hdr_data[3]`` to ``e0_hash_bits``, 416 ps of R3's
+420 ps), and their routes are among the shortest. The ready inputs keep their
+300 ps inside, so the top keeps 220 ps (``tx_ready``) and 175 ps
+(``dec_ready``) from its port to the partition pin, against 281 and 231 ps
+at 900 MHz. R3's routes took 125.6 and 101.4 ps. The ports towards the top's
+own registers and the scan ports keep 900 MHz's share of the cycle, and R3
+met them at 1.0 ns with +97.3 ps (status into the partition) and +7.4 ps
+(scan inputs).
+
+15.4 Threshold voltages
+-----------------------
+
+RVT must stay at least 30% of the cells at each level (section 10). R3 had
+91.1% RVT in the partition and 69.6% at the top. The failing paths of
+section 15.1 end at 33 endpoints in the partition and 27 at the top, with 15
+to 25 cells each, against 16,400 and 26,200 cells, so even every one of their
+cells in LVT moves the shares by a few points. Synthesis at 1.0 ns and repair
+swap more than that, because every path within the repair margins counts.
+Repair takes an LVT twin only on a path within its margin, and no level is
+expected below 60% RVT. Leakage at TT, where the power is analysed, is about
+7 times lower than at SS: the logic's is under 0.1% of the partition's power,
+and the SRAMs' 0.77 mW a partition does not change with Vt.
+
+The ``cells`` limits (44,000 and 24,000) bound the synthesized logic cells,
+which sign-off's size check holds to 1.5 times them. R3 had 12,351 and
+14,335. The final netlists add taps, clock buffers, hold cells and repair
+buffers (16,389 and 26,157 cells in R3), which the limit does not count.
+
+15.5 Clock and skew
+-------------------
+
+The trunk and trees are release 2.0's. The insertion budget of section 5 is
+600 ps at most, and R3 measured 505.5 ps over every ``core_clk`` flop across
+the hierarchy, with 61.1 ps of skew; a faster clock does not change the tree.
+The partition's own skew was 41.9 ps in R3, over the 40 ps of section 5,
+because delay buffers on the clocks of 16 egress clock gates give their
+``tx_ready`` enables time (section 14.9). At 1.0 ns the ready inputs keep
+their 300 ps, so the same buffers stay, and the partition's skew stays near
+42 to 45 ps. The budget of section 5 is therefore carried over at 45 ps for
+release 3.0's partition, which with the 30 ps between partition clock pins
+and the 10 ps of the top's branch gives 85 ps across the hierarchy, inside
+the limit of 100 ps. No useful skew is planned beyond those buffers; any
+later use must come out of the top's 40 ps and keep the sum within 100 ps.
+
+15.6 Hold at FF
+---------------
+
+Faster paths have less delay at FF as well. The flow keeps release 2.0's
+margins. In the partition every input has a minimum external delay of -5 ps
+in every repairing stage, and the repairs keep 10 ps from the tree on, the
+final ECO included, so that each input keeps about 15 ps and every other
+path 10 ps. At the top the status and configuration inputs are repaired at
+-8 ps, and the final ECO keeps 3 ps. R3 held +12.8 ps (partition), +9.2 ps (top)
+and +13.1 ps (flat) at FF by sign-off and flat timing. The flow's own worst
+hold paths were a register-to-register path out of the decision FIFO
+(partition) and a scan path between status copy registers (top). Flat timing
+was 0.3 ps better than the partition alone in R3, so the 4 to 6 ps that hold
+inside a block lost in flat timing of an earlier layout did not recur, and
+the 10 ps stay as cover.
+
+The LVT cells that setup repair takes are on long paths, whose FF delay
+stays well above the hold requirement. The number of hold cells changes with
+the short paths, which the clock does not change, so it is expected near
+R3's (2,718 in the partition and 1,018 at the top), within about 20%.
+
+15.7 Floorplan and congestion
+-----------------------------
+
+The outlines, macros, pins and grids are release 2.0's (section 14), and the
+settings of both levels source release 2.0's. The partition's start
+utilization is therefore 64.5%, against the requirements' 52%, for the
+reason given in section 14.1, and the item stays open in the pending list.
+The floorplan check holds the partition to at most 72% after placement and
+75% at the end (R3: 68.7% and 71.8%), which bounds the growth from repair at
+3 points over R3. R3's partition ended global routing with no overflow.
+
+R3's top ended global routing 4 tracks over the adjusted capacity, at the
+mouth of the middle plain channel into the central channel. The channel as a
+whole holds 18% cells, so the overflow is wire demand: the status bus on its
+way to the column copies, and the link and crossbar wires that come down to
+the partitions' pins near their corners. Two means act on it without moving
+the top's ports, which chip integration has fixed: a lower placement density
+spreads the limiter and the status copies at the channel's middle, which
+pack to about half of the rows at 0.60, and so spreads their wires; and
+global placement that makes room for wires. The top's density is lowered
+from 0.60 to 0.45, judged at global route before detailed routing. Where an
+overflow remains at the lowest density that does not cost setup, detailed
+routing starts with it, and it is listed as open.
+
+15.8 Power and IR drop
+----------------------
+
+The workload's switching scales with the clock, 1,000 / 900 = 1.11, and the
+SRAMs' leakage (0.77 mW a partition, typical view) does not. With R3's
+37.15 mW and 306.6 mW at TT the expected power is about 41.2 mW a partition
+and 340 mW for the unit, of which about 2% is leakage, nearly all of it the
+SRAMs'. The static drop follows the current, so R3's drop on each rail is
+scaled by 1.11.
+
+.. table:: Expected power and static drop at 1.0 ns
+
+   ==============  ===============  ==============  ================  ======
+   Level           Power, TT        Drop, VDD and   Drop, VDD and     Share
+                   (R3, expected)   VSS (R3)        VSS (expected)
+   ==============  ===============  ==============  ================  ======
+   Partition       37.15, 41.2 mW   0.31%, 0.30%    0.35%, 0.34%      0.5%
+   Unit            306.6, 340 mW    1.72%, 1.48%    1.91%, 1.65%      2.5%
+   ==============  ===============  ==============  ================  ======
+
+Both levels keep their grids. The partition's drop stays under its share by
+30% and the top's by 24%, and the two add to 2.26% against the 3% limit.
+
+15.9 RTL
+--------
+
+No RTL change is planned. Release 3.0's RTL is release 2.0's (release 1.0's
+with the flow-hash patch of ``eco/``), and every netlist of release 3.0 is
+proved equal to it.

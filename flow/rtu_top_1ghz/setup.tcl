@@ -34,3 +34,9 @@ set place_density 0.45
 # top's own timing gives them (3.0 ps against 14.7 ps in the first 1 GHz
 # layout). The last repair therefore keeps 15 ps.
 set eco_setup_margin 15
+
+# -----------------------------------------------------------------------------
+# IR estimate
+# -----------------------------------------------------------------------------
+# Each partition at the power expected at 1 GHz (plan, section 15.8)
+set partition_power_mw 41.2
