@@ -541,3 +541,113 @@ the 540 VDD and 520 VSS points under the bumps; the partition's is at the
 egress link array. Release 1.1 dropped 2.29% and 2.35% at the top and 0.37%
 and 0.36% in the partition. The two add up to at most 2.03%, inside the 3%
 of the unit.
+
+17. Release 3.0
+===============
+
+Release 3.0 is release 2.0 at 1 GHz: the same function, ports, registers,
+outlines, pins and cycle behaviour, with ``core_clk`` at 1.0 ns (Altais-RTU
+plan, section 15). Sections 3 to 13 and 16 hold for it except where this
+section says otherwise. The figures are those of run R5 (runs/README.rst).
+
+The unit's ports are constrained as in section 3, with the external delays
+at the same share of the cycle. The table gives what is left for the unit.
+
+.. table:: Port budgets of release 3.0 (``func``, SS)
+
+   ================  ============  ==========  ==========  =================
+   Group             Edge          External    Left        Release 2.0 left
+   ================  ============  ==========  ==========  =================
+   Link layer        south         450 ps      520 ps      581 ps
+   Crossbar          north         495 ps      475 ps      531 ps
+   Status ring       west, east    540 ps      430 ps      481 ps
+   Configuration     west          405 ps      565 ps      631 ps
+   Unit number,      west          450 ps      520 ps      581 ps
+   scan (func)
+   Every port        all, shift    4.0 ns      5.97 ns     5.97 ns
+   ================  ============  ==========  ==========  =================
+
+The minimum external delay stays zero, inputs are still driven by a
+``BUFx4_ASAP7_75t_R`` and outputs drive 10 fF. ``tick_clk`` and scan shift
+run at 100 MHz as before, and the resets and the tick crossing keep their
+1 ns bounds, now one ``core_clk`` cycle.
+
+The partition's own budgets follow the top's (plan, section 15.3), and its
+timing views (``make handoff``) are written from them.
+
+.. table:: Partition budgets of release 3.0
+
+   ==================================================  ==========  ===========
+   Partition ports                                     Delay       Left
+   ==================================================  ==========  ===========
+   Link layer, registered                              550 ps      420 ps
+   Crossbar, registered                                595 ps      375 ps
+   Status, choice, time base, write bus, reset         540 ps      430 ps
+   Scan inputs and outputs                             720 ps      250 ps
+   ``tx_ready``, ``dec_ready``                         670 ps      300 ps
+   ==================================================  ==========  ===========
+
+The ready inputs keep 300 ps inside the partition, so the top's route from
+its port to the partition pin must stay within 220 ps (``tx_ready``) and
+175 ps (``dec_ready``). R5's routes take at most 132.5 ps and 88.0 ps. A
+partition placed in another unit gets the same budgets only with routes of
+that length.
+
+The clock tree is release 2.0's. Its figures at 1.0 ns are given below
+(``make clock-report``, run R5).
+
+.. table:: Clock insertion of ``core_clk`` in release 3.0 (run R5, flat)
+
+   ===================================== ============ ============ ============
+   Figure                                SS           FF           Budget
+   ===================================== ============ ============ ============
+   Root to the latest partition pin      295.9 ps     186.2 ps     330 ps
+   Skew between partition clock pins     2.8 ps       2.4 ps       30 ps
+   Insertion over all 36,343 flops       503.7 ps     307.7 ps     600 ps
+   Skew over all 36,343 flops            63.8 ps      43.9 ps      100 ps
+   ===================================== ============ ============ ============
+
+Behind its clock pin the partition's registers are clocked 169.3 ps later on
+the mean at SS (97.7 ps at FF) and spread over 43.5 ps (sign-off
+``clocks``), against 176.3 ps and 41.9 ps in release 2.0.
+
+Power and drop rise with the clock, and leakage a little with the LVT cells
+(sign-off ``power`` and ``ir``, run R5).
+
+.. table:: Power and static IR drop in release 3.0 (run R5, workload at TT)
+
+   ============ ========= ============ ============ ============ ============
+   Level        Share     VDD drop     VSS drop     Power        Leakage
+   ============ ========= ============ ============ ============ ============
+   ``rtu_top``  2.5%      1.91%        1.64%        340.2 mW     6.25 mW
+   ``rtu_port`` 0.5%      0.34%        0.34%        41.18 mW     0.78 mW
+   ============ ========= ============ ============ ============ ============
+
+The unit's power includes its eight partitions. Their leakage is almost all
+the SRAMs' (typical views, 0.77 mW a partition): the logic leaks about
+5 uW a partition at TT, and about 7 times that at SS. The two drops add up
+to at most 2.25%, inside the 3% of the unit. The supply bumps, feed points
+and meshes are release 2.0's.
+
+The Vt mix of the final netlists is given below (``make vt-report-final``).
+No SLVT cell is used.
+
+.. table:: Cells by threshold voltage in release 3.0 (run R5)
+
+   ============ ============ ============ ============ ==================
+   Level        RVT          LVT          RVT share    Release 2.0
+   ============ ============ ============ ============ ==================
+   ``rtu_port`` 14,607       2,177        87.0%        91.1%
+   ``rtu_top``  18,057       9,170        66.3%        69.6%
+   ============ ============ ============ ============ ==================
+
+Hold at FF is +12.7 ps in the partition, +12.3 ps at the top and +12.7 ps in
+flat timing (release 2.0: +12.8, +9.2 and +13.1 ps). The worst hold paths
+of both levels run between registers, in the decision FIFO of the partition
+and in the configuration decoder of the top, and the inputs are repaired
+against a minimum external delay of zero with a margin of their own (plan,
+sections 14.4 and 15.6). An integrator who adds delay before a partition pin
+or a top input gains hold and loses setup one for one.
+
+``make handoff`` builds release 3.0's views with the file names of section
+2; ``make handoff RELEASE=2.0`` builds release 2.0's.

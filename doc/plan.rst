@@ -1411,3 +1411,102 @@ Both levels keep their grids. The partition's drop stays under its share by
 No RTL change is planned. Release 3.0's RTL is release 2.0's (release 1.0's
 with the flow-hash patch of ``eco/``), and every netlist of release 3.0 is
 proved equal to it.
+
+15.10 Results against release 2.0
+---------------------------------
+
+Run R5, ``make signoff RECORD=1`` on a clean checkout of ``38749a0`` with an
+empty build folder, signed off both 1 GHz levels (runs/release.rst, section
+13). The table compares release 2.0 (run R3) with release 3.0 (run R5), from
+each run's sign-off reports and own checks. The achieved minimum period is
+the period less the worst setup slack at SS. Utilization is the design area
+(cells, taps and macros or partitions, without fill) over the core, from the
+flow's area reports. Power is split into its dynamic part and leakage, and
+the unit's includes its eight partitions. Figures through the SRAMs rest on
+their typical views.
+
+.. list-table:: Release 2.0 (run R3) against release 3.0 (run R5)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 2.0 (R3)
+     - Release 3.0 (R5)
+   * - Clock
+     - 1,111 ps
+     - 1,000 ps
+   * - Setup slack, func, SS: partition, top, flat
+     - +17.5, +46.1, +16.6 ps
+     - +16.4, +20.0, +9.7 ps
+   * - Achieved minimum period, SS: partition, top, flat
+     - 1,093.5, 1,064.9, 1,094.4 ps
+     - 983.6, 980.0, 990.3 ps
+   * - Hold slack, func, SS: partition, top, flat
+     - +38.3, +37.4, +38.4 ps
+     - +31.5, +42.4, +33.4 ps
+   * - Hold slack, func, FF: partition, top, flat
+     - +12.8, +9.2, +13.1 ps
+     - +12.7, +12.3, +12.7 ps
+   * - Cells by Vt, partition: RVT, LVT, SLVT
+     - 14,923 (91.1%), 1,466, 0
+     - 14,607 (87.0%), 2,177, 0
+   * - Cells by Vt, top: RVT, LVT, SLVT
+     - 18,212 (69.6%), 7,945, 0
+     - 18,057 (66.3%), 9,170, 0
+   * - Synthesized cells, partition and top
+     - 12,361 and 14,345
+     - 12,406 and 14,588
+   * - Cell area, partition and top's own (sign-off)
+     - 2,754.1 and 3,451.3 um2
+     - 2,772.9 and 3,618.3 um2
+   * - Hold cells, partition and top
+     - 2,718 and 1,018
+     - 3,085 and 925
+   * - Partition utilization, placement and end
+     - 69.2% and 72.2% (5,966 and 6,231 um2)
+     - 69.2% and 72.5% (5,970 and 6,250 um2)
+   * - Top utilization with the partitions, placement and end
+     - 72.0% and 71.9% (79,482 and 79,309 um2)
+     - 72.0% and 72.0% (79,475 and 79,476 um2)
+   * - Clock insertion and skew over all core_clk flops, SS, flat
+     - 505.5 ps, 61.1 ps
+     - 503.7 ps, 63.8 ps
+   * - Clock inside the partition, mean insertion and skew, SS
+     - 176.3 ps, 41.9 ps
+     - 169.3 ps, 43.5 ps
+   * - IR drop, partition, VDD and VSS (share 0.5%)
+     - 0.31%, 0.30%
+     - 0.34%, 0.34%
+   * - IR drop, top, VDD and VSS (share 2.5%)
+     - 1.72%, 1.48%
+     - 1.91%, 1.64%
+   * - Power, workload at TT, partition: dynamic, leakage
+     - 37.15 mW: 36.37 mW, 0.78 mW
+     - 41.18 mW: 40.40 mW, 0.78 mW
+   * - Power, workload at TT, unit: dynamic, leakage
+     - 306.6 mW: 300.4 mW, 6.24 mW
+     - 340.2 mW: 334.0 mW, 6.25 mW
+   * - Wire length, partition and top
+     - 107,839 um, 895,358 um
+     - 109,726 um, 906,471 um
+   * - Global route overflow, partition and top
+     - 0 and 4 tracks
+     - 0 and 2 tracks
+   * - RTL changes
+     - the flow-hash patch of release 1.1
+     - none (no path report called for one)
+
+Both levels closed at 1.0 ns with the means of section 15.2 that need no
+change of the design: synthesis at 1.0 ns and repair, which took 711 more
+LVT cells in the partition and 1,225 more at the top, and at the top a lower
+placement density and a wider setup margin in the last repair. Each class of
+section 15.1 met its gain: the path into ``enq_ready``, -94.4 ps in G1,
+ended at +39.3 ps in 17 cells, 2 of them RVT. RVT stays at 87.0% and 66.3%,
+far above the floor. The power and the drop came within 0.3 mW and 0.01
+points of the estimates of section 15.8.
+
+Two figures are over a plan budget. The partition's own skew is 43.5 ps,
+within the 45 ps of section 15.5 but over the 40 ps of section 5, for the
+reason given there. The top's global route ends 2 tracks over the adjusted
+capacity, at the partitions' pin edges (section 15.7 and runs/rtu_1ghz.rst,
+G5 to G8), and detailed routing cleared it without a violation.

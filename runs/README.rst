@@ -74,6 +74,21 @@ without fill) in um2. A dash marks a figure that the stage does not give.
         (``--release``), hand-off
    REL2 the same runs, SIGNOFF PASS    rtu_top_compact  sign-off       +46.1   0.0      +9.2    --        0       79,309 (72%)
         at both compact levels
+   G1   release 2.0 timed at 1.0 ns    rtu_port_1ghz    R3's ECO       -94.4   --       --      --        --      --
+        (R3's databases)               rtu_top_1ghz                    -48.3
+   G2   synthesis at 1.0 ns, release   rtu_port_1ghz    ECO            +11.6   0.0      +12.2   0         0       6,250 (72%)
+        2.0's settings
+   G3   top on G2, release 2.0's       rtu_top_1ghz     ECO            +16.3   0.0      +11.3   6         0       --
+        settings
+   G5   top placement density 0.45     rtu_top_1ghz     ECO            +9.0    0.0      +10.2   2         0       --
+   G7   G5, last repair's setup        rtu_top_1ghz     ECO            +15.8   0.0      +10.2   2         0       79,476 (72%)
+        margin 15 ps (flat +9.7)
+   G8   G7 without rows in the plain   rtu_top_1ghz     global route   -9.2    -15.1    --      5         --      --
+        channels (not taken)
+   R5   ``make signoff``, clean        rtu_port_1ghz    sign-off       +16.4   0.0      +12.7   0         0       6,250 (72%)
+        checkout of ``38749a0``
+   R5   the same run, SIGNOFF PASS at  rtu_top_1ghz     sign-off       +20.0   0.0      +12.3   2         0       79,476 (72%)
+        both 1 GHz levels
    ==== ============================== ================ ============== ======= ======== ======= ========= ======= ==============
 
 Runs S1 to P3 are recorded in ``trial_netlist.rst``. Runs B1 to B7 of the
@@ -82,12 +97,17 @@ partition are in ``rtu_port_backend.rst`` and runs T1 to T6 of the top in
 clean checkout, and the release runs (REL) are in ``release.rst``. The
 flow-hash ECO runs E1 to E6 are in ``rtu_eco.rst``, and run R2, the whole
 sign-off of the ECO levels from a clean checkout (release 1.1), in
-``release.rst``. The compact runs C1 to C11 of release 2.0 are in ``rtu_compact.rst``, and
-run R3, the whole sign-off of the compact levels from a clean checkout, with
-its release runs (REL2), in ``release.rst``, as is run R4, which rebuilt and
-signed off release 1.1 from the release 2.0 checkout. The compact runs' area
-is the design area after the final ECO. Their global-route overflow is not
-tabulated; in R3 the global routes of both levels ended with 4 tracks over,
-which detailed routing cleared with no violation. The answers to the surviving mutants are in
-``mutant_survivors.rst``. The sign-off figures of runs R1, R2 and R3 are in
-``signoff.csv``.
+``release.rst``. The compact runs C1 to C11 of release 2.0 are in
+``rtu_compact.rst``, and run R3, the whole sign-off of the compact levels
+from a clean checkout, with its release runs (REL2), in ``release.rst``, as
+is run R4, which rebuilt and signed off release 1.1 from the release 2.0
+checkout. The 1 GHz runs G1 to G8 of release 3.0 are in ``rtu_1ghz.rst``,
+and run R5, the whole sign-off of the 1 GHz levels from a clean checkout,
+with its release runs, in ``release.rst``. The compact and 1 GHz runs' area
+is the design area after the final ECO. The compact runs' global-route
+overflow is not tabulated: in R3 the partition's global route ended with no
+overflow and the top's 4 tracks over, which detailed routing cleared with no
+violation (an earlier version of this table gave 4 tracks for both). The
+1 GHz runs' overflow is the global route's final count before repair on the
+routes. The answers to the surviving mutants are in ``mutant_survivors.rst``.
+The sign-off figures of runs R1, R2, R3 and R5 are in ``signoff.csv``.

@@ -228,3 +228,24 @@ equal from reset on the patched RTL (``make mutant-proofs``, run in R3), and
 top survivors 0, 17, 24 and 94 change only a macro's pins while its result is
 unused, and stay open for the reasons of section 5. The testbench cannot
 change in this release, so no run was added for them.
+
+7. 1 GHz levels (release 3.0)
+=============================
+
+Release 3.0 has release 2.0's patched RTL and locked testbench, so the
+mutants check of ``rtu_port_1ghz`` and ``rtu_top_1ghz`` works on the same
+sources. Run R5 (``release.rst``, section 13) drew the same survivors as
+releases 1.1 and 2.0:
+
+.. code-block:: text
+
+   rtu_port_1ghz  all      29 of 30 caught (1 others proved equivalent); survivor 17
+   rtu_port_1ghz  control  20 of 20 caught (1 others proved equivalent)
+   rtu_top_1ghz   all      27 of 30 caught (0 others proved equivalent); survivors 0, 17, 24
+   rtu_top_1ghz   control  19 of 20 caught (2 others proved equivalent); survivor 94
+
+Each survivor is the same change as in section 6. Partition survivor 17 is
+proved equal from reset on the patched RTL (``make mutant-proofs``, run in
+R5), and top survivors 0, 17, 24 and 94 change only a macro's pins while its
+result is unused, and stay open for the reasons of section 5. The testbench
+cannot change in this release, so no run was added for them.

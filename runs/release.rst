@@ -514,3 +514,160 @@ figures again at both levels.
    SIGNOFF PASS rtu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    record                17 and 18 items passed, against R1's figures
    13 passed, 0 failed
+
+13. Run R5 (release 3.0)
+========================
+
+Run R5 is ``make signoff RECORD=1`` on a fresh clone of commit ``38749a0``
+with an empty build folder. It patched the sources, wrote the design files
+at 1.0 ns, synthesized both 1 GHz levels at 1.0 ns, laid both out to GDS
+(``make speed-layout``), ran the sign-off command on ``rtu_port_1ghz`` and
+``rtu_top_1ghz`` with ``--record``, and then every own check on the 1 GHz
+levels. It took 1,936 s of wall time, and all 15 steps passed.
+
+.. table:: Steps of run R5
+
+   ================ ======= ======= ===============================================
+   Step             Time s  Result  Figures
+   ================ ======= ======= ===============================================
+   sources          1       pass    patched RTL and testbench, design files at
+                                    1.0 ns
+   speed-layout     169     pass    both 1 GHz levels, synthesis to GDS and views
+   port-signoff     513     pass    SIGNOFF PASS rtu_port_1ghz: 28 passed, 6 n/a
+   top-signoff      1,121   pass    SIGNOFF PASS rtu_top_1ghz: 29 passed, 5 n/a
+   flat-timing      34      pass    func setup +9.7 ps (SS), hold +33.4 ps (SS),
+                                    +12.7 ps (FF); shift setup +601.8 ps
+   clock-report     0       pass    insertion 503.7 ps, skew 63.8 ps (SS);
+                                    partition pins 295.9 ps, 2.8 ps apart
+   floorplan        3       pass    seven targets at each level, placed and
+                                    final
+   vt-report        0       pass    no SLVT; RVT 87.0% and 66.3%
+   scan-sim         5       pass    8 and 73 chains shifted, final netlists
+   reset-sim        2       pass    no control output unknown after reset
+   bench-sim        69      pass    36 of 36 four-state runs at 1.0 ns, patched
+                                    RTL, 1 GHz synthesis and final netlists
+   model-sim        0       pass    macro models pessimistic
+   mutant-proof     3       pass    partition survivor equal from reset
+   flow-hash        1       pass    both tie-break runs fail on the 1.0 RTL
+   pictures         15      pass    ``doc/images/rtu_*_1ghz.png``
+   ================ ======= ======= ===============================================
+
+The not-applicable checks are those of R3. ``runs/signoff.csv`` holds the
+figures that R5 recorded for both 1 GHz configurations, beside those of R1,
+R2 and R3.
+
+.. table:: Sign-off figures of run R5
+
+   ================================== ============= ================ ================
+   Figure                             Limit         rtu_port_1ghz    rtu_top_1ghz
+   ================================== ============= ================ ================
+   Clock                              1.0 ns        1.0 ns           1.0 ns
+   Die area (goal)                    9,450,        9,447.8 um2      113,370.6 um2
+                                      114,700 um2
+   Setup slack, func, SS              >= 0          +16.4 ps         +20.0 ps
+   Achieved minimum period, SS                      983.6 ps         980.0 ps
+   Hold slack, func, SS               >= 0          +31.5 ps         +42.4 ps
+   Hold slack, func, FF               >= 0          +12.7 ps         +12.3 ps
+   Setup slack, shift, SS             >= 0          +5,098.4 ps      +619.6 ps
+   Static IR drop, VDD and VSS        0.5%, 2.5%    0.34%, 0.34%     1.91%, 1.64%
+   Power, workload, TT                              41.18 mW         340.2 mW
+   Leakage, TT                                      0.78 mW          6.25 mW
+   Clock latency and skew, own                      169.3 ps,        428.0 ps,
+   registers                                        43.5 ps          23.7 ps
+   Synthesized logic cells            66,000,       12,396           14,578
+                                      36,000
+   Wire length                                      109,726 um       906,471 um
+   Mutants caught, all and control    85%, 70%      29 of 30,        27 of 30,
+                                                    20 of 20         19 of 20
+   Lines and branches covered         90%           100%, 100%       100%, 100%
+   DRC and router markers             0             0, 0             0, 0
+   ================================== ============= ================ ================
+
+The unit's power and leakage include its eight partitions. Flat timing of
+the unit meets setup at SS with +9.7 ps (achieved minimum period 990.3 ps).
+The excerpt below is from the run's reports and log.
+
+.. code-block:: text
+
+   SIGNOFF PASS rtu_port_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS rtu_top_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+   slack setup/func/SS   0.016415 ns (at least 0), tx_ready to u_egress.g_vl[4].u_vl.u_next_gate.u_icg/ENA
+   slack hold/func/FF    0.012653 ns (at least 0), u_decision.dec_port[3]$_SDFFE_PP0P_/QN to u_decision.g_entry[1].stored_decision[25]$_DFF_P_/SI
+   slack setup/func/SS   0.020035 ns (at least 0), hdr_data[643] to u_port_5/hdr_data[3]
+   slack hold/func/FF    0.012329 ns (at least 0), u_cfg_decoder.word_1[9]$_DFF_P_/QN to u_cfg_decoder.word_0[9]$_DFF_P_/SI
+   ir drop/VDD           0.34314 % (at most 0.5), 2.4 mV at u_egress.u_links.u_mem (90.58, 68.784)
+   ir drop/VDD           1.906 % (at most 2.5), 13.3 mV at u_port_7 (385.128, 195.123)
+   ir drop/VSS           1.6381 % (at most 2.5), 11.5 mV at u_port_1 (168.264, 59.373)
+   goals die_area_um2    1.1337e+05 (at most 1.147e+05)
+   PASS flat func  SS setup      9.7 ps  tns       0.0 ps
+   PASS clock SS insertion  503.7 ps at u_port_0/u_egress.g_vl[0].u_vl.next_desc_q[7]$_DFF_P_/CLK (limit 600 ps, 36343 flops)
+   PASS utilization  rtu_port_1ghz started at 64.5% (limit 66.0%), 7_eco at 72.0% (limit 75.0%) of 8627 um2
+   15 passed, 0 failed
+
+The mutants check drew release 2.0's survivors (``mutant_survivors.rst``,
+section 7). The top's global route ended 2 tracks over the adjusted
+capacity on 2 gcell edges (GRT-9010, with free tracks on both), as in
+``rtu_1ghz.rst``, G7; detailed routing and sign-off's ``routing`` found no
+violation.
+
+14. Release 3.0
+===============
+
+Release 3.0 is the commit that adds to ``38749a0``, the commit of run R5, the
+sign-off record that R5 wrote, the layout pictures of the 1 GHz levels and
+documents. None of these is an input of a layout stage or of sign-off other
+than the record. The release runs are made in R5's checkout, fast-forwarded
+to the release commit, on R5's build folder, one after the other, and then
+``make handoff``.
+
+15. Release 2.0 from the release 3.0 checkout
+=============================================
+
+On a fresh clone of ``38749a0``, the commit of run R5, with an empty build
+folder, ``make eco-sources compact-layout`` (4 threads, 187 s) rebuilt both
+compact levels from synthesis. Their final DEFs are byte-identical (``cmp``)
+to R3's. ``make signoff-2.0`` then ran in the same clone: the layouts were up
+to date, so it ran the sign-off command at ``rtu_port_compact`` and
+``rtu_top_compact`` and every own check on release 2.0, in 1,709 s, and all
+15 steps passed. The ``record`` check found R3's figures at both levels, and
+the layout pictures that it drew equal the committed ones.
+
+.. code-block:: text
+
+   rtu_port_compact  final.def  9f5df165c205f584...  identical to R3's
+   rtu_top_compact   final.def  a453d11624651624...  identical to R3's
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS rtu_port_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS rtu_top_compact: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS flat func  SS setup     16.6 ps  tns       0.0 ps
+   15 passed, 0 failed
+
+The power reports of this run also split R3's power at TT: 36.37 mW
+dynamic and 0.78 mW leakage in the partition, and 300.4 mW and 6.24 mW for
+the unit (plan, section 15.10).
+
+16. Releases 1.1 and 1.0 from the release 3.0 checkout
+======================================================
+
+Release 3.0 changed three stages of the shared library that releases 1.1
+and 1.0 also use: the session setup (``func_sdc``), the clock stage, which
+reads the constraints again through it, and the last repair
+(``eco_setup_margin``, 3 ps if unset). A level of either release sets
+neither variable, so its stages run the same commands. On a fresh clone of
+``b87a461`` with an empty build folder, ``make rtu_port-gds
+rtu_port-routed-views build/rtu_top/final.gds`` and then ``make eco-sources
+eco-layout`` (4 threads, 259 s) rebuilt release 1.0 and release 1.1's ECO.
+The four final DEFs are byte-identical (``cmp`` and SHA-256) to those of
+the development build folder from before the change: release 1.0's, built
+there for the run of section 12, and release 1.1's, built there by ``make
+eco-sources eco-layout`` at the release 2.0 checkout. No sign-off run was
+repeated on them.
+
+.. code-block:: text
+
+   rtu_port      125c3da9c8df1ed6...  identical
+   rtu_top       e0ba655f314dd692...  identical
+   rtu_port_eco  3a836dc1e9a8d1d6...  identical
+   rtu_top_eco   e9405372a803de47...  identical

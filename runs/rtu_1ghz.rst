@@ -137,3 +137,13 @@ the mouths of the plain channels, where the wires of the link layers and the
 crossbar reach pins along an edge whose length is 94% used. A lower density
 and plain channels without cells moved or raised the overflow, but did not
 clear it without costing setup.
+
+4. Sign-off
+===========
+
+Run R5, ``make signoff RECORD=1`` on a clean checkout of ``38749a0`` with
+G7's settings, rebuilt both levels with the same figures as G2 and G7 and
+ended in SIGNOFF PASS at both (``release.rst``, section 13): setup +16.4 ps
+and +20.0 ps at SS, +9.7 ps flat, hold +12.7 ps and +12.3 ps at FF. Its top
+has one cell of another Vt than the development build of G7 (9,170 LVT
+cells against 9,169), with the same slacks.

@@ -14,6 +14,21 @@ rtu_port,setup_slack_ns,0.019516
 rtu_port,synth_cells,12301
 rtu_port,timed_endpoints,17276
 rtu_port,wire_length_um,108344
+rtu_port_1ghz,bench_choice_loop_cycles,5
+rtu_port_1ghz,bench_lookups_per_kcycle,1000
+rtu_port_1ghz,bench_route_latency_cycles,6
+rtu_port_1ghz,cell_area_um2,2772.87
+rtu_port_1ghz,core_area_um2,8626.69
+rtu_port_1ghz,die_area_um2,9447.84
+rtu_port_1ghz,excepted_endpoints,0
+rtu_port_1ghz,exceptions,2
+rtu_port_1ghz,hold_slack_ns,0.012653
+rtu_port_1ghz,period_ns,1
+rtu_port_1ghz,power_mw,41.1788
+rtu_port_1ghz,setup_slack_ns,0.016415
+rtu_port_1ghz,synth_cells,12406
+rtu_port_1ghz,timed_endpoints,17276
+rtu_port_1ghz,wire_length_um,109726
 rtu_port_compact,bench_choice_loop_cycles,5
 rtu_port_compact,bench_lookups_per_kcycle,1000
 rtu_port_compact,bench_route_latency_cycles,6
@@ -60,6 +75,22 @@ rtu_top,setup_slack_ns,0.084408
 rtu_top,synth_cells,14345
 rtu_top,timed_endpoints,30662
 rtu_top,wire_length_um,967152
+rtu_top_1ghz,bench_choice_loop_cycles,5
+rtu_top_1ghz,bench_lookups_per_kcycle,1000
+rtu_top_1ghz,bench_route_latency_cycles,6
+rtu_top_1ghz,cell_area_um2,3618.33
+rtu_top_1ghz,core_area_um2,110366
+rtu_top_1ghz,die_area_um2,113371
+rtu_top_1ghz,excepted_endpoints,20
+rtu_top_1ghz,exceptions,10
+rtu_top_1ghz,hold_slack_ns,0.012329
+rtu_top_1ghz,max_delays_ns,1
+rtu_top_1ghz,period_ns,1
+rtu_top_1ghz,power_mw,340.214
+rtu_top_1ghz,setup_slack_ns,0.020035
+rtu_top_1ghz,synth_cells,14588
+rtu_top_1ghz,timed_endpoints,31366
+rtu_top_1ghz,wire_length_um,906471
 rtu_top_compact,bench_choice_loop_cycles,5
 rtu_top_compact,bench_lookups_per_kcycle,1000
 rtu_top_compact,bench_route_latency_cycles,6
