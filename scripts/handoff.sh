@@ -43,8 +43,12 @@ take "$build/final.v"                        "$level.v"
 for corner in SS FF; do
     take "$signoff/parasitics/$corner.spef"  "${level}_$corner.spef"
 done
+# A level with constraints of its own (rtu_port_1ghz_func.sdc) hands off
+# those, under the level's name
 for mode in func shift; do
-    take "constraints/${level}_$mode.sdc"    "${level}_$mode.sdc"
+    sdc=constraints/${folder}_$mode.sdc
+    [ -f "$sdc" ] || sdc=constraints/${level}_$mode.sdc
+    take "$sdc"                              "${level}_$mode.sdc"
 done
 
 # Threshold voltages of the final netlist: no SLVT, RVT share
