@@ -650,4 +650,7 @@ sections 14.4 and 15.6). An integrator who adds delay before a partition pin
 or a top input gains hold and loses setup one for one.
 
 ``make handoff`` builds release 3.0's views with the file names of section
-2; ``make handoff RELEASE=2.0`` builds release 2.0's.
+2, the functional constraints among them being the 1.0 ns ones
+(``constraints/rtu_port_1ghz_func.sdc`` and ``rtu_top_1ghz_func.sdc``) under
+the names ``rtu_port_func.sdc`` and ``rtu_top_func.sdc``; ``make handoff
+RELEASE=2.0`` builds release 2.0's.

@@ -89,6 +89,10 @@ without fill) in um2. A dash marks a figure that the stage does not give.
         checkout of ``38749a0``
    R5   the same run, SIGNOFF PASS at  rtu_top_1ghz     sign-off       +20.0   0.0      +12.3   2         0       79,476 (72%)
         both 1 GHz levels
+   REL3 release runs at ``37d25ea``    rtu_port_1ghz    sign-off       +16.4   0.0      +12.7   0         0       6,250 (72%)
+        (``--release``), hand-off
+   REL3 the same runs, SIGNOFF PASS    rtu_top_1ghz     sign-off       +20.0   0.0      +12.3   2         0       79,476 (72%)
+        at both 1 GHz levels
    ==== ============================== ================ ============== ======= ======== ======= ========= ======= ==============
 
 Runs S1 to P3 are recorded in ``trial_netlist.rst``. Runs B1 to B7 of the
@@ -103,7 +107,7 @@ from a clean checkout, with its release runs (REL2), in ``release.rst``, as
 is run R4, which rebuilt and signed off release 1.1 from the release 2.0
 checkout. The 1 GHz runs G1 to G8 of release 3.0 are in ``rtu_1ghz.rst``,
 and run R5, the whole sign-off of the 1 GHz levels from a clean checkout,
-with its release runs, in ``release.rst``. The compact and 1 GHz runs' area
+with its release runs (REL3), in ``release.rst``. The compact and 1 GHz runs' area
 is the design area after the final ECO. The compact runs' global-route
 overflow is not tabulated: in R3 the partition's global route ended with no
 overflow and the top's 4 tracks over, which detailed routing cleared with no

@@ -614,12 +614,41 @@ violation.
 14. Release 3.0
 ===============
 
-Release 3.0 is the commit that adds to ``38749a0``, the commit of run R5, the
+Release 3.0 is commit ``37d25ea``: commit ``38749a0`` of run R5 with the
 sign-off record that R5 wrote, the layout pictures of the 1 GHz levels and
-documents. None of these is an input of a layout stage or of sign-off other
-than the record. The release runs are made in R5's checkout, fast-forwarded
-to the release commit, on R5's build folder, one after the other, and then
-``make handoff``.
+documents (``c97f360``), and a change of the hand-off script, which takes a
+level's own constraints, so that the 1 GHz levels hand off their 1.0 ns
+constraints (``37d25ea``). None of these is an input of a layout stage or of
+sign-off other than the record. In R5's checkout, fast-forwarded to
+``37d25ea``, and its build folder, the release runs below were made one
+after the other, and then ``make handoff``. A first start of the release
+runs at ``c97f360`` was stopped after a few minutes, once the hand-off
+script was found to take the 900 MHz constraints; it gave no verdict.
+
+.. table:: Release runs at ``37d25ea``
+
+   ========================================================== ========= ============================================
+   Run                                                        Time s    Verdict
+   ========================================================== ========= ============================================
+   ``signoff run signoff/rtu_port_1ghz.toml --release``       457       SIGNOFF PASS rtu_port_1ghz: 29 passed
+   ``signoff run signoff/rtu_top_1ghz.toml --release``        905       SIGNOFF PASS rtu_top_1ghz: 30 passed
+   ``make handoff``                                           5         every view of both levels present
+   ========================================================== ========= ============================================
+
+The ``record`` check passed at both levels (17 and 18 figures within 2% of
+R5's). The hand-off views of release 3.0 come from the 1 GHz levels and
+these runs: the partition's abstract is 97.2 um square with 914 pins (912
+signal pins and the two supplies), the top's is 444.8 x 254.88 um, and the
+constraints handed off are ``rtu_port_1ghz_func.sdc`` and
+``rtu_top_1ghz_func.sdc``, under the names ``rtu_port_func.sdc`` and
+``rtu_top_func.sdc``, with the shift constraints of release 2.0.
+
+.. code-block:: text
+
+   SIGNOFF PASS rtu_port_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rtu_top_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   handoff: rtu_port: PASS, every view present
+   handoff: rtu_top: PASS, every view present
 
 15. Release 2.0 from the release 3.0 checkout
 =============================================

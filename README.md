@@ -23,10 +23,10 @@ and those of releases 1.0 and 1.1 in `doc/images/rtu_top.png` and
 
 ## Releases
 
-Release 3.0 is the commit that adds run R5's record to `38749a0`, signed
-off at both 1 GHz levels, `rtu_port_1ghz` and `rtu_top_1ghz`. It is release
-2.0's function, outlines and cycle behaviour with `core_clk` at 1.0 ns, laid
-out anew from a synthesis at 1.0 ns (Altais-RTU plan, section 15). Its RTL and testbench are
+Release 3.0 is commit `37d25ea`, signed off at both 1 GHz levels,
+`rtu_port_1ghz` and `rtu_top_1ghz`. It is release 2.0's function, outlines
+and cycle behaviour with `core_clk` at 1.0 ns, laid out anew from a
+synthesis at 1.0 ns (Altais-RTU plan, section 15). Its RTL and testbench are
 release 2.0's: no RTL change was needed, and the testbench is locked.
 
 - Run R5: at commit `38749a0`, `make signoff RECORD=1` on a clean checkout
@@ -34,12 +34,16 @@ release 2.0's: no RTL change was needed, and the testbench is locked.
   out, and ended in SIGNOFF PASS at `rtu_port_1ghz` (28 passed) and
   `rtu_top_1ghz` (29 passed) in 32 minutes, with all 15 steps passing
   (`runs/release.rst`, section 13).
-- The release commit adds R5's sign-off record (`runs/signoff.csv`), the
-  layout pictures and documents to `38749a0`, and no input of a layout stage
-  or of sign-off besides the record.
-- The release runs (`signoff run --release` at both levels) and `make
-  handoff` follow on R5's build folder at the release commit
-  (`runs/release.rst`, section 14).
+- Commit `37d25ea` adds R5's sign-off record (`runs/signoff.csv`), the
+  layout pictures and documents to `38749a0`, and a hand-off script that
+  hands off a level's own constraints; no input of a layout stage or of
+  sign-off besides the record.
+- Release runs at `37d25ea`, on R5's build folder: `signoff run
+  signoff/rtu_port_1ghz.toml --release` and `signoff run
+  signoff/rtu_top_1ghz.toml --release` both end in SIGNOFF PASS (29 and 30
+  passed, the `record` check finding R5's figures within 2%), and `make
+  handoff` built every view of both levels from them, the 1.0 ns
+  constraints among them (`runs/release.rst`, section 14).
 
 Releases 2.0 (commit `e0b5082`, run R3), 1.1 (commit `572ed22`, run R2) and
 1.0 (commit `d301169`, run R1) are still built and signed off from the same
@@ -73,6 +77,7 @@ checkout:
 | Vt | RVT 91.1% and 69.6% | RVT 87.0% and 66.3% |
 | Macro power for IR | 3, 2, 2 mW | 3.34, 2.23, 2.23 mW |
 | Sign-off levels | `rtu_port_compact`, `rtu_top_compact` | `rtu_port_1ghz`, `rtu_top_1ghz` |
+| Hand-off constraints | `rtu_port_func.sdc`, `rtu_top_func.sdc` at 900 MHz | the 1.0 ns constraints under the same names |
 
 The 1 GHz runs G1 to G8 are recorded in `runs/rtu_1ghz.rst`, the whole run
 R5 in `runs/release.rst`, the derivation in `doc/plan.rst`, section 15, its
