@@ -35,9 +35,9 @@ endef
 LAYOUT_HOOKS := $(CURDIR)/tools/hooks
 
 # A level lays out its block: a compact or 1 GHz level (rtu_port_compact,
-# rtu_port_1ghz) lays out the same design (rtu_port) with the settings of
-# its own folder
-block_of = $(patsubst %_1ghz,%,$(patsubst %_compact,%,$(1)))
+# rtu_port_1ghz, rtu_port_spare) lays out the same design (rtu_port) with
+# the settings of its own folder
+block_of = $(patsubst %_spare,%,$(patsubst %_1ghz,%,$(patsubst %_compact,%,$(1))))
 
 define layout
 	mkdir -p $(BUILD)/$(1)/logs
