@@ -11,11 +11,12 @@ all: rtu_port-place
 # -----------------------------------------------------------------------------
 # Release whose layouts the own checks read
 # -----------------------------------------------------------------------------
-# 3.0 (the default) is the 1 GHz speed grade of release 2.0, laid out anew;
-# RELEASE=2.0 selects the compact derivative of release 1.1, RELEASE=1.1 the
-# flow-hash ECO of both levels and RELEASE=1.0 the released levels. Releases
-# 1.1, 2.0 and 3.0 share the patched RTL and testbench.
-RELEASE ?= 3.0
+# 3.1 (the default) is release 3.0 laid out again with spare cells; RELEASE=3.0
+# selects the 1 GHz speed grade of release 2.0, RELEASE=2.0 the compact
+# derivative of release 1.1, RELEASE=1.1 the flow-hash ECO of both levels and
+# RELEASE=1.0 the released levels. Releases 1.1 to 3.1 share the patched RTL
+# and testbench.
+RELEASE ?= 3.1
 
 ifeq ($(RELEASE),1.0)
 CHECK_PORT       := rtu_port
@@ -44,20 +45,34 @@ CHECK_TOP        := rtu_top_compact
 CHECK_TOP_STAGE  := 7_eco
 PLACED_PORT      := rtu_port_compact
 PLACED_TOP       := rtu_top_compact
-else
+else ifeq ($(RELEASE),3.0)
 CHECK_PORT       := rtu_port_1ghz
 CHECK_PORT_STAGE := 7_eco
 CHECK_TOP        := rtu_top_1ghz
 CHECK_TOP_STAGE  := 7_eco
 PLACED_PORT      := rtu_port_1ghz
 PLACED_TOP       := rtu_top_1ghz
+else
+CHECK_PORT       := rtu_port_spare
+CHECK_PORT_STAGE := 7_eco
+CHECK_TOP        := rtu_top_spare
+CHECK_TOP_STAGE  := 7_eco
+PLACED_PORT      := rtu_port_spare
+PLACED_TOP       := rtu_top_spare
 endif
+
+# The placed database that the own checks read: the spare levels' is the one
+# with the spare cells in
+PLACED_STAGE := $(if $(filter 3.1,$(RELEASE)),3_spares,3_place)
 CHECK_PORT_RTL    = $(ECO_PORT_RTL)
 CHECK_TOP_RTL     = $(ECO_TOP_RTL)
 CHECK_TB          = $(addprefix $(ECO_SRC)/,rtl/rtu_pkg.sv tb/rtu_model_pkg.sv tb/rtu_tb.sv)
 ifeq ($(RELEASE),3.0)
 CHECK_DESIGN      = $(ECO_DIR)/design_1ghz.json
 CHECK_SOURCES     = $(ECO_STAMP) $(ECO_DESIGNS) $(SPEED_DESIGNS)
+else ifeq ($(RELEASE),3.1)
+CHECK_DESIGN      = $(ECO_DIR)/design_spare.json
+CHECK_SOURCES     = $(ECO_STAMP) $(ECO_DESIGNS) $(SPARE_DESIGNS)
 else
 CHECK_DESIGN      = $(ECO_DIR)/design.json
 CHECK_SOURCES     = $(ECO_STAMP) $(ECO_DESIGNS)
@@ -75,6 +90,7 @@ include tests/tests.mk
 include flow/eco.mk
 include flow/compact.mk
 include flow/1ghz.mk
+include flow/spare.mk
 include tests/flow_hash.mk
 include tests/mutants.mk
 
@@ -82,8 +98,8 @@ include tests/mutants.mk
 # Threshold voltage report
 # -----------------------------------------------------------------------------
 .PHONY: vt-report vt-report-case
-vt-report: $(BUILD)/$(PLACED_PORT)/3_place.odb $(BUILD)/$(PLACED_TOP)/3_place.odb
-	python3 scripts/vt_report.py $(BUILD)/$(PLACED_PORT)/3_place.v $(BUILD)/$(PLACED_TOP)/3_place.v
+vt-report: $(BUILD)/$(PLACED_PORT)/$(PLACED_STAGE).odb $(BUILD)/$(PLACED_TOP)/$(PLACED_STAGE).odb
+	python3 scripts/vt_report.py $(BUILD)/$(PLACED_PORT)/$(PLACED_STAGE).v $(BUILD)/$(PLACED_TOP)/$(PLACED_STAGE).v
 
 # The final netlists, ECOs included
 .PHONY: vt-report-final
@@ -135,25 +151,34 @@ endif
 .PHONY: floorplan-check-placed floorplan-check-placed-port floorplan-check-placed-top
 floorplan-check-placed: floorplan-check-placed-port floorplan-check-placed-top
 
-floorplan-check-placed-port: $(BUILD)/$(PLACED_PORT)/3_place.odb
-	$(call floorplan_check,$(PLACED_PORT),,floorplan_check); exit $$status
+floorplan-check-placed-port: $(BUILD)/$(PLACED_PORT)/$(PLACED_STAGE).odb
+	$(call floorplan_check,$(PLACED_PORT),CHECK_STAGE=$(PLACED_STAGE),floorplan_check); exit $$status
 
-floorplan-check-placed-top: $(BUILD)/$(PLACED_TOP)/3_place.odb
-	$(call floorplan_check,$(PLACED_TOP),,floorplan_check); exit $$status
+floorplan-check-placed-top: $(BUILD)/$(PLACED_TOP)/$(PLACED_STAGE).odb
+	$(call floorplan_check,$(PLACED_TOP),CHECK_STAGE=$(PLACED_STAGE),floorplan_check); exit $$status
 
 # Partition settings that route on M7 must be refused, and in releases 2.0
 # and 3.0 a partition whose die and one bank channel are out of the compact
 # outline's targets
-floorplan-check-case: $(BUILD)/$(PLACED_PORT)/3_place.odb
-	$(call floorplan_check,$(PLACED_PORT),CHECK_SETTINGS=$(CURDIR)/tests/cases/floorplan_port_layers.tcl \
+floorplan-check-case: $(BUILD)/$(PLACED_PORT)/$(PLACED_STAGE).odb
+	$(call floorplan_check,$(PLACED_PORT),CHECK_STAGE=$(PLACED_STAGE) \
+	    CHECK_SETTINGS=$(CURDIR)/tests/cases/floorplan_port_layers.tcl \
 	    CHECK_REPORT=$(REAL_BUILD)/$(PLACED_PORT)/reports/floorplan_check_case.txt,floorplan_check_case); \
 	    test $$status -ne 0 && echo "floorplan check: the bad case is refused"
 ifneq ($(filter 1.0 1.1,$(RELEASE)),$(RELEASE))
-	$(call floorplan_check,$(PLACED_PORT),CHECK_SETTINGS=$(CURDIR)/tests/cases/floorplan_compact_outline.tcl \
+	$(call floorplan_check,$(PLACED_PORT),CHECK_STAGE=$(PLACED_STAGE) \
+	    CHECK_SETTINGS=$(CURDIR)/tests/cases/floorplan_compact_outline.tcl \
 	    CHECK_REPORT=$(REAL_BUILD)/$(PLACED_PORT)/reports/floorplan_check_outline.txt,floorplan_check_outline); \
 	    test $$status -ne 0 && grep -q '^FAIL outline' logs/floorplan_check_outline.log \
 	    && grep -q '^FAIL keep-outs' logs/floorplan_check_outline.log \
 	    && echo "floorplan check: the oversized compact partition is refused"
+endif
+ifeq ($(RELEASE),3.1)
+	$(call floorplan_check,$(PLACED_PORT),CHECK_STAGE=$(PLACED_STAGE) \
+	    CHECK_SETTINGS=$(CURDIR)/tests/cases/floorplan_spare_missing.tcl \
+	    CHECK_REPORT=$(REAL_BUILD)/$(PLACED_PORT)/reports/floorplan_check_spares.txt,floorplan_check_spares); \
+	    test $$status -ne 0 && grep -q '^FAIL spares' logs/floorplan_check_spares.log \
+	    && echo "floorplan check: the partition with missing and miswired spares is refused"
 endif
 
 .PHONY: ci-vt-report
@@ -166,7 +191,7 @@ ci-vt-report: vt-report vt-report-case
 # extractions; clock-report takes the clock figures of the functional runs
 FLAT_RUNS    := func_SS func_FF shift_SS shift_FF
 FLAT_REPORTS := $(foreach run,$(FLAT_RUNS),$(BUILD)/$(CHECK_TOP)/reports/flat_$(run).txt)
-FLAT_SDC     := $(if $(filter 3.0,$(RELEASE)),constraints/rtu_top_1ghz_func.sdc,constraints/rtu_top_func.sdc)
+FLAT_SDC     := $(if $(filter 3.0 3.1,$(RELEASE)),constraints/rtu_top_1ghz_func.sdc,constraints/rtu_top_func.sdc)
 FLAT_LEVELS   = TOP_DIR=$(REAL_BUILD)/$(CHECK_TOP) TOP_SPEF=$(CHECK_TOP_STAGE).spef \
                 PORT_DIR=$(REAL_BUILD)/$(CHECK_PORT) PORT_SPEF=$(CHECK_PORT_STAGE).spef \
                 FUNC_SDC=$(CURDIR)/$(FLAT_SDC)
@@ -194,7 +219,7 @@ clock-report: $(BUILD)/$(CHECK_TOP)/reports/flat_func_SS.txt $(BUILD)/$(CHECK_TO
 PICTURE_LEFS = $(addprefix $(REAL_BUILD)/platform/lef/,fakeram_256x64.lef fakeram7_256x32.lef \
                                                       fakeregfile_128x64.lef)
 
-# Releases 1.0 and 1.1 share one pair of pictures, releases 2.0 and 3.0
+# Releases 1.0 and 1.1 share one pair of pictures, releases 2.0, 3.0 and 3.1
 # have their own
 ifneq ($(filter 1.0 1.1,$(RELEASE)),)
 PICTURE_PORT := doc/images/rtu_port.png
@@ -227,8 +252,10 @@ else ifeq ($(RELEASE),1.1)
 HANDOFF_INPUTS  = $(ECO_PORT)/final.gds $(ECO_PORT_VIEWS) $(ECO_TOP)/final.gds $(ECO_TOP_VIEWS)
 else ifeq ($(RELEASE),2.0)
 HANDOFF_INPUTS  = $(COMPACT_PORT)/final.gds $(COMPACT_PORT_VIEWS) $(COMPACT_TOP)/final.gds $(COMPACT_TOP_VIEWS)
-else
+else ifeq ($(RELEASE),3.0)
 HANDOFF_INPUTS  = $(SPEED_PORT)/final.gds $(SPEED_PORT_VIEWS) $(SPEED_TOP)/final.gds $(SPEED_TOP_VIEWS)
+else
+HANDOFF_INPUTS  = $(SPARE_PORT)/final.gds $(SPARE_PORT_VIEWS) $(SPARE_TOP)/final.gds $(SPARE_TOP_VIEWS)
 endif
 
 .PHONY: handoff
@@ -257,12 +284,15 @@ ci:
 # -----------------------------------------------------------------------------
 # Sign-off: every level to GDS, the sign-off command and the own checks
 # -----------------------------------------------------------------------------
-.PHONY: signoff signoff-2.0 signoff-1.1 signoff-1.0 restamp
+.PHONY: signoff signoff-3.0 signoff-2.0 signoff-1.1 signoff-1.0 restamp
 RECORD ?= 0
 signoff:
-	RECORD=$(RECORD) RELEASE=3.0 bash scripts/signoff_all.sh
+	RECORD=$(RECORD) RELEASE=3.1 bash scripts/signoff_all.sh
 
 # The earlier releases alone, from the same checkout
+signoff-3.0:
+	RECORD=$(RECORD) RELEASE=3.0 bash scripts/signoff_all.sh
+
 signoff-2.0:
 	RECORD=$(RECORD) RELEASE=2.0 bash scripts/signoff_all.sh
 

@@ -44,12 +44,21 @@ for corner in SS FF; do
     take "$signoff/parasitics/$corner.spef"  "${level}_$corner.spef"
 done
 # A level with constraints of its own (rtu_port_1ghz_func.sdc) hands off
-# those, under the level's name
+# those, under the level's name. The spare levels run at 1 GHz.
+speed=${folder/_spare/_1ghz}
 for mode in func shift; do
     sdc=constraints/${folder}_$mode.sdc
+    [ -f "$sdc" ] || sdc=constraints/${speed}_$mode.sdc
     [ -f "$sdc" ] || sdc=constraints/${level}_$mode.sdc
     take "$sdc"                              "${level}_$mode.sdc"
 done
+
+# Spare cells for the next metal-only fix
+if [[ "$folder" == *_spare ]]; then
+    if ! python3 scripts/spare_list.py "$build/final.def" > "$out/${level}_spares.csv"; then
+        missing=$((missing + 1))
+    fi
+fi
 
 # Threshold voltages of the final netlist: no SLVT, RVT share
 if python3 scripts/vt_report.py "$build/final.v" > "$out/${level}_vt.txt" 2>&1; then

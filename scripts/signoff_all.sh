@@ -27,11 +27,12 @@ step() {
 # Kept build stages stay valid while their inputs are unchanged in content
 bash scripts/restamp.sh
 
-# Release 3.0 (the default) is the 1 GHz speed grade of release 2.0, laid out
-# anew; RELEASE=2.0 (make signoff-2.0) signs off the compact derivative of
-# release 1.1, RELEASE=1.1 (make signoff-1.1) the flow-hash ECO on the routed
-# release 1.0, and RELEASE=1.0 (make signoff-1.0) the released levels alone
-release=${RELEASE:-3.0}
+# Release 3.1 (the default) is release 3.0 laid out again with spare cells;
+# RELEASE=3.0 (make signoff-3.0) signs off the 1 GHz speed grade of release
+# 2.0, RELEASE=2.0 (make signoff-2.0) the compact derivative of release 1.1,
+# RELEASE=1.1 (make signoff-1.1) the flow-hash ECO on the routed release 1.0,
+# and RELEASE=1.0 (make signoff-1.0) the released levels alone
+release=${RELEASE:-3.1}
 export RELEASE=$release
 case "$release" in
     1.0)
@@ -46,16 +47,23 @@ case "$release" in
         port_config=signoff/rtu_port_compact.toml
         top_config=signoff/rtu_top_compact.toml
         ;;
-    *)
+    3.0)
         port_config=signoff/rtu_port_1ghz.toml
         top_config=signoff/rtu_top_1ghz.toml
+        ;;
+    *)
+        port_config=signoff/rtu_port_spare.toml
+        top_config=signoff/rtu_top_spare.toml
         ;;
 esac
 
 # -----------------------------------------------------------------------------
 # Layout of both levels
 # -----------------------------------------------------------------------------
-if [ "$release" = "3.0" ]; then
+if [ "$release" = "3.1" ]; then
+    step sources        make eco-sources spare-sources
+    step spare-layout   make spare-layout
+elif [ "$release" = "3.0" ]; then
     step sources        make eco-sources speed-sources
     step speed-layout   make speed-layout
 elif [ "$release" = "2.0" ]; then
@@ -98,7 +106,8 @@ if [ "$release" != "1.0" ]; then
 fi
 
 # Layout pictures of both levels, from this run's GDS (doc/images): those of
-# releases 3.0 and 2.0, and release 1.1's, which releases 1.0 and 1.1 share
+# releases 3.1, 3.0 and 2.0, and release 1.1's, which releases 1.0 and 1.1
+# share
 if [ "$release" != "1.0" ]; then
     step pictures  make images
 fi

@@ -14,7 +14,7 @@ NETLIST_MODELS  = $(CELL_MODELS) $(SIM_DIR)/lvt_aliases.v $(MACRO_MODELS)
 
 # Release 1.0: the placed and the routed partition, and the placed top with
 # the routed one inside when there is one. Release 1.1: the final netlists
-# of both ECO levels. Releases 2.0 and 3.0: the placed and the final
+# of both ECO levels. Releases 2.0, 3.0 and 3.1: the placed and the final
 # partition, and the final top.
 ifeq ($(RELEASE),1.0)
 PORT_NETLISTS := $(BUILD)/rtu_port/3_place.v $(wildcard $(BUILD)/rtu_port/final.v)
@@ -25,16 +25,16 @@ PORT_NETLISTS  = $(BUILD)/rtu_port_eco/final.v
 TOP_NETLIST    = $(BUILD)/rtu_top_eco/final.v
 NETLIST_DBS    = $(CHECK_PORT_DB) $(CHECK_TOP_DB) $(CHECK_SOURCES)
 else
-PORT_NETLISTS  = $(BUILD)/$(PLACED_PORT)/3_place.v $(BUILD)/$(CHECK_PORT)/final.v
+PORT_NETLISTS  = $(BUILD)/$(PLACED_PORT)/$(PLACED_STAGE).v $(BUILD)/$(CHECK_PORT)/final.v
 TOP_NETLIST    = $(BUILD)/$(CHECK_TOP)/final.v
-NETLIST_DBS    = $(BUILD)/$(PLACED_PORT)/3_place.odb $(CHECK_PORT_DB) $(CHECK_TOP_DB) $(CHECK_SOURCES)
+NETLIST_DBS    = $(BUILD)/$(PLACED_PORT)/$(PLACED_STAGE).odb $(CHECK_PORT_DB) $(CHECK_TOP_DB) $(CHECK_SOURCES)
 endif
 # SIM_PLACED=1 takes the placed netlists of the release's levels, for CI,
 # which routes none
 ifeq ($(SIM_PLACED),1)
-PORT_NETLISTS  = $(BUILD)/$(PLACED_PORT)/3_place.v
-TOP_NETLIST    = $(BUILD)/$(PLACED_TOP)/3_place.v
-NETLIST_DBS    = $(BUILD)/$(PLACED_PORT)/3_place.odb $(BUILD)/$(PLACED_TOP)/3_place.odb $(CHECK_SOURCES)
+PORT_NETLISTS  = $(BUILD)/$(PLACED_PORT)/$(PLACED_STAGE).v
+TOP_NETLIST    = $(BUILD)/$(PLACED_TOP)/$(PLACED_STAGE).v
+NETLIST_DBS    = $(BUILD)/$(PLACED_PORT)/$(PLACED_STAGE).odb $(BUILD)/$(PLACED_TOP)/$(PLACED_STAGE).odb $(CHECK_SOURCES)
 endif
 PORT_INSIDE    = $(lastword $(PORT_NETLISTS))
 
@@ -75,7 +75,7 @@ scan-sim: $(SIM_DIR)/lvt_aliases.v $(NETLIST_DBS)
 # chain, must fail the shift
 scan-sim-case: $(SIM_DIR)/lvt_aliases.v $(NETLIST_DBS)
 	mkdir -p $(SIM_DIR)/cases
-	python3 tests/scan/scan_chains.py cut $(BUILD)/$(PLACED_PORT)/3_place.v $(SIM_DIR)/cases/rtu_port_cut.v 5
+	python3 tests/scan/scan_chains.py cut $(BUILD)/$(PLACED_PORT)/$(PLACED_STAGE).v $(SIM_DIR)/cases/rtu_port_cut.v 5
 	python3 tests/scan/scan_chains.py cut $(TOP_NETLIST) $(SIM_DIR)/cases/rtu_top_cut.v 72
 	! $(call simulation,scan_case_port,scan_port_tb,$(NETLIST_MODELS) \
 	    $(SIM_DIR)/cases/rtu_port_cut.v $(SCAN_BENCH) tests/scan/scan_port_tb.sv)
@@ -109,7 +109,7 @@ reset-sim: $(SIM_DIR)/lvt_aliases.v $(NETLIST_DBS)
 # The partition's hdr_ready register without its reset must fail
 reset-sim-case: $(SIM_DIR)/lvt_aliases.v $(NETLIST_DBS)
 	mkdir -p $(SIM_DIR)/cases
-	python3 tests/reset/reset_cut.py $(BUILD)/$(PLACED_PORT)/3_place.v $(SIM_DIR)/cases/rtu_port_unreset.v hdr_ready
+	python3 tests/reset/reset_cut.py $(BUILD)/$(PLACED_PORT)/$(PLACED_STAGE).v $(SIM_DIR)/cases/rtu_port_unreset.v hdr_ready
 	! $(call simulation,reset_case_port,reset_port_tb,$(NETLIST_MODELS) \
 	    $(SIM_DIR)/cases/rtu_port_unreset.v $(RESET_BENCH) tests/reset/reset_port_tb.sv)
 	grep -q 'hdr_ready unknown' $(SIM_DIR)/reset_case_port.log
@@ -142,7 +142,7 @@ model-sim-case:
 # partition's inside), with the macro models above. A run passes when it ends
 # without error and prints BENCH PASS.
 BENCH_TB     = $(CHECK_TB)
-BENCH_ARGS  := +period_ns=$(if $(filter 3.0,$(RELEASE)),1.0,1.111)
+BENCH_ARGS  := +period_ns=$(if $(filter 3.0 3.1,$(RELEASE)),1.0,1.111)
 
 # $(call bench_level,NAME,FILES)
 bench_level = { printf '%s\n' $(abspath $(2)) > $(SIM_DIR)/bench_$(1).f; \

@@ -6,7 +6,8 @@ set corners {SS FF}
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/lib/timing.tcl
 
-load_stage 3_place
+# A level with spare cells starts from its spare stage (clock_start)
+load_stage [expr {[info exists clock_start] ? $clock_start : "3_place"}]
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement

@@ -33,6 +33,12 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 
+# Free tracks over the spare islands, for the floorplan check
+if {[info exists spare_mix]} {
+    source $flow_dir/lib/spare_tracks.tcl
+    report_spare_tracks $reports/5_1_spare_tracks.txt
+}
+
 # The technology LEF has no antenna rules, so this stays a check
 check_antennas -report_file $reports/5_1_antennas.txt
 
