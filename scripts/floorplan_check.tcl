@@ -25,7 +25,7 @@ set core     [$db_block getCoreArea]
 # compact outline of releases 2.0 and 3.0).
 set plain_channel_most  12.0
 set clock_corner_reach  20.0
-if {$level in {rtu_port_compact rtu_port_1ghz}} {
+if {$level in {rtu_port_compact rtu_port_1ghz rtu_port_spare}} {
     set lft_channel_least 12.0
     set start_most        0.66
     set placed_most       0.72
@@ -39,7 +39,7 @@ if {$level in {rtu_port_compact rtu_port_1ghz}} {
     set placed_most       $place_density
     set final_most        $place_density
 }
-set used_most [expr {$stage eq "3_place" ? $placed_most : $final_most}]
+set used_most [expr {$stage in {3_place 3_spares} ? $placed_most : $final_most}]
 
 set report_file [expr {[info exists ::env(CHECK_REPORT)] ? $::env(CHECK_REPORT) : "$build_dir/reports/floorplan_check.txt"}]
 file mkdir [file dirname $report_file]
@@ -564,9 +564,238 @@ check layers {
         "signals $signal_layers, clock $clock_layers, supply pins on $supply_layer (top layer $top_layer)"
 }
 
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+# The one driver of a net, or "" (none or several)
+proc net_driver {net} {
+    set drivers {}
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] }
+        }
+    }
+    expr {[llength $drivers] == 1 ? [lindex $drivers 0] : ""}
+}
+
+# The port that drives a net through cells whose masters match pattern, or
+# the cell or net where the walk stops (clock_port also passes clock gates)
+proc port_through {net pattern} {
+    for {set hops 0} {$net ne "NULL" && $hops < 64} {incr hops} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver [net_driver $net]
+        if {$driver eq ""} { return "net [$net getName] without one driver" }
+        set master [[$driver getMaster] getName]
+        if {![regexp $pattern $master]} { return "[$driver getName] ($master)" }
+        set net [[$driver findITerm A] getNet]
+    }
+    return "no net"
+}
+
+# Distance from each cell to the nearest spare of each kind. Places are the
+# spares' centres in bins of their kind's reach, so a spare within reach lies
+# in the cell's bin or one around it. Returns {worst far}: dicts of kind to
+# the worst distance (reach + 1 where a cell has no spare within reach), and
+# to the cells without a spare within reach.
+proc spare_distances {cells places reaches} {
+    set worst [dict map {kind reach} $reaches { expr 0 }]
+    set far [dict create]
+    foreach inst $cells {
+        lassign [instance_center $inst] x y
+        dict for {kind reach} $reaches {
+            set best [expr {$reach + 1}]
+            foreach i [list [expr {$x / $reach - 1}] [expr {$x / $reach}] [expr {$x / $reach + 1}]] {
+                foreach j [list [expr {$y / $reach - 1}] [expr {$y / $reach}] [expr {$y / $reach + 1}]] {
+                    if {![dict exists $places "$kind $i $j"]} continue
+                    foreach {px py} [dict get $places "$kind $i $j"] {
+                        set best [expr {min($best, abs($px - $x) + abs($py - $y))}]
+                    }
+                }
+            }
+            if {$best > $reach} { dict lappend far $kind [$inst getName] }
+            dict set worst $kind [expr {max($best, [dict get $worst $kind])}]
+        }
+    }
+    list $worst $far
+}
+
+proc reach_text {distance reach} {
+    expr {$distance > $reach ? [format "over %.0f" [microns $reach]] : [format %.1f [microns $distance]]}
+}
+
+if {[info exists spare_mix]} {
+check spares {
+    # The plan's figures: spares of 1.5% of the cells, spare flops per level
+    set share_least 0.015
+    set flops_least [expr {$block eq "rtu_port" ? 16 : 32}]
+    set found [dict create count {} mix {} distance {} tie-offs {} flops {} chains {}]
+
+    # An island of the plan: {name cell}, named as spares.tcl names them
+    set plan {}
+    set reaches [dict create]
+    foreach item $spare_mix {
+        lassign $item kind cell vts
+        set taken [dict create]
+        foreach vt $vts {
+            dict incr taken $vt
+            set number [dict get $taken $vt]
+            lappend plan [list "$kind[expr {$number > 1 ? $number : ""}]_[string tolower $vt]" ${cell}_ASAP7_75t_$vt]
+        }
+        dict set reaches $kind [expr {round($spare_reach * $dbu)}]
+    }
+    lassign $spare_flop flop_kind flop_cell flop_vt
+    lappend plan [list "${flop_kind}_[string tolower $flop_vt]" ${flop_cell}_ASAP7_75t_$flop_vt] [list tie $spare_tie]
+    dict set reaches $flop_kind [expr {round($spare_flop_reach * $dbu)}]
+
+    # Placed standard cells: logic cells, and spares by island and kind
+    set cells 0
+    set spares 0
+    set logic {}
+    set islands [dict create]
+    set places [dict create]
+    set flops {}
+    set thresholds {}
+    foreach inst [$db_block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] || ![$inst isPlaced]} continue
+        incr cells
+        if {![string match spare_* [$inst getName]]} {
+            lappend logic $inst
+        } elseif {![regexp {^spare_i(\d{3})_(([a-z]+)\d*(_[rl])?)$} [$inst getName] -> island name kind]} {
+            dict lappend found mix "[$inst getName] is named out of the plan"
+        } else {
+            dict lappend islands $island [list $name [$master getName] $inst]
+            if {$kind eq "tie"} continue
+            incr spares
+            if {$kind eq $flop_kind} { lappend flops $inst }
+            if {[regexp {_([RL])$} [$master getName] -> vt]} { dict set thresholds $vt 1 }
+            if {![dict exists $reaches $kind]} continue
+            lassign [instance_center $inst] x y
+            set reach [dict get $reaches $kind]
+            dict lappend places [list $kind [expr {$x / $reach}] [expr {$y / $reach}]] $x $y
+        }
+    }
+    set share [expr {double($spares) / $cells}]
+    if {$share < $share_least} {
+        dict lappend found count [format "%d spares are %.2f%% of %d cells, under %.1f%%" \
+            $spares [expr {100 * $share}] $cells [expr {100 * $share_least}]]
+    }
+    if {[llength $flops] < $flops_least} { dict lappend found count "[llength $flops] spare flops, under $flops_least" }
+    foreach vt {L R} {
+        if {![dict exists $thresholds $vt]} { dict lappend found mix "no spare of threshold _$vt" }
+    }
+
+    # Mix, tie-offs and dont_touch, island by island
+    set off_plan [dict create]
+    dict for {island members} $islands {
+        set held [lmap member $members { lrange $member 0 1 }]
+        foreach item $plan {
+            if {$item ni $held} { dict lappend off_plan "[join $item] missing" i$island }
+        }
+        foreach item $held {
+            if {$item ni $plan} { dict lappend off_plan "[join $item] beyond the plan" i$island }
+        }
+        set tie_net [$db_block findNet "spare_i${island}_tie_net"]
+        set driver [net_driver $tie_net]
+        if {$driver eq "" || [$driver getName] ne "spare_i${island}_tie" || [llength [$tie_net getBTerms]]} {
+            dict lappend found tie-offs "spare_i${island}_tie_net is not driven by spare_i${island}_tie alone"
+            continue
+        }
+        foreach iterm [$tie_net getITerms] {
+            if {![string match spare_* [[$iterm getInst] getName]]} {
+                dict lappend found tie-offs "[$tie_net getName] reaches [[$iterm getInst] getName]"
+            }
+        }
+        foreach member $members {
+            lassign $member name master inst
+            if {[string match ${flop_kind}* $name]} continue
+            if {![$inst isDoNotTouch]} { dict lappend found tie-offs "[$inst getName] is not dont_touch" }
+            if {$name eq "tie"} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+                if {[$iterm isInputSignal] && $net ne $tie_net} {
+                    dict lappend found tie-offs "$pin is off its tie net"
+                } elseif {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                    dict lappend found tie-offs "$pin drives a net with loads"
+                }
+            }
+        }
+    }
+    dict for {what where} $off_plan {
+        dict lappend found mix "$what in [llength $where] of [dict size $islands] islands\
+            ([join [lrange $where 0 2]][expr {[llength $where] > 3 ? " ..." : ""}])"
+    }
+
+    # Flops: tied data, scan enable, an ungated clock, and on a chain
+    foreach flop $flops {
+        set name [$flop getName]
+        set driver [net_driver [[$flop findITerm D] getNet]]
+        if {$driver eq "" || ![string match TIE* [[$driver getMaster] getName]]} { dict lappend found flops "$name/D is not tied" }
+        set source [port_through [[$flop findITerm SE] getNet] {^(BUF|HB)}]
+        if {$source ne "scan_en"} { dict lappend found flops "$name/SE from $source, not scan_en" }
+        set source [port_through [[$flop findITerm CLK] getNet] {^(BUF|INV)}]
+        if {$source ne $spare_clock} { dict lappend found flops "$name/CLK from $source, not $spare_clock through the tree" }
+        set qn [[$flop findITerm QN] getNet]
+        if {![dict exists $chained $name]} {
+            dict lappend found chains "$name is on no scan chain"
+        } elseif {$qn eq "NULL" || [llength [scan_ends $qn]] != 1} {
+            dict lappend found chains "$name/QN does not lead on in its chain"
+        }
+    }
+
+    # Free tracks over every island after the flow's global route, for a
+    # routed level
+    set track_text ""
+    if {$stage ni {3_place 3_spares}} {
+        set tracks $build_dir/reports/5_1_spare_tracks.txt
+        if {![file exists $tracks]} {
+            dict lappend found tie-offs "no track report $tracks"
+        } else {
+            set channel [open $tracks]
+            set rows [lrange [split [string trim [read $channel]] \n] 1 end]
+            close $channel
+            set worst_use 0.0
+            foreach row $rows {
+                lassign $row island x0 y0 x1 y1 use
+                set worst_use [expr {max($worst_use, $use)}]
+                if {$use >= 1.0} { dict lappend found tie-offs "island $island has no free track ($use)" }
+            }
+            if {[llength $rows] != [dict size $islands]} {
+                dict lappend found tie-offs "track report lists [llength $rows] of [dict size $islands] islands"
+            }
+            set track_text [format "; track use at most %.2f" $worst_use]
+        }
+    }
+
+    # Distance from every logic cell to the spares of each kind
+    lassign [spare_distances $logic $places $reaches] worst far
+    dict for {kind names} $far {
+        dict lappend found distance [format "%d cells without a %s spare within %.0f um (%s)" \
+            [llength $names] $kind [microns [dict get $reaches $kind]] [lindex $names 0]]
+    }
+    set by_kind [lmap {kind reach} $reaches { concat $kind [reach_text [dict get $worst $kind] $reach] }]
+    set gate_reach [expr {round($spare_reach * $dbu)}]
+    set gate_worst [tcl::mathfunc::max {*}[dict values [dict remove $worst $flop_kind]]]
+
+    # Misses of every target first, then the rest
+    set misses {}
+    for {set n 0} {[llength $misses] < [llength [concat {*}[dict values $found]]]} {incr n} {
+        dict for {target list} $found {
+            if {$n < [llength $list]} { lappend misses "$target: [lindex $list $n]" }
+        }
+    }
+    verdict spares $misses [format "%d spares in %d islands (%.1f%% of %d cells), %d flops; %d logic cells,\
+        worst distance gate %s um (reach %.0f), flop %s um (reach %.0f); by kind %s" \
+        $spares [dict size $islands] [expr {100 * $share}] $cells [llength $flops] [llength $logic] \
+        [reach_text $gate_worst $gate_reach] $spare_reach [reach_text [dict get $worst $flop_kind] \
+        [dict get $reaches $flop_kind]] $spare_flop_reach [join $by_kind {, }]]$track_text
+}
+}
+
 close $report
 if {$failures} {
-    puts "floorplan check: $failures of 7 checks failed on $level"
+    puts "floorplan check: $failures of [expr {[info exists spare_mix] ? 8 : 7}] checks failed on $level"
     exit 1
 }
 puts "floorplan check: $level passes"
