@@ -17,7 +17,9 @@ from a review of the frozen design, its models, sign-off set-up and documents,
 P1 to P9 from a review of the compact floorplan of release 2.0 (plan,
 section 14) against the requirements, before its layout, and Q1 to Q8 from a
 review of the 1 GHz speed grade of release 3.0 (plan, section 15) against the
-requirements and the 1 GHz limits, before run R5. Each row gives
+requirements and the 1 GHz limits, before run R5, and T1 to T7 from a review
+of the spare cells of release 3.1 (plan, section 16) against the requirements
+and the spare levels' limits, before the runs that decided it. Each row gives
 the failing case, its severity, the fix that is now in the plan or the
 specification, and the testbench run or layout run that covers it. Testbench
 runs are named by their ``+test=`` argument.
@@ -346,3 +348,70 @@ runs are named by their ``+test=`` argument.
      - Share corrected to about 2%; R3's drops per rail and the factor of
        1.11 are given.
      - sign-off ``power`` and ``ir`` of both levels in run R5
+   * - T1
+     - A repeat of the flow-hash fix at the partition's header pins needs 56
+       LVT XORs, 56 buffers and 56 delay cells behind the north edge. The
+       section counted the whole partition's spares (66 of each), not those
+       within reach of the pins, where a 20 um strip held about 14 buffers.
+     - high
+     - The section now counts the spares by distance from the north edge
+       and gives the reach that the fix's paths allow (225.6 ps of slack, so
+       about 70 um for a buffer). With islands over every free place, the
+       partition holds 29 islands, 58 LVT XORs and 87 buffers and delay
+       cells each.
+     - spare stage and floorplan check of run S9; spare list of the
+       hand-off
+   * - T2
+     - The top's central channel keeps its overflow, and the free-track rule
+       looked at M2 to M4 alone, before the clock tree, where the channel's
+       wires run on M5 to M7.
+     - high
+     - At the top the rule covers M2 to M7. The global route stage reports
+       the track use over every island after the clock tree and repair, and
+       the floorplan check fails an island with no track left. The
+       overflow, after three more means tried in S3, S5 and S6, stays a
+       listed open item with its figure. The utilization figure was
+       corrected to the area outside the partitions.
+     - global route and floorplan check of runs S9 and R6
+   * - T3
+     - A reset or an AND built from a NAND and an inverter puts two gates in
+       series, about 110 ps at 20 um, which the single-gate reach did not
+       cover.
+     - medium
+     - AND2 and OR2 joined the mix in both thresholds, and the section gives
+       the slack table for one and two gates (95.4% and 94.5% of the data
+       inputs fit).
+     - spare stage and floorplan check (mix) of run S9
+   * - T4
+     - A partition fix lands in all eight instances, and the section signed
+       it off at the partition alone, so a hold fix on a status input could
+       pass there and fail across the boundary. No top configuration was
+       given.
+     - medium
+     - A partition fix is signed off at the partition, then at the top with
+       its views, and flat timing of all eight instances must pass. Both
+       levels get a ``[frozen]`` configuration.
+     - plan, section 16.8 (procedure for the next fix)
+   * - T5
+     - Each island's tie net has 35 loads (43 with AND and OR), not the 20
+       pins that the section gave.
+     - low
+     - Counts corrected. Sign-off's electrical check judges the tie cell's
+       fanout and load.
+     - sign-off ``electrical`` of both levels in runs S9 and R6
+   * - T6
+     - After a fix, the used spares leave their tie nets and a fix that uses
+       seven of the partition's flops leaves fewer than the floor of 16, so
+       the base's rules would fail every fix.
+     - low
+     - The floors and the tie, data and mix rules hold the base. A fix's
+       check applies them to the unused spares only.
+     - plan, section 16.5
+   * - T7
+     - The top's placed cells (27,227 in R5) exceed the ``cells`` limit of
+       24,000, and the share and floor rows used different bases.
+     - low
+     - The limit bounds the synthesized logic cells (Q4). Counts, share and
+       floor now use one base: standard cells at the end, taps and fill
+       aside, spares and ties included.
+     - sign-off ``size`` and floorplan check of runs S9 and R6

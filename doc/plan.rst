@@ -1520,46 +1520,48 @@ same cells in the same places, with only wires and vias changed. Function,
 outlines, clock, port cycle behaviour, RTL and testbench are release 3.0's,
 and so are the limits, under the level names ``rtu_port_spare`` and
 ``rtu_top_spare``. Release 3.0's figures below are those of run R5, and the
-spare runs are recorded in runs/rtu_spare.rst.
+spare runs S1 to S9 and R6 are recorded in runs/rtu_spare.rst.
 
 16.1 Fixes so far and the mix
 -----------------------------
 
 The unit has needed one functional fix, the flow hash of release 1.1. In the
 partition it took 56 XOR2 fold gates (LVT, for timing), 56 port buffers and
-one hold buffer on each of the 56 new input paths; at the top it took two
-cells. A typical fix of a control path adds a few inverters and buffers, a
-NAND or NOR, an AND-OR or OR-AND term, an XOR for a compare or a parity, a
-multiplexer, hold cells for short paths, and a flop or two. The mix of one
-island covers these kinds, with three buffers, three XOR gates and three
-delay cells, so that the 22 islands of a partition (section 16.3) hold more of
-each than the flow-hash fix took: 66 XOR2, 66 buffers and 66 delay cells.
+one hold buffer on each of the 56 new input paths, all behind the header
+pins of the north edge; at the top it took two cells. A typical fix of a
+control path adds a few inverters and buffers, a NAND, NOR, AND or OR, an
+AND-OR or OR-AND term, an XOR for a compare or a parity, a multiplexer,
+hold cells for short paths, and a flop or two. The partition's islands hold
+every one of these kinds, three buffers, three XOR gates and three delay
+cells. The top's islands hold one of each kind, since its fix took two
+cells.
 
 .. table:: Spares of one island
 
-   ===========  ===============  =========  ======  =====================
-   Kind         Cell             Threshold  Count   Use
-   ===========  ===============  =========  ======  =====================
-   inverter     INVx1            RVT, LVT   2       polarity, buffering
-   buffer       BUFx2            RVT x2,    3       port and wire buffers
-                                 LVT
-   NAND         NAND2x1          RVT, LVT   2       AND terms
-   NOR          NOR2x1           RVT, LVT   2       OR terms, resets
-   AOI          AOI21x1          RVT        1       AND-OR terms
-   OAI          OAI21x1          RVT        1       OR-AND terms
-   XOR          XOR2x1           RVT,       3       folds, compares
-                                 LVT x2
-   XNOR         XNOR2x1          RVT        1       compares
-   multiplexer  AO22x1           RVT        1       with a spare inverter
-   delay        HB2xp67          RVT x3     3       hold
-   flop         SDFHx1           RVT        1       state, scanned
-   tie          TIELOx1          RVT        1       holds the inputs low
-   ===========  ===============  =========  ======  =====================
+   ===========  ==========  ==============  ==============  ===================
+   Kind         Cell        Partition       Top             Use
+   ===========  ==========  ==============  ==============  ===================
+   inverter     INVx1       RVT, LVT        RVT, LVT        polarity
+   buffer       BUFx2       2 RVT, LVT      RVT, LVT        port and wire
+   NAND         NAND2x1     RVT, LVT        RVT, LVT        AND terms
+   NOR          NOR2x1      RVT, LVT        RVT, LVT        OR terms
+   AND          AND2x2      RVT, LVT        RVT             resets, enables
+   OR           OR2x2       RVT, LVT        RVT             sets, merges
+   AOI          AOI21x1     RVT             RVT             AND-OR terms
+   OAI          OAI21x1     RVT             RVT             OR-AND terms
+   XOR          XOR2x1      RVT, 2 LVT      RVT, LVT        folds, compares
+   XNOR         XNOR2x1     RVT             RVT             compares
+   multiplexer  AO22x1      RVT             RVT             with an inverter
+   delay        HB2xp67     3 RVT           2 RVT           hold
+   flop         SDFHx1      RVT             RVT             state, scanned
+   tie          TIELOx1     RVT             RVT             holds inputs low
+   ===========  ==========  ==============  ==============  ===================
 
-An island holds 20 spares and its tie cell, 2.35 um2 of cells. The sizes
-are the smallest that the design itself uses on its paths (the ``xp``
-sizes are barred from repair as too weak for 1 GHz, the delay cell aside),
-so a spare drives a wire of a few tens of microns like the cells around it.
+A partition island holds 24 spares and its tie cell, a top island 17 and
+its tie cell. The sizes are those that the design uses on its paths (the
+``xp`` sizes are barred from repair as too weak for 1 GHz, the delay cell
+aside), so a spare drives a wire of a few tens of microns like the cells
+round it.
 
 16.2 Reach and the island pitch
 -------------------------------
@@ -1567,80 +1569,121 @@ so a spare drives a wire of a few tens of microns like the cells around it.
 A spare gate that is not next to the logic it joins adds a wire to and from
 its island. At SS the gates of the mix take 6.4 ps for each fF of load (5.0 ps
 in LVT), and M2 and M3 give 0.206 fF and 41.3 ohm a micron, so each micron of
-distance costs about 2.7 ps over the two legs, with under 2 ps of wire delay
-of its own at 20 um. A gate at 20 um thus costs about 54 ps of wire and
-20 to 30 ps of its own delay, about 80 ps in all. In the first spare
-partition (run S1), 95.4% of the 4,489 register data inputs had at least
-80 ps of setup slack at SS, so a new gate at that distance fits nearly every
-path of the partition. This gives the reach:
+distance costs about 2.6 ps over the two legs, and the wires' own delay adds
+3.4 ps at 20 um. A gate at 20 um thus costs about 56 ps of wire and 20 to
+30 ps of its own delay, about 80 ps in all, and two gates in series about
+110 ps. In the first spare partition (run S1), the 4,489 register data
+inputs had this setup slack at SS:
+
+.. table:: Setup slack of the partition's register data inputs, S1
+
+   ===================  ==========  ==========
+   Slack at SS          Inputs      Share
+   ===================  ==========  ==========
+   under 40 ps          156         3.5%
+   40 to 80 ps          51          1.1%
+   80 to 120 ps         39          0.9%
+   120 to 200 ps        422         9.4%
+   200 ps or more       3,821       85.1%
+   ===================  ==========  ==========
+
+A new gate at 20 um thus fits 95.4% of the data inputs, and two gates in
+series (an AND from a NAND and an inverter, say) 94.5%. AND and OR are in the
+mix so that the commonest two-gate builds, a reset or enable term among
+them, take one gate. Paths with less slack take the nearest island's LVT
+spares, or a fix that also swaps the threshold of a cell is not metal-only.
+This gives the reach:
 
 * every logic cell has a spare gate of every kind within 20 um, and
-* a spare flop within 40 um (a new register sits between two such legs, and
-  85% of the data inputs have at least 200 ps).
+* a spare flop within 40 um (a new register sits between two such legs,
+  and 85% of the data inputs have at least 200 ps).
 
 Distances are Manhattan, between cell centres, since a fix routes along the
-tracks. Islands stand on a staggered lattice: points of pitch 16 um on both
+tracks. Islands stand on a staggered lattice: points 16 um apart on both
 axes whose row and column numbers add up to an even number. Every place of
 the core lies within one pitch (Manhattan) of such a point, and an island's
-cells lie within about 2.5 um of its point, which leaves 1.5 um for
+cells lie within about 2.5 um of its centre, which leaves 1.5 um for
 legalization inside the 20 um reach. Each island also holds a flop, so the
 flop reach is met with room to spare.
+
+A large fix draws on islands farther away where its paths have the slack.
+The flow-hash fix's input paths had at least 225.6 ps of setup slack at SS
+(runs/rtu_eco.rst), which allows a spare buffer up to about 70 um from its
+pin. In run S9, 15 of the partition's 29 islands lay within 40 um of the
+north edge, with 45 buffers, 45 delay cells and 45 XOR2 (30 of them LVT),
+and 25 within 70 um, with 75 of each (50 LVT XORs). The same fix could thus
+be made from the spares, with the buffers and delay cells beyond 40 um on
+the inputs that have the most slack, and RVT XORs where the fold has the
+time (release 1.1's first trial of it, with RVT XORs, kept 148.2 ps).
 
 16.3 Islands and their places
 -----------------------------
 
 The spare stage (``flow/lib/spares.tcl``) runs on the legal placement, before
-the clock tree, and finds its places by query:
+the clock tree, and finds its places by query. Islands must cover every
+place where a cell can stand, not only the logic placed so far, because the
+clock tree and repair add cells later (run S4's top had one repair buffer at
+the die's edge 27 um from its nearest island).
 
-1. A global route of the placed level gives each gcell's use of its tracks.
-   An island may take a place only where no gcell under it uses 90% or more
-   of its tracks on M2, M3 or M4, the layers that a fix routes on, so that
-   at least one track in ten stays free above it.
-2. Each lattice point with a logic cell within one pitch gets an island at
+1. The free places are the core less the macros and partitions, in bins of
+   2 um.
+2. A global route of the placed level gives each gcell's use of its tracks.
+   An island may take a place only where the busiest layer that a fix routes
+   on uses less than 90% of its tracks over the island, so that at least one
+   track in ten stays free above it. A partition fix routes on M2 to M4. At
+   the top, where the channel's long wires run on M5 to M7, these count too.
+3. Each lattice point with a free place within one pitch gets an island at
    the nearest free place within 6 um: inside the core, clear of every macro
-   or partition by a halo (1 um in the partition, where the SRAM grid cuts the
-   core's straps, and 2 um at the top) and clear of other islands.
-3. Logic cells still farther than 16 um from every island (beside macros,
-   partitions and the die's edge) are covered greedily: free places on a
-   1 um grid are ranked by the cells within 16 um that no island covers yet,
+   or partition by a halo (1 um in the partition, where the SRAM grid cuts
+   the core's straps, and 2 um at the top) and clear of other islands.
+4. Places still farther than 16 um from every island (beside macros,
+   partitions and the die's edge) are covered greedily: free places on the
+   2 um grid are ranked by the bins within 16 um that no island covers yet,
    and the best is taken until none is left.
 
-The first spare layouts (runs S2 and S4) gave 22 islands in the partition
-(18 on the lattice, 4 for cover) and about 176 at the top (113 and 63). The
-top's own logic is spread along the central channel, the plain channels
-and a 10.8 um margin round the die, so it needs about eight times the
-partition's islands for about twice the logic cells.
+The global route stage reports the same track use over every island after
+the clock tree and repair, and the floorplan check of the final database
+fails on an island whose busiest layer has no track left.
 
-.. table:: Spare counts
+.. table:: Spare counts (run S9)
 
    ====================================  ============  ============
    Figure                                Partition     Top
    ====================================  ============  ============
-   Islands                               22            about 176
-   Spares (20 an island)                 440           about 3,520
-   Of them flops                         22            about 176
-   Tie cells                             22            about 176
-   Placed cells of release 3.0 (R5)      16,784        27,227
-   Spares' share of the level's cells    2.6%          11.4%
-   Floor (1.5%; flops)                   252; 16       409; 32
+   Islands (lattice and cover)           29          217
+   Spares                                696          4,123
+   Of them flops                         29          217
+   Tie cells                             29          217
+   Standard cells at the end, taps and   17,758          31,953
+   fill not counted, spares and ties
+   included
+   Spares' share of those cells          3.9%          12.9%
+   Floor (1.5% of those cells; flops)    267; 16      480; 32
    ====================================  ============  ============
+
+The top's own logic is spread along the central channel, the plain channels
+and the 10.8 um margin round the die, so it needs about seven times the
+partition's islands. The top's cell count is not bound by the ``cells``
+limit, which bounds the synthesized logic cells (design review, Q4).
 
 16.4 Threshold voltages
 -----------------------
 
 A metal-only fix cannot change a cell's threshold, so the mix holds LVT
 twins of the kinds that end up on critical paths (inverter, buffer, NAND,
-NOR and two of the three XORs, as the flow-hash fix took LVT XORs) and RVT
-for the rest. Of an island's 20 spares, 6 are LVT. RVT stays far above its
-30% floor: R5 had 87.0% in the partition and 66.3% at the top, and the
-spares are 70% RVT.
+NOR, AND, OR, and two of the partition's three XORs, as the flow-hash fix
+took LVT XORs), and RVT for the rest. Of a partition island's 24 spares, 8
+are LVT, and of a top island's 17, 5. RVT stays far above its 30% floor: R5
+had 87.0% in the partition and 66.3% at the top.
 
 16.5 Connection
 ---------------
 
 * Every input of a spare gate, and the flop's data input, is on its island's
-  tie net, driven by the island's TIELOx1 alone. A fix cuts that wire at the
-  pin and adds its own, so no cell changes. Outputs stay unconnected.
+  tie net, driven by the island's TIELOx1 alone (43 inputs in a partition
+  island, 30 at the top). A fix cuts that wire at the pin and adds its own,
+  so no cell changes. Outputs stay unconnected. Sign-off's electrical check
+  judges the tie cell's fanout and load.
 * The spare gates and tie cells are ``dont_touch``, so that repair neither
   sizes nor removes them. The flops are not, because the tree builder stops
   at a ``dont_touch`` sink.
@@ -1649,40 +1692,49 @@ spares are 70% RVT.
   register without a clock gate. A used spare flop needs no clock-tree change.
 * Each spare flop's scan enable is on ``scan_en``. It is stitched into the
   chain of its clock after the nearest chain flop whose output feeds one
-  scan input directly, so every chain passes through about three spare
-  flops and a used spare flop stays scanned. In function mode its data input
-  is low and its output feeds only the next scan input.
+  scan input directly, so every chain passes through a few spare flops and
+  a used spare flop stays scanned. In function mode its data input is low
+  and its output feeds only the next scan input.
 * Registers of the design reset synchronously, from the partition's
   registered ``reset_n`` and the top's synchronized ``rst_n``. A fix that
   uses a spare flop resets it the same way: its data input takes the new
-  value through a spare NAND and inverter (or a NOR) with that reset net.
-* The floorplan check holds every one of these rules on the placed and the
-  final databases: count and floor, mix of each island, both thresholds,
-  distances, tie-offs, ``dont_touch``, flop data, scan enable and an ungated
-  clock, and the chains.
+  value through a spare AND2 with that reset net.
+* The floorplan check holds the base to these rules on the placed and the
+  final databases: count and floor, the mix of each island, both
+  thresholds, distances, tie-offs, ``dont_touch``, flop data, scan enable,
+  an ungated clock, the chains, and free tracks over the islands. After a
+  fix the used spares leave their tie nets, so a fix's own check applies the
+  tie, data and mix rules to the unused spares only, and the floors stay the
+  base's.
 
 16.6 Cost against release 3.0
 -----------------------------
 
-The spares add 440 cells (52 um2) to the partition and about 3,500 (410 um2)
-to the top, half a point of utilization at each level. In S1 the partition
-signed off with +12.1 ps of setup and +12.6 ps of hold at FF, against R5's
-+16.4 and +12.7 ps. The expected costs are:
+The spares add 78 um2 of cells to the partition (0.9 points of its
+utilization) and 478 um2 to the top, 1.4 points of the 34,783 um2 outside
+the partitions. The expected costs are:
 
 * Timing: legalization moves a few cells round each island. Setup should
   stay within 10 ps of release 3.0's at both levels, and hold is repaired as
   before.
-* Clock: 22 more sinks on the partition's tree (4,053 registers) and about
-  176 at the top. The partition's registers keep a skew of about 45 ps; the
-  hierarchy's insertion and skew stay within 600 and 100 ps.
+* Flat timing derates the capture side over the whole tree, the top's
+  300 ps ahead of each partition's pin included, while the input budgets
+  count from the unit's underated mean arrival, so the header inputs into
+  the partition's hash registers read about 40 ps worse there than in the
+  partition alone. With the spares in the tree those registers came earlier
+  and flat timing missed by 2.4 ps (run S4), so the spare partition's flow
+  keeps 20 ps more on the header inputs.
+* Clock: 29 more sinks on the partition's tree and 217 at the top. The
+  partition's registers keep a skew of about 45 ps; the hierarchy's
+  insertion and skew stay within 600 and 100 ps.
 * Power: the spares' inputs are constant, so only their leakage and the
   flops' clock pins cost power. S1's partition drew 41.29 mW with 0.78 mW of
   leakage at TT, against R5's 41.18 and 0.78 mW. The unit should stay within
   about 2 mW of R5's 340.2 mW.
-* IR drop: the partition read 0.34% in S1, as in R5; the top's share should
+* IR drop: the partition read 0.34% in S1, as in R5. The top's share should
   not change measurably.
-* Congestion: each island adds one tie net of 20 short pins on M1 and M2.
-  Section 16.7 covers the top's channel.
+* Congestion: each island adds one tie net of up to 44 short pins on M1 and
+  M2, inside the island.
 
 16.7 The pin edges
 ------------------
@@ -1690,36 +1742,39 @@ signed off with +12.1 ps of setup and +12.6 ps of hold at FF, against R5's
 Release 3.0's top ended global routing 2 tracks over on 2 gcell edges in
 the central channel, where the link-layer and crossbar wires come down to
 the partitions' north edges. Each partition has 912 signal pins on M5 at
-two tracks' spacing along its 97.2 um north edge, which that uses for 94%
-of its length. Three means were tried in release 3.0 (a lower placement
+two tracks' spacing along its 97.2 um north edge, which they take up for
+94% of its length. Three means were tried in release 3.0 (a lower placement
 density, placement that makes room for wires, and plain channels without
 cells); each moved or reduced the overflow without clearing it at no cost
-in setup. For release 3.1 two more were tried at placement and global
-route, with the spares in (runs S3, S5 and S6): the partition's pins on M3
-and M5, which halves the use of each layer; soft placement bands of 40%
-density 6 um deep in front of every pin edge; and islands kept 6 um off the
-pin edges. None cleared the overflow (2 to 15 tracks over, at the same
-edges), and the pins on two layers cost the top 23 ps of setup on its
-longest link inputs, so release 3.1 keeps release 3.0's pins. The hand-off LEF's pins and
-the integration notes are therefore unchanged. Any overflow that global
-routing leaves is recorded with its place, and detailed routing must end
-without a violation.
+in setup. For release 3.1 three more were tried with the spares in (runs
+S3, S5 and S6): the partition's pins on M3 and M5, which halves the use of
+each layer; soft placement bands of 40% density 6 um deep in front of every
+pin edge; and islands kept 6 um off the pin edges. None cleared the overflow
+(2 to 15 tracks over, at the same edges), and the pins on two layers cost
+the top 23 ps of setup on its longest link inputs, so release 3.1 keeps
+release 3.0's pins, and the hand-off LEF's pins and the integration notes
+are unchanged. Global routing thus ends a few tracks over at the pin edges,
+which stays an open item with its figure (signoff/pending), and detailed
+routing must end without a violation. A later fix that needs new wires
+across such an edge should use the free tracks that the router reports
+there, or route on M6 and M7 above it.
 
 16.8 The next fix
 -----------------
 
 A metal-only fix on this base is built as an ECO stage on the routed
-database, with its own sign-off configuration:
+databases, with its own sign-off configurations at both levels:
 
 1. The RTL change is a patch in ``eco/``, and the patched RTL is synthesized
    at 1.0 ns. The changed registers' fan-in cones are compared with the base
    netlist; register names match, gate and net names do not.
 2. Each new gate is mapped onto a named spare of its function and threshold
    (``spare_i012_nand_l``, say), taken from the island nearest the middle of
-   its inputs and output. Other functions are built from the mix (AND as NAND
-   and inverter, a multiplexer as AO22 with an inverter on the select), new
-   registers take spare flops, and hold fixes take delay cells. The hand-off
-   spare list gives each spare's cell, threshold, place and island.
+   its inputs and output that the path's slack allows (section 16.2). Other
+   functions are built from the mix (a multiplexer as AO22 with an inverter
+   on the select), new registers take spare flops, and hold fixes take
+   delay cells. The hand-off spare list gives each spare's cell, threshold,
+   place and island.
 3. In the database only connections change: each used input leaves its tie
    net for the fix's net, and each used output joins its net. No cell is
    added, moved, resized or removed, fill included.
@@ -1727,19 +1782,25 @@ database, with its own sign-off configuration:
    made special with its shapes as special wires, the changed nets are routed
    in detail, and their wiring is spliced into the patched DEF. The router
    then cannot move a neighbour or a clock trunk.
-5. Sign-off of the fix uses the base's limits with::
+5. A partition fix lands in all eight instances, so it is signed off at the
+   partition and then at the top with the fixed partition's views, and flat
+   timing of the top with its eight partitions must pass (setup at SS, hold
+   at SS and FF) before the fix is released. Each level's configuration
+   holds the base's limits with::
 
        [frozen]
        start  = "build/rtu_port_spare/final.def"
        keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
        reason = "metal-only fix on the spare cells of release 3.1"
 
-   ``base_layers`` holds the same cells in the same places, fill included,
-   and goals hold ``cells_added``, ``cells_moved`` and ``cells_removed`` at 0.
+   (at the top, ``build/rtu_top_spare/final.def``), and goals hold
+   ``cells_added``, ``cells_moved`` and ``cells_removed`` at 0.
+   ``base_layers`` holds the same cells in the same places, fill included.
 
 16.9 Review
 -----------
 
 The section was reviewed before the layout runs that decide release 3.1, and
-its findings stand as T rows in the Altais-RTU design review, section 1. The
-trial runs S1 to S6 came before the review, and run R6 after it.
+its findings stand as rows T1 to T7 of the Altais-RTU design review, section
+1. The trial runs S1 to S6 came before the review, the runs S7 to S9 with
+its fixes after it, and run R6 last.
