@@ -149,18 +149,19 @@ rtu_top_spare-ir: $(SPARE_TOP)/3_place.odb
 	grep '^ir:' $(SPARE_TOP)/logs/ir.log
 
 # -----------------------------------------------------------------------------
-# Continuous integration: the 1 GHz partition through global placement
+# Continuous integration: the spare partition through its spare stage
 # -----------------------------------------------------------------------------
 .PHONY: ci-spare-flow ci-spare-early
-ci-spare-flow: $(SPARE_PORT)/3_global.odb
-	$(call layout,rtu_port_spare,checks,STAGE=3_global)
+ci-spare-flow: $(SPARE_PORT)/3_spares.odb
+	$(call layout,rtu_port_spare,checks,STAGE=3_spares)
 	$(call unmatched_constraints,$(SPARE_PORT)/logs/checks.log)
-	$(call equivalence,rtu_port_spare,$(SPARE_PORT)/3_global.v,core_clk,$(ECO_PORT_RTL))
+	$(call equivalence,rtu_port_spare,$(SPARE_PORT)/3_spares.v,core_clk,$(ECO_PORT_RTL))
 
-# Early sign-off of both placed 1 GHz levels; both run, either failing fails
-ci-spare-early: $(SPARE_PORT)/3_place.odb $(SPARE_TOP)/3_place.odb $(SPARE_DESIGNS)
+# Early sign-off of both placed spare levels, spares in; both run, either
+# failing fails
+ci-spare-early: $(SPARE_PORT)/3_spares.odb $(SPARE_TOP)/3_spares.odb $(SPARE_DESIGNS)
 	status=0; \
-	signoff run signoff/rtu_port_spare.toml --early $(SPARE_PORT)/3_place.def || status=1; \
-	signoff run signoff/rtu_top_spare.toml -D port_views=views --early $(SPARE_TOP)/3_place.def \
+	signoff run signoff/rtu_port_spare.toml --early $(SPARE_PORT)/3_spares.def || status=1; \
+	signoff run signoff/rtu_top_spare.toml -D port_views=views --early $(SPARE_TOP)/3_spares.def \
 	    || status=1; \
 	exit $$status

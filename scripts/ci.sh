@@ -37,30 +37,31 @@ signoff_only() {
 }
 
 # -----------------------------------------------------------------------------
-# Function of release 3.0: lock, design files, testbench, coverage, mutants
+# Function of release 3.1: lock, design files, testbench, coverage, mutants
 # -----------------------------------------------------------------------------
-# Releases 1.1, 2.0 and 3.0 have the patched RTL and testbench. The earlier
-# configurations are checked for their lock alone; make signoff-2.0,
-# make signoff-1.1 and make signoff-1.0 sign them off.
-step sources          make eco-sources eco-config speed-sources
-step top-function     signoff_only signoff/rtu_top_1ghz.toml lock,design,bench,coverage,mutants
-step port-function    signoff_only signoff/rtu_port_1ghz.toml lock,design,bench,coverage,mutants
+# Releases 1.1 to 3.1 have the patched RTL and testbench. The earlier
+# configurations are checked for their lock alone; make signoff-3.0,
+# make signoff-2.0, make signoff-1.1 and make signoff-1.0 sign them off.
+step sources          make eco-sources eco-config spare-sources
+step top-function     signoff_only signoff/rtu_top_spare.toml lock,design,bench,coverage,mutants
+step port-function    signoff_only signoff/rtu_port_spare.toml lock,design,bench,coverage,mutants
 release_locks() {
     local config
-    for config in rtu_port rtu_top rtu_port_eco rtu_top_eco rtu_port_compact rtu_top_compact; do
+    for config in rtu_port rtu_top rtu_port_eco rtu_top_eco rtu_port_compact rtu_top_compact \
+                  rtu_port_1ghz rtu_top_1ghz; do
         signoff_only "signoff/$config.toml" lock || return 1
     done
 }
 step release-lock     release_locks
 
 # -----------------------------------------------------------------------------
-# Layout: 1 GHz partition through global placement, early sign-off
+# Layout: spare partition through its spare stage, early sign-off
 # -----------------------------------------------------------------------------
-# Equivalence of the placed partition with the patched RTL, the early
-# sign-off of both placed 1 GHz levels and their floorplan and scan targets;
-# the scan, reset and bench runs on the placed netlists
-step speed-flow       make ci-speed-flow
-step speed-early      make ci-speed-early
+# Equivalence of the placed partition, spares in, with the patched RTL, the
+# early sign-off of both placed spare levels and their floorplan, scan and
+# spare targets; the scan, reset and bench runs on the placed netlists
+step spare-flow       make ci-spare-flow
+step spare-early      make ci-spare-early
 step floorplan-check  make ci-floorplan-check
 step vt-report        make ci-vt-report
 step scan-reset-sim   make SIM_PLACED=1 scan-sim scan-sim-case reset-sim reset-sim-case \
@@ -68,9 +69,9 @@ step scan-reset-sim   make SIM_PLACED=1 scan-sim scan-sim-case reset-sim reset-s
 step handoff-case     make handoff-case
 
 # -----------------------------------------------------------------------------
-# Release 3.0's function on its RTL and synthesized netlists
+# Release 3.1's function on its RTL and synthesized netlists
 # -----------------------------------------------------------------------------
-# The four-state runs on the patched RTL and both 1 GHz netlists, the hash
+# The four-state runs on the patched RTL and both spare levels' netlists, the hash
 # runs on the released RTL, and the mutant proof
 step bench-early      make bench-sim-early
 step flow-hash-case   make flow-hash-case
