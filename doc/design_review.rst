@@ -359,7 +359,7 @@ runs are named by their ``+test=`` argument.
        about 70 um for a buffer). With islands over every free place, the
        partition holds 29 islands, 58 LVT XORs and 87 buffers and delay
        cells each.
-     - spare stage and floorplan check of run S9; spare list of the
+     - spare stage and floorplan check of run K9; spare list of the
        hand-off
    * - T2
      - The top's central channel keeps its overflow, and the free-track rule
@@ -369,10 +369,10 @@ runs are named by their ``+test=`` argument.
      - At the top the rule covers M2 to M7. The global route stage reports
        the track use over every island after the clock tree and repair, and
        the floorplan check fails an island with no track left. The
-       overflow, after three more means tried in S3, S5 and S6, stays a
+       overflow, after three more means tried in K3, K5 and K6, stays a
        listed open item with its figure. The utilization figure was
        corrected to the area outside the partitions.
-     - global route and floorplan check of runs S9 and R6
+     - global route and floorplan check of runs K9 and R6
    * - T3
      - A reset or an AND built from a NAND and an inverter puts two gates in
        series, about 110 ps at 20 um, which the single-gate reach did not
@@ -381,7 +381,7 @@ runs are named by their ``+test=`` argument.
      - AND2 and OR2 joined the mix in both thresholds, and the section gives
        the slack table for one and two gates (95.4% and 94.5% of the data
        inputs fit).
-     - spare stage and floorplan check (mix) of run S9
+     - spare stage and floorplan check (mix) of run K9
    * - T4
      - A partition fix lands in all eight instances, and the section signed
        it off at the partition alone, so a hold fix on a status input could
@@ -398,7 +398,7 @@ runs are named by their ``+test=`` argument.
      - low
      - Counts corrected. Sign-off's electrical check judges the tie cell's
        fanout and load.
-     - sign-off ``electrical`` of both levels in runs S9 and R6
+     - sign-off ``electrical`` of both levels in runs K9 and R6
    * - T6
      - After a fix, the used spares leave their tie nets and a fix that uses
        seven of the partition's flops leaves fewer than the floor of 16, so
@@ -414,4 +414,4 @@ runs are named by their ``+test=`` argument.
      - The limit bounds the synthesized logic cells (Q4). Counts, share and
        floor now use one base: standard cells at the end, taps and fill
        aside, spares and ties included.
-     - sign-off ``size`` and floorplan check of runs S9 and R6
+     - sign-off ``size`` and floorplan check of runs K9 and R6

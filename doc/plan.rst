@@ -1520,7 +1520,7 @@ same cells in the same places, with only wires and vias changed. Function,
 outlines, clock, port cycle behaviour, RTL and testbench are release 3.0's,
 and so are the limits, under the level names ``rtu_port_spare`` and
 ``rtu_top_spare``. Release 3.0's figures below are those of run R5, and the
-spare runs S1 to S9 and R6 are recorded in runs/rtu_spare.rst.
+spare runs K1 to K9 and R6 are recorded in runs/rtu_spare.rst.
 
 16.1 Fixes so far and the mix
 -----------------------------
@@ -1572,10 +1572,10 @@ in LVT), and M2 and M3 give 0.206 fF and 41.3 ohm a micron, so each micron of
 distance costs about 2.6 ps over the two legs, and the wires' own delay adds
 3.4 ps at 20 um. A gate at 20 um thus costs about 56 ps of wire and 20 to
 30 ps of its own delay, about 80 ps in all, and two gates in series about
-110 ps. In the first spare partition (run S1), the 4,489 register data
+110 ps. In the first spare partition (run K1), the 4,489 register data
 inputs had this setup slack at SS:
 
-.. table:: Setup slack of the partition's register data inputs, S1
+.. table:: Setup slack of the partition's register data inputs, K1
 
    ===================  ==========  ==========
    Slack at SS          Inputs      Share
@@ -1609,7 +1609,7 @@ flop reach is met with room to spare.
 A large fix draws on islands farther away where its paths have the slack.
 The flow-hash fix's input paths had at least 225.6 ps of setup slack at SS
 (runs/rtu_eco.rst), which allows a spare buffer up to about 70 um from its
-pin. In run S9, 15 of the partition's 29 islands lay within 40 um of the
+pin. In run K9, 15 of the partition's 29 islands lay within 40 um of the
 north edge, with 45 buffers, 45 delay cells and 45 XOR2 (30 of them LVT),
 and 25 within 70 um, with 75 of each (50 LVT XORs). The same fix could thus
 be made from the spares, with the buffers and delay cells beyond 40 um on
@@ -1622,7 +1622,7 @@ time (release 1.1's first trial of it, with RVT XORs, kept 148.2 ps).
 The spare stage (``flow/lib/spares.tcl``) runs on the legal placement, before
 the clock tree, and finds its places by query. Islands must cover every
 place where a cell can stand, not only the logic placed so far, because the
-clock tree and repair add cells later (run S4's top had one repair buffer at
+clock tree and repair add cells later (run K4's top had one repair buffer at
 the die's edge 27 um from its nearest island).
 
 1. The free places are the core less the macros and partitions, in bins of
@@ -1645,7 +1645,7 @@ The global route stage reports the same track use over every island after
 the clock tree and repair, and the floorplan check of the final database
 fails on an island whose busiest layer has no track left.
 
-.. table:: Spare counts (run S9)
+.. table:: Spare counts (run K9)
 
    ====================================  ============  ============
    Figure                                Partition     Top
@@ -1722,16 +1722,16 @@ the partitions. The expected costs are:
   count from the unit's underated mean arrival, so the header inputs into
   the partition's hash registers read about 40 ps worse there than in the
   partition alone. With the spares in the tree those registers came earlier
-  and flat timing missed by 2.4 ps (run S4), so the spare partition's flow
+  and flat timing missed by 2.4 ps (run K4), so the spare partition's flow
   keeps 20 ps more on the header inputs.
 * Clock: 29 more sinks on the partition's tree and 217 at the top. The
   partition's registers keep a skew of about 45 ps; the hierarchy's
   insertion and skew stay within 600 and 100 ps.
 * Power: the spares' inputs are constant, so only their leakage and the
-  flops' clock pins cost power. S1's partition drew 41.29 mW with 0.78 mW of
+  flops' clock pins cost power. K1's partition drew 41.29 mW with 0.78 mW of
   leakage at TT, against R5's 41.18 and 0.78 mW. The unit should stay within
   about 2 mW of R5's 340.2 mW.
-* IR drop: the partition read 0.34% in S1, as in R5. The top's share should
+* IR drop: the partition read 0.34% in K1, as in R5. The top's share should
   not change measurably.
 * Congestion: each island adds one tie net of up to 44 short pins on M1 and
   M2, inside the island.
@@ -1747,7 +1747,7 @@ two tracks' spacing along its 97.2 um north edge, which they take up for
 density, placement that makes room for wires, and plain channels without
 cells); each moved or reduced the overflow without clearing it at no cost
 in setup. For release 3.1 three more were tried with the spares in (runs
-S3, S5 and S6): the partition's pins on M3 and M5, which halves the use of
+K3, K5 and K6): the partition's pins on M3 and M5, which halves the use of
 each layer; soft placement bands of 40% density 6 um deep in front of every
 pin edge; and islands kept 6 um off the pin edges. None cleared the overflow
 (2 to 15 tracks over, at the same edges), and the pins on two layers cost
@@ -1801,6 +1801,6 @@ databases, with its own sign-off configurations at both levels:
 -----------
 
 The section was reviewed before the layout runs that decide release 3.1, and
-its findings stand as rows T1 to T7 of the Altais-RTU design review, section
-1. The trial runs S1 to S6 came before the review, the runs S7 to S9 with
-its fixes after it, and run R6 last.
+its findings stand as rows T1 to T7 in the first section of the Altais-RTU
+design review. The trial runs K1 to K7 came before the findings, K8 and K9
+with their fixes after them, and run R6 last.
