@@ -1,18 +1,6 @@
 # =============================================================================
 # spares.tcl : spare-cell islands on the placed level
 # =============================================================================
-# Runs between legal placement (3_place) and the clock tree, on a level whose
-# settings hold a spare plan (Altais-RTU plan, section 16). Each island holds
-# the plan's mix, a spare scan flop and a tie cell. Islands cover every place
-# where a cell can stand, not only today's logic, since the clock tree and
-# repair add cells later. They stand on a staggered lattice of pitch
-# spare_pitch, whose points lie within that Manhattan distance of any place;
-# a point with no such place within that distance gets no island. Each island
-# takes the free place nearest its point whose gcells have tracks left on the
-# layers that a fix uses, by a global route of the placed level. Places still
-# farther than spare_cover from every island (beside macros, partitions and
-# the die's edge) are covered greedily.
-#
 # Names: spare_<island>_<kind>_<r|l> (gates and flops), spare_<island>_tie
 # (the tie cell) and spare_<island>_tie_net (its net). The spare gates and
 # tie cells are dont_touch; the flops are not, since the tree builder stops
@@ -67,7 +55,8 @@ foreach blockage [$db_block getBlockages] {
 puts "spares: [llength $logic] logic cells, [llength $blocked] blocked areas"
 
 # Places where a cell can stand, in bins of spare_bin um: the core less the
-# macros, partitions and hard blockages
+# macros, partitions and hard blockages. Islands cover all of them, not only
+# today's logic, since the clock tree and repair add cells later.
 set bin_size [dbu $spare_bin]
 set free [dict create]
 for {set i [expr {[$core xMin] / $bin_size}]} {$i < [$core xMax] / $bin_size} {incr i} {
@@ -161,7 +150,9 @@ proc island_place {x y} {
 set islands {}
 set notes {}
 
-# Staggered lattice: points (i, j) with i + j even, pitch apart on both axes
+# Staggered lattice: points (i, j) with i + j even, pitch apart on both axes,
+# so that every place lies within one pitch (Manhattan) of a point. A point
+# with no free place within that distance gets no island.
 set pitch [dbu $spare_pitch]
 set lattice_count 0
 for {set j 0} {[$core yMin] + $j * $pitch <= [$core yMax] + $pitch} {incr j} {
