@@ -229,12 +229,16 @@ PICTURE_PORT := doc/images/$(CHECK_PORT).png
 PICTURE_TOP  := doc/images/$(CHECK_TOP).png
 endif
 
+# The spare levels mark their islands
+PICTURE_PORT_ISLANDS = $(if $(filter 3.1,$(RELEASE)),-rd islands=$(REAL_BUILD)/$(CHECK_PORT)/reports/5_1_spare_tracks.txt -rd island_um=3)
+PICTURE_TOP_ISLANDS  = $(if $(filter 3.1,$(RELEASE)),-rd islands=$(REAL_BUILD)/$(CHECK_TOP)/reports/5_1_spare_tracks.txt -rd island_um=5)
+
 $(PICTURE_PORT): $(BUILD)/$(CHECK_PORT)/final.gds scripts/layout_picture.py
-	klayout -b -rd gds=$< -rd png=$@ -rd width=600 -rd mesh=50 -rd strap=0.1 \
+	klayout -b -rd gds=$< -rd png=$@ -rd width=600 -rd mesh=50 -rd strap=0.1 $(PICTURE_PORT_ISLANDS) \
 	    -rd lefs="$(PICTURE_LEFS)" -r scripts/layout_picture.py
 
 $(PICTURE_TOP): $(BUILD)/$(CHECK_TOP)/final.gds scripts/layout_picture.py
-	klayout -b -rd gds=$< -rd png=$@ -rd width=900 -rd mesh=90 -rd strap=1 -rd hollow=1 \
+	klayout -b -rd gds=$< -rd png=$@ -rd width=900 -rd mesh=90 -rd strap=1 -rd hollow=1 $(PICTURE_TOP_ISLANDS) \
 	    -rd lefs="$(PICTURE_LEFS)" -r scripts/layout_picture.py
 
 .PHONY: images

@@ -14,7 +14,10 @@
 #     and tap cells left out, so that the picture shows where logic stands;
 #   - the power mesh (magenta): the level's own shapes on the layers in
 #     'mesh' (GDS layer numbers, comma separated) at least 'strap' um wide,
-#     drawn as outlines with -rd hollow=1.
+#     drawn as outlines with -rd hollow=1;
+#   - spare islands (cyan), with -rd islands=REPORT (the flow's
+#     5_1_spare_tracks.txt, one island box in um a row), each drawn at least
+#     'island_um' wide so that it shows at page size.
 # Routing, fill and vias are left out, since at page size they hide the rest.
 
 import sys
@@ -114,6 +117,23 @@ for number in mesh_layers:
 if mesh_region.is_empty():
     fail(f"no strap of {min_strap} um on layers {mesh} in {gds_file}")
 
+# Spare islands from the flow's report, which the GDS cannot name
+island_file = globals().get("islands", "")
+islands = pya.Region()
+if island_file:
+    least = float(globals().get("island_um", "3")) / dbu
+    with open(island_file) as handle:
+        rows = [line.split() for line in handle if line.strip()][1:]
+    if not rows:
+        fail(f"no island in {island_file}")
+    for row in rows:
+        x0, y0, x1, y1 = (float(value) / dbu for value in row[1:5])
+        middle_x, middle_y = (x0 + x1) / 2, (y0 + y1) / 2
+        half_w = max(x1 - x0, least) / 2
+        half_h = max(y1 - y0, least) / 2
+        islands.insert(pya.Box(int(middle_x - half_w), int(middle_y - half_h),
+                               int(middle_x + half_w), int(middle_y + half_h)))
+
 # -----------------------------------------------------------------------------
 # Picture layout: one layer for each class
 # -----------------------------------------------------------------------------
@@ -130,6 +150,7 @@ classes = [
     ("cells", cells, 0x3cb371, 0x3cb371, 0),
     ("macros", macros, 0xf0a830, 0x101418, 0),
     ("mesh", mesh_region, 0xd040d0, 0xd040d0, mesh_dither),
+    ("islands", islands, 0x30d8ff, 0x30d8ff, 0),
     ("outline", frame, 0xffffff, 0xffffff, 0),
 ]
 for number, (name, region, fill, edge, dither) in enumerate(classes):
