@@ -78,6 +78,11 @@ files is committed; they are rebuilt from the repository.
      - ``LEVEL_vt.txt``
      - cells of the final netlist by threshold voltage, the RVT share, and no
        SLVT instance
+   * - Spare list
+     - ``LEVEL_spares.csv``
+     - release 3.1: every spare cell and tie cell (instance, cell, threshold,
+       placement origin in um, island, kind), from the routed DEF by
+       ``scripts/spare_list.py``
    * - Sign-off
      - ``signoff_verdict.txt``
      - the verdict and figures of the sign-off run behind the views
@@ -654,3 +659,99 @@ or a top input gains hold and loses setup one for one.
 (``constraints/rtu_port_1ghz_func.sdc`` and ``rtu_top_1ghz_func.sdc``) under
 the names ``rtu_port_func.sdc`` and ``rtu_top_func.sdc``; ``make handoff
 RELEASE=2.0`` builds release 2.0's.
+
+18. Release 3.1
+===============
+
+Release 3.1 is release 3.0 laid out again with spare cells at both levels
+(Altais-RTU plan, section 16), so that a later functional fix can be made in
+metal alone. Function, ports, registers, outlines, pins, constraints, port
+budgets and cycle behaviour are release 3.0's, and sections 3 to 13, 16 and
+17 hold for it except where this section says otherwise. The figures are
+those of run R6 (runs/README.rst).
+
+The partition's abstract is unchanged: the same 97.2 um square with its 912
+signal pins on M5 in release 3.0's places and order, and its supplies on M6.
+The top's abstract keeps its 3,229 signal pins. Only the contents change.
+
+.. table:: Spare cells of release 3.1 (run R6)
+
+   ============ ========= ========= ======== ======== ========= ==============
+   Level        Islands   Spares    Flops    Tie      Share of  Farthest from
+                                             cells    cells     a logic cell
+   ============ ========= ========= ======== ======== ========= ==============
+   ``rtu_port`` 29        696       29       29       3.9%      16.4 um (gate),
+                                                                15.7 um (flop)
+   ``rtu_top``  217       4,123     217      217      12.9%     16.6 um (gate),
+                                                                15.5 um (flop)
+   ============ ========= ========= ======== ======== ========= ==============
+
+Each spare gate has its inputs on its island's tie-low net and its output
+open, and each spare flop its data input tied low, its scan enable on
+``scan_en``, its clock on an ungated leaf of ``core_clk`` and its scan input
+and output in a chain. In function mode the spares hold constant values and
+drive nothing, so the unit's behaviour at its ports is release 3.0's, and
+both netlists are proved equal to the RTL with them in. In shift mode the
+chains are longer: the partition's eight chains hold 505 to 510 flops
+(4,060 in all, 29 of them spares), and the top's eight ``core_clk`` chains
+521 to 578 (the top's ``tick_clk`` chain is unchanged). A test program must
+take the new lengths from the hand-off netlist. ``make handoff`` writes a
+spare list of each level (``LEVEL_spares.csv``: instance, cell, threshold,
+placement origin in um, island and kind) for the next fix; a fix on the
+partition lands in all eight instances.
+
+The spare flops add 29 clock sinks to each partition and 217 to the top,
+36,792 in all. The clock figures at 1.0 ns are given below (``make
+clock-report``, run R6).
+
+.. table:: Clock insertion of ``core_clk`` in release 3.1 (run R6, flat)
+
+   ===================================== ============ ============ ============
+   Figure                                SS           FF           Budget
+   ===================================== ============ ============ ============
+   Root to the latest partition pin      306.6 ps     192.5 ps     330 ps
+   Skew between partition clock pins     3.5 ps       3.2 ps       30 ps
+   Insertion over all 36,792 flops       514.6 ps     313.1 ps     600 ps
+   Skew over all 36,792 flops            60.8 ps      41.9 ps      100 ps
+   ===================================== ============ ============ ============
+
+Behind its clock pin the partition's registers are clocked 171.7 ps later on
+the mean at SS and spread over 47.2 ps (sign-off ``clocks``), against
+169.3 ps and 43.5 ps in release 3.0.
+
+The spares' inputs are constant, so they cost only leakage and the spare
+flops' clock pins. Power and drop are release 3.0's within the report's
+precision (sign-off ``power`` and ``ir``, run R6).
+
+.. table:: Power and static IR drop in release 3.1 (run R6, workload at TT)
+
+   ============ ========= ============ ============ ============ ============
+   Level        Share     VDD drop     VSS drop     Power        Leakage
+   ============ ========= ============ ============ ============ ============
+   ``rtu_top``  2.5%      1.91%        1.64%        341.8 mW     6.25 mW
+   ``rtu_port`` 0.5%      0.34%        0.34%        41.28 mW     0.78 mW
+   ============ ========= ============ ============ ============ ============
+
+The unit's figures include its eight partitions (release 3.0: 340.2 mW and
+41.18 mW).
+
+Setup at SS is +13.6 ps in the partition, +25.1 ps at the top and +12.9 ps
+in flat timing, and hold at FF +12.8 ps, +12.3 ps and +12.4 ps. The
+partition's header inputs keep 20 ps more inside the partition than its
+budget asks (plan, section 16.6), because flat timing reads them about
+40 ps worse than the partition alone; a partition placed in another unit
+gets that margin too. The threshold voltages are given below (``make
+vt-report-final``).
+
+.. table:: Cells by threshold voltage in release 3.1 (run R6)
+
+   ============ ============ ============ ============ ==================
+   Level        RVT          LVT          RVT share    Release 3.0 share
+   ============ ============ ============ ============ ==================
+   ``rtu_port`` 15,568       2,190        87.7%        87.0%
+   ``rtu_top``  21,343       10,610       66.8%        66.3%
+   ============ ============ ============ ============ ==================
+
+``make handoff`` builds release 3.1's views with the file names of section
+2, the 1.0 ns constraints of release 3.0 among them, and the spare lists;
+``make handoff RELEASE=3.0`` builds release 3.0's.

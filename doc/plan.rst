@@ -1804,3 +1804,109 @@ The section was reviewed before the layout runs that decide release 3.1, and
 its findings stand as rows T1 to T7 in the first section of the Altais-RTU
 design review. The trial runs K1 to K7 came before the findings, K8 and K9
 with their fixes after them, and run R6 last.
+
+16.10 Results against release 3.0
+---------------------------------
+
+Run R6, ``make signoff RECORD=1`` on a clean checkout of ``d2a1036`` with an
+empty build folder, signed off both spare levels (runs/release.rst, section
+17). The table compares release 3.0 (run R5) with release 3.1 (run R6), from
+each run's sign-off reports and own checks. The achieved minimum period is
+the period less the worst setup slack at SS. Utilization is the design area
+(cells, taps and macros or partitions, without fill) over the core, from the
+floorplan check at placement (with the spares for release 3.1) and at the
+end. Power is split into its dynamic part and leakage, and the unit's
+includes its eight partitions. Figures through the SRAMs rest on their
+typical views.
+
+.. list-table:: Release 3.0 (run R5) against release 3.1 (run R6)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 3.0 (R5)
+     - Release 3.1 (R6)
+   * - Setup slack, func, SS: partition, top, flat
+     - +16.4, +20.0, +9.7 ps
+     - +13.6, +25.1, +12.9 ps
+   * - Achieved minimum period, SS: partition, top, flat
+     - 983.6, 980.0, 990.3 ps
+     - 986.4, 974.9, 987.1 ps
+   * - Hold slack, func, SS: partition, top, flat
+     - +31.5, +42.4, +33.4 ps
+     - +36.1, +45.5, +36.1 ps
+   * - Hold slack, func, FF: partition, top, flat
+     - +12.7, +12.3, +12.7 ps
+     - +12.8, +12.3, +12.4 ps
+   * - Spares, partition: islands, spares, flops, tie cells
+     - none
+     - 29, 696, 29, 29
+   * - Spares, partition, by kind (RVT and LVT)
+     - none
+     - inverter 29 and 29, buffer 58 and 29, NAND, NOR, AND and OR 29
+       and 29 each, AOI, OAI, XNOR and AO22 29 RVT each, XOR 29 and 58,
+       delay 87 RVT, flop 29 RVT; 464 RVT and 232 LVT
+   * - Spares, top: islands, spares, flops, tie cells
+     - none
+     - 217, 4,123, 217, 217
+   * - Spares, top, by kind (RVT and LVT)
+     - none
+     - inverter, buffer, NAND, NOR and XOR 217 and 217 each, AND, OR, AOI,
+       OAI, XNOR and AO22 217 RVT each, delay 434 RVT, flop 217 RVT;
+       3,038 RVT and 1,085 LVT
+   * - Spares' share of the level's cells, partition and top
+     - none
+     - 3.9% of 17,758, 12.9% of 31,953
+   * - Cells by Vt, partition: RVT, LVT, SLVT
+     - 14,607 (87.0%), 2,177, 0
+     - 15,568 (87.7%), 2,190, 0
+   * - Cells by Vt, top: RVT, LVT, SLVT
+     - 18,057 (66.3%), 9,170, 0
+     - 21,343 (66.8%), 10,610, 0
+   * - Cell area, partition and top's own (sign-off)
+     - 2,772.9 and 3,618.3 um2
+     - 2,872.2 and 4,016.7 um2
+   * - Partition utilization, placement and end
+     - 68.8% and 72.0%
+     - 69.7% and 73.2%
+   * - Top utilization with the partitions, placement and end
+     - 72.0% and 72.0%
+     - 72.2% and 72.1%
+   * - Clock insertion and skew over all core_clk flops, SS, flat
+     - 503.7 ps, 63.8 ps (36,343 flops)
+     - 514.6 ps, 60.8 ps (36,792 flops)
+   * - Clock inside the partition, mean insertion and skew, SS
+     - 169.3 ps, 43.5 ps
+     - 171.7 ps, 47.2 ps
+   * - IR drop, partition, VDD and VSS (share 0.5%)
+     - 0.34%, 0.34%
+     - 0.34%, 0.34%
+   * - IR drop, top, VDD and VSS (share 2.5%)
+     - 1.91%, 1.64%
+     - 1.91%, 1.64%
+   * - Power at TT, partition: total, dynamic, leakage
+     - 41.18, 40.40, 0.78 mW
+     - 41.28, 40.50, 0.78 mW
+   * - Power at TT, unit: total, dynamic, leakage
+     - 340.2, 334.0, 6.25 mW
+     - 341.8, 335.5, 6.25 mW
+   * - Global route overflow, partition and top (before and after the
+       repair on the routes)
+     - 0, and 2 and 2 tracks
+     - 0, and 4 and 13 tracks
+   * - Wire length, partition and top
+     - 109,726 um, 906,471 um
+     - 112,606 um, 941,083 um
+
+Every target is met at 1.0 ns with the spares in, and the spare targets of
+sections 16.2 to 16.5 hold at both levels (floorplan check): no logic cell
+is farther than 16.4 um from a spare of any kind in the partition (16.6 um
+at the top), or than 15.7 um from a spare flop (15.5 um). The spares cost
+2.8 ps of the partition's setup and 0.1 mW of its power, the top's and the
+flat setup came out 5.1 ps and 3.2 ps better, within the spread of
+placement, and leakage is unchanged at the precision of the report. Two figures are over a plan budget: the
+partition's own skew is 47.2 ps, over the 45 ps of section 15.5, with 29
+spare flops on its ungated leaves (the skew across the hierarchy is 60.8 ps,
+within 100 ps), and the top's global route ends 4 tracks over before the
+repair and 13 after it, at the partitions' pin edges (section 16.7), which
+detailed routing cleared without a violation.

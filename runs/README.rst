@@ -93,6 +93,25 @@ without fill) in um2. A dash marks a figure that the stage does not give.
         (``--release``), hand-off
    REL3 the same runs, SIGNOFF PASS    rtu_top_1ghz     sign-off       +20.0   0.0      +12.3   2         0       79,476 (72%)
         at both 1 GHz levels
+   K1   first spare islands            rtu_port_spare   sign-off       +12.1   0.0      +12.6   0         0       --
+   K2   mix of the flow-hash fix,      rtu_top_spare    ECO            +26.1   0.0      +12.3   6         0       --
+        greedy cover
+   K3   partition pins on M3 and M5    rtu_top_spare    ECO            -0.4    -0.4     +12.5   5 after   0       --
+        (not taken)
+   K4   release 3.0's pins, track      rtu_top_spare    ECO            +22.3   0.0      +13.0   3         0       --
+        limit 90% (flat -2.4)
+   K5   soft bands before the pin      rtu_top_spare    global route   -25.1   --       --      3         --      --
+        edges (not taken)
+   K6   islands 6 um off the pin       rtu_top_spare    global route   -46.2   -749.6   --      7         --      --
+        edges (not taken)
+   K7   islands over every free        rtu_top_spare    ECO            +15.6   0.0      +13.3   2 after   0       --
+        place, header margin
+   K9   review's mix, track use over   rtu_top_spare    ECO            +19.7   0.0      +12.4   4         0       79,874 (72%)
+        the island (flat +12.9)
+   R6   ``make signoff``, clean        rtu_port_spare   sign-off       +13.6   0.0      +12.8   0         0       6,349 (74%)
+        checkout of ``d2a1036``
+   R6   the same run, SIGNOFF PASS at  rtu_top_spare    sign-off       +25.1   0.0      +12.3   4         0       79,874 (72%)
+        both spare levels
    ==== ============================== ================ ============== ======= ======== ======= ========= ======= ==============
 
 Runs S1 to P3 are recorded in ``trial_netlist.rst``. Runs B1 to B7 of the
@@ -107,11 +126,15 @@ from a clean checkout, with its release runs (REL2), in ``release.rst``, as
 is run R4, which rebuilt and signed off release 1.1 from the release 2.0
 checkout. The 1 GHz runs G1 to G8 of release 3.0 are in ``rtu_1ghz.rst``,
 and run R5, the whole sign-off of the 1 GHz levels from a clean checkout,
-with its release runs (REL3), in ``release.rst``. The compact and 1 GHz runs' area
+with its release runs (REL3), in ``release.rst``. The spare runs K1 to K9 of
+release 3.1 are in ``rtu_spare.rst`` (K8 is K9 with the track use taken at
+the worst gcell), and run R6, the whole sign-off of the spare levels from a
+clean checkout, in ``release.rst``. The compact, 1 GHz and spare runs' area
 is the design area after the final ECO. The compact runs' global-route
 overflow is not tabulated: in R3 the partition's global route ended with no
 overflow and the top's 4 tracks over, which detailed routing cleared with no
 violation (an earlier version of this table gave 4 tracks for both). The
-1 GHz runs' overflow is the global route's final count before repair on the
-routes. The answers to the surviving mutants are in ``mutant_survivors.rst``.
-The sign-off figures of runs R1, R2, R3 and R5 are in ``signoff.csv``.
+1 GHz and spare runs' overflow is the global route's final count before
+repair on the routes, or after it where marked (R6: 4 before, 13 after).
+The answers to the surviving mutants are in ``mutant_survivors.rst``. The
+sign-off figures of runs R1, R2, R3, R5 and R6 are in ``signoff.csv``.

@@ -249,3 +249,26 @@ proved equal from reset on the patched RTL (``make mutant-proofs``, run in
 R5), and top survivors 0, 17, 24 and 94 change only a macro's pins while its
 result is unused, and stay open for the reasons of section 5. The testbench
 cannot change in this release, so no run was added for them.
+
+8. Spare levels (release 3.1)
+=============================
+
+Release 3.1 has release 3.0's patched RTL and locked testbench, so the
+mutants check of ``rtu_port_spare`` and ``rtu_top_spare`` works on the same
+sources. Run R6 (``release.rst``, section 17) drew these survivors:
+
+.. code-block:: text
+
+   rtu_port_spare  all      29 of 30 caught (1 others proved equivalent); survivor 17
+   rtu_port_spare  control  20 of 20 caught (1 others proved equivalent)
+   rtu_top_spare   all      28 of 30 caught (0 others proved equivalent, 1 set aside); survivors 0, 24
+   rtu_top_spare   control  19 of 20 caught (2 others proved equivalent); survivor 94
+
+Partition survivor 17 and top survivors 0, 24 and 94 are the changes of
+section 6. The partition's is proved equal from reset on the patched RTL
+(``make mutant-proofs``, run in R6), and the top's change only a macro's
+pins while its result is unused, and stay open for the reasons of section 5.
+Top mutant 17, a survivor in R5, was set aside by the check's own rule, as a
+change of a RAM's idle pins, and another mutant drawn in its place; it is
+the same change as before and stays open with the others. The testbench
+cannot change in this release, so no run was added for them.

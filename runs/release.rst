@@ -700,3 +700,112 @@ repeated on them.
    rtu_top       e0ba655f314dd692...  identical
    rtu_port_eco  3a836dc1e9a8d1d6...  identical
    rtu_top_eco   e9405372a803de47...  identical
+
+17. Run R6 (release 3.1)
+========================
+
+Run R6 is ``make signoff RECORD=1`` on a fresh clone of commit ``d2a1036``
+with an empty build folder. It patched the sources, wrote the design files
+of the spare levels, synthesized both levels at 1.0 ns, laid both out to GDS
+with their spare stages (``make spare-layout``), ran the sign-off command on
+``rtu_port_spare`` and ``rtu_top_spare`` with ``--record``, and then every
+own check on the spare levels. It took 1,357 s of wall time, and all 15
+steps passed. Its layouts equal those of run K9 (``rtu_spare.rst``).
+
+.. table:: Steps of run R6
+
+   ================ ======= ======= ===============================================
+   Step             Time s  Result  Figures
+   ================ ======= ======= ===============================================
+   sources          1       pass    patched RTL and testbench, design files at
+                                    1.0 ns
+   spare-layout     128     pass    both spare levels, synthesis to GDS and views
+   port-signoff     378     pass    SIGNOFF PASS rtu_port_spare: 28 passed, 6 n/a
+   top-signoff      766     pass    SIGNOFF PASS rtu_top_spare: 29 passed, 5 n/a
+   flat-timing      17      pass    func setup +12.9 ps (SS), hold +36.1 ps (SS),
+                                    +12.4 ps (FF); shift setup +632.1 ps
+   clock-report     1       pass    insertion 514.6 ps, skew 60.8 ps (SS) over
+                                    36,792 flops, spare flops included;
+                                    partition pins 306.6 ps, 3.5 ps apart
+   floorplan        3       pass    eight targets at each level, the spares
+                                    among them, placed and final
+   vt-report        0       pass    no SLVT; RVT 87.7% and 66.8%
+   scan-sim         3       pass    8 and 73 chains shifted through the spare
+                                    flops, placed and final netlists
+   reset-sim        2       pass    no control output unknown after reset,
+                                    spares in
+   bench-sim        47      pass    36 of 36 four-state runs at 1.0 ns, patched
+                                    RTL, synthesis and final netlists
+   model-sim        0       pass    macro models pessimistic
+   mutant-proof     2       pass    partition survivor equal from reset
+   flow-hash        0       pass    both tie-break runs fail on the 1.0 RTL
+   pictures         10      pass    ``doc/images/rtu_*_spare.png``
+   ================ ======= ======= ===============================================
+
+The not-applicable checks are those of R5. ``runs/signoff.csv`` holds the
+figures that R6 recorded for both spare configurations, beside those of R1,
+R2, R3 and R5. The pictures were drawn again with the islands marked, by
+the picture script of ``7681839``, from R6's GDS and track reports.
+
+.. table:: Sign-off figures of run R6
+
+   ================================== ============= ================ ================
+   Figure                             Limit         rtu_port_spare   rtu_top_spare
+   ================================== ============= ================ ================
+   Clock                              1.0 ns        1.0 ns           1.0 ns
+   Die area (goal)                    9,450,        9,447.8 um2      113,370.6 um2
+                                      114,700 um2
+   Setup slack, func, SS              >= 0          +13.6 ps         +25.1 ps
+   Achieved minimum period, SS                      986.4 ps         974.9 ps
+   Hold slack, func, SS               >= 0          +36.1 ps         +45.5 ps
+   Hold slack, func, FF               >= 0          +12.8 ps         +12.3 ps
+   Setup slack, shift, SS             >= 0          +5,115.6 ps      +639.4 ps
+   Static IR drop, VDD and VSS        0.5%, 2.5%    0.34%, 0.34%     1.91%, 1.64%
+   Power, workload, TT                              41.28 mW         341.8 mW
+   Leakage, TT                                      0.78 mW          6.25 mW
+   Clock latency and skew, own                      171.7 ps,        440.0 ps,
+   registers                                        47.2 ps          28.1 ps
+   Synthesized logic cells            66,000,       12,396           14,578
+                                      36,000
+   Placed cells                                     17,758           31,953
+   Wire length                                      112,606 um       941,083 um
+   Mutants caught, all and control    85%, 70%      29 of 30,        28 of 30,
+                                                    20 of 20         19 of 20
+   Lines and branches covered         90%           100%, 100%       100%, 100%
+   DRC and router markers             0             0, 0             0, 0
+   ================================== ============= ================ ================
+
+The unit's power and leakage include its eight partitions. The excerpt below
+is from the run's reports and log.
+
+.. code-block:: text
+
+   SIGNOFF PASS rtu_port_spare: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS rtu_top_spare: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+   slack setup/func/SS   0.013589 ns (at least 0), scan_in[7] to u_egress.g_vl[6].u_vl.head_desc_q[15]$_DFF_P_/SI
+   slack hold/func/FF    0.012771 ns (at least 0), u_cfg.g_entry[1].data[2]$_DFF_P_/QN to u_cfg.g_entry[0].data[2]$_DFF_P_/SI
+   slack setup/func/SS   0.025057 ns (at least 0), hdr_data[224] to u_port_1/hdr_data[96]
+   slack hold/func/FF    0.012278 ns (at least 0), u_status.stat_copy[691]$_SDFF_PP0_/QN to u_status.stat_copy[687]$_SDFF_PP0_/SI
+   ir drop/VDD           0.34314 % (at most 0.5), 2.4 mV at u_egress.u_links.u_mem (90.58, 68.784)
+   ir drop/VDD           1.9113 % (at most 2.5), 13.4 mV at u_port_7 (385.128, 195.123)
+   ir drop/VSS           1.642 % (at most 2.5), 11.5 mV at u_port_1 (168.264, 59.373)
+   PASS flat func  SS setup     12.9 ps  tns       0.0 ps
+   PASS clock SS skew        60.8 ps, earliest 453.8 ps at spare_i046_flop_r/CLK (limit 100 ps)
+   PASS spares       rtu_port_spare 696 spares in 29 islands (3.9% of 17758 cells), 29 flops; ...
+                     worst distance gate 16.4 um (reach 20), flop 15.7 um (reach 40); track use at most 0.79
+   PASS spares       rtu_top_spare 4123 spares in 217 islands (12.9% of 31953 cells), 217 flops; ...
+                     worst distance gate 16.6 um (reach 20), flop 15.5 um (reach 40); track use at most 0.98
+   15 passed, 0 failed
+
+Equivalence with the synthesized netlist (``equiv``) and with the patched
+RTL (``rtl``), the structure check and the gate-level simulation took the
+spare cells with no entry in either configuration: the spares' outputs are
+unread, their inputs tied, and the spare flops hold a tied value in
+function mode. The mutants check drew release 3.0's partition survivor and
+top survivors 0, 24 and 94; top mutant 17 was set aside by rule as a change
+of a RAM's idle pins and redrawn (``mutant_survivors.rst``, section 8). The
+top's global route ended 4 tracks over the adjusted capacity before its
+repair and 13 after it (GRT-9010, with free tracks on all), at the
+partitions' pin edges; detailed routing and sign-off's ``routing`` found no
+violation.

@@ -59,6 +59,21 @@ rtu_port_eco,setup_slack_ns,0.018105
 rtu_port_eco,synth_cells,12361
 rtu_port_eco,timed_endpoints,17276
 rtu_port_eco,wire_length_um,112039
+rtu_port_spare,bench_choice_loop_cycles,5
+rtu_port_spare,bench_lookups_per_kcycle,1000
+rtu_port_spare,bench_route_latency_cycles,6
+rtu_port_spare,cell_area_um2,2872.22
+rtu_port_spare,core_area_um2,8626.69
+rtu_port_spare,die_area_um2,9447.84
+rtu_port_spare,excepted_endpoints,0
+rtu_port_spare,exceptions,2
+rtu_port_spare,hold_slack_ns,0.012771
+rtu_port_spare,period_ns,1
+rtu_port_spare,power_mw,41.2799
+rtu_port_spare,setup_slack_ns,0.013589
+rtu_port_spare,synth_cells,12406
+rtu_port_spare,timed_endpoints,17334
+rtu_port_spare,wire_length_um,112606
 rtu_top,bench_choice_loop_cycles,5
 rtu_top,bench_lookups_per_kcycle,1000
 rtu_top,bench_route_latency_cycles,6
@@ -123,3 +138,19 @@ rtu_top_eco,setup_slack_ns,0.024461
 rtu_top_eco,synth_cells,14345
 rtu_top_eco,timed_endpoints,31366
 rtu_top_eco,wire_length_um,967155
+rtu_top_spare,bench_choice_loop_cycles,5
+rtu_top_spare,bench_lookups_per_kcycle,1000
+rtu_top_spare,bench_route_latency_cycles,6
+rtu_top_spare,cell_area_um2,4016.73
+rtu_top_spare,core_area_um2,110366
+rtu_top_spare,die_area_um2,113371
+rtu_top_spare,excepted_endpoints,20
+rtu_top_spare,exceptions,10
+rtu_top_spare,hold_slack_ns,0.012278
+rtu_top_spare,max_delays_ns,1
+rtu_top_spare,period_ns,1
+rtu_top_spare,power_mw,341.791
+rtu_top_spare,setup_slack_ns,0.025057
+rtu_top_spare,synth_cells,14588
+rtu_top_spare,timed_endpoints,31800
+rtu_top_spare,wire_length_um,941083
