@@ -145,3 +145,16 @@ partitions' pin edges in every run (2 to 15 tracks, 4 before and 13 after
 repair in K9), against 2 in R5, and detailed routing ends with no violation.
 Six means have now been tried (three in release 3.0, three here), and none
 cleared it without costing setup. The item stays in signoff/pending.
+
+4. Sign-off
+===========
+
+Run R6, ``make signoff RECORD=1`` on a clean checkout of ``d2a1036`` with
+K9's settings, rebuilt both levels with K9's figures and ended in SIGNOFF
+PASS at both (``release.rst``, section 17): setup +13.6 ps and +25.1 ps at
+SS, +12.9 ps flat, hold +12.8 ps and +12.3 ps at FF. The pictures of R6's
+layouts mark the islands in cyan: ``doc/images/rtu_port_spare.png`` (29
+islands, between the SRAMs and across the logic) and
+``doc/images/rtu_top_spare.png`` (217 islands, along the die's margin, the
+plain channels and the central channel; the partitions' own islands are not
+marked there).
