@@ -146,6 +146,24 @@ repair in K9), against 2 in R5, and detailed routing ends with no violation.
 Six means have now been tried (three in release 3.0, three here), and none
 cleared it without costing setup. The item stays in signoff/pending.
 
+The partition's own skew is 47.2 ps in R6, over the 45 ps of plan section
+15.5, with the spare flops on its ungated leaves; the hierarchy's is 60.8 ps.
+
+The spare check of ``scripts/floorplan_check.tcl`` has these known limits:
+
+* It finds spares by name (``spare_iNNN_...``). A spare renamed to a plain
+  name would count as logic, and an island that lost all of its cells shows
+  only through the distances of its neighbours.
+* A spare flop taken out of its chain stops the walk there, so the flops
+  further down that chain are reported off the chain too.
+* The share counts the tie cells among the level's cells, and placed cells
+  only.
+* A spare flop's scan enable may come from ``scan_en`` through buffers and
+  delay cells, and its clock through buffers and inverters of any kind; the
+  clock walk does not check the inverters' parity.
+* A spare flop's data input must be driven by a tie cell, not necessarily
+  its own island's.
+
 4. Sign-off
 ===========
 
