@@ -112,6 +112,10 @@ without fill) in um2. A dash marks a figure that the stage does not give.
         checkout of ``d2a1036``
    R6   the same run, SIGNOFF PASS at  rtu_top_spare    sign-off       +25.1   0.0      +12.3   4         0       79,874 (72%)
         both spare levels
+   REL4 release runs at ``37ef34c``    rtu_port_spare   sign-off       +13.6   0.0      +12.8   0         0       6,349 (74%)
+        (``--release``), hand-off
+   REL4 the same runs, SIGNOFF PASS    rtu_top_spare    sign-off       +25.1   0.0      +12.3   4         0       79,874 (72%)
+        at both spare levels
    ==== ============================== ================ ============== ======= ======== ======= ========= ======= ==============
 
 Runs S1 to P3 are recorded in ``trial_netlist.rst``. Runs B1 to B7 of the
@@ -129,7 +133,7 @@ and run R5, the whole sign-off of the 1 GHz levels from a clean checkout,
 with its release runs (REL3), in ``release.rst``. The spare runs K1 to K9 of
 release 3.1 are in ``rtu_spare.rst`` (K8 is K9 with the track use taken at
 the worst gcell), and run R6, the whole sign-off of the spare levels from a
-clean checkout, in ``release.rst``. The compact, 1 GHz and spare runs' area
+clean checkout, with its release runs (REL4), in ``release.rst``. The compact, 1 GHz and spare runs' area
 is the design area after the final ECO. The compact runs' global-route
 overflow is not tabulated: in R3 the partition's global route ended with no
 overflow and the top's 4 tracks over, which detailed routing cleared with no

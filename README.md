@@ -27,8 +27,8 @@ release 2.0 in `doc/images/rtu_top_compact.png` and
 
 ## Releases
 
-Release 3.1 is signed off at both spare levels, `rtu_port_spare` and
-`rtu_top_spare`. It is release 3.0's function, outlines, pins, clock and
+Release 3.1 is commit `37ef34c`, signed off at both spare levels,
+`rtu_port_spare` and `rtu_top_spare`. It is release 3.0's function, outlines, pins, clock and
 cycle behaviour, laid out again from a synthesis at 1.0 ns with islands of
 spare gates, spare scan flops and tie cells at both levels (Altais-RTU plan,
 section 16). Its RTL and testbench are release 3.0's, and the testbench is
@@ -39,10 +39,15 @@ locked.
   out with their spare stages, and ended in SIGNOFF PASS at `rtu_port_spare`
   (28 passed) and `rtu_top_spare` (29 passed) in 23 minutes, with all 15
   steps passing (`runs/release.rst`, section 17).
-- The release commit adds R6's sign-off record (`runs/signoff.csv`), the
+- Commit `37ef34c` adds R6's sign-off record (`runs/signoff.csv`), the
   layout pictures with the islands marked, and the documents to `d2a1036`;
-  none is an input of a layout stage or of sign-off besides the record. Its
-  release runs and hand-off are in `runs/release.rst`, section 18.
+  none is an input of a layout stage or of sign-off besides the record.
+- Release runs at `37ef34c`, on R6's build folder: `signoff run
+  signoff/rtu_port_spare.toml --release` and `signoff run
+  signoff/rtu_top_spare.toml --release` both end in SIGNOFF PASS (29 and 30
+  passed, the `record` check finding R6's figures within 2%), and `make
+  handoff` built every view of both levels from them, the spare lists among
+  them (`runs/release.rst`, section 18).
 
 Releases 3.0 (commit `37d25ea`, run R5), 2.0 (commit `e0b5082`, run R3),
 1.1 (commit `572ed22`, run R2) and 1.0 (commit `d301169`, run R1) are still
