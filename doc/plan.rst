@@ -1650,15 +1650,15 @@ fails on an island whose busiest layer has no track left.
    ====================================  ============  ============
    Figure                                Partition     Top
    ====================================  ============  ============
-   Islands (lattice and cover)           29          217
-   Spares                                696          4,123
-   Of them flops                         29          217
-   Tie cells                             29          217
-   Standard cells at the end, taps and   17,758          31,953
+   Islands (lattice and cover)           29            217
+   Spares                                696           4,123
+   Of them flops                         29            217
+   Tie cells                             29            217
+   Standard cells at the end, taps and   17,758        31,953
    fill not counted, spares and ties
    included
    Spares' share of those cells          3.9%          12.9%
-   Floor (1.5% of those cells; flops)    267; 16      480; 32
+   Floor (1.5% of those cells; flops)    267; 16       480; 32
    ====================================  ============  ============
 
 The top's own logic is spread along the central channel, the plain channels
