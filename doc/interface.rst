@@ -520,10 +520,37 @@ in the same cycle leave the new descriptor as the head, with its own data.
 ---------------
 
 ``stat_local`` holds ``cred_level`` as registered at the pins in bits 7:4, and
-the queue depth in bits 3:0. The queue depth is the number of descriptors
-stored in the port's queues, all VLs together, divided by 8 and saturated at
-15. A descriptor in the output register, or accepted and not yet stored, is
-not counted. The depth follows the queue within 3 cycles.
+the queue depth in bits 3:0. The queue depth is derived from ``n``, the number
+of descriptors stored in the port's queues, all VLs together. A descriptor in
+the output register, or accepted and not yet stored, is not counted. At most
+120 descriptors are stored (section 7.2), so the depth never passes 15. The
+depth follows the queue within 3 cycles. The releases derive it from ``n`` as
+the table below gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Release
+     - Queue depth
+     - Depth at ``n`` = 0, 1 to 7, 8, 9 to 15, 16, 17, 112, 113 to 120
+   * - 1.0 to 3.1
+     - ``n`` / 8, rounded down
+     - 0, 0, 1, 1, 2, 2, 14, 14 (15 at 120)
+   * - 3.2
+     - ``n`` / 8, rounded up
+     - 0, 1, 1, 2, 2, 3, 14, 15
+
+From release 3.2 the depth is zero only for a port that stores no descriptor,
+so a port with 1 to 7 stored descriptors no longer ties with an idle one in a
+decision (section 6.2). For example, take a group with two valid candidates
+whose ports have equal credit, port A idle (``n`` = 0) and port B holding 3
+descriptors. In releases 1.0 to 3.1 both read depth 0, so the two are still
+tied after the depth and the tie-break index ``g`` of section 6.3 chooses.
+With port A as candidate 0 and port B as candidate 2, the flows with ``g`` of
+1 or 2 go to port B, which is half of a set of flows spread evenly over
+``g``. From release 3.2, port A reads
+depth 0 and port B depth 1, so port A wins every decision, whatever ``g`` is.
 
 8. Status exchange
 ==================

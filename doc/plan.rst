@@ -146,7 +146,8 @@ head is valid and whose ``cred_vl_ready`` bit is set. ``tx_ready`` drives the
 dequeue directly from the pin, for the same reason as ``dec_ready``.
 
 The port's status byte ``stat_local`` holds the link layer's credit level and
-the queue depth in entries divided by 8, saturated at 15. The rules of the
+the queue depth in entries divided by 8, rounded down (rounded up from
+release 3.2, section 17) and saturated at 15. The rules of the
 queues are given in Altais-RTU interface, section 7.
 
 2.3 Partition modules
