@@ -5,9 +5,10 @@
 # -----------------------------------------------------------------------------
 # Patched sources
 # -----------------------------------------------------------------------------
-# The released RTL and testbench stay as they are; eco/*.patch is applied to a
-# copy of them in build/eco/src.
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+# The released RTL and testbench stay as they are; the flow-hash patches are
+# applied to a copy of them in build/eco/src. Release 3.2's patches follow
+# them in a copy of its own (flow/metal.mk).
+ECO_PATCHES := eco/rtl_flow_hash.patch eco/tb_flow_hash.patch
 ECO_DIR     := $(BUILD)/eco
 ECO_SRC     := $(ECO_DIR)/src
 ECO_STAMP   := $(ECO_SRC)/.patched
