@@ -1911,3 +1911,273 @@ spare flops on its ungated leaves (the skew across the hierarchy is 60.8 ps,
 within 100 ps), and the top's global route ends 4 tracks over before the
 repair and 13 after it, at the partitions' pin edges (section 16.7), which
 detailed routing cleared without a violation.
+
+17. Release 3.2: the queue depth rounded up, in metal alone
+============================================================
+
+Release 3.2 changes one function of the partition: the queue depth in bits
+3:0 of ``stat_local`` is the number of stored descriptors divided by 8 and
+rounded up, where releases 1.0 to 3.1 round it down (Altais-RTU interface,
+section 7.6). A port that holds 1 to 7 descriptors then no longer ties with
+an idle port on depth. The fix is made on release 3.1's routed databases
+with the spare cells that they hold: every cell of release 3.1 stays in its
+place and at its size at both levels, and only connections, wires and vias
+change. The limits are release 3.1's with four more goals, ``cells_added``,
+``cells_removed``, ``cells_resized`` and ``cells_moved``, each at most 0,
+under the level names ``rtu_port_metal`` and ``rtu_top_metal``.
+
+17.1 Order of the work
+----------------------
+
+The section was written from the figures of three kinds of run that change
+no routed database of a level, and was then reviewed (section 17.9) before
+the first run of the fix stage:
+
+* a synthesis of the patched RTL at 1.0 ns and a logic comparison of
+  release 3.1's netlist with the patched RTL (section 17.2);
+* six router probes on a scratch copy of release 3.1's routed partition
+  (P1 to P6, runs/rtu_metal.rst), which made the edit of section 17.3 in
+  memory, routed it and wrote DEF text only for comparison, to find the
+  layers on which the router leaves every other wire alone (section 17.4);
+* a planning run of the fix stage (``METAL_PLAN=1``), which makes the edit
+  in memory, routes it globally, estimates the new wires from the placement
+  and writes reports and a netlist, but no database (sections 17.4 and 17.5).
+  The netlist was proved equal to the patched RTL.
+
+The fix stage's runs (F1 onwards) and run R7 came after the review.
+
+17.2 The gate-level change
+--------------------------
+
+The RTL change is one line of ``rtu_egress``: the status byte takes
+``held_q[6:3] + (held_q[2:0] != 0)`` in place of ``held_q[6:3]``. At most
+120 descriptors are held, so the sum never passes 15. The logic comparison
+of release 3.1's synthesized netlist with the patched RTL found exactly four
+points that differ, the data inputs of ``u_egress.stat_local[3:0]``, and
+named the gates ahead of them. Nothing else of the partition changes, and
+the top's own RTL does not change. The patched RTL synthesized at 1.0 ns
+gives these cones for the four registers (the reset buffer, which both
+share with the rest of the status byte, aside):
+
+.. table:: Fan-in cones of the changed registers
+
+   ====================  =====================================  ===========================================
+   Register              Release 3.1's netlist                  Patched RTL, synthesized at 1.0 ns
+   ====================  =====================================  ===========================================
+   ``stat_local[0]``     INVx1 on ``held_q[3]``, AND2 with      AND3 of an AO21 (``held_q[2:0]`` and
+                         the reset                              ``held_q[3]``), a NAND2 and the reset
+   ``stat_local[1]``     INVx1 on ``held_q[4]``, AND2           OA211 of the carry, ``held_q[4]`` and the
+                                                                reset
+   ``stat_local[2]``     INVx1 on ``held_q[5]``, AND2           OA211, with an AND2 carry chain
+   ``stat_local[3]``     NOR2 of ``held_q[6]``'s QN and the     AO33 of the carry, ``held_q[6]`` and the
+                         reset                                  reset
+   All four              7 cells                                16 cells: 3 AND2, 2 AND3, AO21, AO33,
+                                                                NAND2, 2 OA211, 6 INVx1
+   ====================  =====================================  ===========================================
+
+AND3, AO21, AO33 and OA211 are not in the spare mix (section 16.1), and the
+synthesized cones fold the reset into the new logic, so they cannot be
+copied gate for gate. The fix keeps release 3.1's reset gates (the three
+AND2 and the NOR2) and builds the rounded-up depth ahead of them from the
+count registers' QN outputs (``count_n[k]`` is the complement of
+``held_q[k]``):
+
+.. table:: Gates of the fix
+
+   ==============  ======  ==========================  ===========================================
+   Output          Kind    Inputs                      Function
+   ==============  ======  ==========================  ===========================================
+   pair_zero       AND2    count_n[1], count_n[2]      ``held_q[2:1]`` is zero
+   rest_zero       AND2    count_n[0], pair_zero       ``held_q[2:0]`` is zero: no round-up
+   depth[0]        XOR2    count_n[3], rest_zero       ``held_q[3]`` XOR the round-up
+   carry_n[1]      OR2     count_n[3], rest_zero       low when bit 0 carries
+   depth[1]        XOR2    count_n[4], carry_n[1]
+   carry_n[2]      OR2     count_n[4], carry_n[1]      low when bit 1 carries
+   depth[2]        XOR2    count_n[5], carry_n[2]
+   carry[3]        NOR2    count_n[5], carry_n[2]      high when bit 2 carries
+   depth[3]        XNOR2   count_n[6], carry[3]
+   depth_n[3]      INV     depth[3]                    for the NOR2 reset gate of bit 3
+   ==============  ======  ==========================  ===========================================
+
+The reset gates of ``stat_local[2:0]`` take ``depth[2:0]`` in place of the
+inverter outputs that carried ``held_q[5:3]``, and the NOR2 of
+``stat_local[3]`` takes ``depth_n[3]`` in place of ``held_q[6]``'s QN. The
+three inverters keep their other loads (9, 3 and 2 inputs), so no cell is
+left without a load. The change is written as ``eco/queue_depth_gates.txt``,
+which the fix stage reads.
+
+Worked through the gates: with 0 descriptors every ``count_n`` is 1, so
+``rest_zero`` is 1, ``depth[0]`` is 1 XOR 1 = 0, ``carry_n[1]`` and
+``carry_n[2]`` are 1, ``carry[3]`` is 0 and ``depth[3]`` is XNOR(1, 0) = 0:
+depth 0. With 8 (``held_q`` = 0001000), ``rest_zero`` is 1 and
+``count_n[3]`` is 0, so ``depth[0]`` = 1 and ``carry_n[1]`` = 1: depth 1.
+With 9 (0001001), ``rest_zero`` is 0, so ``depth[0]`` = 0 XOR 0 = 0,
+``carry_n[1]`` = 0, ``depth[1]`` = 1 XOR 0 = 1 and ``carry_n[2]`` = 1:
+depth 2. With 120 (1111000), ``rest_zero`` is 1, ``carry_n[1]`` = 1, so no
+carry, and the depth is ``held_q[6:3]`` = 15.
+
+17.3 Spares of the fix
+----------------------
+
+The stage takes the island nearest the middle of the cells that the fix
+joins (the seven count registers and the four reset gates, whose middle is
+at (54.6, 65.4) um) among those whose unused spares hold every kind of the
+fix, and RVT ahead of LVT within a kind. That is island 25, 8.3 um from the
+middle, whose track use after release 3.1's global route was 64% (section
+16.3). Every gate of the fix comes from it:
+
+.. table:: Mapping onto the spares of island 25 (planning run)
+
+   ==============  ======================  ==============  =====  ================  ==========
+   Output          Spare                   Cell            Vt     Place (um)        To middle
+   ==============  ======================  ==============  =====  ================  ==========
+   pair_zero       ``spare_i025_and_r``    AND2x2          RVT    (62.59, 67.91)    10.5 um
+   rest_zero       ``spare_i025_and_l``    AND2x2          LVT    (59.78, 68.72)     8.5 um
+   depth[0]        ``spare_i025_xor_r``    XOR2x1          RVT    (62.26, 68.72)    11.0 um
+   carry_n[1]      ``spare_i025_or_r``     OR2x2           RVT    (59.56, 68.98)     8.6 um
+   depth[1]        ``spare_i025_xor_l``    XOR2x1          LVT    (59.08, 68.98)     8.1 um
+   carry_n[2]      ``spare_i025_or_l``     OR2x2           LVT    (60.10, 68.72)     8.8 um
+   depth[2]        ``spare_i025_xor2_l``   XOR2x1          LVT    (60.05, 68.98)     9.1 um
+   carry[3]        ``spare_i025_nor_r``    NOR2x1          RVT    (61.78, 67.91)     9.7 um
+   depth[3]        ``spare_i025_xnor_r``   XNOR2x1         RVT    (61.18, 68.98)    10.2 um
+   depth_n[3]      ``spare_i025_inv_r``    INVx1           RVT    (59.86, 68.44)     8.3 um
+   ==============  ======================  ==============  =====  ================  ==========
+
+Six spares are RVT and four LVT; the LVT ones are taken because the island
+holds one RVT AND, OR and XOR each, not for speed. The 19 inputs of these
+ten spares are cut from ``spare_i025_tie_net``. The tie net keeps its
+TIELOx1 and the other 24 inputs of the island (the LVT inverter, three
+buffers, two NAND, the LVT NOR, AOI21, OAI21, AO22, three delay cells and
+the flop's data input), so the unused spares stay tied and ``dont_touch``;
+the used ones stay ``dont_touch`` too. The island's flop is not used, and
+the scan chains do not change. After the fix the partition holds 686 unused
+spares in 29 islands, every island but island 25 complete.
+
+17.4 Nets, layers and tracks
+----------------------------
+
+The fix changes 21 nets: 10 new ones, the island's tie net, the seven
+count outputs ``count_n[6:0]`` (``count_n[6]`` loses the NOR2's input and
+gains the XNOR2), and the three inverter outputs that lose an AND2 input.
+An incremental global route removes the detailed wires of every net whose
+pins change; the stage also removes those of the five nets that lose pins,
+so that no wire is left at a pin that now belongs to another net. Only these
+21 nets are then routed in detail; the router loads every other wire as it
+stands, and moves one only where the fix's layers run short of tracks
+(probes P2 and P4). The cells' pins are on M1, so the
+fix always changes M1 and its vias. The routing layers of the changed nets
+are set with ``set_net_routing``:
+
+.. table:: Router probes on release 3.1's partition
+
+   ======  ====================================================  ==================================
+   Probe   Changed nets: wires removed, layers                   Other nets' wiring
+   ======  ====================================================  ==================================
+   P1      every changed net's wires removed, any layer          unchanged; the fix reached M6
+   P2      wires removed where pins are lost, all on M2 to M3    one neighbour (``enq_ready[7]``)
+                                                                 moved
+   P3      wires removed where pins are lost, any layer          unchanged; the fix reached M6
+   P4      as P3, new and losing nets on M2 to M3                one clock leaf wire
+                                                                 (``clknet_leaf_60_core_clk``) moved
+   P5      as P3, new and losing nets on M2 to M4                unchanged; the others reached M5
+   P6      as P3, all changed nets on M2 to M4                   unchanged; the fix ends on M4
+   ======  ====================================================  ==================================
+
+M2 and M3 alone are too few tracks round the island, and the router then
+moves a neighbour, so the fix is held to M2 to M4, and M5 to M9 stay as
+they are. In the planning run's global route the changed nets span 315
+gcells between (51.6, 62.9) and (62.9, 71.0) um, with these tracks:
+
+.. table:: Tracks over the fix's gcells (planning run, after the fix's global route)
+
+   =====  ==========  =========  ===============
+   Layer  Capacity    In use     Fullest gcell
+   =====  ==========  =========  ===============
+   M2     4,662       73%        93%
+   M3     4,995       57%        88%
+   M4     3,759       50%        83%
+   M5     3,735       47%        92%
+   =====  ==========  =========  ===============
+
+Every layer of the fix has at least a quarter of its tracks free over the
+area, and no gcell is full.
+
+17.5 Timing of the changed paths
+--------------------------------
+
+The planning run times the edit with the new wires estimated from the
+placement and release 3.1's extraction for the rest. The longest new path,
+into ``stat_local[3]``, passes eight gates (two AND2, two OR2, NOR2, XNOR2,
+inverter and the NOR2 reset gate) and the wires to and from the island.
+The figures are setup and hold slack in ps, from the count registers to each
+rewired register, and the worst of all paths through each count output.
+
+.. table:: Slack of the changed paths, release 3.1 and planning run (ps)
+
+   ================================  =============  =============  ============  ============
+   Endpoint or path                  Setup SS, 3.1  Setup SS, fix  Hold FF, 3.1  Hold FF, fix
+   ================================  =============  =============  ============  ============
+   count to ``stat_local[0]``        642.3          635.6          81.2          60.9
+   count to ``stat_local[1]``        751.9          634.0          58.0          58.6
+   count to ``stat_local[2]``        720.0          581.7          58.8          60.4
+   count to ``stat_local[3]``        776.9          534.2          46.8          64.4
+   through ``count_n[0]`` to ``[2]``  371.5          366.0          25.3          26.6
+   through ``count_n[3]`` to ``[6]``  343.6          325.6          29.8          37.6
+   ================================  =============  =============  ============  ============
+
+(The rows for several count outputs give the worst of them.) Hold at SS
+stays above 110 ps on the rewired inputs. The worst setup path into each
+status register remains the reset path from ``reset_n``, 395.4 ps at SS
+for ``stat_local[3]``, which the fix does not touch. The added loads on the
+count outputs cost their other paths at most 21 ps of setup at SS, all of
+which keep over 320 ps. No path needs a hold fix, so no delay cell is used.
+The partition's worst setup path (13.6 ps at SS in run R6) and its worst
+hold paths lie elsewhere and do not change.
+
+17.6 The eight partitions and the top
+-------------------------------------
+
+The partition is one hardened layout placed eight times, so the fix is in
+all eight instances, and the top's own cells and wires stay release 3.1's.
+The changed paths run from register to register inside the partition. The
+ports' timing arcs come from registers and wires that the fix does not
+touch, so the partition's views should give the top the same arcs, and the
+top's and the flat figures should equal release 3.1's within the noise of
+extraction. The top is signed off with the fixed partition's views, and
+flat timing reads both levels' final netlists and extractions, so the fix
+is timed in all eight instances. The status copy in every partition then
+carries the rounded-up depth of all 64 ports, from the fixed partitions of
+all eight units on the chip.
+
+17.7 Masks
+----------
+
+The base layers (wells, active, poly, gate cut and contacts) and M5 to M9
+do not change at either level. In the partition M1, V1, M2, V2, M3, V3 and
+M4 change, at the fix's island and around the count registers. The top's
+GDS changes on the same layers, inside each of the eight partition
+instances, and nowhere else. The hand-off lists the layers that differ by a
+layer-by-layer comparison of each level's GDS with release 3.1's.
+
+17.8 Frozen tables
+------------------
+
+Each level's sign-off configuration compares its final DEF with release
+3.1's, rebuilt from the same checkout. The check's ``layers`` key names the
+layers that must stay as they are (wires, vias and fill on them), so it
+lists those above the fix's routes; a layer that the fix changes cannot be
+listed. The partition:
+
+.. code-block:: toml
+
+   [frozen]
+   start  = "build/rtu_port_spare/final.def"
+   keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
+   layers = ["M5", "M6", "M7", "M8", "M9"]
+   reason = "metal-only fix of the queue depth on the spares of release 3.1"
+
+The top has the same table with ``build/rtu_top_spare/final.def``, and as
+its own wires do not change at all, it also keeps ``netlist`` and every
+layer from M1 to M9. Neither table has an ``except``. The goals hold the
+four cell figures at 0, and ``nets_rerouted`` is reported: 21 in the
+partition and 0 at the top.
