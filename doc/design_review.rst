@@ -17,9 +17,12 @@ from a review of the frozen design, its models, sign-off set-up and documents,
 P1 to P9 from a review of the compact floorplan of release 2.0 (plan,
 section 14) against the requirements, before its layout, and Q1 to Q8 from a
 review of the 1 GHz speed grade of release 3.0 (plan, section 15) against the
-requirements and the 1 GHz limits, before run R5, and T1 to T7 from a review
+requirements and the 1 GHz limits, before run R5, T1 to T7 from a review
 of the spare cells of release 3.1 (plan, section 16) against the requirements
-and the spare levels' limits, before the runs that decided it. Each row gives
+and the spare levels' limits, before the runs that decided it, and U1 and U2
+from a review of the queue-depth fix of release 3.2 (plan, section 17)
+against the requirements and the metal levels' limits, before the first run
+of its fix stage. Each row gives
 the failing case, its severity, the fix that is now in the plan or the
 specification, and the testbench run or layout run that covers it. Testbench
 runs are named by their ``+test=`` argument.
@@ -415,3 +418,29 @@ runs are named by their ``+test=`` argument.
        floor now use one base: standard cells at the end, taps and fill
        aside, spares and ties included.
      - sign-off ``size`` and floorplan check of runs K9 and R6
+   * - U1
+     - The section names only the RTL patch and the gate-level change. A
+       model written from the round-down rule of interface section 7.6
+       expects depth 0 for a port with 1 descriptor where the fixed netlist
+       gives 1, so sign-off's testbench fails; and with no test of the
+       status byte, ``rest_zero`` stuck at 1 (release 3.1's round-down)
+       survives.
+     - medium
+     - Interface section 7.6 gives the depth by release. The testbench
+       patch rounds the model up and adds the ``depth_points``,
+       ``depth_fill`` and ``depth_tie`` tests; the metal levels read the
+       patched copy (plan, section 17.2).
+     - ``queues`` and ``select`` runs; ``make depth-case`` and ``make
+       depth-mutants``; sign-off ``bench``, ``gatesim`` and ``mutants`` of
+       run R7
+   * - U2
+     - The section says that an incremental global route removes the wires
+       of every net whose pins change, but the chosen probe (X6) removed
+       them only where pins are lost, and the base layers of the changed
+       nets were not given; an M5 or M6 segment on a rerouted count output
+       would break the ``[frozen]`` layers M5 to M9.
+     - medium
+     - The stage is X6's procedure: only the five nets that lose pins lose
+       their wires. The eleven changed nets that exist lie on M1 to M4 in
+       release 3.1 (plan, section 17.5).
+     - sign-off ``frozen`` of runs D1 and R7; ``make metal-diff``

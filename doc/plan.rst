@@ -1930,23 +1930,57 @@ under the level names ``rtu_port_metal`` and ``rtu_top_metal``.
 ----------------------
 
 The section was written from the figures of three kinds of run that change
-no routed database of a level, and was then reviewed (section 17.9) before
+no routed database of a level, and was then reviewed (section 17.10) before
 the first run of the fix stage:
 
 * a synthesis of the patched RTL at 1.0 ns and a logic comparison of
-  release 3.1's netlist with the patched RTL (section 17.2);
+  release 3.1's netlist with the patched RTL (section 17.3);
 * six router probes on a scratch copy of release 3.1's routed partition
-  (P1 to P6, runs/rtu_metal.rst), which made the edit of section 17.3 in
+  (X1 to X6, runs/rtu_metal.rst), which made the edit of section 17.3 in
   memory, routed it and wrote DEF text only for comparison, to find the
-  layers on which the router leaves every other wire alone (section 17.4);
-* a planning run of the fix stage (``METAL_PLAN=1``), which makes the edit
+  layers on which the router leaves every other wire alone (section 17.5);
+* a planning run of the fix stage (D0, ``METAL_PLAN=1``), which makes the edit
   in memory, routes it globally, estimates the new wires from the placement
-  and writes reports and a netlist, but no database (sections 17.4 and 17.5).
+  and writes reports and a netlist, but no database (sections 17.5 and 17.6).
   The netlist was proved equal to the patched RTL.
 
-The fix stage's runs (F1 onwards) and run R7 came after the review.
+The fix stage's runs (D1 onwards) and run R7 came after the review.
 
-17.2 The gate-level change
+17.2 Specification, RTL and testbench
+--------------------------------------
+
+Section 7.6 of the Altais-RTU interface gives the depth by release in a
+table, with the effect on a tie between an idle port and one holding 3
+descriptors. The RTL change is ``eco/rtl_queue_depth.patch``, and the
+testbench change ``eco/tb_queue_depth.patch``, written from the interface by
+another author. Both apply after the locked flow-hash patches to a copy of
+the sources in ``build/metal/src``, which the metal levels' design files,
+synthesis, equivalence, testbench, coverage and mutant checks read. The
+testbench patch rounds the reference model's depth up, so that the
+status-byte check of every run follows section 7.6, and adds three tests
+inside existing runs, since the bench keeps its 12 runs:
+
+* ``depth_points`` (queues runs): every port of a unit at 0, 1, 7, 8, 9, 16,
+  17, 112, 113 and 120 stored descriptors, with every VL held by credit,
+  read exactly on ``stat_e_out`` and ``stat_w_out``, which carry the
+  partitions' ``stat_local`` bytes two registers later (section 8.1).
+  Sign-off's bench check bars references inside the design, so the
+  partition's own port is read there.
+* ``depth_fill`` (queues runs): every port fills to 120 over several VLs
+  and empties again, with enqueues and loads in the same cycle, checked
+  every cycle against the model within the latency of section 7.6.
+* ``depth_tie`` (select runs): an idle port and a port holding 1 to 7
+  descriptors, with equal credit, as candidates 0 and 2 of one group, for
+  the 256 flows of section 6.3 that spread evenly over ``g``. Every
+  decision must go to the idle port; release 3.1's RTL sends 128 of 256 to
+  the loaded one.
+
+On release 3.1's RTL each of the three tests fails on its own verdict
+(``make depth-case``), and five mutants of the new RTL line, release 3.1's
+round-down among them (the same function as ``rest_zero`` stuck at 1), are
+each caught by the queues and select runs (``make depth-mutants``).
+
+17.3 The gate-level change
 --------------------------
 
 The RTL change is one line of ``rtu_egress``: the status byte takes
@@ -2016,7 +2050,7 @@ With 9 (0001001), ``rest_zero`` is 0, so ``depth[0]`` = 0 XOR 0 = 0,
 depth 2. With 120 (1111000), ``rest_zero`` is 1, ``carry_n[1]`` = 1, so no
 carry, and the depth is ``held_q[6:3]`` = 15.
 
-17.3 Spares of the fix
+17.4 Spares of the fix
 ----------------------
 
 The stage takes the island nearest the middle of the cells that the fix
@@ -2053,34 +2087,53 @@ the used ones stay ``dont_touch`` too. The island's flop is not used, and
 the scan chains do not change. After the fix the partition holds 686 unused
 spares in 29 islands, every island but island 25 complete.
 
-17.4 Nets, layers and tracks
+17.5 Nets, layers and tracks
 ----------------------------
 
 The fix changes 21 nets: 10 new ones, the island's tie net, the seven
 count outputs ``count_n[6:0]`` (``count_n[6]`` loses the NOR2's input and
 gains the XNOR2), and the three inverter outputs that lose an AND2 input.
-An incremental global route removes the detailed wires of every net whose
-pins change; the stage also removes those of the five nets that lose pins,
-so that no wire is left at a pin that now belongs to another net. Only these
-21 nets are then routed in detail; the router loads every other wire as it
-stands, and moves one only where the fix's layers run short of tracks
-(probes P2 and P4). The cells' pins are on M1, so the
-fix always changes M1 and its vias. The routing layers of the changed nets
-are set with ``set_net_routing``:
+The stage removes the wires of the five nets that lose pins (the tie net,
+``count_n[6]`` and the three inverter outputs), so that no wire is left at a
+pin that now belongs to another net. The six count outputs that only gain
+pins keep their wires, which the router extends to the new pins and reroutes
+in part near them. Only these 21 nets are routed in detail; the router loads
+every other wire as it stands, and moves one only where the fix's layers run
+short of tracks (probes X2 and X4). The cells' pins are on M1, so the fix
+always changes M1 and its vias. In release 3.1 the eleven changed nets that
+exist already lie on M1 to M4:
+
+.. table:: Release 3.1's layers of the changed nets that exist
+
+   ==================================  ===========================  ==========
+   Net                                 Base net names               Layers
+   ==================================  ===========================  ==========
+   ``count_n[0]``, ``[1]``, ``[3]``    _01578_, _01579_, _01581_    M1 to M4
+   ``count_n[2]``, ``[4]``, ``[5]``    _01580_, _01582_, _01583_    M1 to M3
+   ``count_n[6]``                      _01584_                      M1 to M4
+   ``held_q[3]`` inverter output       _06736_                      M1 to M4
+   ``held_q[4]``, ``[5]`` inverters    _06903_, _06905_             M1 to M3
+   ``spare_i025_tie_net``              the same                     M1 to M3
+   ==================================  ===========================  ==========
+
+Removing or rerouting any of them therefore cannot change M5 to M9, and the
+``[frozen]`` check of every run confirms it. The routing layers of the
+changed nets are set with ``set_net_routing``; the stage is probe X6's
+procedure:
 
 .. table:: Router probes on release 3.1's partition
 
    ======  ====================================================  ==================================
    Probe   Changed nets: wires removed, layers                   Other nets' wiring
    ======  ====================================================  ==================================
-   P1      every changed net's wires removed, any layer          unchanged; the fix reached M6
-   P2      wires removed where pins are lost, all on M2 to M3    one neighbour (``enq_ready[7]``)
+   X1      every changed net's wires removed, any layer          unchanged; the fix reached M6
+   X2      wires removed where pins are lost, all on M2 to M3    one neighbour (``enq_ready[7]``)
                                                                  moved
-   P3      wires removed where pins are lost, any layer          unchanged; the fix reached M6
-   P4      as P3, new and losing nets on M2 to M3                one clock leaf wire
+   X3      wires removed where pins are lost, any layer          unchanged; the fix reached M6
+   X4      as X3, new and losing nets on M2 to M3                one clock leaf wire
                                                                  (``clknet_leaf_60_core_clk``) moved
-   P5      as P3, new and losing nets on M2 to M4                unchanged; the others reached M5
-   P6      as P3, all changed nets on M2 to M4                   unchanged; the fix ends on M4
+   X5      as X3, new and losing nets on M2 to M4                unchanged; the others reached M5
+   X6      as X3, all changed nets on M2 to M4                   unchanged; the fix ends on M4
    ======  ====================================================  ==================================
 
 M2 and M3 alone are too few tracks round the island, and the router then
@@ -2102,7 +2155,7 @@ gcells between (51.6, 62.9) and (62.9, 71.0) um, with these tracks:
 Every layer of the fix has at least a quarter of its tracks free over the
 area, and no gcell is full.
 
-17.5 Timing of the changed paths
+17.6 Timing of the changed paths
 --------------------------------
 
 The planning run times the edit with the new wires estimated from the
@@ -2134,7 +2187,7 @@ which keep over 320 ps. No path needs a hold fix, so no delay cell is used.
 The partition's worst setup path (13.6 ps at SS in run R6) and its worst
 hold paths lie elsewhere and do not change.
 
-17.6 The eight partitions and the top
+17.7 The eight partitions and the top
 -------------------------------------
 
 The partition is one hardened layout placed eight times, so the fix is in
@@ -2149,7 +2202,7 @@ is timed in all eight instances. The status copy in every partition then
 carries the rounded-up depth of all 64 ports, from the fixed partitions of
 all eight units on the chip.
 
-17.7 Masks
+17.8 Masks
 ----------
 
 The base layers (wells, active, poly, gate cut and contacts) and M5 to M9
@@ -2159,7 +2212,7 @@ GDS changes on the same layers, inside each of the eight partition
 instances, and nowhere else. The hand-off lists the layers that differ by a
 layer-by-layer comparison of each level's GDS with release 3.1's.
 
-17.8 Frozen tables
+17.9 Frozen tables
 ------------------
 
 Each level's sign-off configuration compares its final DEF with release
@@ -2181,3 +2234,17 @@ its own wires do not change at all, it also keeps ``netlist`` and every
 layer from M1 to M9. Neither table has an ``except``. The goals hold the
 four cell figures at 0, and ``nets_rerouted`` is reported: 21 in the
 partition and 0 at the top.
+
+17.10 Review
+------------
+
+The section was reviewed before the first run of the fix stage, with only
+the requirements, the two metal limits and the section, and its findings
+stand as rows U1 and U2 in the first section of the Altais-RTU design
+review: the section did not name the specification, model and testbench
+changes (now section 17.2), and it claimed that an incremental global
+route removes the wires of every changed net, which the probes did not
+show, without the base layers of those nets (now in section 17.5). The
+synthesis, the logic comparison, the router probes X1 to X6 and the
+planning run D0 came before the review; the fix stage's runs D1 onwards and
+run R7 came after it.
