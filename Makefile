@@ -11,12 +11,13 @@ all: rtu_port-place
 # -----------------------------------------------------------------------------
 # Release whose layouts the own checks read
 # -----------------------------------------------------------------------------
-# 3.1 (the default) is release 3.0 laid out again with spare cells; RELEASE=3.0
-# selects the 1 GHz speed grade of release 2.0, RELEASE=2.0 the compact
-# derivative of release 1.1, RELEASE=1.1 the flow-hash ECO of both levels and
-# RELEASE=1.0 the released levels. Releases 1.1 to 3.1 share the patched RTL
-# and testbench.
-RELEASE ?= 3.1
+# 3.2 (the default) is the queue-depth fix in metal on release 3.1,
+# RELEASE=3.1 release 3.0 laid out again with spare cells, RELEASE=3.0 the
+# 1 GHz speed grade of release 2.0, RELEASE=2.0 the compact derivative of
+# release 1.1, RELEASE=1.1 the flow-hash ECO of both levels and RELEASE=1.0
+# the released levels. Releases 1.1 to 3.1 share the flow-hash RTL and
+# testbench; release 3.2 adds its own patches.
+RELEASE ?= 3.2
 
 ifeq ($(RELEASE),1.0)
 CHECK_PORT       := rtu_port
@@ -52,27 +53,43 @@ CHECK_TOP        := rtu_top_1ghz
 CHECK_TOP_STAGE  := 7_eco
 PLACED_PORT      := rtu_port_1ghz
 PLACED_TOP       := rtu_top_1ghz
-else
+else ifeq ($(RELEASE),3.1)
 CHECK_PORT       := rtu_port_spare
 CHECK_PORT_STAGE := 7_eco
 CHECK_TOP        := rtu_top_spare
 CHECK_TOP_STAGE  := 7_eco
 PLACED_PORT      := rtu_port_spare
 PLACED_TOP       := rtu_top_spare
+else
+CHECK_PORT       := rtu_port_metal
+CHECK_PORT_STAGE := 8_depth
+CHECK_TOP        := rtu_top_metal
+CHECK_TOP_STAGE  := 8_depth
+PLACED_PORT      := rtu_port_spare
+PLACED_TOP       := rtu_top_spare
 endif
 
 # The placed database that the own checks read: the spare levels' is the one
-# with the spare cells in
-PLACED_STAGE := $(if $(filter 3.1,$(RELEASE)),3_spares,3_place)
+# with the spare cells in, which release 3.2 keeps
+PLACED_STAGE := $(if $(filter 3.1 3.2,$(RELEASE)),3_spares,3_place)
+ifeq ($(RELEASE),3.2)
+CHECK_PORT_RTL    = $(METAL_PORT_RTL)
+CHECK_TOP_RTL     = $(METAL_TOP_RTL)
+CHECK_TB          = $(addprefix $(METAL_SRC)/,rtl/rtu_pkg.sv tb/rtu_model_pkg.sv tb/rtu_tb.sv)
+else
 CHECK_PORT_RTL    = $(ECO_PORT_RTL)
 CHECK_TOP_RTL     = $(ECO_TOP_RTL)
 CHECK_TB          = $(addprefix $(ECO_SRC)/,rtl/rtu_pkg.sv tb/rtu_model_pkg.sv tb/rtu_tb.sv)
+endif
 ifeq ($(RELEASE),3.0)
 CHECK_DESIGN      = $(ECO_DIR)/design_1ghz.json
 CHECK_SOURCES     = $(ECO_STAMP) $(ECO_DESIGNS) $(SPEED_DESIGNS)
 else ifeq ($(RELEASE),3.1)
 CHECK_DESIGN      = $(ECO_DIR)/design_spare.json
 CHECK_SOURCES     = $(ECO_STAMP) $(ECO_DESIGNS) $(SPARE_DESIGNS)
+else ifeq ($(RELEASE),3.2)
+CHECK_DESIGN      = $(METAL_DIR)/design_metal.json
+CHECK_SOURCES     = $(METAL_STAMP) $(METAL_DESIGNS) $(ECO_STAMP) $(SPARE_DESIGNS)
 else
 CHECK_DESIGN      = $(ECO_DIR)/design.json
 CHECK_SOURCES     = $(ECO_STAMP) $(ECO_DESIGNS)
@@ -91,8 +108,10 @@ include flow/eco.mk
 include flow/compact.mk
 include flow/1ghz.mk
 include flow/spare.mk
+include flow/metal.mk
 include tests/flow_hash.mk
 include tests/mutants.mk
+include tests/queue_depth.mk
 
 # -----------------------------------------------------------------------------
 # Threshold voltage report
@@ -173,7 +192,7 @@ ifneq ($(filter 1.0 1.1,$(RELEASE)),$(RELEASE))
 	    && grep -q '^FAIL keep-outs' logs/floorplan_check_outline.log \
 	    && echo "floorplan check: the oversized compact partition is refused"
 endif
-ifeq ($(RELEASE),3.1)
+ifneq ($(filter 3.1 3.2,$(RELEASE)),)
 	$(call floorplan_check,$(PLACED_PORT),CHECK_STAGE=$(PLACED_STAGE) \
 	    CHECK_SETTINGS=$(CURDIR)/tests/cases/floorplan_spare_missing.tcl \
 	    CHECK_REPORT=$(REAL_BUILD)/$(PLACED_PORT)/reports/floorplan_check_spares.txt,floorplan_check_spares); \
@@ -191,7 +210,7 @@ ci-vt-report: vt-report vt-report-case
 # extractions; clock-report takes the clock figures of the functional runs
 FLAT_RUNS    := func_SS func_FF shift_SS shift_FF
 FLAT_REPORTS := $(foreach run,$(FLAT_RUNS),$(BUILD)/$(CHECK_TOP)/reports/flat_$(run).txt)
-FLAT_SDC     := $(if $(filter 3.0 3.1,$(RELEASE)),constraints/rtu_top_1ghz_func.sdc,constraints/rtu_top_func.sdc)
+FLAT_SDC     := $(if $(filter 3.0 3.1 3.2,$(RELEASE)),constraints/rtu_top_1ghz_func.sdc,constraints/rtu_top_func.sdc)
 FLAT_LEVELS   = TOP_DIR=$(REAL_BUILD)/$(CHECK_TOP) TOP_SPEF=$(CHECK_TOP_STAGE).spef \
                 PORT_DIR=$(REAL_BUILD)/$(CHECK_PORT) PORT_SPEF=$(CHECK_PORT_STAGE).spef \
                 FUNC_SDC=$(CURDIR)/$(FLAT_SDC)
@@ -229,9 +248,18 @@ PICTURE_PORT := doc/images/$(CHECK_PORT).png
 PICTURE_TOP  := doc/images/$(CHECK_TOP).png
 endif
 
-# The spare levels mark their islands
+# The spare levels mark their islands, and release 3.2 the spares and wires
+# of its fix, which a second picture of the partition shows close up
 PICTURE_PORT_ISLANDS = $(if $(filter 3.1,$(RELEASE)),-rd islands=$(REAL_BUILD)/$(CHECK_PORT)/reports/5_1_spare_tracks.txt -rd island_um=3)
 PICTURE_TOP_ISLANDS  = $(if $(filter 3.1,$(RELEASE)),-rd islands=$(REAL_BUILD)/$(CHECK_TOP)/reports/5_1_spare_tracks.txt -rd island_um=5)
+ifeq ($(RELEASE),3.2)
+PICTURE_FIX          = -rd used=$(REAL_BUILD)/rtu_port_metal/reports/8_depth_spares.txt \
+                       -rd fix_def=$(REAL_BUILD)/rtu_port_metal/final.def \
+                       -rd fix_nets=$(REAL_BUILD)/rtu_port_metal/reports/8_depth_nets.txt
+PICTURE_PORT_ISLANDS = -rd islands=$(REAL_BUILD)/rtu_port_metal/reports/8_depth_spare_tracks.txt -rd island_um=3 \
+                       $(PICTURE_FIX) -rd used_um=1.5 -rd wire_um=0.4
+PICTURE_TOP_ISLANDS  = -rd islands=$(REAL_BUILD)/rtu_top_spare/reports/5_1_spare_tracks.txt -rd island_um=5
+endif
 
 $(PICTURE_PORT): $(BUILD)/$(CHECK_PORT)/final.gds scripts/layout_picture.py
 	klayout -b -rd gds=$< -rd png=$@ -rd width=600 -rd mesh=50 -rd strap=0.1 $(PICTURE_PORT_ISLANDS) \
@@ -241,8 +269,14 @@ $(PICTURE_TOP): $(BUILD)/$(CHECK_TOP)/final.gds scripts/layout_picture.py
 	klayout -b -rd gds=$< -rd png=$@ -rd width=900 -rd mesh=90 -rd strap=1 -rd hollow=1 $(PICTURE_TOP_ISLANDS) \
 	    -rd lefs="$(PICTURE_LEFS)" -r scripts/layout_picture.py
 
+# The fix of release 3.2 close up: island 25 and the count registers
+doc/images/rtu_port_metal_fix.png: $(BUILD)/rtu_port_metal/final.gds scripts/layout_picture.py
+	klayout -b -rd gds=$< -rd png=$@ -rd width=700 -rd mesh=50 -rd strap=0.1 $(PICTURE_FIX) \
+	    -rd used_um=0.4 -rd wire_um=0.07 -rd zoom=49,60,66,74 \
+	    -rd lefs="$(PICTURE_LEFS)" -r scripts/layout_picture.py
+
 .PHONY: images
-images: $(PICTURE_PORT) $(PICTURE_TOP)
+images: $(PICTURE_PORT) $(PICTURE_TOP) $(if $(filter 3.2,$(RELEASE)),doc/images/rtu_port_metal_fix.png)
 
 # -----------------------------------------------------------------------------
 # Hand-off views of both levels (build/handoff, not committed)
@@ -258,8 +292,11 @@ else ifeq ($(RELEASE),2.0)
 HANDOFF_INPUTS  = $(COMPACT_PORT)/final.gds $(COMPACT_PORT_VIEWS) $(COMPACT_TOP)/final.gds $(COMPACT_TOP_VIEWS)
 else ifeq ($(RELEASE),3.0)
 HANDOFF_INPUTS  = $(SPEED_PORT)/final.gds $(SPEED_PORT_VIEWS) $(SPEED_TOP)/final.gds $(SPEED_TOP_VIEWS)
-else
+else ifeq ($(RELEASE),3.1)
 HANDOFF_INPUTS  = $(SPARE_PORT)/final.gds $(SPARE_PORT_VIEWS) $(SPARE_TOP)/final.gds $(SPARE_TOP_VIEWS)
+else
+HANDOFF_INPUTS  = $(METAL_PORT)/final.gds $(METAL_PORT_VIEWS) $(METAL_TOP)/final.gds $(METAL_TOP_VIEWS) \
+                  doc/metal_masks.txt
 endif
 
 .PHONY: handoff
@@ -288,12 +325,15 @@ ci:
 # -----------------------------------------------------------------------------
 # Sign-off: every level to GDS, the sign-off command and the own checks
 # -----------------------------------------------------------------------------
-.PHONY: signoff signoff-3.0 signoff-2.0 signoff-1.1 signoff-1.0 restamp
+.PHONY: signoff signoff-3.1 signoff-3.0 signoff-2.0 signoff-1.1 signoff-1.0 restamp
 RECORD ?= 0
 signoff:
-	RECORD=$(RECORD) RELEASE=3.1 bash scripts/signoff_all.sh
+	RECORD=$(RECORD) RELEASE=3.2 bash scripts/signoff_all.sh
 
 # The earlier releases alone, from the same checkout
+signoff-3.1:
+	RECORD=$(RECORD) RELEASE=3.1 bash scripts/signoff_all.sh
+
 signoff-3.0:
 	RECORD=$(RECORD) RELEASE=3.0 bash scripts/signoff_all.sh
 

@@ -6,7 +6,7 @@
 # the RTL, testbench and model point at the patched copy, and the testbench
 # runs of eco/bench_runs.txt follow the released ones. A speed grade also
 # gives core_clk's period (--period) and its flow settings and constraints
-# (--flow CONFIG SDC...).
+# (--flow CONFIG SDC...). --sources names the patched copy (build/eco/src).
 import argparse
 import json
 
@@ -16,9 +16,10 @@ parser.add_argument("output")
 parser.add_argument("runs_file")
 parser.add_argument("--period", type=float)
 parser.add_argument("--flow", nargs="+")
+parser.add_argument("--sources", default="build/eco/src")
 arguments = parser.parse_args()
 source, output, runs_file = arguments.source, arguments.output, arguments.runs_file
-prefix = "build/eco/src/"
+prefix = arguments.sources.rstrip("/") + "/"
 
 with open(source) as handle:
     design = json.load(handle)

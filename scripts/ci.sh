@@ -37,27 +37,27 @@ signoff_only() {
 }
 
 # -----------------------------------------------------------------------------
-# Function of release 3.1: lock, design files, testbench, coverage, mutants
+# Function of release 3.2: lock, design files, testbench, coverage, mutants
 # -----------------------------------------------------------------------------
-# Releases 1.1 to 3.1 have the patched RTL and testbench. The earlier
-# configurations are checked for their lock alone; make signoff-3.0,
-# make signoff-2.0, make signoff-1.1 and make signoff-1.0 sign them off.
-step sources          make eco-sources eco-config spare-sources
-step top-function     signoff_only signoff/rtu_top_spare.toml lock,design,bench,coverage,mutants
-step port-function    signoff_only signoff/rtu_port_spare.toml lock,design,bench,coverage,mutants
+# Releases 1.1 to 3.1 have the flow-hash RTL and testbench, release 3.2 its
+# own patches on them. The earlier configurations are checked for their lock
+# alone; make signoff-3.1 to make signoff-1.0 sign them off.
+step sources          make eco-sources eco-config spare-sources metal-sources
+step top-function     signoff_only signoff/rtu_top_metal.toml lock,design,bench,coverage,mutants
+step port-function    signoff_only signoff/rtu_port_metal.toml lock,design,bench,coverage,mutants
 release_locks() {
     local config
     for config in rtu_port rtu_top rtu_port_eco rtu_top_eco rtu_port_compact rtu_top_compact \
-                  rtu_port_1ghz rtu_top_1ghz; do
+                  rtu_port_1ghz rtu_top_1ghz rtu_port_spare rtu_top_spare; do
         signoff_only "signoff/$config.toml" lock || return 1
     done
 }
 step release-lock     release_locks
 
 # -----------------------------------------------------------------------------
-# Layout: spare partition through its spare stage, early sign-off
+# Layout: the spare partition through its spare stage, early sign-off
 # -----------------------------------------------------------------------------
-# Equivalence of the placed partition, spares in, with the patched RTL, the
+# Equivalence of the placed partition, spares in, with release 3.1's RTL, the
 # early sign-off of both placed spare levels and their floorplan, scan and
 # spare targets; the scan, reset and bench runs on the placed netlists
 step spare-flow       make ci-spare-flow
@@ -69,12 +69,19 @@ step scan-reset-sim   make SIM_PLACED=1 scan-sim scan-sim-case reset-sim reset-s
 step handoff-case     make handoff-case
 
 # -----------------------------------------------------------------------------
-# Release 3.1's function on its RTL and synthesized netlists
+# Layout: release 3.2's fix on the routed spare partition
 # -----------------------------------------------------------------------------
-# The four-state runs on the patched RTL and both spare levels' netlists, the hash
-# runs on the released RTL, and the mutant proof
+step metal-fix        make ci-metal
+
+# -----------------------------------------------------------------------------
+# Release 3.2's function on its RTL and synthesized netlists
+# -----------------------------------------------------------------------------
+# The four-state runs on the patched RTL and both levels' synthesized
+# netlists, the hash runs on the released RTL, the depth runs on release
+# 3.1's RTL and on mutants of the new line, and the mutant proof
 step bench-early      make bench-sim-early
 step flow-hash-case   make flow-hash-case
+step depth-case       make depth-case depth-mutants
 step mutant-proof     make mutant-proofs
 
 echo

@@ -25,7 +25,7 @@ set core     [$db_block getCoreArea]
 # compact outline of releases 2.0 and 3.0).
 set plain_channel_most  12.0
 set clock_corner_reach  20.0
-if {$level in {rtu_port_compact rtu_port_1ghz rtu_port_spare}} {
+if {$level in {rtu_port_compact rtu_port_1ghz rtu_port_spare rtu_port_metal}} {
     set lft_channel_least 12.0
     set start_most        0.66
     set placed_most       0.72
@@ -592,6 +592,17 @@ proc port_through {net pattern} {
     return "no net"
 }
 
+# A spare gate that drives loads has been taken by a fix
+proc spare_used {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Distance from each cell to the nearest spare of each kind. Places are the
 # spares' centres in bins of their kind's reach, so a spare within reach lies
 # in the cell's bin or one around it. Returns {worst far}: dicts of kind to
@@ -629,6 +640,7 @@ check spares {
     set share_least 0.015
     set flops_least [expr {$block eq "rtu_port" ? 16 : 32}]
     set found [dict create count {} mix {} distance {} tie-offs {} flops {} chains {}]
+    set used {}
 
     # An island of the plan: {name cell}, named as spares.tcl names them
     set plan {}
@@ -711,6 +723,12 @@ check spares {
             if {[string match ${flop_kind}* $name]} continue
             if {![$inst isDoNotTouch]} { dict lappend found tie-offs "[$inst getName] is not dont_touch" }
             if {$name eq "tie"} continue
+            # After a fix in metal, a spare whose output has loads is used
+            # and leaves its tie net; the rules hold the unused ones
+            if {[info exists metal_stage] && [spare_used $inst]} {
+                lappend used $inst
+                continue
+            }
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
                 set pin "[$inst getName]/[[$iterm getMTerm] getName]"
@@ -727,11 +745,16 @@ check spares {
             ([join [lrange $where 0 2]][expr {[llength $where] > 3 ? " ..." : ""}])"
     }
 
-    # Flops: tied data, scan enable, an ungated clock, and on a chain
+    # Flops: tied data unless a fix uses them, scan enable, an ungated clock,
+    # and on a chain
     foreach flop $flops {
         set name [$flop getName]
         set driver [net_driver [[$flop findITerm D] getNet]]
-        if {$driver eq "" || ![string match TIE* [[$driver getMaster] getName]]} { dict lappend found flops "$name/D is not tied" }
+        if {[info exists metal_stage] && $driver ne "" && ![string match TIE* [[$driver getMaster] getName]]} {
+            lappend used $flop
+        } elseif {$driver eq "" || ![string match TIE* [[$driver getMaster] getName]]} {
+            dict lappend found flops "$name/D is not tied"
+        }
         set source [port_through [[$flop findITerm SE] getNet] {^(BUF|HB)}]
         if {$source ne "scan_en"} { dict lappend found flops "$name/SE from $source, not scan_en" }
         set source [port_through [[$flop findITerm CLK] getNet] {^(BUF|INV)}]
@@ -745,10 +768,10 @@ check spares {
     }
 
     # Free tracks over every island after the flow's global route, for a
-    # routed level
+    # routed level, or after a fix's own global route
     set track_text ""
     if {$stage ni {3_place 3_spares}} {
-        set tracks $build_dir/reports/5_1_spare_tracks.txt
+        set tracks [expr {[info exists spare_track_report] ? $spare_track_report : "$build_dir/reports/5_1_spare_tracks.txt"}]
         if {![file exists $tracks]} {
             dict lappend found tie-offs "no track report $tracks"
         } else {
@@ -778,6 +801,27 @@ check spares {
     set gate_reach [expr {round($spare_reach * $dbu)}]
     set gate_worst [tcl::mathfunc::max {*}[dict values [dict remove $worst $flop_kind]]]
 
+    # The floors and reach are the base's. After a fix, the reach of the
+    # unused spares alone is reported too.
+    set used_text ""
+    if {[info exists metal_stage]} {
+        set unused_places [dict create]
+        dict for {key coordinates} $places {
+            foreach {x y} $coordinates {
+                set taken 0
+                foreach inst $used {
+                    if {[instance_center $inst] eq [list $x $y]} { set taken 1 }
+                }
+                if {!$taken} { dict lappend unused_places $key $x $y }
+            }
+        }
+        lassign [spare_distances $logic $unused_places $reaches] unused_worst -
+        set used_text [format "; %d spares used (%s), unused spares: gate %s um, flop %s um" [llength $used] \
+            [join [lsort [lmap inst $used { $inst getName }]] " "] \
+            [reach_text [tcl::mathfunc::max {*}[dict values [dict remove $unused_worst $flop_kind]]] $gate_reach] \
+            [reach_text [dict get $unused_worst $flop_kind] [dict get $reaches $flop_kind]]]
+    }
+
     # Misses of every target first, then the rest
     set misses {}
     for {set n 0} {[llength $misses] < [llength [concat {*}[dict values $found]]]} {incr n} {
@@ -789,7 +833,7 @@ check spares {
         worst distance gate %s um (reach %.0f), flop %s um (reach %.0f); by kind %s" \
         $spares [dict size $islands] [expr {100 * $share}] $cells [llength $flops] [llength $logic] \
         [reach_text $gate_worst $gate_reach] $spare_reach [reach_text [dict get $worst $flop_kind] \
-        [dict get $reaches $flop_kind]] $spare_flop_reach [join $by_kind {, }]]$track_text
+        [dict get $reaches $flop_kind]] $spare_flop_reach [join $by_kind {, }]]$track_text$used_text
 }
 }
 

@@ -44,8 +44,9 @@ for corner in SS FF; do
     take "$signoff/parasitics/$corner.spef"  "${level}_$corner.spef"
 done
 # A level with constraints of its own (rtu_port_1ghz_func.sdc) hands off
-# those, under the level's name. The spare levels run at 1 GHz.
+# those, under the level's name. The spare and metal-fix levels run at 1 GHz.
 speed=${folder/_spare/_1ghz}
+speed=${speed/_metal/_1ghz}
 for mode in func shift; do
     sdc=constraints/${folder}_$mode.sdc
     [ -f "$sdc" ] || sdc=constraints/${speed}_$mode.sdc
@@ -53,9 +54,21 @@ for mode in func shift; do
     take "$sdc"                              "${level}_$mode.sdc"
 done
 
-# Spare cells for the next metal-only fix
+# Spare cells for the next metal-only fix; after a fix, with the used ones
+# marked, and the GDS layers that the fix changed
 if [[ "$folder" == *_spare ]]; then
     if ! python3 scripts/spare_list.py "$build/final.def" > "$out/${level}_spares.csv"; then
+        missing=$((missing + 1))
+    fi
+fi
+if [[ "$folder" == *_metal ]]; then
+    if ! python3 scripts/spare_list.py --used "$build/final.def" > "$out/${level}_spares.csv"; then
+        missing=$((missing + 1))
+    fi
+    if grep -q "^$level " doc/metal_masks.txt; then
+        { grep '^#' doc/metal_masks.txt; grep "^level \|^$level " doc/metal_masks.txt; } > "$out/${level}_masks.txt"
+    else
+        echo "handoff: $level: doc/metal_masks.txt has no row of the level"
         missing=$((missing + 1))
     fi
 fi

@@ -17,9 +17,15 @@
 #     drawn as outlines with -rd hollow=1;
 #   - spare islands (cyan), with -rd islands=REPORT (the flow's
 #     5_1_spare_tracks.txt, one island box in um a row), each drawn at least
-#     'island_um' wide so that it shows at page size.
+#     'island_um' wide so that it shows at page size;
+#   - after a fix in metal, the spares that it used (red), with -rd
+#     used=REPORT (the fix stage's NAME_spares.txt), each 'used_um' wide,
+#     and the wires of its nets (yellow), with -rd fix_def=FINAL.def and
+#     -rd fix_nets=LIST (the fix stage's NAME_nets.txt), 'wire_um' wide.
+# -rd zoom=X0,Y0,X1,Y1 (um) draws that box alone.
 # Routing, fill and vias are left out, since at page size they hide the rest.
 
+import re
 import sys
 
 import pya
@@ -134,6 +140,49 @@ if island_file:
         islands.insert(pya.Box(int(middle_x - half_w), int(middle_y - half_h),
                                int(middle_x + half_w), int(middle_y + half_h)))
 
+# Spares that a fix used, by their centres in the fix stage's report
+used_file = globals().get("used", "")
+used_spares = pya.Region()
+if used_file:
+    half = float(globals().get("used_um", "1")) / dbu / 2
+    with open(used_file) as handle:
+        centres = [re.search(r"\(([-\d.]+), ([-\d.]+)\)", line) for line in handle]
+    centres = [(float(match.group(1)) / dbu, float(match.group(2)) / dbu) for match in centres if match]
+    if not centres:
+        fail(f"no spare in {used_file}")
+    for x, y in centres:
+        used_spares.insert(pya.Box(int(x - half), int(y - half), int(x + half), int(y + half)))
+
+# Wires of the fix's nets, from the routed DEF
+fix_wires = pya.Region()
+if globals().get("fix_def", ""):
+    with open(fix_nets) as handle:
+        wanted = {line.strip() for line in handle if line.strip()}
+    text = open(fix_def).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M).group(1)
+    half = float(globals().get("wire_um", "0.1")) / dbu / 2
+    scale = 1.0 / units / dbu
+    drawn = 0
+    for entry in re.split(r"\n\s*(?=- )", nets):
+        words = entry.split()
+        if len(words) < 2 or words[1].replace("\\", "") not in wanted or "+ ROUTED" not in entry:
+            continue
+        drawn += 1
+        for segment in re.split(r"\bNEW\b", entry.split("+ ROUTED", 1)[1]):
+            previous = None
+            for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", segment):
+                x = previous[0] if x == "*" else float(x) * scale
+                y = previous[1] if y == "*" else float(y) * scale
+                if previous:
+                    box = pya.Box(int(min(x, previous[0]) - half), int(min(y, previous[1]) - half),
+                                  int(max(x, previous[0]) + half), int(max(y, previous[1]) + half))
+                    fix_wires.insert(box)
+                previous = (x, y)
+    if drawn != len(wanted):
+        fail(f"{drawn} of the {len(wanted)} nets of {fix_nets} found routed in {fix_def}")
+    fix_wires = fix_wires.merged()
+
 # -----------------------------------------------------------------------------
 # Picture layout: one layer for each class
 # -----------------------------------------------------------------------------
@@ -151,6 +200,8 @@ classes = [
     ("macros", macros, 0xf0a830, 0x101418, 0),
     ("mesh", mesh_region, 0xd040d0, 0xd040d0, mesh_dither),
     ("islands", islands, 0x30d8ff, 0x30d8ff, 0),
+    ("fix wires", fix_wires, 0xffe040, 0xffe040, 0),
+    ("used spares", used_spares, 0xff4040, 0xff4040, 0),
     ("outline", frame, 0xffffff, 0xffffff, 0),
 ]
 for number, (name, region, fill, edge, dither) in enumerate(classes):
@@ -175,9 +226,11 @@ for number, (name, region, fill, edge, dither) in enumerate(classes):
     properties.transparent = False
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
-view.zoom_box(pya.DBox(outline_box.left * dbu, outline_box.bottom * dbu,
-                       outline_box.right * dbu, outline_box.top * dbu))
-height = int(size * outline_box.height() / outline_box.width())
+shown = pya.DBox(outline_box.left * dbu, outline_box.bottom * dbu, outline_box.right * dbu, outline_box.top * dbu)
+if globals().get("zoom", ""):
+    shown = pya.DBox(*(float(value) for value in zoom.split(",")))
+view.zoom_box(shown)
+height = int(size * shown.height() / shown.width())
 view.save_image(png_file, size, height)
 print(f"layout_picture: {png_file} {size} x {height}: {partitions.count()} partitions, "
       f"{macros.count()} macros, {mesh_region.count()} straps")

@@ -5,6 +5,7 @@
 set corners {SS FF}
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/lib/timing.tcl
+source $flow_dir/lib/spare_tracks.tcl
 
 set start_dir [file normalize $::env(START_DIR)]
 set plan_only [expr {[info exists ::env(METAL_PLAN)] && $::env(METAL_PLAN)}]
@@ -346,6 +347,7 @@ foreach name [dict keys $losing] {
 }
 global_route -end_incremental
 report_fix_tracks $metal_stage [dict values $changed]
+report_spare_tracks $spare_track_report
 
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route \

@@ -16,3 +16,7 @@ set metal_start_spef 7_eco.spef
 # M1 holds the pins. With the changed nets held to M2 and M3 the router moved
 # a clock wire beside the island; M4 leaves every other net as it was.
 set metal_layers     M2-M4
+
+# Track use over the islands after the fix's own global route, which the
+# floorplan check reads
+set spare_track_report $build_dir/reports/8_depth_spare_tracks.txt
