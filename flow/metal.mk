@@ -129,6 +129,8 @@ METAL_DIFF := scripts/metal_diff.py
 metal-diff: $(METAL_PORT)/8_depth.odb $(METAL_TOP)/8_depth.odb
 	python3 $(METAL_DIFF) $(SPARE_PORT)/final.def $(METAL_PORT)/final.def --nets $(METAL_PORT)/reports/8_depth_nets.txt
 	python3 $(METAL_DIFF) $(SPARE_TOP)/final.def $(METAL_TOP)/final.def
+	cmp $(SPARE_TOP)/final.def $(METAL_TOP)/final.def
+	@echo "PASS top: the final DEF is release 3.1's byte for byte"
 
 # A cell moved by one site must be refused
 metal-diff-case: $(METAL_PORT)/8_depth.odb
