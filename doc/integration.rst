@@ -755,3 +755,69 @@ vt-report-final``).
 ``make handoff`` builds release 3.1's views with the file names of section
 2, the 1.0 ns constraints of release 3.0 among them, and the spare lists;
 ``make handoff RELEASE=3.0`` builds release 3.0's.
+
+19. Release 3.2
+===============
+
+Release 3.2 changes the queue depth in bits 3:0 of each port's status byte:
+it is the number of stored descriptors divided by 8 and rounded up (section
+7.6 of the Altais-RTU interface), where releases 1.0 to 3.1 round it down.
+Everything else at the ports is release 3.1's, and section 18 holds for it
+except where this section says otherwise. The figures are those of run R7
+(runs/README.rst).
+
+At the ports the change shows in the status bytes that the unit sends on
+``stat_e_out`` and ``stat_w_out`` (bits 63:0 carry this unit's eight ports)
+and in the route decisions. A port with 1 to 7 stored descriptors reports
+depth 1 instead of 0, so among candidates of equal credit an idle port now
+wins against it for every flow; in release 3.1 the tie-break index ``g``
+chose. Units of release 3.2 and earlier releases can share a ring, because
+the byte's format is unchanged, but a unit of an earlier release still
+reports the rounded-down depth of its own ports, and decisions between its
+ports and others then weigh their depths on different scales.
+
+The fix was made in metal alone on release 3.1's routed databases. For chip
+integration:
+
+.. table:: What changes for chip integration in release 3.2
+
+   ================================  ==============================================
+   Item                              Release 3.2 against release 3.1
+   ================================  ==============================================
+   Masks to be made again            M1, V1, M2, V2, M3, V3 and M4, inside each
+                                     partition (``doc/metal_masks.txt``); the base
+                                     layers and M5 to M9 are unchanged
+   Partition LEF, pins, outline      unchanged: the LEF is byte-identical
+   Top LEF, pins, outline, netlist   unchanged: the top's own layout and netlist
+                                     are release 3.1's byte for byte
+   Partition Liberty views           regenerated; arcs within 1.6 ps of release
+                                     3.1's, from the extraction beside the fix
+   Constraints, clocks, budgets      unchanged (1.0 ns)
+   Scan chains                       unchanged: no spare flop is used
+   Cells                             0 added, removed, resized or moved at either
+                                     level; 10 spares of the partition used
+   ================================  ==============================================
+
+The fix takes ten spare gates of the partition's island 25 (two AND2, two
+OR2, three XOR2, an XNOR2, a NOR2 and an inverter, six RVT and four LVT)
+and leaves 686 spares in 29 islands for the next fix. ``make handoff``
+marks them in the spare list (``rtu_port_spares.csv``, column ``use``) and
+writes each level's masks (``LEVEL_masks.txt``).
+
+.. table:: Timing, clock, power and drop in release 3.2 (run R7)
+
+   =====================================  ==============  ==============  ==============
+   Figure                                 ``rtu_port``    ``rtu_top``     Flat
+   =====================================  ==============  ==============  ==============
+   Setup slack, func, SS                  +13.6 ps        +25.1 ps        +11.4 ps
+   Hold slack, func, FF                   +12.8 ps        +12.3 ps        +12.4 ps
+   Worst setup slack on the changed       516.1 ps
+   paths, SS
+   Clock insertion and skew, SS, all                                      514.6 ps,
+   36,792 flops                                                           60.8 ps
+   IR drop, VDD and VSS                   0.34%, 0.34%    1.91%, 1.64%
+   Power at TT, workload                  41.29 mW        342.0 mW
+   =====================================  ==============  ==============  ==============
+
+The unit's power includes its eight partitions. ``make handoff`` builds
+release 3.2's views; ``make handoff RELEASE=3.1`` builds release 3.1's.

@@ -2167,16 +2167,16 @@ rewired register, and the worst of all paths through each count output.
 
 .. table:: Slack of the changed paths, release 3.1 and planning run (ps)
 
-   ================================  =============  =============  ============  ============
-   Endpoint or path                  Setup SS, 3.1  Setup SS, fix  Hold FF, 3.1  Hold FF, fix
-   ================================  =============  =============  ============  ============
-   count to ``stat_local[0]``        642.3          635.6          81.2          60.9
-   count to ``stat_local[1]``        751.9          634.0          58.0          58.6
-   count to ``stat_local[2]``        720.0          581.7          58.8          60.4
-   count to ``stat_local[3]``        776.9          534.2          46.8          64.4
-   through ``count_n[0]`` to ``[2]``  371.5          366.0          25.3          26.6
-   through ``count_n[3]`` to ``[6]``  343.6          325.6          29.8          37.6
-   ================================  =============  =============  ============  ============
+   ====================================  =============  =============  ============  ============
+   Endpoint or path                      Setup SS, 3.1  Setup SS, fix  Hold FF, 3.1  Hold FF, fix
+   ====================================  =============  =============  ============  ============
+   count to ``stat_local[0]``            642.3          635.6          81.2          60.9
+   count to ``stat_local[1]``            751.9          634.0          58.0          58.6
+   count to ``stat_local[2]``            720.0          581.7          58.8          60.4
+   count to ``stat_local[3]``            776.9          534.2          46.8          64.4
+   through ``count_n[0]`` to ``[2]``     371.5          366.0          25.3          26.6
+   through ``count_n[3]`` to ``[6]``     343.6          325.6          29.8          37.6
+   ====================================  =============  =============  ============  ============
 
 (The rows for several count outputs give the worst of them.) Hold at SS
 stays above 110 ps on the rewired inputs. The worst setup path into each
@@ -2248,3 +2248,77 @@ show, without the base layers of those nets (now in section 17.5). The
 synthesis, the logic comparison, the router probes X1 to X6 and the
 planning run D0 came before the review; the fix stage's runs D1 onwards and
 run R7 came after it.
+
+17.11 Results against release 3.1
+---------------------------------
+
+Run R7, ``make signoff RECORD=1`` on a clean checkout of ``686a12a`` with
+an empty build folder, rebuilt release 3.1 byte-identical to run R6, made
+the fix, and signed off the partition (runs/release.rst, section 21). The
+top passed every check but ``frozen`` and the four cell goals that read its
+figures: the check refuses a final DEF equal to its start, and the top's
+own layout is release 3.1's byte for byte, so both stand in
+``signoff/pending`` under a ``tool:`` reason and ``make metal-diff`` stands
+in. The table compares release 3.1 (run R6) with release 3.2 (run R7). The
+changed paths run from the count registers to the status registers.
+
+.. list-table:: Release 3.1 (run R6) against release 3.2 (run R7)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 3.1 (R6)
+     - Release 3.2 (R7)
+   * - Setup slack, func, SS: partition, top, flat
+     - +13.6, +25.1, +12.9 ps
+     - +13.6, +25.1, +11.4 ps
+   * - Hold slack, func, SS: partition, top, flat
+     - +36.1, +45.5, +36.1 ps
+     - +36.1, +45.5, +36.1 ps
+   * - Hold slack, func, FF: partition, top, flat
+     - +12.8, +12.3, +12.4 ps
+     - +12.8, +12.3, +12.4 ps
+   * - Changed paths: worst setup at SS, worst hold at FF
+     - +642.3 ps, +46.8 ps
+     - +516.1 ps, +64.1 ps
+   * - Other paths through the count outputs: worst setup at SS
+     - +343.6 ps
+     - +312.8 ps
+   * - Cells added, removed, resized, moved: partition; top
+     - none
+     - 0, 0, 0, 0; 0, 0, 0, 0 (the top by ``make metal-diff``)
+   * - Spares used: partition, island 25
+     - none
+     - AND2 RVT and LVT, OR2 RVT and LVT, XOR2 RVT and two LVT, XNOR2 RVT,
+       NOR2 RVT, inverter RVT: 10, 6 RVT and 4 LVT
+   * - Spares left: partition, top
+     - 696, 4,123
+     - 686, 4,123
+   * - Nets rerouted: partition, top
+     - none
+     - 21 (10 new), 0
+   * - Wire length: partition, top; the changed nets
+     - 112,606 um, 941,083 um; 72.8 um
+     - 112,704 um, 941,083 um; 170.8 um
+   * - Layers changed
+     - none
+     - M1, V1, M2, V2, M3, V3 and M4 in the partition
+   * - Clock insertion and skew over all core_clk flops, SS
+     - 514.6 ps, 60.8 ps
+     - 514.6 ps, 60.8 ps
+   * - IR drop, partition VDD and VSS; top VDD and VSS
+     - 0.34%, 0.34%; 1.91%, 1.64%
+     - 0.34%, 0.34%; 1.91%, 1.64%
+   * - Power at TT, workload: partition, unit
+     - 41.28 mW, 341.8 mW
+     - 41.29 mW, 342.0 mW
+
+The fix cost the partition nothing at its worst paths, which lie elsewhere.
+The changed paths kept over 500 ps of setup at SS and 64 ps of hold at FF,
+so no delay cell was needed. The count outputs' other paths lost up to
+37.5 ps of setup at SS against the planning run's 21 ps, because the routed
+branches to the island are longer than the placement estimate, and keep
+over 312 ps. Flat setup is 1.5 ps lower, on a header path that the fix does
+not touch: the register nearest the unit's mean clock arrival, from which
+the input budgets count, arrives 1.4 ps later with the fixed partition's
+extraction. Power rose by 0.01 mW a partition with the new gates' activity.

@@ -116,6 +116,18 @@ without fill) in um2. A dash marks a figure that the stage does not give.
         (``--release``), hand-off
    REL4 the same runs, SIGNOFF PASS    rtu_top_spare    sign-off       +25.1   0.0      +12.3   4         0       79,874 (72%)
         at both spare levels
+   X1   router probes on release 3.1's rtu_port_metal   route in       --      --       --      --        0       (scratch
+   -X6  partition (not taken but X6)                    memory                                                    copies)
+   D0   planning run of the fix, in    rtu_port_metal   global route   +534.2  --       +58.6   --        --      0 added
+        memory (changed paths)                                         (fix)            (fix)
+   D1   the fix stage as reviewed      rtu_port_metal   sign-off       +13.6   0.0      +12.8   0         0       0 added,
+        (flat +11.4)                                                                                              0 moved
+   D1   the same run, top kept,        rtu_top_metal    sign-off       +25.1   0.0      +12.3   --        0       0 added,
+        timed with the fixed views                                                                                0 moved
+   R7   ``make signoff``, clean        rtu_port_metal   sign-off       +13.6   0.0      +12.8   0         0       6,349 (74%)
+        checkout of ``686a12a``
+   R7   the same run, SIGNOFF PASS     rtu_top_metal    sign-off       +25.1   0.0      +12.3   --        0       79,874 (72%)
+        and SIGNOFF OPEN (top)
    ==== ============================== ================ ============== ======= ======== ======= ========= ======= ==============
 
 Runs S1 to P3 are recorded in ``trial_netlist.rst``. Runs B1 to B7 of the
@@ -133,7 +145,11 @@ and run R5, the whole sign-off of the 1 GHz levels from a clean checkout,
 with its release runs (REL3), in ``release.rst``. The spare runs K1 to K9 of
 release 3.1 are in ``rtu_spare.rst`` (K8 is K9 with the track use taken at
 the worst gcell), and run R6, the whole sign-off of the spare levels from a
-clean checkout, with its release runs (REL4), in ``release.rst``. The compact, 1 GHz and spare runs' area
+clean checkout, with its release runs (REL4), in ``release.rst``. The router probes X1 to
+X6, the planning run D0 and the fix run D1 of release 3.2 are in
+``rtu_metal.rst``, and run R7, the whole sign-off of the metal-fix levels
+from a clean checkout, with its release runs (REL5), in ``release.rst``.
+The changed paths of D0 are the planning run's estimates. The compact, 1 GHz and spare runs' area
 is the design area after the final ECO. The compact runs' global-route
 overflow is not tabulated: in R3 the partition's global route ended with no
 overflow and the top's 4 tracks over, which detailed routing cleared with no

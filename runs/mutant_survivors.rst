@@ -272,3 +272,28 @@ Top mutant 17, a survivor in R5, was set aside by the check's own rule, as a
 change of a RAM's idle pins, and another mutant drawn in its place; it is
 the same change as before and stays open with the others. The testbench
 cannot change in this release, so no run was added for them.
+
+9. Metal-fix levels (release 3.2)
+=================================
+
+Release 3.2 adds one RTL line (the rounded-up depth in ``rtu_egress``) and
+a testbench patch. Run R7 (``release.rst``, section 21) drew these
+survivors:
+
+.. code-block:: text
+
+   rtu_port_metal  all      29 of 30 caught (1 others proved equivalent); survivor 17
+   rtu_port_metal  control  20 of 20 caught (1 others proved equivalent)
+   rtu_top_metal   all      27 of 30 caught (0 others proved equivalent); survivors 0, 17, 24
+   rtu_top_metal   control  19 of 20 caught (2 others proved equivalent); survivor 94
+
+They are the changes of sections 6 and 8. Top mutant 17, which R6 set aside
+by the check's rule as a change of a RAM's idle pins, was not set aside in
+R7 and counts as a survivor; the analysis that sets such mutants aside may
+not finish on a design of this size. It stays open with the others. The
+draw is taken from each expression's text and fell on none of the new
+line's expressions, so ``make depth-mutants`` mutates that line itself
+(``tests/cases/mutant_depth_*.patch``): the round-up from bits 1:0 only,
+from all three low bits, stuck at 0 (release 3.1's depth), an OR in place
+of the sum, and depth bit 0 stuck at 0. The queues and select runs catch
+each of the five.

@@ -59,6 +59,21 @@ rtu_port_eco,setup_slack_ns,0.018105
 rtu_port_eco,synth_cells,12361
 rtu_port_eco,timed_endpoints,17276
 rtu_port_eco,wire_length_um,112039
+rtu_port_metal,bench_choice_loop_cycles,5
+rtu_port_metal,bench_lookups_per_kcycle,1000
+rtu_port_metal,bench_route_latency_cycles,6
+rtu_port_metal,cell_area_um2,2872.22
+rtu_port_metal,core_area_um2,8626.69
+rtu_port_metal,die_area_um2,9447.84
+rtu_port_metal,excepted_endpoints,0
+rtu_port_metal,exceptions,2
+rtu_port_metal,hold_slack_ns,0.012771
+rtu_port_metal,period_ns,1
+rtu_port_metal,power_mw,41.2935
+rtu_port_metal,setup_slack_ns,0.013586
+rtu_port_metal,synth_cells,12397
+rtu_port_metal,timed_endpoints,17334
+rtu_port_metal,wire_length_um,112704
 rtu_port_spare,bench_choice_loop_cycles,5
 rtu_port_spare,bench_lookups_per_kcycle,1000
 rtu_port_spare,bench_route_latency_cycles,6
@@ -138,6 +153,22 @@ rtu_top_eco,setup_slack_ns,0.024461
 rtu_top_eco,synth_cells,14345
 rtu_top_eco,timed_endpoints,31366
 rtu_top_eco,wire_length_um,967155
+rtu_top_metal,bench_choice_loop_cycles,5
+rtu_top_metal,bench_lookups_per_kcycle,1000
+rtu_top_metal,bench_route_latency_cycles,6
+rtu_top_metal,cell_area_um2,4016.73
+rtu_top_metal,core_area_um2,110366
+rtu_top_metal,die_area_um2,113371
+rtu_top_metal,excepted_endpoints,20
+rtu_top_metal,exceptions,10
+rtu_top_metal,hold_slack_ns,0.012278
+rtu_top_metal,max_delays_ns,1
+rtu_top_metal,period_ns,1
+rtu_top_metal,power_mw,342.047
+rtu_top_metal,setup_slack_ns,0.025057
+rtu_top_metal,synth_cells,14588
+rtu_top_metal,timed_endpoints,31800
+rtu_top_metal,wire_length_um,941083
 rtu_top_spare,bench_choice_loop_cycles,5
 rtu_top_spare,bench_lookups_per_kcycle,1000
 rtu_top_spare,bench_route_latency_cycles,6
