@@ -128,6 +128,10 @@ without fill) in um2. A dash marks a figure that the stage does not give.
         checkout of ``686a12a``
    R7   the same run, SIGNOFF PASS     rtu_top_metal    sign-off       +25.1   0.0      +12.3   --        0       79,874 (72%)
         and SIGNOFF OPEN (top)
+   REL5 release runs at ``c2e9a66``    rtu_port_metal   sign-off       +13.6   0.0      +12.8   0         0       6,349 (74%)
+        (``--release``), hand-off
+   REL5 the same runs, SIGNOFF PASS    rtu_top_metal    sign-off       +25.1   0.0      +12.3   --        0       79,874 (72%)
+        and FAIL (top: tool rows)
    ==== ============================== ================ ============== ======= ======== ======= ========= ======= ==============
 
 Runs S1 to P3 are recorded in ``trial_netlist.rst``. Runs B1 to B7 of the

@@ -26,8 +26,7 @@ the earlier releases are in `doc/images/rtu_*_spare.png` (3.1),
 
 ## Releases
 
-Release 3.2 is run R7's commit with R7's sign-off record, pictures and
-documents added (`runs/release.rst`, section 22). It rounds the status byte's queue depth
+Release 3.2 is commit `c2e9a66`. It rounds the status byte's queue depth
 up, where releases 1.0 to 3.1 round it down (Altais-RTU interface, section
 7.6): a port that holds 1 to 7 descriptors now reads depth 1 and no longer
 ties with an idle port. The fix is made in metal alone on release 3.1's
@@ -50,8 +49,14 @@ logic. The top's own layout is release 3.1's byte for byte.
   `make metal-diff` stands in: 0 of 161,061 cells added, removed, resized or
   moved, 0 of 31,580 nets changed, pins and supply nets unchanged, and the
   two DEFs equal byte for byte. Every other check of the top passed.
-- Release runs: `signoff run --release` at both levels and `make handoff`
-  on R7's build (`runs/release.rst`, section 22).
+- Release runs at `c2e9a66`, on R7's build: `signoff run --release` ends in
+  SIGNOFF PASS at `rtu_port_metal` (30 passed, the `record` check finding
+  R7's figures) and in SIGNOFF FAIL at `rtu_top_metal` (29 passed), since
+  a release run counts no pending row and the top's `frozen` check and
+  cell goals are the two `tool:` rows above; `make handoff` built every
+  view of both levels, with the used spares marked and the masks that
+  differ (`runs/release.rst`, section 22). Release 3.2 is signed off at the
+  partition and not at the top.
 - The fix's runs (router probes X1 to X6, planning run D0, fix run D1) are
   recorded in `runs/rtu_metal.rst`, the derivation and its review in
   `doc/plan.rst`, section 17, and `doc/design_review.rst` (U1 and U2), and
@@ -62,7 +67,9 @@ Releases 3.1 (commit `37ef34c`, run R6), 3.0 (commit `37d25ea`, run R5), 2.0
 `d301169`, run R1) are still built and signed off from the same checkout:
 
 - `make signoff-3.1` rebuilds and signs off the spare levels. In run R7
-  both final DEFs of release 3.1 rebuilt byte-identical to R6's
+  both final DEFs of release 3.1 rebuilt byte-identical to R6's, and `make
+  signoff-3.1` in R7's checkout at `c2e9a66` ended in SIGNOFF PASS at
+  `rtu_port_spare` and `rtu_top_spare` with R6's figures, 15 of 15 steps
   (`runs/release.rst`, section 23).
 - `make signoff-3.0`, `make signoff-2.0`, `make signoff-1.1` and `make
   signoff-1.0` rebuild and sign off the earlier releases. Release 3.2
@@ -259,7 +266,7 @@ lists with their versions and the step each one runs.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, on a clean clone with an empty HOME (its time on this machine: `runs/release.rst`, section 22); see below |
+| `make ci` | the test command, 16 minutes on this machine (clean clone of `c2e9a66`, with an empty HOME, beside the release runs); see below |
 | `make signoff` | release 3.2: the patched sources, release 3.1's spare levels to GDS, the fix, the sign-off command at each metal level and every own check; `RECORD=1` records the figures in `runs/signoff.csv` |
 | `make signoff-3.1`, `make signoff-3.0`, `make signoff-2.0`, `make signoff-1.1`, `make signoff-1.0` | the same for release 3.1 (the spare levels), release 3.0 (the 1 GHz levels), release 2.0 (the compact levels), release 1.1 (release 1.0 and its ECO) and release 1.0 alone |
 | `make handoff` | the hand-off views of both levels into `build/handoff` (`doc/integration.rst`, section 2), with the spare lists (used spares marked) and the masks that differ from release 3.1; `RELEASE=3.1`, `RELEASE=3.0`, `RELEASE=2.0`, `RELEASE=1.1` or `RELEASE=1.0` for the earlier releases |
