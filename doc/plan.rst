@@ -2233,7 +2233,11 @@ The top has the same table with ``build/rtu_top_spare/final.def``, and as
 its own wires do not change at all, it also keeps ``netlist`` and every
 layer from M1 to M9. Neither table has an ``except``. The goals hold the
 four cell figures at 0, and ``nets_rerouted`` is reported: 21 in the
-partition and 0 at the top.
+partition. At the top the check stops before it compares anything, since
+the top's final DEF is its start byte for byte (run D1 found this after the
+review), so the top's table and cell goals stand in ``signoff/pending``
+under ``tool:`` reasons and ``make metal-diff`` gives their figures
+(section 17.11).
 
 17.10 Review
 ------------
