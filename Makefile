@@ -179,7 +179,7 @@ floorplan-check-placed-top: $(BUILD)/$(PLACED_TOP)/$(PLACED_STAGE).odb
 # Partition settings that route on M7 must be refused, and in releases 2.0
 # and 3.0 a partition whose die and one bank channel are out of the compact
 # outline's targets
-floorplan-check-case: $(BUILD)/$(PLACED_PORT)/$(PLACED_STAGE).odb
+floorplan-check-case: $(BUILD)/$(PLACED_PORT)/$(PLACED_STAGE).odb $(if $(filter 3.2,$(RELEASE)),$(CHECK_PORT_DB))
 	$(call floorplan_check,$(PLACED_PORT),CHECK_STAGE=$(PLACED_STAGE) \
 	    CHECK_SETTINGS=$(CURDIR)/tests/cases/floorplan_port_layers.tcl \
 	    CHECK_REPORT=$(REAL_BUILD)/$(PLACED_PORT)/reports/floorplan_check_case.txt,floorplan_check_case); \
@@ -198,6 +198,15 @@ ifneq ($(filter 3.1 3.2,$(RELEASE)),)
 	    CHECK_REPORT=$(REAL_BUILD)/$(PLACED_PORT)/reports/floorplan_check_spares.txt,floorplan_check_spares); \
 	    test $$status -ne 0 && grep -q '^FAIL spares' logs/floorplan_check_spares.log \
 	    && echo "floorplan check: the partition with missing and miswired spares is refused"
+endif
+ifeq ($(RELEASE),3.2)
+	$(call floorplan_check,$(CHECK_PORT),CHECK_STAGE=$(CHECK_PORT_STAGE) \
+	    CHECK_SETTINGS=$(CURDIR)/tests/cases/floorplan_metal_spares.tcl \
+	    CHECK_REPORT=$(REAL_BUILD)/$(CHECK_PORT)/reports/floorplan_check_metal.txt,floorplan_check_metal); \
+	    test $$status -ne 0 && grep -q '^FAIL spares' logs/floorplan_check_metal.log \
+	    && grep -q 'spare_i025_xor_r is not dont_touch' logs/floorplan_check_metal.log \
+	    && grep -q 'spare_i025_nand_r/A is off its tie net' logs/floorplan_check_metal.log \
+	    && echo "floorplan check: the fixed partition with a loose used spare and a miswired unused one is refused"
 endif
 
 .PHONY: ci-vt-report
