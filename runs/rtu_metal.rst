@@ -147,6 +147,9 @@ the unit's mean clock arrival, from which the input budgets count, arrives
 * The top's ``frozen`` check and the four cell goals that read it cannot
   judge a level whose layout does not change (``signoff/pending``), so the
   top ends in SIGNOFF OPEN, not SIGNOFF PASS.
-* The floorplan check's reach over the unused spares alone is reported, not
+* The floorplan check holds used spares to ``dont_touch`` and unused ones to
+  every spare rule; ``tests/cases/floorplan_metal_spares.tcl`` (a used spare
+  without ``dont_touch``, an unused one of island 25 off its tie net) is
+  refused on both. Its reach over the unused spares alone is reported, not
   judged; the floors and the reach are judged on the base, as plan section
   16.5 states.

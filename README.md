@@ -266,7 +266,7 @@ lists with their versions and the step each one runs.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, 16 minutes on this machine (clean clone of `c2e9a66`, with an empty HOME, beside the release runs); see below |
+| `make ci` | the test command, 12 minutes on this machine (clean clone of `6e9742a`, with an empty HOME); see below |
 | `make signoff` | release 3.2: the patched sources, release 3.1's spare levels to GDS, the fix, the sign-off command at each metal level and every own check; `RECORD=1` records the figures in `runs/signoff.csv` |
 | `make signoff-3.1`, `make signoff-3.0`, `make signoff-2.0`, `make signoff-1.1`, `make signoff-1.0` | the same for release 3.1 (the spare levels), release 3.0 (the 1 GHz levels), release 2.0 (the compact levels), release 1.1 (release 1.0 and its ECO) and release 1.0 alone |
 | `make handoff` | the hand-off views of both levels into `build/handoff` (`doc/integration.rst`, section 2), with the spare lists (used spares marked) and the masks that differ from release 3.1; `RELEASE=3.1`, `RELEASE=3.0`, `RELEASE=2.0`, `RELEASE=1.1` or `RELEASE=1.0` for the earlier releases |
@@ -283,8 +283,9 @@ placed spare levels, the floorplan, scan and spare check on that placement
 with its refused cases, the Vt report, the scan, reset and macro-model
 simulations on the placed netlists, the spare partition routed and release
 3.2's fix on it (the comparison with release 3.1 and its refused case, the
-equivalence of the fixed netlist with the patched RTL, and the early
-sign-off of its DEF), the four-state testbench runs on the patched RTL and
+spare check of the fixed partition with its refused case, the equivalence
+of the fixed netlist with the patched RTL, and the early sign-off of its
+DEF), the four-state testbench runs on the patched RTL and
 its synthesized netlists, the hash runs on the 1.0 RTL, the depth runs on
 release 3.1's RTL and on five mutants of the new line, and the mutant proof.
 
