@@ -109,6 +109,7 @@ include flow/compact.mk
 include flow/1ghz.mk
 include flow/spare.mk
 include flow/metal.mk
+include flow/lowpower.mk
 include tests/flow_hash.mk
 include tests/mutants.mk
 include tests/queue_depth.mk
