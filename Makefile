@@ -11,13 +11,15 @@ all: rtu_port-place
 # -----------------------------------------------------------------------------
 # Release whose layouts the own checks read
 # -----------------------------------------------------------------------------
-# 3.2 (the default) is the queue-depth fix in metal on release 3.1,
+# 4.0 (the default) is release 3.2 with gated SRAM clocks, laid out anew,
+# RELEASE=3.2 the queue-depth fix in metal on release 3.1,
 # RELEASE=3.1 release 3.0 laid out again with spare cells, RELEASE=3.0 the
 # 1 GHz speed grade of release 2.0, RELEASE=2.0 the compact derivative of
 # release 1.1, RELEASE=1.1 the flow-hash ECO of both levels and RELEASE=1.0
 # the released levels. Releases 1.1 to 3.1 share the flow-hash RTL and
-# testbench; release 3.2 adds its own patches.
-RELEASE ?= 3.2
+# testbench; release 3.2 adds its own patches, and release 4.0 its RTL patch
+# after those.
+RELEASE ?= 4.0
 
 ifeq ($(RELEASE),1.0)
 CHECK_PORT       := rtu_port
@@ -60,19 +62,30 @@ CHECK_TOP        := rtu_top_spare
 CHECK_TOP_STAGE  := 7_eco
 PLACED_PORT      := rtu_port_spare
 PLACED_TOP       := rtu_top_spare
-else
+else ifeq ($(RELEASE),3.2)
 CHECK_PORT       := rtu_port_metal
 CHECK_PORT_STAGE := 8_depth
 CHECK_TOP        := rtu_top_metal
 CHECK_TOP_STAGE  := 8_depth
 PLACED_PORT      := rtu_port_spare
 PLACED_TOP       := rtu_top_spare
+else
+CHECK_PORT       := rtu_port_lowpower
+CHECK_PORT_STAGE := 7_eco
+CHECK_TOP        := rtu_top_lowpower
+CHECK_TOP_STAGE  := 7_eco
+PLACED_PORT      := rtu_port_lowpower
+PLACED_TOP       := rtu_top_lowpower
 endif
 
 # The placed database that the own checks read: the spare levels' is the one
 # with the spare cells in, which release 3.2 keeps
-PLACED_STAGE := $(if $(filter 3.1 3.2,$(RELEASE)),3_spares,3_place)
-ifeq ($(RELEASE),3.2)
+PLACED_STAGE := $(if $(filter 3.1 3.2 4.0,$(RELEASE)),3_spares,3_place)
+ifeq ($(RELEASE),4.0)
+CHECK_PORT_RTL    = $(LOWPOWER_PORT_RTL)
+CHECK_TOP_RTL     = $(LOWPOWER_TOP_RTL)
+CHECK_TB          = $(addprefix $(LOWPOWER_SRC)/,rtl/rtu_pkg.sv tb/rtu_model_pkg.sv tb/rtu_tb.sv)
+else ifeq ($(RELEASE),3.2)
 CHECK_PORT_RTL    = $(METAL_PORT_RTL)
 CHECK_TOP_RTL     = $(METAL_TOP_RTL)
 CHECK_TB          = $(addprefix $(METAL_SRC)/,rtl/rtu_pkg.sv tb/rtu_model_pkg.sv tb/rtu_tb.sv)
@@ -90,6 +103,9 @@ CHECK_SOURCES     = $(ECO_STAMP) $(ECO_DESIGNS) $(SPARE_DESIGNS)
 else ifeq ($(RELEASE),3.2)
 CHECK_DESIGN      = $(METAL_DIR)/design_metal.json
 CHECK_SOURCES     = $(METAL_STAMP) $(METAL_DESIGNS) $(ECO_STAMP) $(SPARE_DESIGNS)
+else ifeq ($(RELEASE),4.0)
+CHECK_DESIGN      = $(LOWPOWER_DIR)/design_lowpower.json
+CHECK_SOURCES     = $(LOWPOWER_STAMP) $(LOWPOWER_DESIGNS) $(ECO_STAMP)
 else
 CHECK_DESIGN      = $(ECO_DIR)/design.json
 CHECK_SOURCES     = $(ECO_STAMP) $(ECO_DESIGNS)
@@ -193,7 +209,7 @@ ifneq ($(filter 1.0 1.1,$(RELEASE)),$(RELEASE))
 	    && grep -q '^FAIL keep-outs' logs/floorplan_check_outline.log \
 	    && echo "floorplan check: the oversized compact partition is refused"
 endif
-ifneq ($(filter 3.1 3.2,$(RELEASE)),)
+ifneq ($(filter 3.1 3.2 4.0,$(RELEASE)),)
 	$(call floorplan_check,$(PLACED_PORT),CHECK_STAGE=$(PLACED_STAGE) \
 	    CHECK_SETTINGS=$(CURDIR)/tests/cases/floorplan_spare_missing.tcl \
 	    CHECK_REPORT=$(REAL_BUILD)/$(PLACED_PORT)/reports/floorplan_check_spares.txt,floorplan_check_spares); \
@@ -220,7 +236,7 @@ ci-vt-report: vt-report vt-report-case
 # extractions; clock-report takes the clock figures of the functional runs
 FLAT_RUNS    := func_SS func_FF shift_SS shift_FF
 FLAT_REPORTS := $(foreach run,$(FLAT_RUNS),$(BUILD)/$(CHECK_TOP)/reports/flat_$(run).txt)
-FLAT_SDC     := $(if $(filter 3.0 3.1 3.2,$(RELEASE)),constraints/rtu_top_1ghz_func.sdc,constraints/rtu_top_func.sdc)
+FLAT_SDC     := $(if $(filter 3.0 3.1 3.2 4.0,$(RELEASE)),constraints/rtu_top_1ghz_func.sdc,constraints/rtu_top_func.sdc)
 FLAT_LEVELS   = TOP_DIR=$(REAL_BUILD)/$(CHECK_TOP) TOP_SPEF=$(CHECK_TOP_STAGE).spef \
                 PORT_DIR=$(REAL_BUILD)/$(CHECK_PORT) PORT_SPEF=$(CHECK_PORT_STAGE).spef \
                 FUNC_SDC=$(CURDIR)/$(FLAT_SDC)
@@ -260,8 +276,8 @@ endif
 
 # The spare levels mark their islands, and release 3.2 the spares and wires
 # of its fix, which a second picture of the partition shows close up
-PICTURE_PORT_ISLANDS = $(if $(filter 3.1,$(RELEASE)),-rd islands=$(REAL_BUILD)/$(CHECK_PORT)/reports/5_1_spare_tracks.txt -rd island_um=3)
-PICTURE_TOP_ISLANDS  = $(if $(filter 3.1,$(RELEASE)),-rd islands=$(REAL_BUILD)/$(CHECK_TOP)/reports/5_1_spare_tracks.txt -rd island_um=5)
+PICTURE_PORT_ISLANDS = $(if $(filter 3.1 4.0,$(RELEASE)),-rd islands=$(REAL_BUILD)/$(CHECK_PORT)/reports/5_1_spare_tracks.txt -rd island_um=3)
+PICTURE_TOP_ISLANDS  = $(if $(filter 3.1 4.0,$(RELEASE)),-rd islands=$(REAL_BUILD)/$(CHECK_TOP)/reports/5_1_spare_tracks.txt -rd island_um=5)
 ifeq ($(RELEASE),3.2)
 PICTURE_FIX          = -rd used=$(REAL_BUILD)/rtu_port_metal/reports/8_depth_spares.txt \
                        -rd fix_def=$(REAL_BUILD)/rtu_port_metal/final.def \
@@ -304,9 +320,12 @@ else ifeq ($(RELEASE),3.0)
 HANDOFF_INPUTS  = $(SPEED_PORT)/final.gds $(SPEED_PORT_VIEWS) $(SPEED_TOP)/final.gds $(SPEED_TOP_VIEWS)
 else ifeq ($(RELEASE),3.1)
 HANDOFF_INPUTS  = $(SPARE_PORT)/final.gds $(SPARE_PORT_VIEWS) $(SPARE_TOP)/final.gds $(SPARE_TOP_VIEWS)
-else
+else ifeq ($(RELEASE),3.2)
 HANDOFF_INPUTS  = $(METAL_PORT)/final.gds $(METAL_PORT_VIEWS) $(METAL_TOP)/final.gds $(METAL_TOP_VIEWS) \
                   doc/metal_masks.txt
+else
+HANDOFF_INPUTS  = $(LOWPOWER_PORT)/final.gds $(LOWPOWER_PORT_VIEWS) $(LOWPOWER_TOP)/final.gds \
+                  $(LOWPOWER_TOP_VIEWS)
 endif
 
 .PHONY: handoff
@@ -335,12 +354,15 @@ ci:
 # -----------------------------------------------------------------------------
 # Sign-off: every level to GDS, the sign-off command and the own checks
 # -----------------------------------------------------------------------------
-.PHONY: signoff signoff-3.1 signoff-3.0 signoff-2.0 signoff-1.1 signoff-1.0 restamp
+.PHONY: signoff signoff-3.2 signoff-3.1 signoff-3.0 signoff-2.0 signoff-1.1 signoff-1.0 restamp
 RECORD ?= 0
 signoff:
-	RECORD=$(RECORD) RELEASE=3.2 bash scripts/signoff_all.sh
+	RECORD=$(RECORD) RELEASE=4.0 bash scripts/signoff_all.sh
 
 # The earlier releases alone, from the same checkout
+signoff-3.2:
+	RECORD=$(RECORD) RELEASE=3.2 bash scripts/signoff_all.sh
+
 signoff-3.1:
 	RECORD=$(RECORD) RELEASE=3.1 bash scripts/signoff_all.sh
 

@@ -163,13 +163,29 @@ lowpower-power-sources: $(LOWPOWER_TOP)/2_floorplan.odb
 # -----------------------------------------------------------------------------
 # Power by cause (Altais-RTU plan, section 18)
 # -----------------------------------------------------------------------------
-# Each level's last sign-off power report, split by cause; doc/power_split.txt
-# is committed with its generator
+# Each level's last sign-off power report, split by cause, into
+# doc/power_split.txt, which is committed with its generator. A report whose
+# rows do not add up to its total fails, as the case without the group table
+# must.
 POWER_SPLIT_LEVELS ?= rtu_port_lowpower rtu_top_lowpower
 
-.PHONY: power-split
+.PHONY: power-split power-split-case
 power-split:
-	python3 scripts/power_split.py --signoff $(BUILD)/signoff $(POWER_SPLIT_LEVELS)
+	python3 scripts/power_split.py --signoff $(BUILD)/signoff --out doc/power_split.txt $(POWER_SPLIT_LEVELS)
+
+power-split-case:
+	rm -rf $(BUILD)/power_split_case
+	mkdir -p $(BUILD)/power_split_case
+	mkdir -p $(BUILD)/power_split_case/rtu_port_lowpower/activity
+	cp -r $(BUILD)/signoff/rtu_port_lowpower/report.json $(BUILD)/signoff/rtu_port_lowpower/power \
+	    $(BUILD)/power_split_case/rtu_port_lowpower/
+	cp $(BUILD)/signoff/rtu_port_lowpower/activity/activity.tcl $(BUILD)/power_split_case/rtu_port_lowpower/activity/
+	grep -v '^u_lookup.u_group.u_mem	' $(BUILD)/signoff/rtu_port_lowpower/power/instances.tsv \
+	    > $(BUILD)/power_split_case/rtu_port_lowpower/power/instances.tsv
+	! python3 scripts/power_split.py --signoff $(BUILD)/power_split_case rtu_port_lowpower \
+	    > $(BUILD)/power_split_case/split.log
+	grep -q '^FAIL rtu_port_lowpower: the split adds to' $(BUILD)/power_split_case/split.log
+	@echo "power split: the partition without its group table is refused"
 
 # -----------------------------------------------------------------------------
 # Continuous integration: the low-power partition through its spare stage

@@ -25,7 +25,7 @@ set core     [$db_block getCoreArea]
 # compact outline of releases 2.0 and 3.0).
 set plain_channel_most  12.0
 set clock_corner_reach  20.0
-if {$level in {rtu_port_compact rtu_port_1ghz rtu_port_spare rtu_port_metal}} {
+if {$level in {rtu_port_compact rtu_port_1ghz rtu_port_spare rtu_port_metal rtu_port_lowpower}} {
     set lft_channel_least 12.0
     set start_most        0.66
     set placed_most       0.72

@@ -181,7 +181,7 @@ def split_level(level):
     emit(f"  {'cell leakage':<44} {'':>6} {leakage:>8.2f}")
     counted += leakage
     emit(f"  {'total':<44} {'':>6} {counted:>8.2f}")
-    if abs(counted - total_mw) > 0.01 * total_mw:
+    if abs(counted - total_mw) > 0.01 + 0.001 * total_mw:
         fail(f"{level}: the split adds to {counted:.2f} mW against {total_mw:.2f} mW")
 
     if srams:

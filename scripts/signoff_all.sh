@@ -27,13 +27,14 @@ step() {
 # Kept build stages stay valid while their inputs are unchanged in content
 bash scripts/restamp.sh
 
-# Release 3.2 (the default) is the queue-depth fix in metal on release 3.1;
-# RELEASE=3.1 (make signoff-3.1) signs off release 3.0 laid out again with
+# Release 4.0 (the default) is release 3.2 with gated SRAM clocks, laid out
+# anew; RELEASE=3.2 (make signoff-3.2) signs off the queue-depth fix in metal
+# on release 3.1, RELEASE=3.1 (make signoff-3.1) signs off release 3.0 laid out again with
 # spare cells, RELEASE=3.0 (make signoff-3.0) the 1 GHz speed grade of
 # release 2.0, RELEASE=2.0 (make signoff-2.0) the compact derivative of
 # release 1.1, RELEASE=1.1 (make signoff-1.1) the flow-hash ECO on the routed
 # release 1.0, and RELEASE=1.0 (make signoff-1.0) the released levels alone
-release=${RELEASE:-3.2}
+release=${RELEASE:-4.0}
 export RELEASE=$release
 case "$release" in
     1.0)
@@ -56,16 +57,23 @@ case "$release" in
         port_config=signoff/rtu_port_spare.toml
         top_config=signoff/rtu_top_spare.toml
         ;;
-    *)
+    3.2)
         port_config=signoff/rtu_port_metal.toml
         top_config=signoff/rtu_top_metal.toml
+        ;;
+    *)
+        port_config=signoff/rtu_port_lowpower.toml
+        top_config=signoff/rtu_top_lowpower.toml
         ;;
 esac
 
 # -----------------------------------------------------------------------------
 # Layout of both levels
 # -----------------------------------------------------------------------------
-if [ "$release" = "3.2" ]; then
+if [ "$release" = "4.0" ]; then
+    step sources        make eco-sources metal-sources lowpower-sources
+    step lowpower-layout make lowpower-layout
+elif [ "$release" = "3.2" ]; then
     step sources        make eco-sources spare-sources metal-sources
     step spare-layout   make spare-layout
     step metal-layout   make metal-layout
@@ -114,12 +122,16 @@ step mutant-proof  make mutant-proofs
 if [ "$release" != "1.0" ]; then
     step flow-hash  make flow-hash-case
 fi
-if [ "$release" = "3.2" ]; then
+if [ "$release" = "3.2" ] || [ "$release" = "4.0" ]; then
     step depth-case make depth-case
+fi
+if [ "$release" = "4.0" ]; then
+    step sram-gate  make sram-gate sram-gate-mutants
+    step power-split make power-split power-split-case
 fi
 
 # Layout pictures of both levels, from this run's GDS (doc/images): those of
-# releases 3.2, 3.1, 3.0 and 2.0, and release 1.1's, which releases 1.0 and 1.1
+# releases 4.0, 3.2, 3.1, 3.0 and 2.0, and release 1.1's, which releases 1.0 and 1.1
 # share
 if [ "$release" != "1.0" ]; then
     step pictures  make images

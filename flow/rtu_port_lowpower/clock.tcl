@@ -47,11 +47,13 @@ foreach gate $sram_gates {
 # platform's mean of 51 ohm/um
 set_wire_rc -clock -layer M5
 
+# Release 3.1's tree at a maximum skew of 40 ps left the partition 47.2 ps
+# apart against a budget of 45 ps, with the spare flops on ungated leaves
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis \
     -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list $clock_buffers \
-    -max_skew 40
+    -max_skew 30
 
 # -----------------------------------------------------------------------------
 # SRAM clock gates on the register tree
@@ -60,10 +62,10 @@ clock_tree_synthesis \
 # core, where release 3.1 put the SRAM's buffer. It is fed from the ungated
 # tree net that brings the SRAM's clock pin closest to 30 ps ahead of the
 # registers' mean arrival, nearer nets winning a tie. The gate, sized to
-# drive the 25 fF pin as the buffer did, adds about gate_delay ps.
+# drive the 25 fF pin as the buffer did, adds about 70 ps at SS.
 set sram_lead       30.0
 set gate_cell       ICGx4_ASAP7_75t_R
-set gate_delay      60.0
+set gate_delay      70.0
 set gate_offset     4.32
 set ps_per_um       0.3
 set distance_weight 0.5
