@@ -129,6 +129,7 @@ include flow/lowpower.mk
 include tests/flow_hash.mk
 include tests/mutants.mk
 include tests/queue_depth.mk
+include tests/sram_gate.mk
 
 # -----------------------------------------------------------------------------
 # Threshold voltage report
