@@ -37,31 +37,32 @@ signoff_only() {
 }
 
 # -----------------------------------------------------------------------------
-# Function of release 3.2: lock, design files, testbench, coverage, mutants
+# Function of release 4.0: lock, design files, testbench, coverage, mutants
 # -----------------------------------------------------------------------------
 # Releases 1.1 to 3.1 have the flow-hash RTL and testbench, release 3.2 its
-# own patches on them. The earlier configurations are checked for their lock
-# alone; make signoff-3.1 to make signoff-1.0 sign them off.
-step sources          make eco-sources eco-config spare-sources metal-sources
-step top-function     signoff_only signoff/rtu_top_metal.toml lock,design,bench,coverage,mutants
-step port-function    signoff_only signoff/rtu_port_metal.toml lock,design,bench,coverage,mutants
+# own patches on them, and release 4.0 its RTL patch after those. The earlier
+# configurations are checked for their lock alone; make signoff-3.2 to make
+# signoff-1.0 sign them off.
+step sources          make eco-sources eco-config spare-sources metal-sources lowpower-sources
+step top-function     signoff_only signoff/rtu_top_lowpower.toml lock,design,bench,coverage,mutants
+step port-function    signoff_only signoff/rtu_port_lowpower.toml lock,design,bench,coverage,mutants
 release_locks() {
     local config
     for config in rtu_port rtu_top rtu_port_eco rtu_top_eco rtu_port_compact rtu_top_compact \
-                  rtu_port_1ghz rtu_top_1ghz rtu_port_spare rtu_top_spare; do
+                  rtu_port_1ghz rtu_top_1ghz rtu_port_spare rtu_top_spare rtu_port_metal rtu_top_metal; do
         signoff_only "signoff/$config.toml" lock || return 1
     done
 }
 step release-lock     release_locks
 
 # -----------------------------------------------------------------------------
-# Layout: the spare partition through its spare stage, early sign-off
+# Layout: the low-power partition through its spare stage, early sign-off
 # -----------------------------------------------------------------------------
-# Equivalence of the placed partition, spares in, with release 3.1's RTL, the
-# early sign-off of both placed spare levels and their floorplan, scan and
+# Equivalence of the placed partition, spares in, with release 4.0's RTL, the
+# early sign-off of both placed low-power levels and their floorplan, scan and
 # spare targets; the scan, reset and bench runs on the placed netlists
-step spare-flow       make ci-spare-flow
-step spare-early      make ci-spare-early
+step lowpower-flow    make ci-lowpower-flow
+step lowpower-early   make ci-lowpower-early
 step floorplan-check  make ci-floorplan-check
 step vt-report        make ci-vt-report
 step scan-reset-sim   make SIM_PLACED=1 scan-sim scan-sim-case reset-sim reset-sim-case \
@@ -69,19 +70,16 @@ step scan-reset-sim   make SIM_PLACED=1 scan-sim scan-sim-case reset-sim reset-s
 step handoff-case     make handoff-case
 
 # -----------------------------------------------------------------------------
-# Layout: release 3.2's fix on the routed spare partition
-# -----------------------------------------------------------------------------
-step metal-fix        make ci-metal
-
-# -----------------------------------------------------------------------------
-# Release 3.2's function on its RTL and synthesized netlists
+# Release 4.0's function on its RTL and synthesized netlists
 # -----------------------------------------------------------------------------
 # The four-state runs on the patched RTL and both levels' synthesized
 # netlists, the hash runs on the released RTL, the depth runs on release
-# 3.1's RTL and on mutants of the new line, and the mutant proof
+# 3.1's RTL and on mutants of the new line, the SRAM gate bench with its
+# mutants, and the mutant proof
 step bench-early      make bench-sim-early
 step flow-hash-case   make flow-hash-case
 step depth-case       make depth-case depth-mutants
+step sram-gate        make sram-gate sram-gate-mutants
 step mutant-proof     make mutant-proofs
 
 echo
