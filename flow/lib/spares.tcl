@@ -56,7 +56,8 @@ puts "spares: [llength $logic] logic cells, [llength $blocked] blocked areas"
 
 # Places where a cell can stand, in bins of spare_bin um: the core less the
 # macros, partitions and hard blockages. Islands cover all of them, not only
-# today's logic, since the clock tree and repair add cells later.
+# today's logic, since the clock tree and repair add cells later, unless
+# spare_logic_margin bounds them (below).
 set bin_size [dbu $spare_bin]
 set free [dict create]
 for {set i [expr {[$core xMin] / $bin_size}]} {$i < [$core xMax] / $bin_size} {incr i} {
@@ -84,6 +85,42 @@ proc free_near {x y reach} {
         }
     }
     return 0
+}
+
+# -----------------------------------------------------------------------------
+# Bins to cover
+# -----------------------------------------------------------------------------
+# Every free bin, or with spare_logic_margin set, only the free bins within
+# that distance (bin centre to bin centre, Manhattan) of a bin holding a
+# logic cell or a port. Cells added after this stage land there: the tree's
+# buffers among their sinks, repair and hold cells beside the pins they
+# serve, and port buffers beside their ports.
+set targets $free
+if {[info exists spare_logic_margin]} {
+    set seeds [dict create]
+    foreach point $logic {
+        lassign $point x y
+        dict set seeds "[expr {$x / $bin_size}],[expr {$y / $bin_size}]" 1
+    }
+    foreach bterm [$db_block getBTerms] {
+        set box [$bterm getBBox]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 1)}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 1)}]
+        dict set seeds "[expr {$x / $bin_size}],[expr {$y / $bin_size}]" 1
+    }
+    set span [expr {int(floor($spare_logic_margin / $spare_bin + 1e-6))}]
+    set targets [dict create]
+    dict for {key -} $seeds {
+        lassign [split $key ,] bi bj
+        for {set di -$span} {$di <= $span} {incr di} {
+            set rest [expr {$span - abs($di)}]
+            for {set dj -$rest} {$dj <= $rest} {incr dj} {
+                set near "[expr {$bi + $di}],[expr {$bj + $dj}]"
+                if {[dict exists $free $near]} { dict set targets $near 1 }
+            }
+        }
+    }
+    puts "spares: [dict size $targets] free bins within $spare_logic_margin um of logic cells and ports"
 }
 
 # -----------------------------------------------------------------------------
@@ -152,22 +189,27 @@ set notes {}
 
 # Staggered lattice: points (i, j) with i + j even, pitch apart on both axes,
 # so that every place lies within one pitch (Manhattan) of a point. A point
-# with no free place within that distance gets no island.
+# with no free place within that distance gets no island. With
+# spare_logic_margin set the lattice is left out and the greedy cover
+# places every island, as it takes fewer islands over bins strung along
+# the channels and margins.
 set pitch [dbu $spare_pitch]
 set lattice_count 0
-for {set j 0} {[$core yMin] + $j * $pitch <= [$core yMax] + $pitch} {incr j} {
-    for {set i 0} {[$core xMin] + $i * $pitch <= [$core xMax] + $pitch} {incr i} {
-        if {($i + $j) % 2} continue
-        set x [expr {min(max([$core xMin] + $i * $pitch, [$core xMin]), [$core xMax])}]
-        set y [expr {min(max([$core yMin] + $j * $pitch, [$core yMin]), [$core yMax])}]
-        if {![free_near $x $y $pitch]} continue
-        incr lattice_count
-        set place [island_place $x $y]
-        if {$place eq ""} {
-            lappend notes [format "lattice point (%.1f, %.1f) has no free place" [um $x] [um $y]]
-            continue
+if {![info exists spare_logic_margin]} {
+    for {set j 0} {[$core yMin] + $j * $pitch <= [$core yMax] + $pitch} {incr j} {
+        for {set i 0} {[$core xMin] + $i * $pitch <= [$core xMax] + $pitch} {incr i} {
+            if {($i + $j) % 2} continue
+            set x [expr {min(max([$core xMin] + $i * $pitch, [$core xMin]), [$core xMax])}]
+            set y [expr {min(max([$core yMin] + $j * $pitch, [$core yMin]), [$core yMax])}]
+            if {![free_near $x $y $pitch]} continue
+            incr lattice_count
+            set place [island_place $x $y]
+            if {$place eq ""} {
+                lappend notes [format "lattice point (%.1f, %.1f) has no free place" [um $x] [um $y]]
+                continue
+            }
+            lappend islands [list {*}[lrange $place 0 1] lattice [lindex $place 2]]
         }
-        lappend islands [list {*}[lrange $place 0 1] lattice [lindex $place 2]]
     }
 }
 puts "spares: $lattice_count lattice points near free places, [llength $islands] islands"
@@ -180,7 +222,7 @@ puts "spares: $lattice_count lattice points near free places, [llength $islands]
 # count is worked out again only when it comes first), until none is left.
 set cover [dbu $spare_cover]
 set left [dict create]
-foreach key [dict keys $free] {
+foreach key [dict keys $targets] {
     lassign [split $key ,] i j
     set x [expr {$i * $bin_size + $bin_size / 2}]
     set y [expr {$j * $bin_size + $bin_size / 2}]
