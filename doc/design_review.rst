@@ -22,7 +22,9 @@ of the spare cells of release 3.1 (plan, section 16) against the requirements
 and the spare levels' limits, before the runs that decided it, and U1 and U2
 from a review of the queue-depth fix of release 3.2 (plan, section 17)
 against the requirements and the metal levels' limits, before the first run
-of its fix stage. Each row gives
+of its fix stage, and V1 to V9 from a review of the SRAM clock gates of
+release 4.0 (plan, section 18) against the requirements and the low-power
+levels' limits, before their first layout run. Each row gives
 the failing case, its severity, the fix that is now in the plan or the
 specification, and the testbench run or layout run that covers it. Testbench
 runs are named by their ``+test=`` argument.
@@ -444,3 +446,74 @@ runs are named by their ``+test=`` argument.
        their wires. The eleven changed nets that exist lie on M1 to M4 in
        release 3.1 (plan, section 17.5).
      - sign-off ``frozen`` of runs D1 and R7; ``make metal-diff``
+   * - V1
+     - The link array's read enable comes from the array's own read data and
+       reached its SRAM pin with +82.8 ps in run R7. At an RVT gate (70 ps,
+       setup 60 ps, the gate's delay not shared with the launch) it would end
+       at about -1 to -2 ps at SS, and the clock stage's LVT swap after the
+       feed is chosen would move the array's clock earlier by some 15 ps.
+     - medium
+     - Every SRAM gate is an LVT ICGx4 from the start, and its feed is chosen
+       for the LVT delay (55 ps). The clock stage's swap takes RVT gates
+       only. Expected slack about +30 ps (plan, section 18.6).
+     - sign-off ``slack`` and ``clocks`` of runs L1 and R8; the clock stage's
+       report of each SRAM gate's enable slack
+   * - V2
+     - The bound check's access list named grants and enqueues at the link
+       array, but not lifetime discards, which also relink a queue's head. A
+       rule without them would fail the queues runs on correct edges.
+     - medium
+     - Discards take the egress arbiter's grant, so a grant to transmit or to
+       discard that needs the next entry clocks the read port; the section
+       names both (plan, section 18.10).
+     - ``make sram-gate`` (queues run, 1,716 read edges, all allowed)
+   * - V3
+     - The section gave no rule for a read and a write of one link-array
+       address at one edge, and the array's two gates could take feeds up to
+       30 ps apart.
+     - medium
+     - The egress takes such an entry from its store echo, so the read data
+       at that edge is unused and the bench checks none; the array's two
+       gates share one feed (plan, sections 18.5 and 18.7).
+     - ``make sram-gate`` (wrapper bench), locked testbench queues runs, flow
+       ``clock`` log of run L1
+   * - V4
+     - The full-load figure of 33.2 mW scaled the clock pins only; with the
+       SRAMs' other pins scaled too it is about 34.7 mW, over the goal, so
+       the claim that the goal holds at every load was not shown.
+     - low
+     - The figure is given as a lower bound, and the goal is claimed in the
+       sustained workload only (plan, section 18.8).
+     - sign-off ``power`` of run R8
+   * - V5
+     - The margin of a gate's enable hold check was given with the SS delays
+       (about 100 ps); at FF it is about 50 ps less up to 22 ps of register
+       skew.
+     - low
+     - The FF figure is given (plan, section 18.6).
+     - sign-off ``slack`` (hold at FF) of run R8
+   * - V6
+     - The power table's rows add to 41.31 mW against the 41.29 mW total, and
+       the unit's expected figure is 217.65 mW, given as 217.
+     - low
+     - Rounding stated; 218 mW.
+     - plan, sections 18.2 and 18.8
+   * - V7
+     - "1,000 edges in every 1,000 cycles" with an energy per rising and per
+       falling edge gives half the clock power.
+     - low
+     - Each pin is clocked in each cycle, with a rising and a falling edge.
+     - plan, section 18.2
+   * - V8
+     - The spare shares of probe P2 used two bases (10.2% of the placed
+       cells, 10.7% of the final ones).
+     - low
+     - Both are the floorplan check's figures on its own base at each stage,
+       now named so.
+     - floorplan check of run R8
+   * - V9
+     - "1 and 6 (13 after repair)" read as every seed giving 13 after the
+       repair.
+     - low
+     - The range after the repair (1 to 13) is given.
+     - plan, section 18.9

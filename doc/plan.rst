@@ -2326,3 +2326,436 @@ over 312 ps. Flat setup is 1.5 ps lower, on a header path that the fix does
 not touch: the register nearest the unit's mean clock arrival, from which
 the input budgets count, arrives 1.4 ps later with the fixed partition's
 extraction. Power rose by 0.01 mW a partition with the new gates' activity.
+
+18. Release 4.0: SRAM clocks gated on idle cycles
+==================================================
+
+Release 4.0 is a low-power derivative of release 3.2 at 1 GHz. Its function
+is release 3.2's, the flow hash and the rounded-up queue depth included. The
+clock of each SRAM port stops on cycles without an access, and both levels
+are laid out anew in release 3.1's outlines and pins, with spare cells. The
+limits are release 3.1's with one more goal, ``power_mw``, at most 34.0 mW
+for the partition and 285.0 mW for the unit with its eight partitions, at
+the power check's typical corner in the sustained workload. The level names
+are ``rtu_port_lowpower`` and ``rtu_top_lowpower``. The testbench of release
+3.2 is locked whole and runs unchanged.
+
+18.1 Order of the work
+----------------------
+
+This section was written from runs that lay out neither new level, and was
+reviewed (section 18.11) before the first layout run of either:
+
+* the split of run R7's sign-off power reports by cause (section 18.2,
+  ``scripts/power_split.py``);
+* timing of R7's routed partition at SS at the SRAM pins (section 18.6);
+* a synthesis of the patched RTL at 1.0 ns at both levels (S1, section 18.3);
+* sign-off's function checks of both levels on the patched RTL (F1 and F2)
+  and the SRAM gate checks of section 18.10;
+* probes of the top's spare islands and global route on scratch copies of
+  release 3.1's placed and routed top (P1 onwards, runs/rtu_lowpower.rst,
+  section 18.9).
+
+The layout runs of the new levels (L1 onwards) and run R8 came after the
+review.
+
+18.2 Where the power goes
+-------------------------
+
+Sign-off's power check runs the sustained workload (3,796 ns) on the final
+netlist with its extraction, and charges each SRAM its Liberty power at the
+workload's activity plus the macro power for IR analysis that the limits
+give (3.34 mW for each forwarding-table bank, 2.23 mW for the group table
+and for the link array). The latter is the specification's figure and does
+not move with the design. The check takes every pin's activity, clock pins
+included, from the workload's simulation of the final netlist, so a
+stopped clock is charged only for the edges that it has. The table gives run R7's partition by cause.
+
+.. table:: Partition power by cause, release 3.2 (run R7, TT)
+
+   ======================================== ======= ========
+   Cause                                     Cells   mW
+   ======================================== ======= ========
+   Forwarding table, 4 clock pins             4      10.76
+   Forwarding table, other pins, leakage             0.53
+   Forwarding table, IR analysis                     13.36
+   Group table, clock pin                     1       2.69
+   Group table, other pins, leakage                  0.14
+   Group table, IR analysis                          2.23
+   Link array, read and write clock pins      1       5.38
+   Link array, other pins, leakage                   0.13
+   Link array, IR analysis                           2.23
+   Clock buffers                              275     1.16
+   Clock gates                                54      0.03
+   Registers                                  4,031   2.11
+   Other logic                                12,673  0.51
+   Spare cells                                725     0.04
+   Cell leakage                                      0.01
+   Total                                             41.29
+   ======================================== ======= ========
+
+Each row is rounded, so the rows add to 41.31 mW. The SRAMs take 37.45 mW
+(91%), of which 17.82 mW is the fixed IR-analysis figure and 18.83 mW the
+clock pins. Each SRAM clock pin costs 1.345 pJ at
+each rising and each falling edge in its Liberty view, so 2.69 mW at 1 GHz,
+whether the SRAM is accessed or not. The registers' largest group is the
+partition's 512 status copy registers (0.62 mW), followed by the egress
+(0.57 mW) and the lookup (0.43 mW). The top's own logic takes 11.70 mW:
+clock buffers 3.21 mW, registers 4.75 mW (the status exchange 3.58 mW and
+the limiter 1.06 mW), other logic 3.45 mW, spare cells 0.26 mW and leakage
+0.02 mW, beside the eight partitions' 330.35 mW.
+
+The workload's activity gives each SRAM port's accesses. Every clock pin is
+clocked in each of the 1,000 cycles, with a rising and a falling edge.
+
+.. table:: SRAM accesses per 1,000 cycles in the workload (run R7)
+
+   ============================ ============ =========== ==========
+   SRAM port                     Enable        Accesses    Cycles
+                                                           clocked
+   ============================ ============ =========== ==========
+   Forwarding table, bank 0      ``ce_in``       617        1,000
+   Forwarding table, banks 1-3   ``ce_in``         0        1,000
+   Group table                   ``ce_in``       339        1,000
+   Link array, write             ``wen_in``      264        1,000
+   Link array, read              ``ren_in``        0        1,000
+   ============================ ============ =========== ==========
+
+The workload's destinations all lie in bank 0 of the forwarding table, and
+no grant in it needs a word from the link array (``grant_more`` stays low),
+so the array is written but never read. Release 3.2's SRAMs are thus clocked on
+5,780 of 7,000 port-cycles without an access.
+
+18.3 SRAM clock gates
+---------------------
+
+Each SRAM wrapper gates its own clock with ``rtu_clock_gate`` (an ICG cell
+with a test enable), enabled by the wrapper's chip enable:
+
+.. table:: SRAM clock gates
+
+   ====================== ================= ============== ==================
+   Wrapper                 Gate              Enable         Clock pin
+   ====================== ================= ============== ==================
+   ``rtu_sram_256x64``     ``u_clock_gate``  ``ce``         ``clk``
+   ``rtu_sram_256x32``     ``u_clock_gate``  ``ce``         ``clk``
+   ``rtu_rf_128x64``       ``u_read_gate``   ``re``         ``rclk``
+   ``rtu_rf_128x64``       ``u_write_gate``  ``we``         ``wclk``
+   ====================== ================= ============== ==================
+
+The test enable of every gate is ``scan_en``, which ``rtu_lookup`` now takes
+from the partition as ``rtu_egress`` already did. The partition has seven
+gates (four banks, the group table and the link array's two ports), the
+unit 56. The SRAM's own enable pin keeps its connection, so an edge that
+passes the gate is an access exactly as in release 3.2. The change is
+``eco/rtl_lowpower.patch``, which applies after the flow-hash and
+queue-depth patches to a copy of the sources in ``build/lowpower/src``;
+releases 1.0 to 3.2 keep their own sources. The synthesis at 1.0 ns (S1)
+met the clock by its estimate at both levels: 12,409 cells in the partition
+(61 clock gates), 14,596 at the top.
+
+With the gate, a clock pin is clocked, with a rising and a falling edge, on
+each access only.
+From the accesses of section 18.2 each SRAM's clock power becomes:
+
+.. table:: Expected SRAM clock power in the workload
+
+   ============================ =========== =========== ==========
+   SRAM port                     Release 3.2  Release 4.0  Saving
+   ============================ =========== =========== ==========
+   Forwarding table, bank 0       2.69 mW     1.66 mW     1.03 mW
+   Forwarding table, banks 1-3    8.07 mW     0           8.07 mW
+   Group table                    2.69 mW     0.91 mW     1.78 mW
+   Link array, write              2.69 mW     0.71 mW     1.98 mW
+   Link array, read               2.69 mW     0           2.69 mW
+   Total                         18.83 mW     3.28 mW    15.55 mW
+   ============================ =========== =========== ==========
+
+The seven gates replace release 3.1's seven SRAM clock buffers in the tree,
+and each costs about as much as the buffer it replaces while its enable is
+high; on an idle cycle the gate's output and the wire to the clock pin stay
+still.
+
+18.4 Further causes
+-------------------
+
+The split shows three more causes of power spent on cycles that do nothing.
+None is changed, since the gates alone give the goal with margin (section
+18.8) and each would cost more than it saves or change an interface:
+
+* The partition's 512 status copy registers (0.62 mW) and the top's status
+  exchange registers (3.58 mW) load every cycle. Gating them needs an enable
+  that says the status changed, which the status bus does not carry, so a
+  512-bit comparison per copy or a new pin of the partition. The partition's
+  pins stay as they are, and a comparison toggles as often as the data.
+* The clock buffers (1.16 mW in the partition, 3.21 mW at the top) drive the
+  registers' own pins. The tree keeps its buffer list; a weaker tree costs
+  insertion and skew, which the specification bounds.
+* Cell leakage is 0.01 mW at TT outside the SRAMs, so a Vt swap by slack
+  gives nothing measurable at the power check's corner.
+
+18.5 Clock tree with the gates
+------------------------------
+
+Release 3.1 took the SRAM clock pins off the tree before it was built, and
+hung each on a buffer of its own, fed from the ungated tree net that brings
+the pin 30 ps ahead of the registers' mean arrival. The gates take the
+buffers' place (``flow/rtu_port_lowpower/clock.tcl``):
+
+* Each SRAM gate's clock input is taken off the root before the tree is
+  built, and the gate's output net is marked as a clock.
+* After the tree, each gate is placed one strap pitch (4.32 um) into the
+  core beside its SRAM's clock pin, where the buffer stood, and is an LVT
+  ICGx4 (the 25 fF pin and about 5 um of wire give it about 55 ps at SS).
+  The gates are LVT because of the link array's read enable (section 18.6).
+  The clock stage's later swap of short-enabled gates takes RVT gates only,
+  so no SRAM clock moves after its feed is chosen.
+* Each gate is fed from the ungated tree net that brings its SRAM's clock
+  pin closest to 30 ps ahead of the registers' mean arrival, counting 55 ps
+  for the gate and 0.3 ps per um of wire. The link array's two gates share
+  one feed and stand side by side at the array's two clock pins.
+
+The SRAM clock pins' latency is thus planned at the registers' mean less 30
+ps, within 15 ps, as in release 3.2 (about 140 ps at SS in the partition
+alone). The register tree itself is built as in release 3.1. Its skew in
+the partition alone was 47.2 ps in release 3.1 against a budget of 45 ps,
+because the spare flops sit on ungated leaves; the gates add no register
+sink. The budget stays 45 ps, and the tree builder is given a maximum skew
+of 30 ps in place of 40 to meet it. Across the hierarchy, insertion must be
+at most 600 ps and skew at most 100 ps over every ``core_clk`` register
+(release 3.2: 514.6 ps and 60.8 ps).
+
+18.6 Timing of the gates
+------------------------
+
+Each gate's enable must settle before the gate's clock rises, which at SS
+is the SRAM pin's arrival less the gate's 55 ps, and the LVT gate's setup
+time is about 45 ps, against the SRAM's 50 ps at its own enable pin. A path
+launched by the SRAM itself also loses its common clock over the gate, so
+the 5% derate costs about 3 ps more. An enable that reached its SRAM pin
+with slack S in release 3.2 therefore reaches its gate with about S less
+53 ps. An RVT gate (70 ps, setup 60 ps) would cost about S less 84 ps. From
+run R7 at SS:
+
+.. table:: Enable slack at SS, release 3.2 (run R7) and expected at the gates
+
+   ============================ ========== ============== ==============
+   Enable                        Arrival    Slack at SRAM   At the gate
+   ============================ ========== ============== ==============
+   Forwarding table ``ce``        783 ps      +260.3 ps      about +205 ps
+   Group table ``ce``             546 ps      +504.4 ps      about +450 ps
+   Link array ``we``              583 ps      +459.8 ps      about +405 ps
+   Link array ``re``              965 ps       +82.8 ps      about +30 ps
+   ============================ ========== ============== ==============
+
+The link array's read enable is the one tight enable: it is computed from
+the array's own read data (the next entry's link) through ten gates. With
+an RVT gate it would end about 1 ps short, so the gates are LVT, and timing
+repair works on the path as on any other. No SRAM gate may take a delay
+buffer on its clock input, as release 3.0's ready-input gates do, since that
+would move its SRAM's clock off its plan.
+
+The other paths through an SRAM keep their release 3.2 timing, since the
+SRAM clock pins keep their latency. The lookup reads the forwarding table
+at E1 and the group table at E2 through a register stage, so the two reads
+are not chained in one cycle: in R7 the table's read data reaches the E2
+registers with +449.2 ps, the group address from E2 reaches its SRAM with
++304.0 ps, and the group table's read data reaches the candidate registers
+with +545.5 ps. Each gate's clock path diverges from the registers' higher
+in the tree than the buffer's did, so the 5% derate costs about 5 ps more
+on paths between an SRAM and the registers.
+
+Hold at FF: the SRAMs' inputs need 50 ps of hold. In R7 they kept +19.0 ps
+(link array) and +25.9 to +41.0 ps (the other five) at FF. The feeds are
+chosen with SS delays, and the LVT gate's delay falls from SS to FF by
+about the same share as the tree buffers', so a gated pin should land
+within a few ps of its release 3.2 place at FF. Hold repair after the tree
+covers what is left, as it did in release 3.2. A gate's enable is launched
+at the registers' mean arrival. At FF the gate's delay (about 30 ps) and
+the 30 ps lead put the gate's clock about 50 ps ahead of that, less up to
+about 22 ps of register skew, so the gate's hold check keeps at least about
+28 ps plus the register's clock-to-output.
+
+18.7 Scan, reset and read data
+------------------------------
+
+In shift mode ``scan_en`` is high, every gate passes the clock whatever its
+enable holds, and the SRAMs see the clock as in release 3.2. Shift timing
+and the chains do not change; the SRAMs' contents are lost in shift as
+before.
+
+After reset the gates' latches hold an unknown until the clock's first low
+phase in which the enables are known. The enables are known once the lookup
+and egress registers are reset (two edges with ``rst_n`` low), and the
+SRAMs' contents are unknown after reset in both releases until the tables
+are written. No control output reads an SRAM before that.
+
+Release 3.2's SRAM models give unknown read data after an edge without an
+access. With the gates such an edge never reaches the SRAM, so the read
+data holds the last word read. No consumer reads the data on a cycle after
+no access: the forwarding table's data is used at E1 only with a valid
+lookup, the group table's at E3 only with an adaptive lookup, and the link
+array's only on the cycle after a read.
+
+The link array is never read for a word that it writes at the same edge.
+When a grant needs the entry that an enqueue stores at that edge, the
+egress takes it from its store echo (release 3.2's rule), so the array's
+read data at such an edge is unused. The model gives an unknown word there,
+and the wrapper bench checks no read data after such an edge. The array's
+two gates share one feed, so its two clocks arrive together within the
+wire between the two gates. The locked testbench, which checks every
+decision and status byte against the model, holds the function.
+
+18.8 Expected power against the goals
+-------------------------------------
+
+In the workload the partition is expected at 41.29 less 15.55 mW, that is
+25.7 mW against the goal of 34.0 mW, 8.3 mW under it. The unit is expected
+at eight partitions and 11.7 mW of its own logic, 218 mW against 285.0 mW.
+
+At full load every cycle reads one bank of the forwarding table and the
+group table, and reads and writes the link array, so four of seven clock
+pins are clocked each cycle: 10.76 mW in place of 18.83 mW. With the rest
+at the workload's activity the partition would draw about 33.2 mW and the
+unit about 277 mW. That is a lower bound for full load, since the SRAMs'
+other pins, the registers and the logic also toggle more then: scaling the
+SRAMs' other pins alone with their accesses gives about 34.7 mW, over the
+goal. The goal is set in the sustained workload, which sign-off measures,
+and the section claims it there only. A lighter load saves 2.69 mW for each
+clock pin left idle in a cycle, down to about 22.5 mW for an idle
+partition.
+
+18.9 The top: spares and global route
+-------------------------------------
+
+The top keeps release 3.1's outline, partition places, pins, grid and spare
+mix. Two things change there: where its spare islands stand, and what is
+known of its global-route overflow. Both were studied on release 3.1's top
+(probes P1 to P14 on scratch copies of run R7's databases, or on release
+3.1's netlist laid out again), not on a layout of release 4.0.
+
+**Spare islands by reach.** Release 3.1 covered every free 2 um bin of the
+core with a lattice and a greedy cover, so the die margin and the plain
+channels held most of its islands. With ``spare_logic_margin`` set (6 um at
+the top), the islands cover only the free bins within that distance of a
+bin that holds a placed logic cell or a port, by the greedy cover alone.
+Every other rule holds: the 20 um gate reach and 40 um flop reach from every
+logic cell of the final database, the 16 um cover of an island, the track
+limit, the mix and the floors. The margin rests on release 3.1's final top:
+of the 1,512 cells that the tree, repair and port buffers added after the
+spare stage (the 323 that serve the spare flops aside), 1,466 stand in a bin
+with placed logic or a port, 40 one bin away and 6 two bins away (4 um),
+none farther. The partition keeps release 3.1's rule, and without the
+setting the stage is unchanged: release 3.1's spare stages rebuilt
+byte-identical DEFs at both levels with the new script (P1).
+
+On release 3.1's placed top (P2) the rule gives the following.
+
+.. table:: Top spare islands on release 3.1's placement (probe P2)
+
+   ==================================== ================== ==================
+   Figure                                Release 3.1         By reach, 6 um
+   ==================================== ================== ==================
+   Free bins covered                     8,488               7,928
+   Islands                               217                 174
+   Spare cells                           4,123               3,306
+   Share of cells (floorplan check)      12.4% of 33,151     10.2% of 32,291
+   Worst distance, gate (reach 20 um)    16.6 um             17.4 um
+   Worst distance, flop (reach 40 um)    15.7 um             16.0 um
+   ==================================== ================== ==================
+
+The saving is smaller than the margin and channels suggest, because the
+margin's 3,177 logic cells lie along all four die edges, so a 6 um margin
+still reaches 93% of the free bins. About half the saving comes from
+leaving the lattice out. P2, taken on to its final database, passed the
+floorplan check's spare rules (10.7% of the 30,864 cells that the check
+counts on the final database, worst gate distance 17.4 um, against a floor
+of 1.5%) with no router violation.
+
+**Global-route overflow.** Release 3.1's top ended global routing 4 tracks
+over the adjusted capacity before its repair and 13 after it. All 12 gcells
+concerned lie within 5 um of a corner of a partition's pin edge, 8 of them
+at the north-east corner of ``u_port_1``, and each edge is one or two
+tracks over, inside the router's reserve. The cause is the link layer
+turning out of the plain channels into the pin bands at the partitions'
+corners:
+
+* The partition's view blocks M1 to M6 over its whole outline, and its 912
+  M5 pins end 2.04 um short of each corner, so nothing horizontal crosses a
+  partition and the top reaches the partition only through the band in
+  front of its pin edge.
+* The gcell on a partition's corner gets 18 horizontal and 19 vertical
+  tracks against 31 and 32 for a free gcell, since it straddles the
+  obstruction, and the band rows beside it are 93% to 100% used by the
+  band's own pins, status copies and scan wiring.
+* The corner's vertical overflow is 20 link-layer nets (13 ``tx_desc``, 6
+  ``hdr_data``, 1 ``tx_vl``) whose repeaters stand in the plain channels,
+  370 to 455 of whose 575 vertical tracks are used. They are
+  timing-critical, and with the router's timing weights off the overflow
+  falls to 1 but setup to -65 ps (P5).
+* The 13 after the repair is the incremental reroute's count: the same
+  repaired design routed in full has none, at 8 to 11 ps of setup (P10).
+
+Thirteen means were tried on release 3.1's top (keep-outs at the corners,
+hard and soft, capacity cuts, the link layer held to M4 to M7 or M6 and M7,
+no reserve on M6 and M7, a full route after the repair). Those that cleared
+the overflow cost 8 to 70 ps of setup or stopped the stage, and the
+placement seed alone moves the count between 1 and 6 before the repair and
+1 and 13 after it, and setup between -5.9 and +12.4 ps (P11). A cure needs the link layer off the
+partitions' corners, by pins pulled back from the corners or by long legs
+on M7 over the partitions with the repeaters in the margins, which changes
+the partition's pins or costs setup, so neither is in this release. The top
+therefore keeps release 3.1's route settings. The islands by reach lower
+the count on average over four seeds (1.8 and 5.8 against 3.5 and 8.3,
+P14). An overflow left at global route stands in ``signoff/pending`` with
+its figure and these means, and detailed routing must end without a
+violation.
+
+18.10 Verification
+------------------
+
+* The locked testbench runs unchanged on the RTL, the synthesized netlists
+  and the final netlists of both levels (sign-off ``bench`` and ``gatesim``),
+  with its 12 runs.
+* ``equiv`` and ``rtl`` prove each final netlist equal to its RTL, the gates
+  proved as enables; the flow's own equivalence proves the placed partition
+  equal to the patched RTL in CI.
+* A gate stuck open changes no function, only power, so the testbench cannot
+  see it. The SRAM gate bench (``tests/sram_gate``), written from this
+  section by another author, drives each wrapper with random enables and
+  counts the edges at its SRAM's clock pin: exactly one per access, one per
+  cycle with ``test_enable`` high, none otherwise, with the read data held
+  over idle cycles. A check bound into ``rtu_lookup`` and ``rtu_egress``
+  under the locked testbench (its tables and queues runs) counts the edges
+  at every SRAM clock pin against the accesses that the design needs: the
+  bank of the lookup's DLID or of a table write, adaptive lookups and group
+  writes, grants that need the link array's next entry (a grant to transmit
+  or to discard a head, since lifetime discards take the egress arbiter's
+  grant too), and accepted enqueues. Mutants of
+  the gates (enable stuck at 1 or 0, test enable left out, the link array's
+  gates swapped, every bank clocked on a lookup, the group table clocked in
+  every cycle) are each caught by one of the two.
+* Sign-off's ``power`` check gives the figure against the goal; the split of
+  section 18.2 is redone on R8's reports.
+
+18.11 Review
+------------
+
+The section was reviewed before the first layout run of either new level,
+by one reviewer with only the requirements, the two low-power limits and
+the section. The review worked the eight cases that the release asks for
+(consecutive lookups to banks 3 and 0, a table write after a lookup to
+another bank, a lookup in the first cycle after reset, a read and a write
+of one link-array address in a cycle, shift with every gate closed, power
+at full and lighter load, the chained SRAM reads at SS and hold at FF from
+each gate) and found no fault of function. Its findings stand as rows V1
+to V9 in the first section of the Altais-RTU design review. The medium
+ones: the link array's read enable would have ended about 2 ps short at an
+RVT gate (the gates are now LVT, with the feed chosen for the LVT delay),
+the bound check's access list did not name lifetime discards, which take
+the arbiter's grant (now named), and the section gave no rule for a read
+and a write of one link-array address at one edge (now section 18.7, with
+the array's two gates on one feed). The power split, the timing of R7 at
+the SRAM pins, synthesis S1, the function checks F1 and F2, the SRAM gate
+checks and the top probes P1 to P14 came before the review; the layout
+runs L1 onwards and run R8 came after it.

@@ -61,11 +61,15 @@ clock_tree_synthesis \
 # Each gate stands next to its SRAM's clock pin, one strap pitch into the
 # core, where release 3.1 put the SRAM's buffer. It is fed from the ungated
 # tree net that brings the SRAM's clock pin closest to 30 ps ahead of the
-# registers' mean arrival, nearer nets winning a tie. The gate, sized to
-# drive the 25 fF pin as the buffer did, adds about 70 ps at SS.
+# registers' mean arrival, nearer nets winning a tie, and the link array's
+# two gates share the feed of the first. The gates are LVT: the link array's
+# read enable comes from its own read data, and an RVT gate's delay and setup
+# would leave it short at SS. The clock stage's later LVT swap takes RVT
+# gates only, so no SRAM clock moves after its feed is chosen. The gate,
+# sized to drive the 25 fF pin as the buffer did, adds about 55 ps at SS.
 set sram_lead       30.0
-set gate_cell       ICGx4_ASAP7_75t_R
-set gate_delay      70.0
+set gate_cell       ICGx4_ASAP7_75t_L
+set gate_delay      55.0
 set gate_offset     4.32
 set ps_per_um       0.3
 set distance_weight 0.5
@@ -103,6 +107,7 @@ foreach inst [$db_block getInsts] {
     lappend feeds [list $net $arrival {*}[$inst getLocation]]
 }
 
+set macro_feeds [dict create]
 foreach gate $sram_gates {
     lassign $gate inst pin
     set box [$pin getBBox]
@@ -112,16 +117,22 @@ foreach gate $sram_gates {
     set side [expr {2 * $px > [$macro_box xMin] + [$macro_box xMax] ? 1 : -1}]
     set gx [expr {$px + $side * round($gate_offset * $dbu)}]
 
-    set best Inf
-    foreach feed $feeds {
-        lassign $feed net arrival fx fy
-        set distance [expr {double(abs($fx - $gx) + abs($fy - $py)) / $dbu}]
-        set cost [expr {abs($arrival + $gate_delay + $ps_per_um * $distance - $target)
-                        + $distance_weight * $distance}]
-        if {$cost < $best} {
-            set best $cost
-            set chosen $feed
+    set macro [[$pin getInst] getName]
+    if {[dict exists $macro_feeds $macro]} {
+        set chosen [dict get $macro_feeds $macro]
+    } else {
+        set best Inf
+        foreach feed $feeds {
+            lassign $feed net arrival fx fy
+            set distance [expr {double(abs($fx - $gx) + abs($fy - $py)) / $dbu}]
+            set cost [expr {abs($arrival + $gate_delay + $ps_per_um * $distance - $target)
+                            + $distance_weight * $distance}]
+            if {$cost < $best} {
+                set best $cost
+                set chosen $feed
+            }
         }
+        dict set macro_feeds $macro $chosen
     }
     lassign $chosen net arrival
     $inst swapMaster [[ord::get_db] findMaster $gate_cell]
