@@ -288,12 +288,16 @@ PICTURE_PORT_ISLANDS = -rd islands=$(REAL_BUILD)/rtu_port_metal/reports/8_depth_
 PICTURE_TOP_ISLANDS  = -rd islands=$(REAL_BUILD)/rtu_top_spare/reports/5_1_spare_tracks.txt -rd island_um=5
 endif
 
+# Release 4.0 marks its SRAM clock gates, the only LVT ICGx4 cells
+PICTURE_PORT_GATES = $(if $(filter 4.0,$(RELEASE)),-rd mark=ICGx4_ASAP7_75t_L -rd mark_um=2.5)
+PICTURE_TOP_GATES  = $(if $(filter 4.0,$(RELEASE)),-rd mark=ICGx4_ASAP7_75t_L -rd mark_um=3)
+
 $(PICTURE_PORT): $(BUILD)/$(CHECK_PORT)/final.gds scripts/layout_picture.py
-	klayout -b -rd gds=$< -rd png=$@ -rd width=600 -rd mesh=50 -rd strap=0.1 $(PICTURE_PORT_ISLANDS) \
+	klayout -b -rd gds=$< -rd png=$@ -rd width=600 -rd mesh=50 -rd strap=0.1 $(PICTURE_PORT_ISLANDS) $(PICTURE_PORT_GATES) \
 	    -rd lefs="$(PICTURE_LEFS)" -r scripts/layout_picture.py
 
 $(PICTURE_TOP): $(BUILD)/$(CHECK_TOP)/final.gds scripts/layout_picture.py
-	klayout -b -rd gds=$< -rd png=$@ -rd width=900 -rd mesh=90 -rd strap=1 -rd hollow=1 $(PICTURE_TOP_ISLANDS) \
+	klayout -b -rd gds=$< -rd png=$@ -rd width=900 -rd mesh=90 -rd strap=1 -rd hollow=1 $(PICTURE_TOP_ISLANDS) $(PICTURE_TOP_GATES) \
 	    -rd lefs="$(PICTURE_LEFS)" -r scripts/layout_picture.py
 
 # The fix of release 3.2 close up: island 25 and the count registers

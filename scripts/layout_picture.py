@@ -22,6 +22,8 @@
 #     used=REPORT (the fix stage's NAME_spares.txt), each 'used_um' wide,
 #     and the wires of its nets (yellow), with -rd fix_def=FINAL.def and
 #     -rd fix_nets=LIST (the fix stage's NAME_nets.txt), 'wire_um' wide.
+#   - instances of the masters in 'mark' (red, comma separated), such as
+#     the SRAM clock gates, each drawn 'mark_um' wide.
 # -rd zoom=X0,Y0,X1,Y1 (um) draws that box alone.
 # Routing, fill and vias are left out, since at page size they hide the rest.
 
@@ -86,9 +88,12 @@ for cell in source.each_cell():
     if is_macro(cell.name) and cell.name not in macro_size:
         fail(f"no LEF size for macro {cell.name}")
 
+marked_masters = set(filter(None, globals().get("mark", "").split(",")))
+mark_half = float(globals().get("mark_um", "1")) / dbu / 2
 partitions = pya.Region()
 macros = pya.Region()
 cells = pya.Region()
+marks = pya.Region()
 iterator = top.begin_instances_rec()
 iterator.targets = [cell.cell_index() for cell in source.each_cell()
                     if is_standard_cell(cell.name) or is_macro(cell.name)
@@ -104,6 +109,10 @@ while not iterator.at_end():
         box = box.transformed(iterator.trans() * iterator.inst_trans())
         if is_standard_cell(name):
             cells.insert(box)
+            if name in marked_masters:
+                centre = box.center()
+                marks.insert(pya.Box(int(centre.x - mark_half), int(centre.y - mark_half),
+                                     int(centre.x + mark_half), int(centre.y + mark_half)))
         elif is_macro(name):
             macros.insert(box)
         else:
@@ -111,6 +120,8 @@ while not iterator.at_end():
     iterator.next()
 
 cells = cells.merged()
+if marked_masters and marks.is_empty():
+    fail(f"no instance of {', '.join(sorted(marked_masters))} in {gds_file}")
 
 # The level's own power straps: wide shapes on the mesh layers
 mesh_region = pya.Region()
@@ -202,6 +213,7 @@ classes = [
     ("islands", islands, 0x30d8ff, 0x30d8ff, 0),
     ("fix wires", fix_wires, 0xffe040, 0xffe040, 0),
     ("used spares", used_spares, 0xff4040, 0xff4040, 0),
+    ("marked cells", marks, 0xff4040, 0xffffff, 0),
     ("outline", frame, 0xffffff, 0xffffff, 0),
 ]
 for number, (name, region, fill, edge, dither) in enumerate(classes):

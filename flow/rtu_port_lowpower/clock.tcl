@@ -66,10 +66,11 @@ clock_tree_synthesis \
 # read enable comes from its own read data, and an RVT gate's delay and setup
 # would leave it short at SS. The clock stage's later LVT swap takes RVT
 # gates only, so no SRAM clock moves after its feed is chosen. The gate,
-# sized to drive the 25 fF pin as the buffer did, adds about 55 ps at SS.
+# sized to drive the 25 fF pin as the buffer did, adds about 70 ps at SS
+# with its wire and the tree's slew (68 to 84 ps in run L1).
 set sram_lead       30.0
 set gate_cell       ICGx4_ASAP7_75t_L
-set gate_delay      55.0
+set gate_delay      70.0
 set gate_offset     4.32
 set ps_per_um       0.3
 set distance_weight 0.5
@@ -144,6 +145,18 @@ foreach gate $sram_gates {
 }
 global_connect
 detailed_placement
+
+# Places of the gates, which the layout picture marks
+set gate_report [open $build_dir/reports/4_clock_sram_gates.txt w]
+puts $gate_report [format "%-48s %-36s %s" gate "clock pin" place]
+foreach gate $sram_gates {
+    lassign $gate inst pin
+    set box [$inst getBBox]
+    puts $gate_report [format "%-48s %-36s (%.2f, %.2f)" [$inst getName] \
+        "[[$pin getInst] getName]/[[$pin getMTerm] getName]" \
+        [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+close $gate_report
 
 # -----------------------------------------------------------------------------
 # Clock gates on the ready inputs
