@@ -2672,6 +2672,22 @@ floorplan check's spare rules (10.7% of the 30,864 cells that the check
 counts on the final database, worst gate distance 17.4 um, against a floor
 of 1.5%) with no router violation.
 
+Release 4.0's own netlist did not keep to release 3.1's basis. In run L3 the
+6 um margin gave 165 islands, and the floorplan check of the final top
+failed on two repeaters in the die's north-east corner, 20 um from the
+placed logic and beyond the gate reach (``rebuffer879`` at 438.2, 248.4
+um). Of the final cells, those in the plain and central channels stood at
+most 10 um from a placed logic cell or port, and the 20 that stood farther
+all lay in the die margin, within 11 um of the die's edge, where the clock
+stage's tree and repair buffer the nets that run along the margin. The top
+therefore takes a margin of 10 um and covers the die margin's whole ring
+(``spare_edge_band``, 14 um from the core's edge). That covers 8,477 of the
+8,488 free bins, so the saving left is the lattice's: 189 islands and 3,591
+spares in run L4, against 217 and 4,123, and the final check passed with a
+worst gate distance of 17.6 um. The spare stage of release 3.1 is unchanged
+without the two settings (its DEFs rebuilt byte-identical at both levels
+after the change).
+
 **Global-route overflow.** Release 3.1's top ended global routing 4 tracks
 over the adjusted capacity before its repair and 13 after it. All 12 gcells
 concerned lie within 5 um of a corner of a partition's pin edge, 8 of them

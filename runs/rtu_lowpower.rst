@@ -151,3 +151,113 @@ The table gives each probe's overflow and slack (ps).
 
 None cleared the overflow without costing setup, so the top keeps release
 3.1's route settings.
+
+5. Layout runs
+==============
+
+L1 laid both levels out from synthesis S1 after the review, with the SRAM
+gates fed for an LVT delay of 55 ps. Every SRAM gate's enable kept at least
++56.5 ps at the clock stage (the link array's read gate; the forwarding
+table's +214.8 to +243.3 ps). The gates' own delay with their wire and the
+tree's slew was 68 to 84 ps, so the SRAM clock pins landed 158.0 to 190.2 ps
+against the registers' mean of 194.0 ps, two banks only 4 ps ahead of it
+in place of 30. Sign-off's ``power`` check on the partition (``--only``)
+gave 25.61 mW, the split adding up as planned:
+
+.. code-block:: text
+
+   fakeram_256x64 clock pins (Liberty)               4     1.66
+   fakeram7_256x32 clock pins (Liberty)              1     0.91
+   fakeregfile_128x64 clock pins (Liberty)           1     0.71
+   u_egress.u_links.u_mem.rclk                         0        0
+   u_lookup.g_lft[0].u_lft.u_mem.clk                 617      617
+   figures: power_mw=25.606 period_ns=1 setup_slack_ns=0.011833 hold_slack_ns=0.011544
+
+L2 fed the gates for 70 ps. The SRAM clock pins then landed 153.0 to 163.4
+ps against a mean of 193.5 ps, within 11 ps of the plan's 30 ps lead. The
+registers spread over 174.3 to 223.9 ps (49.6 ps, L1 45.0 ps). The 3,581
+registers on the plain tree spread over 28.3 ps (174.3 to 202.6 ps); the
+other 479 sit behind release 2.0's delay buffers on the ready-input gates'
+clocks (194.7 to 223.9 ps), a skew that is made on purpose. The top's
+islands by reach took 165 islands (3,300 cells with the ties), and its
+global route ended 3 tracks over before the repair and 8 after it.
+
+.. table:: Layout runs of release 4.0 (flow reports; setup at SS, hold at FF)
+
+   ====== ==================== ========= ========= =========== ============
+   Run    Level                Setup     Hold      Overflow    Router
+                                                                violations
+   ====== ==================== ========= ========= =========== ============
+   L1     rtu_port_lowpower    +15.3     +12.3     0           0
+   L1     rtu_top_lowpower     +21.8     +8.9      5, 6        0
+   L2     rtu_port_lowpower    +12.8     +12.5     0           0
+   L2     rtu_top_lowpower     +12.3     +8.7      3, 8        0
+   ====== ==================== ========= ========= =========== ============
+
+Flat timing and the clock report on L2 passed:
+
+.. code-block:: text
+
+   PASS flat func  SS setup      9.9 ps  tns       0.0 ps
+   PASS flat func  FF hold      11.4 ps  tns       0.0 ps
+   PASS clock SS insertion  517.0 ps at u_port_0/u_egress.g_vl[3].u_vl.next_arrival_q[2]$_DFF_P_/CLK (limit 600 ps, 36740 flops)
+   PASS clock SS skew        55.0 ps, earliest 461.9 ps at u_port_7/u_egress.g_vl[2].u_vl.head_addr_q[4]$_DFF_P_/CLK (limit 100 ps)
+
+6. Release 3.2 rebuilt (run R7a)
+================================
+
+``make signoff-3.2`` on a clean checkout of ``bcc1894`` with an empty build
+folder (``/work/s32``) passed 18 of 18 steps in 25 min 23 s, with release
+3.2's verdicts:
+
+.. code-block:: text
+
+   SIGNOFF PASS rtu_port_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF OPEN rtu_top_metal (not signed off): 29 passed; open: frozen, goals; not applicable: antenna, rebuilt, faults
+   frozen open: run error frozen.start is the final layout itself
+
+The final DEFs of ``rtu_port_spare``, ``rtu_top_spare``, ``rtu_port_metal``
+and ``rtu_top_metal`` are byte-identical to run R7's. The partition's GDS
+has the same 2,885,480 records as R7's, which differ only in the dates of
+the library and structure headers. The frozen check, tried again with
+signoff 1.6d, stops as before, so its two tool rows stay open.
+
+7. The top's islands on release 4.0's netlist (runs L3 and L4)
+==============================================================
+
+L3 was ``make signoff`` in the working checkout on L2's settings. Both
+levels passed every sign-off check but ``record`` (no row yet for the new
+levels) and, at the top, ``levels`` (which reads the partition's verdict).
+The partition drew 25.60 mW and the unit 216.07 mW. Every own check passed
+but the floorplan check of the final top:
+
+.. code-block:: text
+
+   FAIL spares       rtu_top_lowpower 3135 spares in 165 islands (10.3% of 30371 cells), 165 flops; 27071 logic cells,
+                     worst distance gate over 20 um (reach 20), flop 20.5 um (reach 40); ...
+                     distance: 2 cells without a and spare within 20 um (rebuffer879) and 6 more
+
+``rebuffer879`` was placed by the clock stage's repair at (438.2, 248.4) um,
+in the die's north-east corner, 20 um from any logic cell or port of the
+placed level. Measured against the placed level, L3's final cells in the
+plain and central channels stood at most 10 um from a placed logic cell or
+port; the 20 cells farther than that (clock leaves and repeaters, up to 30
+um) all stood within 11 um of the die's edge. Release 3.1's basis (4.8 um)
+does not hold for release 4.0's netlist.
+
+L4 took a margin of 10 um and covered every free bin within 14 um of the
+core's edge (``spare_edge_band``). The spare stage then covered 8,477 of
+8,488 free bins with 189 islands, and the final check passed:
+
+.. code-block:: text
+
+   spares: 7672 free bins within 10.0 um of logic cells and ports
+   spares: 8477 free bins with those within 14.0 um of the core's edge
+   PASS spares       rtu_top_lowpower 3591 spares in 189 islands (11.5% of 31119 cells), 189 flops; 27339 logic cells,
+                     worst distance gate 17.6 um (reach 20), flop 16.1 um (reach 40); ... track use at most 0.97
+
+The top's flow ended at +16.0 ps of setup at SS and +9.1 ps of hold at FF,
+with global routing 2 tracks over before the repair and 4 after it. With
+the two settings unset, release 3.1's spare stages, run again with the
+changed script on copies of run R7a's placed databases, gave DEFs
+byte-identical to R7a's at both levels.

@@ -121,6 +121,22 @@ if {[info exists spare_logic_margin]} {
         }
     }
     puts "spares: [dict size $targets] free bins within $spare_logic_margin um of logic cells and ports"
+
+    # The tree's buffers and the repair after it also stand in the die
+    # margin, far from the placed logic, on nets that run along it
+    if {[info exists spare_edge_band]} {
+        set band [dbu $spare_edge_band]
+        dict for {key -} $free {
+            lassign [split $key ,] bi bj
+            set x [expr {$bi * $bin_size + $bin_size / 2}]
+            set y [expr {$bj * $bin_size + $bin_size / 2}]
+            if {$x < [$core xMin] + $band || $x > [$core xMax] - $band
+                || $y < [$core yMin] + $band || $y > [$core yMax] - $band} {
+                dict set targets $key 1
+            }
+        }
+        puts "spares: [dict size $targets] free bins with those within $spare_edge_band um of the core's edge"
+    }
 }
 
 # -----------------------------------------------------------------------------
