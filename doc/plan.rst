@@ -2677,9 +2677,10 @@ Release 4.0's own netlist did not keep to release 3.1's basis. In run L3 the
 failed on two repeaters in the die's north-east corner, 20 um from the
 placed logic and beyond the gate reach (``rebuffer879`` at 438.2, 248.4
 um). Of the final cells, those in the plain and central channels stood at
-most 10 um from a placed logic cell or port, and the 20 that stood farther
-all lay in the die margin, within 11 um of the die's edge, where the clock
-stage's tree and repair buffer the nets that run along the margin. The top
+most 10 um from a placed logic cell or port. Of the 16 that stood farther
+(12 to 30 um), 15 lay in the die margin, within 10 um of the die's edge,
+where the clock stage's tree and repair buffer the nets that run along the
+margin, and one 16 um from the edge, 14 um from the placed logic. The top
 therefore takes a margin of 10 um and covers the die margin's whole ring
 (``spare_edge_band``, 14 um from the core's edge). That covers 8,477 of the
 8,488 free bins, so the saving left is the lattice's: 189 islands and 3,591

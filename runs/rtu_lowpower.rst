@@ -241,8 +241,9 @@ but the floorplan check of the final top:
 in the die's north-east corner, 20 um from any logic cell or port of the
 placed level. Measured against the placed level, L3's final cells in the
 plain and central channels stood at most 10 um from a placed logic cell or
-port; the 20 cells farther than that (clock leaves and repeaters, up to 30
-um) all stood within 11 um of the die's edge. Release 3.1's basis (4.8 um)
+port. Of the 16 cells farther than that (clock leaves and repeaters, 12 to
+30 um), 15 stood within 10 um of the die's edge and one 16 um from it, 14
+um from the placed logic. Release 3.1's basis (4.8 um)
 does not hold for release 4.0's netlist.
 
 L4 took a margin of 10 um and covered every free bin within 14 um of the

@@ -19,9 +19,9 @@ set block_lefs [list $views_dir/rtu_port.lef]
 # In release 3.1 each of the 1,512 cells that the clock tree, repair and ECO
 # added for the logic (not for the spare flops) stood at most two bins
 # (4 um) from a bin holding a placed logic cell or a port. In release 4.0
-# (run L3) those in the plain and central channels stood at most 10 um from
-# one, and the farther ones in the die margin, within 11 um of the die's
-# edge, where the tree and the repair after it buffer the nets that run
-# along the margin. The margin's whole ring is therefore covered.
+# (run L3) those in the channels stood at most 10 um from one, and 15 of
+# the 16 farther ones in the die margin, within 10 um of the die's edge,
+# where the tree and the repair after it buffer the nets that run along
+# the margin. The margin's whole ring is therefore covered.
 set spare_logic_margin 10.0
 set spare_edge_band    14.0
