@@ -204,3 +204,14 @@ ci-lowpower-early: $(LOWPOWER_PORT)/3_spares.odb $(LOWPOWER_TOP)/3_spares.odb $(
 	signoff run signoff/rtu_top_lowpower.toml -D port_views=views --early $(LOWPOWER_TOP)/3_spares.def \
 	    || status=1; \
 	exit $$status
+
+# -----------------------------------------------------------------------------
+# Slack and clock latency at each SRAM of the partition, at SS and FF
+# -----------------------------------------------------------------------------
+.PHONY: sram-paths
+sram-paths: $(CHECK_PORT_DB)
+	$(call layout_session,$(CHECK_PORT),CHECK_STAGE=$(CHECK_PORT_STAGE) CORNER=SS) \
+	    $(CURDIR)/scripts/sram_paths.tcl > logs/sram_paths_SS.log 2>&1 || (tail -5 logs/sram_paths_SS.log; exit 1)
+	$(call layout_session,$(CHECK_PORT),CHECK_STAGE=$(CHECK_PORT_STAGE) CORNER=FF) \
+	    $(CURDIR)/scripts/sram_paths.tcl > logs/sram_paths_FF.log 2>&1 || (tail -5 logs/sram_paths_FF.log; exit 1)
+	@cat $(BUILD)/$(CHECK_PORT)/reports/sram_paths_SS.txt $(BUILD)/$(CHECK_PORT)/reports/sram_paths_FF.txt
