@@ -821,3 +821,67 @@ writes each level's masks (``LEVEL_masks.txt``).
 
 The unit's power includes its eight partitions. ``make handoff`` builds
 release 3.2's views; ``make handoff RELEASE=3.1`` builds release 3.1's.
+
+20. Release 4.0
+===============
+
+Release 4.0 is release 3.2's function with each SRAM's clock stopped on
+cycles without an access. Every SRAM wrapper holds an LVT ICGx4 clock gate,
+enabled by its own chip enable and held open by ``scan_en``, so the
+partition has seven (four forwarding-table banks, the group table and the
+link array's read and write ports) and the unit 56. Both levels are laid
+out anew in release 3.1's outlines and pins, with spare cells.
+
+For chip integration:
+
+.. table:: What changes for chip integration in release 4.0
+
+   ================================  ==============================================
+   Item                              Release 4.0 against release 3.2
+   ================================  ==============================================
+   Function, registers, interface    unchanged; the same locked testbench passes
+   Outline, pins, pin order          unchanged at both levels; the partition's LEF
+                                     pins and the unit's footprint are release
+                                     3.2's
+   Layout, GDS, netlist              new at both levels; every mask layer changes
+   Liberty views                     regenerated from the new layouts, each corner
+                                     in a session of its own
+   Constraints, clocks, budgets      unchanged (1.0 ns); the SRAM gates are clock
+                                     tree nodes inside the partition, checked at
+                                     SS for their enables' setup
+   Scan chains                       same count and ports; the gates pass the clock
+                                     with ``scan_en`` high, so shift is unchanged
+   Power for the chip's budget       216.2 mW for the unit in the workload at TT
+                                     (342.0 mW in release 3.2), 25.6 mW a partition
+   Spares                            696 in each partition (29 islands), 3,591 at
+                                     the top (189 islands), for a later fix in
+                                     metal alone
+   ================================  ==============================================
+
+The unit's power holds the specification's macro power for IR analysis
+(17.82 mW a partition), which does not move with the design. The rest
+follows the workload: a load that reads every forwarding-table bank, the
+group table and both link-array ports in every cycle would clock all seven
+SRAM ports, about 33.2 mW a partition by the clock pins alone (plan,
+section 18.8), so a chip budget that covers full load should allow for more
+than the workload's figure.
+
+.. table:: Timing, clock, power and drop in release 4.0 (run R8)
+
+   =====================================  ==============  ==============  ==============
+   Figure                                 ``rtu_port``    ``rtu_top``     Flat
+   =====================================  ==============  ==============  ==============
+   Setup slack, func, SS                  +13.1 ps        +14.7 ps        +10.3 ps
+   Hold slack, func, FF                   +11.8 ps        +11.1 ps        +11.2 ps
+   Clock insertion and skew, SS, all                                      510.5 ps,
+   36,764 flops                                                           59.5 ps
+   SRAM clock pins' latency, SS           153.0 to
+                                          163.4 ps
+   IR drop, VDD and VSS                   0.19%, 0.18%    1.19%, 1.02%
+   Power at TT, workload                  25.60 mW        216.2 mW
+   =====================================  ==============  ==============  ==============
+
+The unit's power includes its eight partitions. ``make handoff`` builds
+release 4.0's views; ``make handoff RELEASE=3.2`` builds release 3.2's.
+Power, IR drop and timing through the SRAMs rest on their typical-only
+views and are estimates.

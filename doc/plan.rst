@@ -2374,24 +2374,24 @@ stopped clock is charged only for the edges that it has. The table gives run R7'
 .. table:: Partition power by cause, release 3.2 (run R7, TT)
 
    ======================================== ======= ========
-   Cause                                     Cells   mW
+   Cause                                      Cells       mW
    ======================================== ======= ========
-   Forwarding table, 4 clock pins             4      10.76
-   Forwarding table, other pins, leakage             0.53
-   Forwarding table, IR analysis                     13.36
-   Group table, clock pin                     1       2.69
-   Group table, other pins, leakage                  0.14
-   Group table, IR analysis                          2.23
-   Link array, read and write clock pins      1       5.38
-   Link array, other pins, leakage                   0.13
-   Link array, IR analysis                           2.23
-   Clock buffers                              275     1.16
-   Clock gates                                54      0.03
-   Registers                                  4,031   2.11
-   Other logic                                12,673  0.51
-   Spare cells                                725     0.04
-   Cell leakage                                      0.01
-   Total                                             41.29
+   Forwarding table, 4 clock pins                 4    10.76
+   Forwarding table, other pins, leakage                0.53
+   Forwarding table, IR analysis                       13.36
+   Group table, clock pin                         1     2.69
+   Group table, other pins, leakage                     0.14
+   Group table, IR analysis                             2.23
+   Link array, read and write clock pins          1     5.38
+   Link array, other pins, leakage                      0.13
+   Link array, IR analysis                              2.23
+   Clock buffers                                275     1.16
+   Clock gates                                   54     0.03
+   Registers                                  4,031     2.11
+   Other logic                               12,673     0.51
+   Spare cells                                  725     0.04
+   Cell leakage                                         0.01
+   Total                                               41.29
    ======================================== ======= ========
 
 Each row is rounded, so the rows add to 41.31 mW. The SRAMs take 37.45 mW
@@ -2410,16 +2410,15 @@ clocked in each of the 1,000 cycles, with a rising and a falling edge.
 
 .. table:: SRAM accesses per 1,000 cycles in the workload (run R7)
 
-   ============================ ============ =========== ==========
-   SRAM port                     Enable        Accesses    Cycles
-                                                           clocked
-   ============================ ============ =========== ==========
-   Forwarding table, bank 0      ``ce_in``       617        1,000
-   Forwarding table, banks 1-3   ``ce_in``         0        1,000
-   Group table                   ``ce_in``       339        1,000
-   Link array, write             ``wen_in``      264        1,000
-   Link array, read              ``ren_in``        0        1,000
-   ============================ ============ =========== ==========
+   =========================== ========== ======== =======
+   SRAM port                   Enable     Accesses Clocked
+   =========================== ========== ======== =======
+   Forwarding table, bank 0    ``ce_in``  617      1,000
+   Forwarding table, banks 1-3 ``ce_in``  0        1,000
+   Group table                 ``ce_in``  339      1,000
+   Link array, write           ``wen_in`` 264      1,000
+   Link array, read            ``ren_in`` 0        1,000
+   =========================== ========== ======== =======
 
 The workload's destinations all lie in bank 0 of the forwarding table, and
 no grant in it needs a word from the link array (``grant_more`` stays low),
@@ -2434,14 +2433,14 @@ with a test enable), enabled by the wrapper's chip enable:
 
 .. table:: SRAM clock gates
 
-   ====================== ================= ============== ==================
-   Wrapper                 Gate              Enable         Clock pin
-   ====================== ================= ============== ==================
-   ``rtu_sram_256x64``     ``u_clock_gate``  ``ce``         ``clk``
-   ``rtu_sram_256x32``     ``u_clock_gate``  ``ce``         ``clk``
-   ``rtu_rf_128x64``       ``u_read_gate``   ``re``         ``rclk``
-   ``rtu_rf_128x64``       ``u_write_gate``  ``we``         ``wclk``
-   ====================== ================= ============== ==================
+   =================== ================ ====== =========
+   Wrapper             Gate             Enable Clock pin
+   =================== ================ ====== =========
+   ``rtu_sram_256x64`` ``u_clock_gate`` ``ce`` ``clk``
+   ``rtu_sram_256x32`` ``u_clock_gate`` ``ce`` ``clk``
+   ``rtu_rf_128x64``   ``u_read_gate``  ``re`` ``rclk``
+   ``rtu_rf_128x64``   ``u_write_gate`` ``we`` ``wclk``
+   =================== ================ ====== =========
 
 The test enable of every gate is ``scan_en``, which ``rtu_lookup`` now takes
 from the partition as ``rtu_egress`` already did. The partition has seven
@@ -2460,16 +2459,16 @@ From the accesses of section 18.2 each SRAM's clock power becomes:
 
 .. table:: Expected SRAM clock power in the workload
 
-   ============================ =========== =========== ==========
-   SRAM port                     Release 3.2  Release 4.0  Saving
-   ============================ =========== =========== ==========
-   Forwarding table, bank 0       2.69 mW     1.66 mW     1.03 mW
-   Forwarding table, banks 1-3    8.07 mW     0           8.07 mW
-   Group table                    2.69 mW     0.91 mW     1.78 mW
-   Link array, write              2.69 mW     0.71 mW     1.98 mW
-   Link array, read               2.69 mW     0           2.69 mW
-   Total                         18.83 mW     3.28 mW    15.55 mW
-   ============================ =========== =========== ==========
+   =========================== =========== =========== ========
+   SRAM port                   Release 3.2 Release 4.0 Saving
+   =========================== =========== =========== ========
+   Forwarding table, bank 0    2.69 mW     1.66 mW     1.03 mW
+   Forwarding table, banks 1-3 8.07 mW     0           8.07 mW
+   Group table                 2.69 mW     0.91 mW     1.78 mW
+   Link array, write           2.69 mW     0.71 mW     1.98 mW
+   Link array, read            2.69 mW     0           2.69 mW
+   Total                       18.83 mW    3.28 mW     15.55 mW
+   =========================== =========== =========== ========
 
 The seven gates replace release 3.1's seven SRAM clock buffers in the tree,
 and each costs about as much as the buffer it replaces while its enable is
@@ -2539,14 +2538,14 @@ run R7 at SS:
 
 .. table:: Enable slack at SS, release 3.2 (run R7) and expected at the gates
 
-   ============================ ========== ============== ==============
-   Enable                        Arrival    Slack at SRAM   At the gate
-   ============================ ========== ============== ==============
-   Forwarding table ``ce``        783 ps      +260.3 ps      about +205 ps
-   Group table ``ce``             546 ps      +504.4 ps      about +450 ps
-   Link array ``we``              583 ps      +459.8 ps      about +405 ps
-   Link array ``re``              965 ps       +82.8 ps      about +30 ps
-   ============================ ========== ============== ==============
+   ======================= ======= ============= =============
+   Enable                  Arrival Slack at SRAM At the gate
+   ======================= ======= ============= =============
+   Forwarding table ``ce`` 783 ps  +260.3 ps     about +205 ps
+   Group table ``ce``      546 ps  +504.4 ps     about +450 ps
+   Link array ``we``       583 ps  +459.8 ps     about +405 ps
+   Link array ``re``       965 ps  +82.8 ps      about +30 ps
+   ======================= ======= ============= =============
 
 The link array's read enable is the one tight enable: it is computed from
 the array's own read data (the next entry's link) through ten gates. With
@@ -2653,16 +2652,16 @@ On release 3.1's placed top (P2) the rule gives the following.
 
 .. table:: Top spare islands on release 3.1's placement (probe P2)
 
-   ==================================== ================== ==================
-   Figure                                Release 3.1         By reach, 6 um
-   ==================================== ================== ==================
-   Free bins covered                     8,488               7,928
-   Islands                               217                 174
-   Spare cells                           4,123               3,306
-   Share of cells (floorplan check)      12.4% of 33,151     10.2% of 32,291
-   Worst distance, gate (reach 20 um)    16.6 um             17.4 um
-   Worst distance, flop (reach 40 um)    15.7 um             16.0 um
-   ==================================== ================== ==================
+   ================================== =============== ===============
+   Figure                             Release 3.1     By reach, 6 um
+   ================================== =============== ===============
+   Free bins covered                  8,488           7,928
+   Islands                            217             174
+   Spare cells                        4,123           3,306
+   Share of cells (floorplan check)   12.4% of 33,151 10.2% of 32,291
+   Worst distance, gate (reach 20 um) 16.6 um         17.4 um
+   Worst distance, flop (reach 40 um) 15.7 um         16.0 um
+   ================================== =============== ===============
 
 The saving is smaller than the margin and channels suggest, because the
 margin's 3,177 logic cells lie along all four die edges, so a 6 um margin
@@ -2776,3 +2775,104 @@ the array's two gates on one feed). The power split, the timing of R7 at
 the SRAM pins, synthesis S1, the function checks F1 and F2, the SRAM gate
 checks and the top probes P1 to P14 came before the review; the layout
 runs L1 onwards and run R8 came after it.
+
+18.12 Results against release 3.2
+---------------------------------
+
+Run R8, ``make signoff RECORD=1`` on a clean checkout of ``fe8fbf1`` with an
+empty build folder, laid both low-power levels out and ended in SIGNOFF
+PASS at ``rtu_port_lowpower`` and ``rtu_top_lowpower``, with every own check
+passing (runs/release.rst, section 24). Two settings changed after the
+review, each from a layout run: the gates are fed for their measured delay
+of 70 ps (68 to 84 ps in run L1, against the planned 55 ps), which put every
+SRAM clock pin 30 to 40 ps ahead of the registers' mean, and the top's
+islands cover the die margin's whole ring (section 18.9, run L3). The
+partition drew 25.60 mW against the expected 25.7 mW, and its SRAM clock
+pins saw exactly the workload's accesses. Power, the SRAMs' share of it and
+timing through the SRAMs rest on the SRAMs' typical-only views and are
+estimates.
+
+The table compares release 3.2 (run R7) with release 4.0 (run R8). Slacks
+through an SRAM come from ``make sram-paths`` on each run's routed
+partition.
+
+.. list-table:: Release 3.2 (run R7) against release 4.0 (run R8)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 3.2 (R7)
+     - Release 4.0 (R8)
+   * - Partition power at TT, workload
+     - 41.29 mW
+     - 25.60 mW (goal 34.0 mW)
+   * - SRAM clock pins; other SRAM pins and leakage; IR-analysis figure
+     - 18.83, 0.80, 17.82 mW
+     - 3.28, 0.80, 17.82 mW
+   * - Clock buffers, clock gates, registers, other logic, spares, leakage
+     - 1.16, 0.03, 2.11, 0.51, 0.04, 0.01 mW
+     - 1.04, 0.05, 2.09, 0.48, 0.04, 0.01 mW
+   * - Unit power at TT: total; eight partitions; top's own logic
+     - 342.0; 330.3; 11.7 mW
+     - 216.2; 204.8; 11.3 mW (goal 285.0 mW)
+   * - Top's own logic: clock buffers, registers, other logic, spares
+     - 3.21, 4.75, 3.45, 0.26 mW
+     - 3.15, 4.75, 3.19, 0.23 mW
+   * - SRAM clock edges per 1,000 cycles: bank 0, banks 1 to 3, group
+       table, link array write, link array read
+     - 1,000 each
+     - 617, 0, 339, 264, 0
+   * - Setup slack, func, SS: partition, top, flat
+     - +13.6, +25.1, +11.4 ps
+     - +13.1, +14.7, +10.3 ps
+   * - Hold slack, func, SS: partition, top, flat
+     - +36.1, +45.5, +36.1 ps
+     - +34.5, +39.6, +36.0 ps
+   * - Hold slack, func, FF: partition, top, flat
+     - +12.8, +12.3, +12.4 ps
+     - +11.8, +11.1, +11.2 ps
+   * - Worst path through an SRAM, setup at SS
+     - +82.8 ps, the link array's read enable into its pin
+     - +92.4 ps, the link array's read data to its read gate's enable
+   * - Worst hold into an SRAM at FF
+     - +19.0 ps (link array)
+     - +21.4 ps (group table)
+   * - Clock insertion and skew over all core_clk flops, SS, flat
+     - 514.6 ps, 60.8 ps (36,792 flops)
+     - 510.5 ps, 59.5 ps (36,764 flops)
+   * - Clock inside the partition, mean insertion and skew, SS
+     - 171.7 ps, 47.2 ps
+     - 175.2 ps, 44.3 ps (budget 45 ps)
+   * - SRAM clock pins' latency in the partition, SS; registers' mean
+     - 138.1 to 166.8 ps; 189.5 ps
+     - 153.0 to 163.4 ps; 193.5 ps
+   * - IR drop, partition VDD and VSS (share 0.5%)
+     - 0.34%, 0.34%
+     - 0.19%, 0.18%
+   * - IR drop, top VDD and VSS (share 2.5%)
+     - 1.91%, 1.64%
+     - 1.19%, 1.02%
+   * - Placed cells and cell area: partition; top
+     - 17,758, 2,872.2 um2; 31,953, 4,016.7 um2
+     - 17,787, 2,877.5 um2; 31,119, 3,957.4 um2
+   * - RVT share: partition, top (no SLVT)
+     - 87.7%, 66.8%
+     - 82.1%, 68.8%
+   * - Spares: partition; top (share of the check's cells)
+     - 696 in 29 islands (3.9%); 4,123 in 217 (12.9%)
+     - 696 in 29 islands (3.9%); 3,591 in 189 (11.5%)
+   * - Top global route overflow, before and after its repair
+     - 4, 13 tracks
+     - 2, 4 tracks
+
+The gates took the partition's SRAM clock power from 18.83 mW to 3.28 mW,
+as planned, and left every other cause within 0.12 mW of release 3.2. The
+partition keeps 8.4 mW and the unit 68.8 mW under their goals in the
+workload. The partition's skew by sign-off's measure is 44.3 ps, within the
+45 ps budget; the flow's spread of all its register clock pins is 49.6 ps,
+of which the 479 registers behind release 2.0's delay buffers on the
+ready-input gates make 21 ps on purpose, and the others spread over 28.3
+ps. The top's setup fell from +25.1 to +14.7 ps with its new layout; flat
+timing's +10.3 ps on a header input stays the tightest setup figure. The
+top's global route still ends a few tracks over at the partitions' pin
+corners (section 18.9), and detailed routing ends with no violation.

@@ -17,122 +17,140 @@ without fill) in um2. A dash marks a figure that the stage does not give.
 
 .. table:: Decisive runs
 
-   ==== ============================== ================ ============== ======= ======== ======= ========= ======= ==============
-   Run  Change                         Level            Stage          WNS     TNS      Hold    Overflow  Router  Area
-                                                                                                          markers
-   ==== ============================== ================ ============== ======= ======== ======= ========= ======= ==============
-   S1   first synthesis of the full    rtu_port         synthesis      --      --       --      --        --      5,484 cells
-        RTL, CANDIDATES = 4                                                                                       12,535 logic
-   S2   first synthesis                rtu_top          synthesis      --      --       --      --        --      14,335 logic
-   P1   first placement                rtu_port         placement      -85.1   -352.3   --      --        --      --
-   P2   egress ``tx_ready`` selects    rtu_port         placement      +33.5   0.0      --      --        --      5,970 (56%)
+   ==== ============================== ================== ============== ======= ======== ======= ========= ======= ==============
+   Run  Change                         Level              Stage          WNS     TNS      Hold    Overflow  Router  Area
+                                                                                                            markers
+   ==== ============================== ================== ============== ======= ======== ======= ========= ======= ==============
+   S1   first synthesis of the full    rtu_port           synthesis      --      --       --      --        --      5,484 cells
+        RTL, CANDIDATES = 4                                                                                         12,535 logic
+   S2   first synthesis                rtu_top            synthesis      --      --       --      --        --      14,335 logic
+   P1   first placement                rtu_port           placement      -85.1   -352.3   --      --        --      --
+   P2   egress ``tx_ready`` selects    rtu_port           placement      +33.5   0.0      --      --        --      5,970 (56%)
         between ready-made flags
-   P3   top on the placed partition's  rtu_top          placement      +18.2   0.0      --      --        --      --
+   P3   top on the placed partition's  rtu_top            placement      +18.2   0.0      --      --        --      --
         views
-   B7   partition tree, routing, ECO   rtu_port         ECO            +18.3   0.0      +11.6   0         0       6,187 (58%)
-   T5   top trunk, routing, ECO        rtu_top          ECO            +40.3   0.0      +11.8   4         0       97,029 (74%)
-   T6   M7 straps over the partitions  rtu_top          ECO            +66.3   0.0      +12.5   --        0       --
+   B7   partition tree, routing, ECO   rtu_port           ECO            +18.3   0.0      +11.6   0         0       6,187 (58%)
+   T5   top trunk, routing, ECO        rtu_top            ECO            +40.3   0.0      +11.8   4         0       97,029 (74%)
+   T6   M7 straps over the partitions  rtu_top            ECO            +66.3   0.0      +12.5   --        0       --
         at 5.4 um (IR 2.57% to 2.28%)
-   R1   ``make signoff``, clean        rtu_port         sign-off       +19.5   0.0      +9.1    --        0       6,187 (58%)
+   R1   ``make signoff``, clean        rtu_port           sign-off       +19.5   0.0      +9.1    --        0       6,187 (58%)
         checkout of ``0b7caff``
-   R1   the same run                   rtu_top          sign-off       +84.4   0.0      +11.3   --        0       97,072 (74%)
+   R1   the same run                   rtu_top            sign-off       +84.4   0.0      +11.3   --        0       97,072 (74%)
         SIGNOFF PASS at both levels
-   REL  release runs at ``d301169``    rtu_port         sign-off       +19.5   0.0      +9.1    --        0       6,187 (58%)
+   REL  release runs at ``d301169``    rtu_port           sign-off       +19.5   0.0      +9.1    --        0       6,187 (58%)
         (``--release``), hand-off
-   REL  the same runs                  rtu_top          sign-off       +84.4   0.0      +11.3   --        0       97,072 (74%)
+   REL  the same runs                  rtu_top            sign-off       +84.4   0.0      +11.3   --        0       97,072 (74%)
         SIGNOFF PASS at both levels
-   E1   flow-hash ECO, three XOR       rtu_port         ECO            -63.3   -849.1   +11.6   --        --      123 added
-        levels per bit                                  (flat top)
-   E5   two LVT levels, pin buffers,   rtu_port,        ECO            +20.4   0.0      +11.6   --        --      120 + 2 added
-        top round on header wires      rtu_top          (flat top)
-   R2   ``make signoff`` of the ECO    rtu_port         sign-off       +18.1   0.0      +2.4    --        0       120 added,
-        levels, clean checkout of                                                                                 0 moved
+   E1   flow-hash ECO, three XOR       rtu_port           ECO            -63.3   -849.1   +11.6   --        --      123 added
+        levels per bit                                    (flat top)
+   E5   two LVT levels, pin buffers,   rtu_port,          ECO            +20.4   0.0      +11.6   --        --      120 + 2 added
+        top round on header wires      rtu_top            (flat top)
+   R2   ``make signoff`` of the ECO    rtu_port           sign-off       +18.1   0.0      +2.4    --        0       120 added,
+        levels, clean checkout of                                                                                   0 moved
         ``de11fa8``
-   R2   the same run                   rtu_top          sign-off       +24.5   0.0      +11.3   --        0       2 added,
-        SIGNOFF PASS at both levels                                                                               0 moved
-   C1   first compact partition, 97.2  rtu_port_compact ECO            +7.0    0.0      +11.3   --        0       6,226 (72%)
+   R2   the same run                   rtu_top            sign-off       +24.5   0.0      +11.3   --        0       2 added,
+        SIGNOFF PASS at both levels                                                                                 0 moved
+   C1   first compact partition, 97.2  rtu_port_compact   ECO            +7.0    0.0      +11.3   --        0       6,226 (72%)
         um die
-   C2   first compact top, M8 and M9   rtu_top_compact  ECO            +10.9   0.0      +12.5   --        0       --
+   C2   first compact top, M8 and M9   rtu_top_compact    ECO            +10.9   0.0      +12.5   --        0       --
         at 10.8 um (IR 2.60%)
-   C6   delay buffers on the egress    rtu_port_compact ECO            +11.5   0.0      +13.3   --        0       6,231 (72%)
+   C6   delay buffers on the egress    rtu_port_compact   ECO            +11.5   0.0      +13.3   --        0       6,231 (72%)
         gates' clocks
-   C9   top registers balanced to the  rtu_top_compact  ECO            +32.9   0.0      +12.3   --        0       --
+   C9   top registers balanced to the  rtu_top_compact    ECO            +32.9   0.0      +12.3   --        0       --
         partitions' mean (IR 1.72%)
-   C10  status and configuration       rtu_top_compact  ECO            +21.9   0.0      +13.1   --        0       --
+   C10  status and configuration       rtu_top_compact    ECO            +21.9   0.0      +13.1   --        0       --
         inputs at -8 ps minimum delay
-   C11  slew mended after the last     rtu_top_compact  ECO            +21.9   0.0      +13.1   --        0       79,309 (72%)
+   C11  slew mended after the last     rtu_top_compact    ECO            +21.9   0.0      +13.1   --        0       79,309 (72%)
         hold repair
-   R3   ``make signoff``, clean        rtu_port_compact sign-off       +17.5   0.0      +12.8   --        0       6,231 (72%)
+   R3   ``make signoff``, clean        rtu_port_compact   sign-off       +17.5   0.0      +12.8   --        0       6,231 (72%)
         checkout of ``c7ec7a8``
-   R3   the same run, SIGNOFF PASS at  rtu_top_compact  sign-off       +46.1   0.0      +9.2    --        0       79,309 (72%)
+   R3   the same run, SIGNOFF PASS at  rtu_top_compact    sign-off       +46.1   0.0      +9.2    --        0       79,309 (72%)
         both compact levels
-   R4   ``make signoff-1.1``, clean    rtu_port_eco     sign-off       +18.1   0.0      +2.4    --        0       R2's DEFs
+   R4   ``make signoff-1.1``, clean    rtu_port_eco       sign-off       +18.1   0.0      +2.4    --        0       R2's DEFs
         checkout of ``9e5e76b``
-   R4   the same run, SIGNOFF PASS at  rtu_top_eco      sign-off       +24.5   0.0      +11.3   --        0       R2's DEFs
+   R4   the same run, SIGNOFF PASS at  rtu_top_eco        sign-off       +24.5   0.0      +11.3   --        0       R2's DEFs
         both ECO levels
-   REL2 release runs at ``e0b5082``    rtu_port_compact sign-off       +17.5   0.0      +12.8   --        0       6,231 (72%)
+   REL2 release runs at ``e0b5082``    rtu_port_compact   sign-off       +17.5   0.0      +12.8   --        0       6,231 (72%)
         (``--release``), hand-off
-   REL2 the same runs, SIGNOFF PASS    rtu_top_compact  sign-off       +46.1   0.0      +9.2    --        0       79,309 (72%)
+   REL2 the same runs, SIGNOFF PASS    rtu_top_compact    sign-off       +46.1   0.0      +9.2    --        0       79,309 (72%)
         at both compact levels
-   G1   release 2.0 timed at 1.0 ns    rtu_port_1ghz    R3's ECO       -94.4   --       --      --        --      --
-        (R3's databases)               rtu_top_1ghz                    -48.3
-   G2   synthesis at 1.0 ns, release   rtu_port_1ghz    ECO            +11.6   0.0      +12.2   0         0       6,250 (72%)
+   G1   release 2.0 timed at 1.0 ns    rtu_port_1ghz      R3's ECO       -94.4   --       --      --        --      --
+        (R3's databases)               rtu_top_1ghz                      -48.3
+   G2   synthesis at 1.0 ns, release   rtu_port_1ghz      ECO            +11.6   0.0      +12.2   0         0       6,250 (72%)
         2.0's settings
-   G3   top on G2, release 2.0's       rtu_top_1ghz     ECO            +16.3   0.0      +11.3   6         0       --
+   G3   top on G2, release 2.0's       rtu_top_1ghz       ECO            +16.3   0.0      +11.3   6         0       --
         settings
-   G5   top placement density 0.45     rtu_top_1ghz     ECO            +9.0    0.0      +10.2   2         0       --
-   G7   G5, last repair's setup        rtu_top_1ghz     ECO            +15.8   0.0      +10.2   2         0       79,476 (72%)
+   G5   top placement density 0.45     rtu_top_1ghz       ECO            +9.0    0.0      +10.2   2         0       --
+   G7   G5, last repair's setup        rtu_top_1ghz       ECO            +15.8   0.0      +10.2   2         0       79,476 (72%)
         margin 15 ps (flat +9.7)
-   G8   G7 without rows in the plain   rtu_top_1ghz     global route   -9.2    -15.1    --      5         --      --
+   G8   G7 without rows in the plain   rtu_top_1ghz       global route   -9.2    -15.1    --      5         --      --
         channels (not taken)
-   R5   ``make signoff``, clean        rtu_port_1ghz    sign-off       +16.4   0.0      +12.7   0         0       6,250 (72%)
+   R5   ``make signoff``, clean        rtu_port_1ghz      sign-off       +16.4   0.0      +12.7   0         0       6,250 (72%)
         checkout of ``38749a0``
-   R5   the same run, SIGNOFF PASS at  rtu_top_1ghz     sign-off       +20.0   0.0      +12.3   2         0       79,476 (72%)
+   R5   the same run, SIGNOFF PASS at  rtu_top_1ghz       sign-off       +20.0   0.0      +12.3   2         0       79,476 (72%)
         both 1 GHz levels
-   REL3 release runs at ``37d25ea``    rtu_port_1ghz    sign-off       +16.4   0.0      +12.7   0         0       6,250 (72%)
+   REL3 release runs at ``37d25ea``    rtu_port_1ghz      sign-off       +16.4   0.0      +12.7   0         0       6,250 (72%)
         (``--release``), hand-off
-   REL3 the same runs, SIGNOFF PASS    rtu_top_1ghz     sign-off       +20.0   0.0      +12.3   2         0       79,476 (72%)
+   REL3 the same runs, SIGNOFF PASS    rtu_top_1ghz       sign-off       +20.0   0.0      +12.3   2         0       79,476 (72%)
         at both 1 GHz levels
-   K1   first spare islands            rtu_port_spare   sign-off       +12.1   0.0      +12.6   0         0       --
-   K2   mix of the flow-hash fix,      rtu_top_spare    ECO            +26.1   0.0      +12.3   6         0       --
+   K1   first spare islands            rtu_port_spare     sign-off       +12.1   0.0      +12.6   0         0       --
+   K2   mix of the flow-hash fix,      rtu_top_spare      ECO            +26.1   0.0      +12.3   6         0       --
         greedy cover
-   K3   partition pins on M3 and M5    rtu_top_spare    ECO            -0.4    -0.4     +12.5   5 after   0       --
+   K3   partition pins on M3 and M5    rtu_top_spare      ECO            -0.4    -0.4     +12.5   5 after   0       --
         (not taken)
-   K4   release 3.0's pins, track      rtu_top_spare    ECO            +22.3   0.0      +13.0   3         0       --
+   K4   release 3.0's pins, track      rtu_top_spare      ECO            +22.3   0.0      +13.0   3         0       --
         limit 90% (flat -2.4)
-   K5   soft bands before the pin      rtu_top_spare    global route   -25.1   --       --      3         --      --
+   K5   soft bands before the pin      rtu_top_spare      global route   -25.1   --       --      3         --      --
         edges (not taken)
-   K6   islands 6 um off the pin       rtu_top_spare    global route   -46.2   -749.6   --      7         --      --
+   K6   islands 6 um off the pin       rtu_top_spare      global route   -46.2   -749.6   --      7         --      --
         edges (not taken)
-   K7   islands over every free        rtu_top_spare    ECO            +15.6   0.0      +13.3   2 after   0       --
+   K7   islands over every free        rtu_top_spare      ECO            +15.6   0.0      +13.3   2 after   0       --
         place, header margin
-   K9   review's mix, track use over   rtu_top_spare    ECO            +19.7   0.0      +12.4   4         0       79,874 (72%)
+   K9   review's mix, track use over   rtu_top_spare      ECO            +19.7   0.0      +12.4   4         0       79,874 (72%)
         the island (flat +12.9)
-   R6   ``make signoff``, clean        rtu_port_spare   sign-off       +13.6   0.0      +12.8   0         0       6,349 (74%)
+   R6   ``make signoff``, clean        rtu_port_spare     sign-off       +13.6   0.0      +12.8   0         0       6,349 (74%)
         checkout of ``d2a1036``
-   R6   the same run, SIGNOFF PASS at  rtu_top_spare    sign-off       +25.1   0.0      +12.3   4         0       79,874 (72%)
+   R6   the same run, SIGNOFF PASS at  rtu_top_spare      sign-off       +25.1   0.0      +12.3   4         0       79,874 (72%)
         both spare levels
-   REL4 release runs at ``37ef34c``    rtu_port_spare   sign-off       +13.6   0.0      +12.8   0         0       6,349 (74%)
+   REL4 release runs at ``37ef34c``    rtu_port_spare     sign-off       +13.6   0.0      +12.8   0         0       6,349 (74%)
         (``--release``), hand-off
-   REL4 the same runs, SIGNOFF PASS    rtu_top_spare    sign-off       +25.1   0.0      +12.3   4         0       79,874 (72%)
+   REL4 the same runs, SIGNOFF PASS    rtu_top_spare      sign-off       +25.1   0.0      +12.3   4         0       79,874 (72%)
         at both spare levels
-   X1   router probes on release 3.1's rtu_port_metal   route in       --      --       --      --        0       (scratch
-   -X6  partition (not taken but X6)                    memory                                                    copies)
-   D0   planning run of the fix, in    rtu_port_metal   global route   +534.2  --       +58.6   --        --      0 added
-        memory (changed paths)                                         (fix)            (fix)
-   D1   the fix stage as reviewed      rtu_port_metal   sign-off       +13.6   0.0      +12.8   0         0       0 added,
-        (flat +11.4)                                                                                              0 moved
-   D1   the same run, top kept,        rtu_top_metal    sign-off       +25.1   0.0      +12.3   --        0       0 added,
-        timed with the fixed views                                                                                0 moved
-   R7   ``make signoff``, clean        rtu_port_metal   sign-off       +13.6   0.0      +12.8   0         0       6,349 (74%)
+   X1   router probes on release 3.1's rtu_port_metal     route in       --      --       --      --        0       (scratch
+   -X6  partition (not taken but X6)                      memory                                                    copies)
+   D0   planning run of the fix, in    rtu_port_metal     global route   +534.2  --       +58.6   --        --      0 added
+        memory (changed paths)                                           (fix)            (fix)
+   D1   the fix stage as reviewed      rtu_port_metal     sign-off       +13.6   0.0      +12.8   0         0       0 added,
+        (flat +11.4)                                                                                                0 moved
+   D1   the same run, top kept,        rtu_top_metal      sign-off       +25.1   0.0      +12.3   --        0       0 added,
+        timed with the fixed views                                                                                  0 moved
+   R7   ``make signoff``, clean        rtu_port_metal     sign-off       +13.6   0.0      +12.8   0         0       6,349 (74%)
         checkout of ``686a12a``
-   R7   the same run, SIGNOFF PASS     rtu_top_metal    sign-off       +25.1   0.0      +12.3   --        0       79,874 (72%)
+   R7   the same run, SIGNOFF PASS     rtu_top_metal      sign-off       +25.1   0.0      +12.3   --        0       79,874 (72%)
         and SIGNOFF OPEN (top)
-   REL5 release runs at ``c2e9a66``    rtu_port_metal   sign-off       +13.6   0.0      +12.8   0         0       6,349 (74%)
+   REL5 release runs at ``c2e9a66``    rtu_port_metal     sign-off       +13.6   0.0      +12.8   0         0       6,349 (74%)
         (``--release``), hand-off
-   REL5 the same runs, SIGNOFF PASS    rtu_top_metal    sign-off       +25.1   0.0      +12.3   --        0       79,874 (72%)
+   REL5 the same runs, SIGNOFF PASS    rtu_top_metal      sign-off       +25.1   0.0      +12.3   --        0       79,874 (72%)
         and FAIL (top: tool rows)
-   ==== ============================== ================ ============== ======= ======== ======= ========= ======= ==============
+   R7a  ``make signoff-3.2``, clean    rtu_port_metal     sign-off       +13.6   0.0      +12.8   0         0       R7's DEFs
+        checkout of ``bcc1894``
+   R7a  the same run, SIGNOFF PASS     rtu_top_metal      sign-off       +25.1   0.0      +12.3   --        0       R7's DEFs
+        and SIGNOFF OPEN (top)
+   L1   SRAM gates fed for 55 ps       rtu_port_lowpower  ECO            +15.3   0.0      +12.3   0         0       6,353 (74%)
+        (25.61 mW)
+   L1   the same run                   rtu_top_lowpower   ECO            +21.8   0.0      +8.9    5         0       79,852 (72%)
+   L2   SRAM gates fed for 70 ps       rtu_port_lowpower  ECO            +12.8   0.0      +12.5   0         0       6,354 (74%)
+   L2   the same run                   rtu_top_lowpower   ECO            +12.3   0.0      +8.7    3         0       --
+   L3   ``make signoff`` in the work   rtu_top_lowpower   sign-off       +10.1   0.0      +11.1   --        0       --
+        checkout; final spare reach
+        missed by two repeaters
+   L4   islands over the die margin's  rtu_top_lowpower   ECO            +16.0   0.0      +9.1    2         0       79,815 (72%)
+        ring (189 islands)
+   R8   ``make signoff``, clean        rtu_port_lowpower  sign-off       +13.1   0.0      +11.8   0         0       6,354 (74%)
+        checkout of ``fe8fbf1``
+   R8   the same run, SIGNOFF PASS     rtu_top_lowpower   sign-off       +14.7   0.0      +11.1   2         0       79,815 (72%)
+        at both low-power levels
+   ==== ============================== ================== ============== ======= ======== ======= ========= ======= ==============
 
 Runs S1 to P3 are recorded in ``trial_netlist.rst``. Runs B1 to B7 of the
 partition are in ``rtu_port_backend.rst`` and runs T1 to T6 of the top in
@@ -161,4 +179,11 @@ violation (an earlier version of this table gave 4 tracks for both). The
 1 GHz and spare runs' overflow is the global route's final count before
 repair on the routes, or after it where marked (R6: 4 before, 13 after).
 The answers to the surviving mutants are in ``mutant_survivors.rst``. The
-sign-off figures of runs R1, R2, R3, R5 and R6 are in ``signoff.csv``.
+sign-off figures of runs R1, R2, R3, R5, R6, R7 and R8 are in ``signoff.csv``.
+The SRAM gate checks, the function checks F1 and F2, the top probes P1 to
+P14 on release 3.1 and the layout runs L1 to L4 of release 4.0 are in
+``rtu_lowpower.rst``, and run R8, the whole sign-off of the low-power
+levels from a clean checkout, with its release runs (REL6), in
+``release.rst``; run R7a, release 3.2 rebuilt from a checkout of release
+4.0's work, is in ``rtu_lowpower.rst``, section 6. L3's top overflow was not
+kept (its build was laid out again as L4).

@@ -297,3 +297,37 @@ line's expressions, so ``make depth-mutants`` mutates that line itself
 from all three low bits, stuck at 0 (release 3.1's depth), an OR in place
 of the sum, and depth bit 0 stuck at 0. The queues and select runs catch
 each of the five.
+
+10. Low-power levels (release 4.0)
+==================================
+
+Release 4.0 adds a clock gate to each SRAM wrapper and a test-enable port
+to ``rtu_lookup``. Run R8 (``release.rst``, section 24) drew these
+survivors, as the function checks F1 and F2 had:
+
+.. code-block:: text
+
+   rtu_port_lowpower  all      29 of 30 caught (1 others proved equivalent); survivor 17
+   rtu_port_lowpower  control  20 of 20 caught (1 others proved equivalent)
+   rtu_top_lowpower   all      28 of 30 caught (0 others proved equivalent, 1 set aside); survivors 0, 24
+   rtu_top_lowpower   control  19 of 20 caught (2 others proved equivalent); survivor 94
+
+Partition survivor 17 is the change of section 6, eight lines later in the
+patched file (``rtu_lookup.sv:238``), and stays proved equal from reset
+(``make mutant-proofs``, run in R8, on release 3.1's copy of the file,
+where the same line stands without the new port). Top mutant 17 was set
+aside by the check's rule again.
+
+Survivor 94 enables all four forwarding-table banks on a lookup. In
+release 3.2 it changed only idle pins. With the gates it clocks three SRAMs
+that the lookup does not need, which the check bound into ``rtu_lookup``
+under the locked testbench catches: it is the gate mutant
+``lft_every_bank`` of ``make sram-gate-mutants``, caught on the tables run.
+The same holds for top mutant 17 (the group table enabled in every cycle),
+which ``group_every_cycle`` and ``group_ce_high`` cover. Both tests stand
+outside the locked testbench.
+
+Survivors 0 and 24 change the read address of the link array on cycles
+whose read is unused (section 3.3). With the read gate such a cycle has no
+read edge, so the array never sees the address, and no test can see the
+change; they stay open with the reasons of section 5.
