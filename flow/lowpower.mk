@@ -49,6 +49,8 @@ $(foreach level,port top,$(foreach base,spare compact 1ghz,$(eval \
     $(BUILD)/rtu_$(level)_lowpower/2_floorplan.odb: flow/rtu_$(level)_$(base)/setup.tcl \
                                                  flow/rtu_$(level)_$(base)/floorplan.tcl \
                                                  flow/lib/spare_plan.tcl)))
+$(foreach level,port top,$(eval \
+    $(BUILD)/rtu_$(level)_lowpower/2_floorplan.odb: flow/lib/pin_places.tcl flow/rtu_$(level)_lowpower/pins.txt))
 $(foreach level,port top,$(foreach base,spare compact 1ghz,$(eval \
     $(BUILD)/rtu_$(level)_lowpower/3_place.odb: flow/rtu_$(level)_$(base)/eco.tcl)))
 $(foreach level,port top,$(foreach base,spare compact 1ghz,$(eval \
@@ -215,3 +217,47 @@ sram-paths: $(CHECK_PORT_DB)
 	$(call layout_session,$(CHECK_PORT),CHECK_STAGE=$(CHECK_PORT_STAGE) CORNER=FF) \
 	    $(CURDIR)/scripts/sram_paths.tcl > logs/sram_paths_FF.log 2>&1 || (tail -5 logs/sram_paths_FF.log; exit 1)
 	@cat $(BUILD)/$(CHECK_PORT)/reports/sram_paths_SS.txt $(BUILD)/$(CHECK_PORT)/reports/sram_paths_FF.txt
+
+# -----------------------------------------------------------------------------
+# Release 3.2's signal pins for the low-power levels
+# -----------------------------------------------------------------------------
+# flow/rtu_*_lowpower/pins.txt are generated from release 3.2's final DEFs and
+# committed with their generator
+.PHONY: lowpower-pins
+lowpower-pins: $(METAL_PORT)/8_depth.odb $(METAL_TOP)/8_depth.odb scripts/pin_list.py
+	python3 scripts/pin_list.py $(METAL_PORT)/final.def flow/rtu_port_lowpower/pins.txt
+	python3 scripts/pin_list.py $(METAL_TOP)/final.def flow/rtu_top_lowpower/pins.txt
+
+# The final layouts' signal pins against release 3.2's, shape for shape; a
+# layout with one pin moved must be refused
+# (pins-check-placed: the placed levels, for CI)
+.PHONY: pins-check pins-check-placed pins-check-case
+pins-check: $(LOWPOWER_PORT)/7_eco.odb $(LOWPOWER_TOP)/7_eco.odb scripts/pin_list.py
+	$(call pins_check,final)
+
+pins-check-placed: $(LOWPOWER_PORT)/3_spares.odb $(LOWPOWER_TOP)/3_spares.odb scripts/pin_list.py
+	$(call pins_check,3_spares)
+
+# $(call pins_check,DEF_NAME)
+define pins_check
+	status=0; \
+	for level in rtu_port_lowpower rtu_top_lowpower; do \
+	    python3 scripts/pin_list.py $(BUILD)/$$level/$(1).def $(BUILD)/$$level/reports/final_pins.txt > /dev/null || status=1; \
+	    grep -v '^#' flow/$$level/pins.txt > $(BUILD)/$$level/reports/pins_release.txt; \
+	    grep -v '^#' $(BUILD)/$$level/reports/final_pins.txt > $(BUILD)/$$level/reports/pins_final.txt; \
+	    if cmp -s $(BUILD)/$$level/reports/pins_release.txt $(BUILD)/$$level/reports/pins_final.txt; then \
+	        echo "PASS pins $$level $(1): $$(wc -l < $(BUILD)/$$level/reports/pins_final.txt) signal pins as in release 3.2"; \
+	    else \
+	        echo "FAIL pins $$level: signal pins differ from release 3.2's"; status=1; \
+	    fi; \
+	done; exit $$status
+endef
+
+pins-check-case: $(LOWPOWER_PORT)/7_eco.odb
+	sed '/^    - cfg_wr_addr\[0\] /,/PLACED/s/PLACED ( \([0-9]*\) /PLACED ( 1\1 /' $(LOWPOWER_PORT)/final.def \
+	    > $(LOWPOWER_PORT)/pins_case.def
+	python3 scripts/pin_list.py $(LOWPOWER_PORT)/pins_case.def $(LOWPOWER_PORT)/reports/pins_case.txt > /dev/null
+	grep -v '^#' $(LOWPOWER_PORT)/reports/pins_case.txt > $(LOWPOWER_PORT)/reports/pins_case_rows.txt
+	grep -v '^#' flow/rtu_port_lowpower/pins.txt > $(LOWPOWER_PORT)/reports/pins_release.txt
+	! cmp -s $(LOWPOWER_PORT)/reports/pins_release.txt $(LOWPOWER_PORT)/reports/pins_case_rows.txt
+	@echo "pins check: the partition with a moved pin is refused"

@@ -62,7 +62,7 @@ step release-lock     release_locks
 # early sign-off of both placed low-power levels and their floorplan, scan and
 # spare targets; the scan, reset and bench runs on the placed netlists
 step lowpower-flow    make ci-lowpower-flow
-step lowpower-early   make ci-lowpower-early
+step lowpower-early   make ci-lowpower-early pins-check-placed
 step floorplan-check  make ci-floorplan-check
 step vt-report        make ci-vt-report
 step scan-reset-sim   make SIM_PLACED=1 scan-sim scan-sim-case reset-sim reset-sim-case \

@@ -126,6 +126,7 @@ if [ "$release" = "3.2" ] || [ "$release" = "4.0" ]; then
     step depth-case make depth-case
 fi
 if [ "$release" = "4.0" ]; then
+    step pins       make pins-check pins-check-case
     step sram-gate  make sram-gate sram-gate-mutants
     step power-split make power-split power-split-case
 fi
