@@ -262,3 +262,41 @@ with global routing 2 tracks over before the repair and 4 after it. With
 the two settings unset, release 3.1's spare stages, run again with the
 changed script on copies of run R7a's placed databases, gave DEFs
 byte-identical to R7a's at both levels.
+
+8. Release 3.2's pins (run L5)
+==============================
+
+After run R8 and its release runs, a comparison of the partition's routed
+LEF with release 3.2's found that the signal pins had moved, and so had the
+top's: the same 912 and 3,229 pins, in other places. The floorplan's pin
+placer works from the netlist, which the SRAM gates and the new synthesis
+changed, so release 3.1's pin settings no longer gave release 3.1's pins.
+
+.. code-block:: text
+
+   cfg_wr_addr[0]  release 3.2: M5 22.560 97.116 22.584 97.200
+                   run R8:      M5 39.552 97.116 39.576 97.200
+
+Both low-power floorplans now take every signal pin from a list written
+from release 3.2's final DEFs (``scripts/pin_list.py``, ``make
+lowpower-pins``), after the level's own pin placement
+(``flow/lib/pin_places.tcl``). ``make pins-check`` compares the final
+levels' pins with those lists and refuses a partition with one pin moved
+(``make pins-check-case``); CI runs it on the placed levels. In L5 both
+levels' LEFs had release 3.2's signal and supply pins in the same order and
+shapes, and the same sizes.
+
+.. table:: Run L5 against run R8 (flow reports; setup at SS, hold at FF)
+
+   ================================== ============ ============
+   Figure                             R8           L5
+   ================================== ============ ============
+   Partition setup, hold              +12.8, +12.5 +14.6, +11.9
+   Top setup, hold                    +16.0, +9.1  +8.4, +12.1
+   Flat setup at SS, hold at FF       +10.3, +11.2 +9.3, +12.0
+   Top overflow before, after repair  2, 4         1, 5
+   Top islands, spares                189, 3,591   193, 3,667
+   ================================== ============ ============
+
+Run R8 therefore did not meet the release's pin rule, and run R9 repeats it
+with release 3.2's pins.
