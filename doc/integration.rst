@@ -830,7 +830,8 @@ cycles without an access. Every SRAM wrapper holds an LVT ICGx4 clock gate,
 enabled by its own chip enable and held open by ``scan_en``, so the
 partition has seven (four forwarding-table banks, the group table and the
 link array's read and write ports) and the unit 56. Both levels are laid
-out anew in release 3.1's outlines and pins, with spare cells.
+out anew in release 3.1's outlines with release 3.2's pins, shape for shape,
+and with spare cells.
 
 For chip integration:
 
@@ -840,9 +841,9 @@ For chip integration:
    Item                              Release 4.0 against release 3.2
    ================================  ==============================================
    Function, registers, interface    unchanged; the same locked testbench passes
-   Outline, pins, pin order          unchanged at both levels; the partition's LEF
-                                     pins and the unit's footprint are release
-                                     3.2's
+   Outline, pins, pin order          unchanged at both levels; the partition's and
+                                     the top's LEF pins and sizes are release
+                                     3.2's (``make pins-check``)
    Layout, GDS, netlist              new at both levels; every mask layer changes
    Liberty views                     regenerated from the new layouts, each corner
                                      in a session of its own
@@ -851,10 +852,10 @@ For chip integration:
                                      SS for their enables' setup
    Scan chains                       same count and ports; the gates pass the clock
                                      with ``scan_en`` high, so shift is unchanged
-   Power for the chip's budget       216.2 mW for the unit in the workload at TT
-                                     (342.0 mW in release 3.2), 25.6 mW a partition
-   Spares                            696 in each partition (29 islands), 3,591 at
-                                     the top (189 islands), for a later fix in
+   Power for the chip's budget       216.7 mW for the unit in the workload at TT
+                                     (342.0 mW in release 3.2), 25.7 mW a partition
+   Spares                            696 in each partition (29 islands), 3,610 at
+                                     the top (190 islands), for a later fix in
                                      metal alone
    ================================  ==============================================
 
@@ -866,19 +867,19 @@ SRAM ports, about 33.2 mW a partition by the clock pins alone (plan,
 section 18.8), so a chip budget that covers full load should allow for more
 than the workload's figure.
 
-.. table:: Timing, clock, power and drop in release 4.0 (run R8)
+.. table:: Timing, clock, power and drop in release 4.0 (run R10)
 
    =====================================  ==============  ==============  ==============
    Figure                                 ``rtu_port``    ``rtu_top``     Flat
    =====================================  ==============  ==============  ==============
-   Setup slack, func, SS                  +13.1 ps        +14.7 ps        +10.3 ps
-   Hold slack, func, FF                   +11.8 ps        +11.1 ps        +11.2 ps
-   Clock insertion and skew, SS, all                                      510.5 ps,
-   36,764 flops                                                           59.5 ps
-   SRAM clock pins' latency, SS           153.0 to
-                                          163.4 ps
-   IR drop, VDD and VSS                   0.19%, 0.18%    1.19%, 1.02%
-   Power at TT, workload                  25.60 mW        216.2 mW
+   Setup slack, func, SS                  +18.0 ps        +24.6 ps        +6.8 ps
+   Hold slack, func, FF                   +11.5 ps        +12.1 ps        +12.0 ps
+   Clock insertion and skew, SS, all                                      524.3 ps,
+   36,765 flops                                                           71.4 ps
+   SRAM clock pins' latency, SS           154.1 to
+                                          158.9 ps
+   IR drop, VDD and VSS                   0.22%, 0.23%    1.19%, 1.03%
+   Power at TT, workload                  25.68 mW        216.7 mW
    =====================================  ==============  ==============  ==============
 
 The unit's power includes its eight partitions. ``make handoff`` builds

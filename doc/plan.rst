@@ -2779,100 +2779,114 @@ runs L1 onwards and run R8 came after it.
 18.12 Results against release 3.2
 ---------------------------------
 
-Run R8, ``make signoff RECORD=1`` on a clean checkout of ``fe8fbf1`` with an
-empty build folder, laid both low-power levels out and ended in SIGNOFF
+Run R10, ``make signoff RECORD=1`` on a clean checkout of ``3c13a07`` with
+an empty build folder, laid both low-power levels out and ended in SIGNOFF
 PASS at ``rtu_port_lowpower`` and ``rtu_top_lowpower``, with every own check
-passing (runs/release.rst, section 24). Two settings changed after the
-review, each from a layout run: the gates are fed for their measured delay
-of 70 ps (68 to 84 ps in run L1, against the planned 55 ps), which put every
-SRAM clock pin 30 to 40 ps ahead of the registers' mean, and the top's
-islands cover the die margin's whole ring (section 18.9, run L3). The
-partition drew 25.60 mW against the expected 25.7 mW, and its SRAM clock
-pins saw exactly the workload's accesses. Power, the SRAMs' share of it and
-timing through the SRAMs rest on the SRAMs' typical-only views and are
-estimates.
+passing (runs/release.rst, section 27). Four settings changed after the
+review, each from a layout run:
 
-The table compares release 3.2 (run R7) with release 4.0 (run R8). Slacks
+* the gates are fed for their measured delay of 70 ps (68 to 84 ps in run
+  L1, against the planned 55 ps), which put every SRAM clock pin 30 to 43 ps
+  ahead of the registers' mean;
+* the top's islands cover the die margin's whole ring (section 18.9, run
+  L3);
+* both levels take release 3.2's signal pins from lists written from its
+  final DEFs, since the pin placer had moved them with the new netlist (run
+  R8, whose layouts are therefore not released; run L5);
+* the top keeps 15 ps more on its link inputs from placement on and its
+  last repair keeps 25 ps, since sign-off read two header inputs 13 ps worse
+  than the flow (run R9, -5.0 ps) and flat timing then read the status
+  inputs short (runs L6 to L8).
+
+The partition drew 25.68 mW against the expected 25.7 mW, and its SRAM
+clock pins saw exactly the workload's accesses. Power, the SRAMs' share of
+it and timing through the SRAMs rest on the SRAMs' typical-only views and
+are estimates.
+
+The table compares release 3.2 (run R7) with release 4.0 (run R10). Slacks
 through an SRAM come from ``make sram-paths`` on each run's routed
 partition.
 
-.. list-table:: Release 3.2 (run R7) against release 4.0 (run R8)
+.. list-table:: Release 3.2 (run R7) against release 4.0 (run R10)
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
      - Release 3.2 (R7)
-     - Release 4.0 (R8)
+     - Release 4.0 (R10)
    * - Partition power at TT, workload
      - 41.29 mW
-     - 25.60 mW (goal 34.0 mW)
+     - 25.68 mW (goal 34.0 mW)
    * - SRAM clock pins; other SRAM pins and leakage; IR-analysis figure
      - 18.83, 0.80, 17.82 mW
      - 3.28, 0.80, 17.82 mW
    * - Clock buffers, clock gates, registers, other logic, spares, leakage
      - 1.16, 0.03, 2.11, 0.51, 0.04, 0.01 mW
-     - 1.04, 0.05, 2.09, 0.48, 0.04, 0.01 mW
+     - 1.12, 0.05, 2.10, 0.47, 0.04, 0.01 mW
    * - Unit power at TT: total; eight partitions; top's own logic
      - 342.0; 330.3; 11.7 mW
-     - 216.2; 204.8; 11.3 mW (goal 285.0 mW)
+     - 216.7; 205.4; 11.3 mW (goal 285.0 mW)
    * - Top's own logic: clock buffers, registers, other logic, spares
      - 3.21, 4.75, 3.45, 0.26 mW
-     - 3.15, 4.75, 3.19, 0.23 mW
+     - 3.15, 4.75, 3.18, 0.23 mW
    * - SRAM clock edges per 1,000 cycles: bank 0, banks 1 to 3, group
        table, link array write, link array read
      - 1,000 each
      - 617, 0, 339, 264, 0
    * - Setup slack, func, SS: partition, top, flat
      - +13.6, +25.1, +11.4 ps
-     - +13.1, +14.7, +10.3 ps
+     - +18.0, +24.6, +6.8 ps
    * - Hold slack, func, SS: partition, top, flat
      - +36.1, +45.5, +36.1 ps
-     - +34.5, +39.6, +36.0 ps
+     - +34.9, +36.4, +35.9 ps
    * - Hold slack, func, FF: partition, top, flat
      - +12.8, +12.3, +12.4 ps
-     - +11.8, +11.1, +11.2 ps
+     - +11.5, +12.1, +12.0 ps
    * - Worst path through an SRAM, setup at SS
      - +82.8 ps, the link array's read enable into its pin
-     - +92.4 ps, the link array's read data to its read gate's enable
+     - +125.9 ps, into the link array's pins
    * - Worst hold into an SRAM at FF
      - +19.0 ps (link array)
-     - +21.4 ps (group table)
+     - +22.1 ps (link array)
    * - Clock insertion and skew over all core_clk flops, SS, flat
      - 514.6 ps, 60.8 ps (36,792 flops)
-     - 510.5 ps, 59.5 ps (36,764 flops)
+     - 524.3 ps, 71.4 ps (36,765 flops)
    * - Clock inside the partition, mean insertion and skew, SS
      - 171.7 ps, 47.2 ps
-     - 175.2 ps, 44.3 ps (budget 45 ps)
+     - 177.8 ps, 41.3 ps (budget 45 ps)
    * - SRAM clock pins' latency in the partition, SS; registers' mean
      - 138.1 to 166.8 ps; 189.5 ps
-     - 153.0 to 163.4 ps; 193.5 ps
+     - 154.1 to 158.9 ps; 196.7 ps
    * - IR drop, partition VDD and VSS (share 0.5%)
      - 0.34%, 0.34%
-     - 0.19%, 0.18%
+     - 0.22%, 0.23%
    * - IR drop, top VDD and VSS (share 2.5%)
      - 1.91%, 1.64%
-     - 1.19%, 1.02%
+     - 1.19%, 1.03%
    * - Placed cells and cell area: partition; top
      - 17,758, 2,872.2 um2; 31,953, 4,016.7 um2
-     - 17,787, 2,877.5 um2; 31,119, 3,957.4 um2
+     - 17,863, 2,883.5 um2; 31,490, 3,991.4 um2
    * - RVT share: partition, top (no SLVT)
      - 87.7%, 66.8%
-     - 82.1%, 68.8%
+     - 84.3%, 67.2%
    * - Spares: partition; top (share of the check's cells)
      - 696 in 29 islands (3.9%); 4,123 in 217 (12.9%)
-     - 696 in 29 islands (3.9%); 3,591 in 189 (11.5%)
+     - 696 in 29 islands (3.9%); 3,610 in 190 (11.5%)
+   * - Signal pins and LEF pin shapes against release 3.2
+     -
+     - the same at both levels (``make pins-check``)
    * - Top global route overflow, before and after its repair
      - 4, 13 tracks
-     - 2, 4 tracks
+     - 1, 3 tracks
 
 The gates took the partition's SRAM clock power from 18.83 mW to 3.28 mW,
-as planned, and left every other cause within 0.12 mW of release 3.2. The
-partition keeps 8.4 mW and the unit 68.8 mW under their goals in the
-workload. The partition's skew by sign-off's measure is 44.3 ps, within the
-45 ps budget; the flow's spread of all its register clock pins is 49.6 ps,
-of which the 479 registers behind release 2.0's delay buffers on the
-ready-input gates make 21 ps on purpose, and the others spread over 28.3
-ps. The top's setup fell from +25.1 to +14.7 ps with its new layout; flat
-timing's +10.3 ps on a header input stays the tightest setup figure. The
+as planned, and left every other cause within 0.11 mW of release 3.2. The
+partition keeps 8.3 mW and the unit 68.3 mW under their goals in the
+workload. The partition's skew by sign-off's measure is 41.3 ps, within the
+45 ps budget; the flow's spread of all its register clock pins is 45.3 ps,
+which includes the registers behind release 2.0's delay buffers on the
+ready-input gates, late on purpose. Flat timing's +6.8 ps on a status input
+into the top's west registers is the tightest setup figure; across the
+hierarchy the clock skew rose from 60.8 to 71.4 ps, within 100 ps. The
 top's global route still ends a few tracks over at the partitions' pin
 corners (section 18.9), and detailed routing ends with no violation.

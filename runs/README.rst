@@ -146,9 +146,25 @@ without fill) in um2. A dash marks a figure that the stage does not give.
         missed by two repeaters
    L4   islands over the die margin's  rtu_top_lowpower   ECO            +16.0   0.0      +9.1    2         0       79,815 (72%)
         ring (189 islands)
-   R8   ``make signoff``, clean        rtu_port_lowpower  sign-off       +13.1   0.0      +11.8   0         0       6,354 (74%)
-        checkout of ``fe8fbf1``
+   R8   superseded: pins moved by      rtu_port_lowpower  sign-off       +13.1   0.0      +11.8   0         0       6,354 (74%)
+        the pin placer
    R8   the same run, SIGNOFF PASS     rtu_top_lowpower   sign-off       +14.7   0.0      +11.1   2         0       79,815 (72%)
+   REL6 release runs at ``a599c9e``    rtu_port_lowpower  sign-off       +13.1   0.0      +11.8   0         0       6,354 (74%)
+        on R8, not released
+   REL6 the same runs, SIGNOFF PASS    rtu_top_lowpower   sign-off       +14.7   0.0      +11.1   2         0       79,815 (72%)
+   L5   release 3.2's pins             rtu_port_lowpower  ECO            +14.6   0.0      +11.9   0         0       --
+   L5   the same run                   rtu_top_lowpower   ECO            +8.4    0.0      +12.1   1         0       --
+   R9   ``make signoff``, clean        rtu_port_lowpower  sign-off       +18.0   0.0      +11.5   0         0       6,360 (74%)
+        checkout of ``9fdbabf``
+   R9   the same run, SIGNOFF FAIL     rtu_top_lowpower   sign-off       -5.0    -9.8     +12.3   1         0       --
+        on two header inputs
+   L6   last repair at 25 ps           rtu_top_lowpower   ECO            +8.2    0.0      +12.2   1         0       --
+   L7   link inputs 15 ps more         rtu_top_lowpower   sign-off       +16.1   0.0      +12.1   1         0       --
+        (flat -2.4)
+   L8   both (flat +6.8)               rtu_top_lowpower   sign-off       +24.6   0.0      +12.1   1         0       79,849 (72%)
+   R10  ``make signoff``, clean        rtu_port_lowpower  sign-off       +18.0   0.0      +11.5   0         0       6,360 (74%)
+        checkout of ``3c13a07``
+   R10  the same run, SIGNOFF PASS     rtu_top_lowpower   sign-off       +24.6   0.0      +12.1   1         0       79,849 (72%)
         at both low-power levels
    ==== ============================== ================== ============== ======= ======== ======= ========= ======= ==============
 
@@ -179,11 +195,11 @@ violation (an earlier version of this table gave 4 tracks for both). The
 1 GHz and spare runs' overflow is the global route's final count before
 repair on the routes, or after it where marked (R6: 4 before, 13 after).
 The answers to the surviving mutants are in ``mutant_survivors.rst``. The
-sign-off figures of runs R1, R2, R3, R5, R6, R7 and R8 are in ``signoff.csv``.
+sign-off figures of runs R1, R2, R3, R5, R6, R7 and R10 are in ``signoff.csv``.
 The SRAM gate checks, the function checks F1 and F2, the top probes P1 to
 P14 on release 3.1 and the layout runs L1 to L4 of release 4.0 are in
-``rtu_lowpower.rst``, and run R8, the whole sign-off of the low-power
-levels from a clean checkout, with its release runs (REL6), in
-``release.rst``; run R7a, release 3.2 rebuilt from a checkout of release
+``rtu_lowpower.rst``, and runs R8 to R10, the whole sign-offs of the
+low-power levels from clean checkouts, with the release runs (REL6 on R8,
+not released, and REL7 on R10), in ``release.rst``; run R7a, release 3.2 rebuilt from a checkout of release
 4.0's work, is in ``rtu_lowpower.rst``, section 6. L3's top overflow was not
 kept (its build was laid out again as L4).

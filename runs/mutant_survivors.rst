@@ -302,8 +302,8 @@ each of the five.
 ==================================
 
 Release 4.0 adds a clock gate to each SRAM wrapper and a test-enable port
-to ``rtu_lookup``. Run R8 (``release.rst``, section 24) drew these
-survivors, as the function checks F1 and F2 had:
+to ``rtu_lookup``. Runs R8, R9 and R10 (``release.rst``, sections 24 to
+27) drew these survivors, as the function checks F1 and F2 had:
 
 .. code-block:: text
 
@@ -314,7 +314,7 @@ survivors, as the function checks F1 and F2 had:
 
 Partition survivor 17 is the change of section 6, eight lines later in the
 patched file (``rtu_lookup.sv:238``), and stays proved equal from reset
-(``make mutant-proofs``, run in R8, on release 3.1's copy of the file,
+(``make mutant-proofs``, run in R10, on release 3.1's copy of the file,
 where the same line stands without the new port). Top mutant 17 was set
 aside by the check's rule again.
 

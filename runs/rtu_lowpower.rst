@@ -300,3 +300,46 @@ shapes, and the same sizes.
 
 Run R8 therefore did not meet the release's pin rule, and run R9 repeats it
 with release 3.2's pins.
+
+9. The top's link and status inputs (runs L6 to L8)
+===================================================
+
+Run R9 (``release.rst``, section 26) took release 3.2's pins and missed
+setup at the top's sign-off by 5.0 ps on two header inputs, ``hdr_data[781]``
+to ``u_port_6`` and ``hdr_data[909]`` to ``u_port_7``. Sign-off counts their
+budget from the register nearest the mean clock arrival on the extracted
+top (a spare flop at 513.2 ps), and read them 13 ps worse than the flow's
+last repair did.
+
+L6 gave the last repair a setup margin of 25 ps in place of 15; the two
+inputs stayed at -5.0 ps, since the flow still read them above that margin
+less the difference. L7 kept 15 ps more on every link input (``hdr_*``,
+``cred_*``, ``tx_ready``) from placement on, in the top's flow margins: the
+top's sign-off slack passed at +16.1 ps, but flat timing then read the
+status inputs into the top's west and east registers 2.4 ps short, since
+it counts their budgets from the unit's mean arrival (488.7 ps), later than
+the top's own registers' mean.
+
+.. code-block:: text
+
+   FAIL flat func  SS setup     -2.4 ps  tns      -7.6 ps
+   Startpoint: stat_w_in[72] (input port clocked by core_clk)
+   Endpoint: u_status.west_q[72]$_SDFF_PP0_
+                      540.0 1028.7 v input external delay
+                            1369.8   data arrival time
+                            1367.4   data required time
+
+L8 kept both: the link margin and a last repair at 25 ps. The top's
+sign-off slack, electrical and clock checks passed (``--only``), and every
+own check of the top with them.
+
+.. table:: Runs L6 to L8 of the top (setup at SS, hold at FF)
+
+   ====== =========================== ============ ============ ============
+   Run    Change                      Flow         Sign-off     Flat
+   ====== =========================== ============ ============ ============
+   R9     release 3.2's pins          +8.4, +12.1  -5.0, +12.3  +9.3, +12.0
+   L6     last repair at 25 ps        +8.2, +12.2  -5.0         --
+   L7     link inputs 15 ps more      +15.6, +12.6 +16.1, +12.1 -2.4, +12.0
+   L8     both                        +20.2, +12.6 +24.6, +12.1 +6.8, +12.0
+   ====== =========================== ============ ============ ============

@@ -62,18 +62,18 @@ rtu_port_eco,wire_length_um,112039
 rtu_port_lowpower,bench_choice_loop_cycles,5
 rtu_port_lowpower,bench_lookups_per_kcycle,1000
 rtu_port_lowpower,bench_route_latency_cycles,6
-rtu_port_lowpower,cell_area_um2,2877.48
+rtu_port_lowpower,cell_area_um2,2883.49
 rtu_port_lowpower,core_area_um2,8626.69
 rtu_port_lowpower,die_area_um2,9447.84
 rtu_port_lowpower,excepted_endpoints,0
 rtu_port_lowpower,exceptions,2
-rtu_port_lowpower,hold_slack_ns,0.011817
+rtu_port_lowpower,hold_slack_ns,0.01153
 rtu_port_lowpower,period_ns,1
-rtu_port_lowpower,power_mw,25.6032
-rtu_port_lowpower,setup_slack_ns,0.013097
+rtu_port_lowpower,power_mw,25.6755
+rtu_port_lowpower,setup_slack_ns,0.018024
 rtu_port_lowpower,synth_cells,12403
 rtu_port_lowpower,timed_endpoints,17348
-rtu_port_lowpower,wire_length_um,111323
+rtu_port_lowpower,wire_length_um,112000
 rtu_port_metal,bench_choice_loop_cycles,5
 rtu_port_metal,bench_lookups_per_kcycle,1000
 rtu_port_metal,bench_route_latency_cycles,6
@@ -171,19 +171,19 @@ rtu_top_eco,wire_length_um,967155
 rtu_top_lowpower,bench_choice_loop_cycles,5
 rtu_top_lowpower,bench_lookups_per_kcycle,1000
 rtu_top_lowpower,bench_route_latency_cycles,6
-rtu_top_lowpower,cell_area_um2,3957.36
+rtu_top_lowpower,cell_area_um2,3991.44
 rtu_top_lowpower,core_area_um2,110366
 rtu_top_lowpower,die_area_um2,113371
 rtu_top_lowpower,excepted_endpoints,20
 rtu_top_lowpower,exceptions,10
-rtu_top_lowpower,hold_slack_ns,0.011091
+rtu_top_lowpower,hold_slack_ns,0.012107
 rtu_top_lowpower,max_delays_ns,1
 rtu_top_lowpower,period_ns,1
-rtu_top_lowpower,power_mw,216.162
-rtu_top_lowpower,setup_slack_ns,0.014679
+rtu_top_lowpower,power_mw,216.732
+rtu_top_lowpower,setup_slack_ns,0.024641
 rtu_top_lowpower,synth_cells,14588
-rtu_top_lowpower,timed_endpoints,31744
-rtu_top_lowpower,wire_length_um,930741
+rtu_top_lowpower,timed_endpoints,31746
+rtu_top_lowpower,wire_length_um,918780
 rtu_top_metal,bench_choice_loop_cycles,5
 rtu_top_metal,bench_lookups_per_kcycle,1000
 rtu_top_metal,bench_route_latency_cycles,6

@@ -29,23 +29,29 @@ the layouts of the earlier releases are in `doc/images/rtu_*_metal*.png`
 Release 4.0 is release 3.2's function, the flow hash and the rounded-up
 queue depth included, with each SRAM port's clock gated by its wrapper's
 own chip enable (Altais-RTU plan, section 18). Both levels are laid out anew
-in release 3.1's outlines and pins, with spare cells. The partition draws
-25.60 mW and the unit 216.2 mW at TT in the sustained workload, against
-goals of 34.0 mW and 285.0 mW (release 3.2: 41.29 mW and 342.0 mW). The
-record of run R8 is release 4.0's commit (`runs/release.rst`, section 24),
-whose hash the release runs name (section 25).
+in release 3.1's outlines with release 3.2's pins, shape for shape, and with
+spare cells. The partition draws 25.68 mW and the unit 216.7 mW at TT in
+the sustained workload, against goals of 34.0 mW and 285.0 mW (release 3.2:
+41.29 mW and 342.0 mW). The record of run R10 is release 4.0's commit
+(`runs/release.rst`, section 27), whose hash the release runs name
+(section 28).
 
-- Run R8: at commit `fe8fbf1`, `make signoff RECORD=1` on a clean checkout
+- Run R10: at commit `3c13a07`, `make signoff RECORD=1` on a clean checkout
   with an empty build folder laid both low-power levels out and ended in
   SIGNOFF PASS at `rtu_port_lowpower` (28 passed) and `rtu_top_lowpower`
-  (29 passed), with all 18 steps passing in 1,304 s.
+  (29 passed), with all 19 steps passing in 2,006 s.
+- Runs R8 and R9 came before it. R8 passed every check, but its pin placer
+  had moved the pins with the new netlist, so its layouts are not released;
+  R9 took release 3.2's pins and missed setup at the top by 5.0 ps on two
+  header inputs (`runs/release.rst`, sections 24 to 26;
+  `runs/rtu_lowpower.rst`, sections 8 and 9).
 - The plan's section 18 was reviewed before the first layout run
   (`doc/design_review.rst`, V1 to V9); the runs before and after it, the
   SRAM gate checks and the top's probes are in `runs/rtu_lowpower.rst`, and
   the changes for chip integration in `doc/integration.rst`, section 20.
 - Power, IR drop and timing through the SRAMs rest on the SRAMs'
   typical-only views and are estimates, the SRAMs' share of power (21.90 of
-  25.60 mW in the partition) among them.
+  25.68 mW in the partition) among them.
 
 Releases 3.2 (commit `c2e9a66`, run R7), 3.1 (commit `37ef34c`, run R6), 3.0
 (commit `37d25ea`, run R5), 2.0 (commit `e0b5082`, run R3), 1.1 (commit
@@ -77,40 +83,42 @@ signed off from the same checkout:
 |---|---|---|
 | SRAM clocks | every SRAM port clocked in every cycle, through a buffer of its own | each SRAM port clocked only on an access, through an LVT ICGx4 gate enabled by its wrapper's chip enable and held open by `scan_en` (7 a partition, 56 in the unit) |
 | RTL, testbench | `eco/rtl_queue_depth.patch`; testbench of release 3.2 | `eco/rtl_lowpower.patch` after release 3.2's patches; the testbench of release 3.2, locked whole, unchanged |
-| Layout | release 3.1's, with the fix in metal | both levels laid out anew in release 3.1's outlines and pins |
-| Top spare islands | every free place covered: 217 islands, 4,123 spares | bins within 10 um of logic and the die margin's ring: 189 islands, 3,591 spares |
-| Power, workload, TT | 41.29 mW, 342.0 mW | 25.60 mW, 216.2 mW |
+| Layout | release 3.1's, with the fix in metal | both levels laid out anew in release 3.1's outlines with release 3.2's pins (`make pins-check`) |
+| Top spare islands | every free place covered: 217 islands, 4,123 spares | bins within 10 um of logic and the die margin's ring: 190 islands, 3,610 spares |
+| Top flow margins | | link inputs 15 ps more from placement on, last repair at 25 ps |
+| Power, workload, TT | 41.29 mW, 342.0 mW | 25.68 mW, 216.7 mW |
 | Sign-off levels | `rtu_port_metal`, `rtu_top_metal` | `rtu_port_lowpower`, `rtu_top_lowpower`, with a `power_mw` goal |
-| Own checks | | SRAM gate bench and bound check with eight gate mutants (`make sram-gate`), power by cause (`make power-split`), slack at each SRAM (`make sram-paths`) |
+| Own checks | | SRAM gate bench and bound check with eight gate mutants (`make sram-gate`), pins against release 3.2's (`make pins-check`), power by cause (`make power-split`), slack at each SRAM (`make sram-paths`) |
 
 ## Targets and results
 
 The table holds the specification's targets at 1 GHz and the power goals
-of release 4.0 against the figures of run R8. Timing through the SRAMs,
+of release 4.0 against the figures of run R10. Timing through the SRAMs,
 and their share of power and IR drop, rest on the SRAMs' typical views, so
 those figures are estimates.
 
 | Target | Limit | rtu_port_lowpower | rtu_top_lowpower | Source |
 |---|---|---|---|---|
 | Clock | 1.0 ns at SS, 0.63 V, 100 C | 1.0 ns | 1.0 ns | limits |
-| Power, workload at TT (goal) | 34.0 mW, 285.0 mW | 25.60 mW (estimate) | 216.2 mW with the partitions (estimate) | sign-off `power` and `goals` |
+| Power, workload at TT (goal) | 34.0 mW, 285.0 mW | 25.68 mW (estimate) | 216.7 mW with the partitions (estimate) | sign-off `power` and `goals` |
 | Die area (goal) | 9,450 and 114,700 um2 | 9,447.8 um2 | 113,370.6 um2 | sign-off `goals` |
-| Setup slack, func, SS | >= 0 | +13.1 ps | +14.7 ps; +10.3 ps flat | sign-off `slack`; `make flat-timing` |
-| Achieved minimum period, SS | | 986.9 ps | 985.3 ps; 989.7 ps flat | the same |
-| Hold slack, func, SS and FF | >= 0 | +34.5 ps, +11.8 ps | +39.6 ps, +11.1 ps; +36.0 ps, +11.2 ps flat | the same |
-| Setup slack, shift, SS | >= 0 | +5,106.6 ps | +624.4 ps; +613.9 ps flat | the same |
-| Worst path through an SRAM, SS; hold into one, FF | >= 0 | +92.4 ps; +21.4 ps | | `make sram-paths` |
-| Static IR drop per rail | 3% (0.5% + 2.5%) | 0.19% VDD, 0.18% VSS | 1.19% VDD, 1.02% VSS | sign-off `ir` |
-| Clock insertion at core_clk flops | <= 600 ps | 175.2 ps mean in the partition | 510.5 ps over all 36,764 flops | sign-off `clocks`; `make clock-report` |
-| Clock skew at core_clk flops | <= 100 ps | 44.3 ps in the partition (budget 45 ps) | 59.5 ps over all flops | the same |
-| SRAM clock pins' latency, SS | registers' mean less 30 ps, within 15 ps | 153.0 to 163.4 ps (mean 193.5 ps) | | flow report `7_eco_summary.txt` |
+| Setup slack, func, SS | >= 0 | +18.0 ps | +24.6 ps; +6.8 ps flat | sign-off `slack`; `make flat-timing` |
+| Achieved minimum period, SS | | 982.0 ps | 975.4 ps; 993.2 ps flat | the same |
+| Hold slack, func, SS and FF | >= 0 | +34.9 ps, +11.5 ps | +36.4 ps, +12.1 ps; +35.9 ps, +12.0 ps flat | the same |
+| Setup slack, shift, SS | >= 0 | +5,105.6 ps | +647.8 ps; +624.8 ps flat | the same |
+| Worst path through an SRAM, SS; hold into one, FF | >= 0 | +125.9 ps; +22.1 ps | | `make sram-paths` |
+| Static IR drop per rail | 3% (0.5% + 2.5%) | 0.22% VDD, 0.23% VSS | 1.19% VDD, 1.03% VSS | sign-off `ir` |
+| Clock insertion at core_clk flops | <= 600 ps | 177.8 ps mean in the partition | 524.3 ps over all 36,765 flops | sign-off `clocks`; `make clock-report` |
+| Clock skew at core_clk flops | <= 100 ps | 41.3 ps in the partition (budget 45 ps) | 71.4 ps over all flops | the same |
+| SRAM clock pins' latency, SS | registers' mean less 30 ps, within 15 ps | 154.1 to 158.9 ps (mean 196.7 ps) | | flow report `7_eco_summary.txt` |
 | Header accepted to route decision | <= 8 cycles | 6 | 6 | testbench `workload` run |
 | Port choice in every status copy | <= 6 cycles | 5 | 5 | testbench `workload` run |
 | Lookups per 1,000 cycles per port | >= 1000 | 1000 | 1000 | testbench `workload` run |
 | SLVT instances | 0 | 0 | 0 | `make vt-report-final` |
-| RVT share of cells | >= 30% | 82.1% (14,607 RVT, 3,180 LVT) | 68.8% (21,411 RVT, 9,708 LVT) | `make vt-report-final` |
-| Spares' share and flops, reach from every logic cell | >= 1.5%, 16 and 32; <= 20 um, 40 um | 3.9%, 29 flops; 16.1 um, 16.0 um | 11.5%, 189 flops; 17.6 um, 16.1 um | `make floorplan-check` |
-| Partition utilization: start, end | 52% start (requirements); 66%, 75% (compact targets) | 64.6%, 73.2% | | `make floorplan-check` |
+| RVT share of cells | >= 30% | 84.3% (15,064 RVT, 2,799 LVT) | 67.2% (21,161 RVT, 10,329 LVT) | `make vt-report-final` |
+| Spares' share and flops, reach from every logic cell | >= 1.5%, 16 and 32; <= 20 um, 40 um | 3.9%, 29 flops; 15.9 um, 15.1 um | 11.5%, 190 flops; 16.6 um, 15.8 um | `make floorplan-check` |
+| Signal pins and LEF pin shapes | release 3.2's | the same | the same | `make pins-check` |
+| Partition utilization: start, end | 52% start (requirements); 66%, 75% (compact targets) | 64.6%, 73.3% | | `make floorplan-check` |
 | Synthesized logic cells | 1.5 x `cells` (66,000 and 36,000) | 12,403 | 14,588 | sign-off `size` |
 | Mutants caught, all and control | 85%, 70% | 29 of 30, 20 of 20 | 28 of 30, 19 of 20; 8 of 8 gate mutants | sign-off `mutants`; `make sram-gate-mutants` |
 | Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | sign-off `coverage` |
@@ -125,34 +133,36 @@ cell centres, on the final databases.
 
 ## Release 3.2 and release 4.0 compared
 
-Figures of run R7 (release 3.2) and run R8 (release 4.0), both at 1 GHz.
+Figures of run R7 (release 3.2) and run R10 (release 4.0), both at 1 GHz.
 Power and the figures through the SRAMs are estimates. The full table,
 with the split of power by cause, is in `doc/plan.rst`, section 18.12, and
 `doc/power_split.txt`.
 
-| Figure | Release 3.2 (R7) | Release 4.0 (R8) |
+| Figure | Release 3.2 (R7) | Release 4.0 (R10) |
 |---|---|---|
-| Partition power: total; SRAM clock pins; other SRAM pins and leakage; IR-analysis figure | 41.29; 18.83; 0.80; 17.82 mW | 25.60; 3.28; 0.80; 17.82 mW |
-| Partition power: clock buffers and gates; registers; other logic, spares and leakage | 1.19; 2.11; 0.56 mW | 1.09; 2.09; 0.53 mW |
-| Unit power: total; eight partitions; top's clock buffers, registers, other logic, spares | 342.0; 330.3; 3.21, 4.75, 3.45, 0.26 mW | 216.2; 204.8; 3.15, 4.75, 3.19, 0.23 mW |
+| Partition power: total; SRAM clock pins; other SRAM pins and leakage; IR-analysis figure | 41.29; 18.83; 0.80; 17.82 mW | 25.68; 3.28; 0.80; 17.82 mW |
+| Partition power: clock buffers and gates; registers; other logic, spares and leakage | 1.19; 2.11; 0.56 mW | 1.17; 2.10; 0.52 mW |
+| Unit power: total; eight partitions; top's clock buffers, registers, other logic, spares | 342.0; 330.3; 3.21, 4.75, 3.45, 0.26 mW | 216.7; 205.4; 3.15, 4.75, 3.18, 0.23 mW |
 | SRAM clock edges per 1,000 cycles: bank 0, banks 1 to 3, group table, link array write, read | 1,000 each | 617, 0, 339, 264, 0 |
-| Setup slack, func, SS: partition, top, flat | +13.6, +25.1, +11.4 ps | +13.1, +14.7, +10.3 ps |
-| Hold slack, func, SS: partition, top, flat | +36.1, +45.5, +36.1 ps | +34.5, +39.6, +36.0 ps |
-| Hold slack, func, FF: partition, top, flat | +12.8, +12.3, +12.4 ps | +11.8, +11.1, +11.2 ps |
-| Worst path through an SRAM, SS | +82.8 ps (link array read enable into its pin) | +92.4 ps (link array read data to its read gate's enable) |
-| Clock insertion and skew over all core_clk flops, SS | 514.6 ps, 60.8 ps | 510.5 ps, 59.5 ps |
-| Partition clock, mean insertion and skew; SRAM clock pins' latency, SS | 171.7 ps, 47.2 ps; 138.1 to 166.8 ps | 175.2 ps, 44.3 ps; 153.0 to 163.4 ps |
-| IR drop, partition VDD and VSS; top VDD and VSS | 0.34%, 0.34%; 1.91%, 1.64% | 0.19%, 0.18%; 1.19%, 1.02% |
-| Placed cells and cell area: partition; top | 17,758, 2,872.2 um2; 31,953, 4,016.7 um2 | 17,787, 2,877.5 um2; 31,119, 3,957.4 um2 |
-| RVT share: partition, top | 87.7%, 66.8% | 82.1%, 68.8% |
-| Spares: partition; top | 696 (3.9%); 4,123 in 217 islands (12.9%) | 696 (3.9%); 3,591 in 189 islands (11.5%) |
-| Top global route overflow, before and after its repair | 4, 13 tracks | 2, 4 tracks |
+| Setup slack, func, SS: partition, top, flat | +13.6, +25.1, +11.4 ps | +18.0, +24.6, +6.8 ps |
+| Hold slack, func, SS: partition, top, flat | +36.1, +45.5, +36.1 ps | +34.9, +36.4, +35.9 ps |
+| Hold slack, func, FF: partition, top, flat | +12.8, +12.3, +12.4 ps | +11.5, +12.1, +12.0 ps |
+| Worst path through an SRAM, SS | +82.8 ps (link array read enable into its pin) | +125.9 ps (into the link array's pins) |
+| Clock insertion and skew over all core_clk flops, SS | 514.6 ps, 60.8 ps | 524.3 ps, 71.4 ps |
+| Partition clock, mean insertion and skew; SRAM clock pins' latency, SS | 171.7 ps, 47.2 ps; 138.1 to 166.8 ps | 177.8 ps, 41.3 ps; 154.1 to 158.9 ps |
+| IR drop, partition VDD and VSS; top VDD and VSS | 0.34%, 0.34%; 1.91%, 1.64% | 0.22%, 0.23%; 1.19%, 1.03% |
+| Placed cells and cell area: partition; top | 17,758, 2,872.2 um2; 31,953, 4,016.7 um2 | 17,863, 2,883.5 um2; 31,490, 3,991.4 um2 |
+| RVT share: partition, top | 87.7%, 66.8% | 84.3%, 67.2% |
+| Spares: partition; top | 696 (3.9%); 4,123 in 217 islands (12.9%) | 696 (3.9%); 3,610 in 190 islands (11.5%) |
+| Signal pins and LEF pin shapes | | release 3.2's at both levels |
+| Top global route overflow, before and after its repair | 4, 13 tracks | 1, 3 tracks |
 
 ## Closed and open
 
 Closed at release 4.0: the SRAM clocks gated in all eight partitions; both
-levels signed off at 1 GHz within the power goals (SIGNOFF PASS in run R8,
-with the `power_mw` goals met); each final netlist proved equal to its RTL,
+levels signed off at 1 GHz within the power goals (SIGNOFF PASS in run
+R10, with the `power_mw` goals met), in release 3.1's outlines with release
+3.2's pins; each final netlist proved equal to its RTL,
 the gates as enables (`equiv` and `rtl`); the locked testbench unchanged,
 its 12 runs passing in four states on the RTL, the synthesized netlists and
 the final netlists; flat timing of the top with its eight partitions in
@@ -160,14 +170,15 @@ both modes at SS and FF; clock insertion and skew over every `core_clk`
 flop; the floorplan, scan and spare checks on the placed and final
 databases; the Vt report; the scan shift through all chains; the
 four-state reset simulation; the SRAM gate bench, the check bound into the
-design and the eight gate mutants; the power split by cause. Release 3.2
-still rebuilds byte-identical with its verdicts (R7a).
+design and the eight gate mutants; the pins against release 3.2's; the
+power split by cause. Release 3.2 still rebuilds byte-identical with its
+verdicts (R7a).
 
 Open:
 
 - `signoff/pending` holds `global_route_overflow_rtu_top_lowpower`: the
-  top's global route ends 2 tracks over the adjusted capacity before its
-  repair and 4 after it, at the corners of the partitions' pin edges, where
+  top's global route ends 1 track over the adjusted capacity before its
+  repair and 3 after it, at the corners of the partitions' pin edges, where
   the link layer turns out of the plain channels into the pin bands;
   detailed routing ends with no violation. The cause and thirteen means
   tried on release 3.1's top are in the plan, section 18.9; those that
@@ -209,21 +220,25 @@ Open:
   over the goal (plan, section 18.8).
 - The top's islands cover the die margin's whole ring and every bin within
   10 um of logic, because release 4.0's clock stage placed repeaters up to
-  30 um from the placed logic; the top keeps 3,591 spares (11.5%), against
+  30 um from the placed logic; the top keeps 3,610 spares (11.5%), against
   4,123 in release 3.2, so most of the hoped-for saving did not come.
-- The partition's registers spread over 49.6 ps in the flow's report (44.3
-  ps by sign-off's measure, within the 45 ps budget): 479 registers behind
-  release 2.0's delay buffers on the ready-input gates come up to 21 ps
-  later on purpose.
+- The partition's registers spread over 45.3 ps in the flow's report (41.3
+  ps by sign-off's measure, within the 45 ps budget), the registers behind
+  release 2.0's delay buffers on the ready-input gates late on purpose.
+- The top's flow keeps 15 ps more on its link inputs and its last repair 25
+  ps, because sign-off counts the link budgets from the register nearest
+  the mean arrival on the extracted top and read two header inputs 13 ps
+  worse than the flow (run R9). Across the hierarchy the clock skew rose
+  from 60.8 to 71.4 ps, within 100 ps.
 - The spares cover a fix of a few gates anywhere, and a fix as large as the
   flow-hash fix of release 1.1 only where its paths have the slack to reach
   islands up to about 70 um away (plan, section 16.2).
 - Flat timing reads the partition's header inputs about 40 ps worse than
   the partition alone (the top's tree ahead of the partition is derated on
-  the capture side); its +10.3 ps on a header input is the tightest setup
-  figure.
-- Hold at FF is the closest figure at both levels (+11.8 ps in the
-  partition, +11.1 ps at the top), with a minimum external delay of zero at
+  the capture side). Flat timing's +6.8 ps, on a status input into the
+  top's west registers, is the tightest setup figure.
+- Hold at FF is the closest figure at both levels (+11.5 ps in the
+  partition, +12.1 ps at the top), with a minimum external delay of zero at
   every input.
 - The SRAM macros have typical views only: setup and hold through them, and
   their share of power and drop, are estimates with a 10% derate.
@@ -244,7 +259,7 @@ lists with their versions and the step each one runs.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, 11 minutes on this machine (clean clone of `fe8fbf1`, with an empty HOME); see below |
+| `make ci` | the test command, 11 minutes on this machine (clean clone of `5c50059`, with an empty HOME); see below |
 | `make signoff` | release 4.0: the patched sources, both low-power levels to GDS and views, the sign-off command at each level and every own check; `RECORD=1` records the figures in `runs/signoff.csv` |
 | `make signoff-3.2`, `make signoff-3.1`, `make signoff-3.0`, `make signoff-2.0`, `make signoff-1.1`, `make signoff-1.0` | the same for release 3.2 (the metal levels), release 3.1 (the spare levels), release 3.0 (the 1 GHz levels), release 2.0 (the compact levels), release 1.1 (release 1.0 and its ECO) and release 1.0 alone |
 | `make handoff` | the hand-off views of both levels into `build/handoff` (`doc/integration.rst`, section 2), with the spare lists; `RELEASE=3.2`, `RELEASE=3.1`, `RELEASE=3.0`, `RELEASE=2.0`, `RELEASE=1.1` or `RELEASE=1.0` for the earlier releases |
@@ -258,7 +273,8 @@ testbench, coverage and mutants), the lock of the twelve earlier
 configurations, the low-power partition through its spare stage with its
 equivalence proof on the netlist with the spares, the early sign-off of
 both placed low-power levels, the floorplan, scan and spare check on that
-placement with its refused cases, the Vt report, the scan, reset and
+placement with its refused cases, the pins of both placed levels against
+release 3.2's, the Vt report, the scan, reset and
 macro-model simulations on the placed netlists, the four-state testbench
 runs on the patched RTL and its synthesized netlists, the hash runs on the
 1.0 RTL, the depth runs on release 3.1's RTL and on five mutants of the new
