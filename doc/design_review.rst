@@ -456,7 +456,7 @@ runs are named by their ``+test=`` argument.
      - Every SRAM gate is an LVT ICGx4 from the start, and its feed is chosen
        for the LVT delay (55 ps). The clock stage's swap takes RVT gates
        only. Expected slack about +30 ps (plan, section 18.6).
-     - sign-off ``slack`` and ``clocks`` of runs L1 and R8; the clock stage's
+     - sign-off ``slack`` and ``clocks`` of runs L1 and R10; the clock stage's
        report of each SRAM gate's enable slack
    * - V2
      - The bound check's access list named grants and enqueues at the link
@@ -484,14 +484,14 @@ runs are named by their ``+test=`` argument.
      - low
      - The figure is given as a lower bound, and the goal is claimed in the
        sustained workload only (plan, section 18.8).
-     - sign-off ``power`` of run R8
+     - sign-off ``power`` of run R10
    * - V5
      - The margin of a gate's enable hold check was given with the SS delays
        (about 100 ps); at FF it is about 50 ps less up to 22 ps of register
        skew.
      - low
      - The FF figure is given (plan, section 18.6).
-     - sign-off ``slack`` (hold at FF) of run R8
+     - sign-off ``slack`` (hold at FF) of run R10
    * - V6
      - The power table's rows add to 41.31 mW against the 41.29 mW total, and
        the unit's expected figure is 217.65 mW, given as 217.
@@ -510,7 +510,7 @@ runs are named by their ``+test=`` argument.
      - low
      - Both are the floorplan check's figures on its own base at each stage,
        now named so.
-     - floorplan check of run R8
+     - floorplan check of run R10
    * - V9
      - "1 and 6 (13 after repair)" read as every seed giving 13 after the
        repair.

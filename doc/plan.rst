@@ -2356,8 +2356,8 @@ reviewed (section 18.11) before the first layout run of either:
   release 3.1's placed and routed top (P1 onwards, runs/rtu_lowpower.rst,
   section 18.9).
 
-The layout runs of the new levels (L1 onwards) and run R8 came after the
-review.
+The layout runs of the new levels (L1 onwards) and runs R8 to R10 came
+after the review.
 
 18.2 Where the power goes
 -------------------------
@@ -2774,7 +2774,7 @@ and a write of one link-array address at one edge (now section 18.7, with
 the array's two gates on one feed). The power split, the timing of R7 at
 the SRAM pins, synthesis S1, the function checks F1 and F2, the SRAM gate
 checks and the top probes P1 to P14 came before the review; the layout
-runs L1 onwards and run R8 came after it.
+runs L1 onwards and runs R8 to R10 came after it.
 
 18.12 Results against release 3.2
 ---------------------------------

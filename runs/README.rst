@@ -166,6 +166,10 @@ without fill) in um2. A dash marks a figure that the stage does not give.
         checkout of ``3c13a07``
    R10  the same run, SIGNOFF PASS     rtu_top_lowpower   sign-off       +24.6   0.0      +12.1   1         0       79,849 (72%)
         at both low-power levels
+   REL7 release runs at ``811ac6a``    rtu_port_lowpower  sign-off       +18.0   0.0      +11.5   0         0       6,360 (74%)
+        (``--release``), hand-off
+   REL7 the same runs, SIGNOFF PASS    rtu_top_lowpower   sign-off       +24.6   0.0      +12.1   1         0       79,849 (72%)
+        at both low-power levels
    ==== ============================== ================== ============== ======= ======== ======= ========= ======= ==============
 
 Runs S1 to P3 are recorded in ``trial_netlist.rst``. Runs B1 to B7 of the

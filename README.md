@@ -32,14 +32,18 @@ own chip enable (Altais-RTU plan, section 18). Both levels are laid out anew
 in release 3.1's outlines with release 3.2's pins, shape for shape, and with
 spare cells. The partition draws 25.68 mW and the unit 216.7 mW at TT in
 the sustained workload, against goals of 34.0 mW and 285.0 mW (release 3.2:
-41.29 mW and 342.0 mW). The record of run R10 is release 4.0's commit
-(`runs/release.rst`, section 27), whose hash the release runs name
-(section 28).
+41.29 mW and 342.0 mW). Release 4.0 is commit `811ac6a`, the record of
+run R10 (`runs/release.rst`, sections 27 and 28).
 
 - Run R10: at commit `3c13a07`, `make signoff RECORD=1` on a clean checkout
   with an empty build folder laid both low-power levels out and ended in
   SIGNOFF PASS at `rtu_port_lowpower` (28 passed) and `rtu_top_lowpower`
   (29 passed), with all 19 steps passing in 2,006 s.
+- Release runs at `811ac6a`, on R10's build: `signoff run --release` ends
+  in SIGNOFF PASS at `rtu_port_lowpower` (29 passed, the `record` check
+  finding R10's figures) and `rtu_top_lowpower` (30 passed), and `make
+  handoff` built every view of both levels; the handed-off LEFs have
+  release 3.2's pins and sizes.
 - Runs R8 and R9 came before it. R8 passed every check, but its pin placer
   had moved the pins with the new netlist, so its layouts are not released;
   R9 took release 3.2's pins and missed setup at the top by 5.0 ps on two
@@ -259,7 +263,7 @@ lists with their versions and the step each one runs.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, 11 minutes on this machine (clean clone of `5c50059`, with an empty HOME); see below |
+| `make ci` | the test command, 11 to 15 minutes on this machine (clean clones of `5c50059` and `811ac6a`, with an empty HOME); see below |
 | `make signoff` | release 4.0: the patched sources, both low-power levels to GDS and views, the sign-off command at each level and every own check; `RECORD=1` records the figures in `runs/signoff.csv` |
 | `make signoff-3.2`, `make signoff-3.1`, `make signoff-3.0`, `make signoff-2.0`, `make signoff-1.1`, `make signoff-1.0` | the same for release 3.2 (the metal levels), release 3.1 (the spare levels), release 3.0 (the 1 GHz levels), release 2.0 (the compact levels), release 1.1 (release 1.0 and its ECO) and release 1.0 alone |
 | `make handoff` | the hand-off views of both levels into `build/handoff` (`doc/integration.rst`, section 2), with the spare lists; `RELEASE=3.2`, `RELEASE=3.1`, `RELEASE=3.0`, `RELEASE=2.0`, `RELEASE=1.1` or `RELEASE=1.0` for the earlier releases |
