@@ -269,7 +269,7 @@ lists with their versions and the step each one runs.
 | `make handoff` | the hand-off views of both levels into `build/handoff` (`doc/integration.rst`, section 2), with the spare lists; `RELEASE=3.2`, `RELEASE=3.1`, `RELEASE=3.0`, `RELEASE=2.0`, `RELEASE=1.1` or `RELEASE=1.0` for the earlier releases |
 | `make lowpower-layout`, `make metal-layout`, `make spare-layout`, `make speed-layout`, `make compact-layout` | both low-power, metal-fix, spare, 1 GHz or compact levels to GDS and views (`flow/README.rst`) |
 | `make metal-plan`, `make metal-diff`, `make metal-masks` | the fix's planning run, its comparison with release 3.1 and the GDS layers that differ (`doc/metal_masks.txt`) |
-| `make flat-timing`, `make clock-report`, `make floorplan-check`, `make vt-report-final`, `make scan-sim`, `make reset-sim`, `make bench-sim`, `make model-sim`, `make flow-hash-case`, `make depth-case`, `make depth-mutants`, `make sram-gate`, `make sram-gate-mutants`, `make power-split`, `make sram-paths`, `make mutant-proofs` | the project's own checks, on release 4.0 unless `RELEASE=` names another |
+| `make flat-timing`, `make clock-report`, `make floorplan-check`, `make vt-report-final`, `make scan-sim`, `make reset-sim`, `make bench-sim`, `make model-sim`, `make flow-hash-case`, `make depth-case`, `make depth-mutants`, `make sram-gate`, `make sram-gate-mutants`, `make pins-check`, `make power-split`, `make sram-paths`, `make mutant-proofs` | the project's own checks, on release 4.0 unless `RELEASE=` names another |
 | `make images` | the layout pictures from the routed GDS, with the spare islands and the SRAM clock gates marked (release 3.2: the used spares and the fix's wires) |
 
 CI runs the function checks of the low-power levels (lock, design files,
