@@ -34,11 +34,11 @@ endef
 # A level's scripts source the router's own settings from LAYOUT_HOOKS
 LAYOUT_HOOKS := $(CURDIR)/tools/hooks
 
-# A level lays out its block: a compact, 1 GHz, spare, metal-fix or low-power
-# level (rtu_port_compact, rtu_port_1ghz, rtu_port_spare, rtu_port_metal,
-# rtu_port_lowpower) lays out the same design (rtu_port) with the settings of
-# its own folder
-block_of = $(patsubst %_lowpower,%,$(patsubst %_metal,%,$(patsubst %_spare,%,$(patsubst %_1ghz,%,$(patsubst %_compact,%,$(1))))))
+# A level lays out its block: a compact, 1 GHz, spare, metal-fix, low-power
+# or 8k level (rtu_port_compact, rtu_port_1ghz, rtu_port_spare,
+# rtu_port_metal, rtu_port_lowpower, rtu_port_8k) lays out the same design
+# (rtu_port) with the settings of its own folder
+block_of = $(patsubst %_8k,%,$(patsubst %_lowpower,%,$(patsubst %_metal,%,$(patsubst %_spare,%,$(patsubst %_1ghz,%,$(patsubst %_compact,%,$(1)))))))
 
 define layout
 	mkdir -p $(BUILD)/$(1)/logs
