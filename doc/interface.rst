@@ -298,7 +298,8 @@ A header on ``hdr_data`` holds the fields below. Bits not listed are ignored.
      - Use
    * - ``dlid``
      - 15:0
-     - Destination LID. Values of 4096 and above are not routed.
+     - Destination LID. Values at or above the table's size (section 6.1)
+       are not routed.
    * - ``slid``
      - 31:16
      - Source LID, used by the flow hash.
@@ -322,10 +323,32 @@ A header on ``hdr_data`` holds the fields below. Bits not listed are ignored.
 ----------
 
 Each partition holds its own copy of the forwarding table and the group table.
-The forwarding table holds 4,096 entries of 16 bits, four to a 64-bit row:
-entry ``L`` is bits ``[16*L[1:0] +: 16]`` of row ``L[11:2]``. The group table
+The forwarding table holds 1,024 rows in four SRAM banks of 256 rows. Its size
+and row width depend on the release, as the table below gives. Row ``r`` is
+held in bank ``r[9:8]`` at address ``r[7:0]``. The group table
 holds 256 words of 32 bits. Both are SRAM and are not reset, so an entry must
 be written before a lookup reads it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 16 56
+
+   * - Release
+     - Entries
+     - Row
+     - Entry ``L`` in its row
+   * - 1.0 to 4.0
+     - 4,096
+     - 64 bits
+     - bits ``[16*L[1:0] +: 16]`` of row ``L[11:2]``
+   * - 5.0
+     - 8,192
+     - 128 bits
+     - bits ``[16*L[2:0] +: 16]`` of row ``L[12:3]``
+
+For example, in release 5.0 ``dlid`` 8,191 reads bits 127:112 of row 1,023,
+which is address 255 of bank 3, and ``dlid`` 4,096 reads bits 15:0 of row 512,
+address 0 of bank 2. ``dlid`` 8,192 is not routed.
 
 A forwarding entry has the fields below.
 
@@ -359,7 +382,8 @@ bits 5:0 are its port. With ``CANDIDATES`` below 4, only candidates 0 to
 
 The decision for a header is made as follows.
 
-1. If ``dlid`` is 4096 or more, or the entry is not valid, the decision has
+1. If ``dlid`` is 4,096 or more (8,192 or more in release 5.0), or the
+   entry is not valid, the decision has
    ``dec_drop`` set and ``dec_port`` zero.
 2. Otherwise, if ``adaptive`` is clear, or none of the used candidates of
    group ``group`` is valid, the decision is the static ``port``.
@@ -400,8 +424,8 @@ In release 1.1, ``g[0]`` is the exclusive OR of every even bit of the ten bytes
 and ``g[1]`` that of every odd bit, so a change of any single flow-field bit
 changes exactly one bit of ``g``. In a tie of four candidates, any single-bit
 change of the header's flow fields therefore moves the decision to another
-candidate. Because ``dlid`` values of 4096 and above are dropped, bits 15:12 of
-``dlid`` never reach a tie in practice.
+candidate. Because ``dlid`` values at or above the table's size are dropped,
+bits 15:12 of ``dlid`` (15:13 in release 5.0) never reach a tie in practice.
 
 Because ``g`` is linear in the header bits, a set of flows whose varied bits
 take every combination spreads evenly over the four values of ``g`` whenever
@@ -434,8 +458,9 @@ With ``dec_ready`` held high and no configuration writes, ``hdr_ready`` stays
 high and each partition accepts one header in every cycle.
 
 A write to the forwarding table or the group table takes the slot of one
-lookup: ``hdr_ready`` is low for one cycle for each table word written to the
-partition. A cycle in which ``hdr_ready`` is already low for lack of room
+lookup: ``hdr_ready`` is low for one cycle for each LFT row and each group
+word written to the partition. The first half of a release 5.0 row (section
+11.4) takes no slot. A cycle in which ``hdr_ready`` is already low for lack of room
 serves as a slot, and a cycle in which ``hdr_valid`` is merely low does not.
 
 7. Egress queues
@@ -703,10 +728,29 @@ The packet header holds the fields below.
      - Index of the first entry written.
 
 The address advances by one after each complete entry and wraps at the size of
-the target. An LFT row takes two data words, bits 31:0 of the row first. All
-other targets take one word an entry. A data word with no open packet, or in a
-packet with an unknown target, is dropped. A header that arrives after the
-first word of an LFT row drops that half row.
+the target. An LFT row takes the data words that the table below gives, bits
+31:0 of the row first. All other targets take one word an entry. A data word
+with no open packet, or in a packet with an unknown target, is dropped. A
+header that arrives before the last word of an LFT row drops that part row,
+and the row in the table keeps its old contents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Release
+     - Words an LFT row
+     - Word ``k`` of a row holds
+   * - 1.0 to 4.0
+     - 2
+     - row bits ``[32*k +: 32]``, ``k`` = 0 or 1
+   * - 5.0
+     - 4
+     - row bits ``[32*k +: 32]``, ``k`` = 0 to 3
+
+The bound on ``cfg_ready`` above holds in release 5.0 too. A row's four words
+give one table write, so LFT rows reach a partition at most once in four
+cycles and never hold ``cfg_ready`` low.
 
 11.2 Targets and registers
 --------------------------
@@ -726,7 +770,7 @@ The targets are listed below. The configuration registers can only be written.
    * - 1
      - LFT row
      - 1024
-     - 63:0
+     - 63:0 (127:0 in release 5.0)
      - none (SRAM)
      - partition, table
    * - 2
@@ -818,12 +862,28 @@ holds the entry index.
    * - 4
      - lifetime limit
      - ``cfg_wr_data[15:0]``, address 2:0 (VL)
+   * - 5
+     - LFT row, first half (release 5.0)
+     - ``cfg_wr_data[63:0]``, address 9:0
+
+In release 5.0 the bus keeps its 64 data bits and carries a 128-bit LFT row
+as two writes. The decoder issues code 5 with row bits 63:0 when it takes the
+row's second word, and code 0 with row bits 127:64 when it takes the fourth,
+both with the row's address and the packet's mask. The partition holds the
+first half and writes the whole row, ``{cfg_wr_data, first half}``, at the
+code 0 write. No other write reaches the partition between the two, so a
+code 0 write always finds the first half of its own row. A row cut by a
+header after its second or third word leaves only a first half, which the
+next row's code 5 write replaces. Only code 0 and code 1 writes wait for a
+lookup slot.
 
 ``cfg_wr_ready`` is registered. It is high only while the partition can take
 four more writes beyond those already accepted at its pins, because the top's
 decoder samples it in a register and may issue writes for four cycles after it
 falls. The decoder issues a write only when the registered ``cfg_wr_ready`` of
-every partition in the packet's mask is high.
+every partition in the packet's mask is high. In release 5.0 the rule counts
+the writes that wait for a slot (codes 0 and 1), and the decoder holds a code
+5 write to the same condition as the others.
 
 12. Ordering rules
 ==================
