@@ -7,6 +7,7 @@
 # runs of eco/bench_runs.txt follow the released ones. A speed grade also
 # gives core_clk's period (--period) and its flow settings and constraints
 # (--flow CONFIG SDC...). --sources names the patched copy (build/eco/src).
+# --replace OLD=NEW swaps a source file or macro name for another.
 import argparse
 import json
 
@@ -17,6 +18,7 @@ parser.add_argument("runs_file")
 parser.add_argument("--period", type=float)
 parser.add_argument("--flow", nargs="+")
 parser.add_argument("--sources", default="build/eco/src")
+parser.add_argument("--replace", nargs="+", default=[])
 arguments = parser.parse_args()
 source, output, runs_file = arguments.source, arguments.output, arguments.runs_file
 prefix = arguments.sources.rstrip("/") + "/"
@@ -29,6 +31,10 @@ def patched(path):
     return prefix + path if path.startswith(("rtl/", "tb/")) else path
 
 
+swaps = dict(item.split("=", 1) for item in arguments.replace)
+design["files"] = [swaps.get(path, path) for path in design["files"]]
+if "macros" in design:
+    design["macros"] = [swaps.get(name, name) for name in design["macros"]]
 design["files"] = [patched(path) for path in design["files"]]
 design["bench"]["files"] = [patched(path) for path in design["bench"]["files"]]
 if "model" in design:

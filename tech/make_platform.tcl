@@ -11,7 +11,7 @@ if {$target eq ""} {
 }
 
 # Kept macros
-set macros {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64}
+set macros {fakeram_256x64 fakeram_256x128 fakeram7_256x32 fakeregfile_128x64}
 
 # -----------------------------------------------------------------------------
 # File selection

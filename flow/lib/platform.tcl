@@ -4,8 +4,9 @@
 
 set platform_dir [file normalize $::env(PLATFORM_DIR)]
 
-# SRAM macros of the partition
-set macro_names {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64}
+# SRAM macros of the partition: the table banks of releases 1.0 to 4.0 and
+# of release 5.0, the group table and the link array
+set macro_names {fakeram_256x64 fakeram_256x128 fakeram7_256x32 fakeregfile_128x64}
 
 # -----------------------------------------------------------------------------
 # Liberty
