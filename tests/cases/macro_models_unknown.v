@@ -1,7 +1,7 @@
 // =============================================================================
 // macro_models_unknown.v : a bad case for the four-state testbench runs
 // =============================================================================
-// The three macro models with every read unknown, as a macro that never
+// The macro models with every read unknown, as a macro that never
 // returns its word would be. The testbench must fail on the RTL with them.
 module fakeram_256x64 (
   input  wire        clk,
@@ -13,6 +13,18 @@ module fakeram_256x64 (
 );
   always @(posedge clk)
     rd_out <= {64{1'bx}};
+endmodule
+
+module fakeram_256x128 (
+  input  wire         clk,
+  input  wire         ce_in,
+  input  wire         we_in,
+  input  wire [7:0]   addr_in,
+  input  wire [127:0] wd_in,
+  output reg  [127:0] rd_out
+);
+  always @(posedge clk)
+    rd_out <= {128{1'bx}};
 endmodule
 
 module fakeram7_256x32 (

@@ -37,11 +37,14 @@ module macro_models_tb;
   logic [63:0] wd;
   logic [63:0] rd64;
   logic [31:0] rd32;
+  logic [127:0] rd128;
 
   fakeram_256x64  u_ram64 (.clk(clk), .ce_in(ce), .we_in(we), .addr_in(addr),
                            .wd_in(wd),        .rd_out(rd64));
   fakeram7_256x32 u_ram32 (.clk(clk), .ce_in(ce), .we_in(we), .addr_in(addr),
                            .wd_in(wd[31:0]),  .rd_out(rd32));
+  fakeram_256x128 u_ram128 (.clk(clk), .ce_in(ce), .we_in(we), .addr_in(addr),
+                            .wd_in({~wd, wd}), .rd_out(rd128));
 
   task automatic sp_edge(input logic c, input logic w, input logic [7:0] a,
                          input logic [63:0] d);
@@ -82,20 +85,26 @@ module macro_models_tb;
     sp_edge(1, 1, 8'd5, A);
     expect_unknown("rd_out after a write cycle (256x64)", rd64);
     expect_unknown("rd_out after a write cycle (256x32)", {32'h0, rd32});
+    expect_unknown("rd_out after a write cycle (256x128, low half)", rd128[63:0]);
     sp_edge(1, 0, 8'd5, '0);
     expect_word("read of a written word (256x64)", rd64, A);
+    expect_word("read of a written word (256x128, low half)", rd128[63:0], A);
+    expect_word("read of a written word (256x128, high half)", rd128[127:64], ~A);
     expect_word("read of a written word (256x32)", {32'h0, rd32}, {32'h0, A[31:0]});
     sp_edge(0, 0, 8'd5, '0);
     expect_unknown("rd_out after an edge with ce_in low (256x64)", rd64);
     expect_unknown("rd_out after an edge with ce_in low (256x32)", {32'h0, rd32});
+    expect_unknown("rd_out after an edge with ce_in low (256x128, high half)", rd128[127:64]);
     sp_edge(1, 1, 8'd5, B);
     sp_edge(1, 0, 8'd5, '0);
     expect_word("a write stores the word in full (256x64)", rd64, B);
+    expect_word("a write stores the word in full (256x128)", rd128[127:64], ~B);
     sp_edge(1, 1'bx, 8'd5, A);
     expect_unknown("rd_out with an unknown we_in (256x64)", rd64);
     sp_edge(1, 0, 8'd5, '0);
     expect_unknown("word written under an unknown we_in (256x64)", rd64);
     expect_unknown("word written under an unknown we_in (256x32)", {32'h0, rd32});
+    expect_unknown("word written under an unknown we_in (256x128)", rd128[63:0]);
 
     // Two ports: masked write, idle read edge, colliding read and write
     tp_edge(0, 7'd0, 1, 7'd9, A, '1);
