@@ -24,7 +24,10 @@ from a review of the queue-depth fix of release 3.2 (plan, section 17)
 against the requirements and the metal levels' limits, before the first run
 of its fix stage, and V1 to V9 from a review of the SRAM clock gates of
 release 4.0 (plan, section 18) against the requirements and the low-power
-levels' limits, before their first layout run. Each row gives
+levels' limits, before their first layout run, and W1 to W6 from a review
+of the 8,192-LID table of release 5.0 (plan, section 19) against the
+requirements, the 8k levels' limits and the interface, before their first
+layout run. Each row gives
 the failing case, its severity, the fix that is now in the plan or the
 specification, and the testbench run or layout run that covers it. Testbench
 runs are named by their ``+test=`` argument.
@@ -517,3 +520,49 @@ runs are named by their ``+test=`` argument.
      - low
      - The range after the repair (1 to 13) is given.
      - plan, section 18.9
+   * - W1
+     - The partition's skew budget of 50 ps was set from its 41.3 ps without
+       a derivation. With the near registers unchanged and the far ones 21 ps
+       later, the spread would be 182.0 to 248.5 ps (66.5 ps), which leaves
+       the unit about 7 ps under its 100 ps.
+     - medium
+     - The budget is derived from the balanced tree, with the unbalanced
+       case (about 97 ps for the unit) stated and the first routed unit's
+       clock report as the deciding test.
+     - plan, section 19.4; ``make clock-report`` and sign-off ``clocks`` on
+       runs N1 onwards and R11
+   * - W2
+     - R10's insertion quoted as 524.3 ps and split as 310 plus 215 ps, while
+       one hardened partition behind pins at 300.1 to 309.4 ps gives at least
+       527.4 and at most 536.7 ps.
+     - low
+     - Both figures are given with their sources: the levels' own reports sum
+       to 536.7 ps (309 plus 227 ps), flat timing measured 524.3 ps.
+     - plan, section 19.4
+   * - W3
+     - The top's outline table gave a 38.88 um central channel with 10.24 um
+       edge gaps, which sum to 400.64 um, not the die's 401.76 um.
+     - low
+     - The rows snap to the 2.16 um grid, so the edge gaps are 10.8 um and the
+       central channel 38.88 um in both releases; the table says so.
+     - plan, section 19.3; floorplan check on runs N1 onwards
+   * - W4
+     - The power table's rows for release 5.0 add to 39.62 mW, while the text
+       gave 39.3 mW and 326 mW for the unit.
+     - low
+     - Text and table agree at 39.6 mW and 328 mW.
+     - plan, section 19.6; sign-off ``power`` on R11
+   * - W5
+     - Clearing 4 um in place of 2 um at a pin corner frees 2 um a corner, not
+       4 um, and the wires reach the north-facing pins on vertical layers,
+       not M4.
+     - low
+     - 2 um more at each of the two facing corners, 4 um in all beside each
+       plain channel, about 83 M5 or 62 M7 tracks.
+     - plan, section 19.7; the top's global route on runs N1 onwards
+   * - W6
+     - 512 queue and 64 first-half registers make 576, not the 577 new
+       registers of S1.
+     - low
+     - The third entry bit at E1 is the 577th.
+     - plan, section 19.2; synthesis S1

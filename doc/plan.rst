@@ -2890,3 +2890,363 @@ into the top's west registers is the tightest setup figure; across the
 hierarchy the clock skew rose from 60.8 to 71.4 ps, within 100 ps. The
 top's global route still ends a few tracks over at the partitions' pin
 corners (section 18.9), and detailed routing ends with no violation.
+
+19. Release 5.0: an 8,192-LID table in 256x128 banks
+====================================================
+
+Release 5.0 is release 4.0 with a forwarding table of twice the size, for
+fabrics of up to 8,192 destination LIDs. Its function is release 4.0's
+otherwise, the SRAM clock gates, the flow hash and the rounded-up queue
+depth included. Each partition holds the table in four 256x128 SRAMs
+(``fakeram_256x128``, 16.72 x 84 um) in place of four 256x64 banks, so the
+unit keeps 48 macros. Both levels are laid out anew, with spare cells, in
+outlines derived below from the requirements' 52% start. The limits are
+release 4.0's with the bank's macro power for IR analysis at 6.67 mW, die
+area goals of at most 18,600 um2 for the partition and 200,000 um2 for the
+unit, and no power goal. The levels are ``rtu_port_8k`` and ``rtu_top_8k``.
+
+19.1 Order of the work
+----------------------
+
+The section was written from runs that lay out neither new level:
+
+* synthesis S1 of the patched RTL at 1.0 ns at both levels (section 19.2);
+* probes H1 to H8 of the top's clock trunk on a copy of run R10's placed
+  top (section 19.4, ``runs/rtu_8k.rst``);
+* run R10's reports for timing at the SRAMs, power by cause and the top's
+  global route.
+
+It was reviewed (section 19.9) before the first layout run of either level.
+
+19.2 Function and RTL
+---------------------
+
+The Altais-RTU interface gives release 5.0's rules by release (sections 6.1,
+11.1 and 11.4). A ``dlid`` of 8,192 or more is dropped, an LFT row holds
+eight entries in 128 bits, and the table's 1,024 rows lie in four banks of
+256, row ``r`` in bank ``r[9:8]``. A configuration row takes four words.
+
+The partition's write bus keeps its 64 data bits, and a row crosses it as
+two writes, the first half under the new target code 5. A 128-bit bus would
+add 64 pins to each partition and 64 wires to the bus that the top routes
+to all eight, along the central channel where release 4.0's top already
+ends global routing over capacity. Two writes cost no bus time that the
+stream needs, since a row's four words take four cycles and its two writes
+two of them. The ``cfg_wr_ready`` rule of section 11.4 stands as written.
+It counts the writes that wait for a lookup slot, and a row fills one queue
+place at its second write as before. Because the rows now reach a partition
+at most once in four cycles, the bound on ``cfg_ready`` of section 11.1 is
+unchanged.
+
+The change is ``eco/rtl_8k.patch``, which applies after release 4.0's
+patches to a copy of the sources in ``build/8k/src``. Releases 1.0 to 4.0
+keep their own sources. The patch makes these changes:
+
+.. table:: RTL changes of release 5.0
+
+   ======================== =================================================
+   Unit                     Change
+   ======================== =================================================
+   ``rtu_sram_256x128``     new wrapper of the 256x128 bank with release
+                            4.0's clock gate, enabled by its chip enable
+   ``rtu_lookup``           range drop on ``dlid[15:13]``, bank
+                            ``dlid[12:11]``, row ``dlid[10:3]``, entry
+                            ``dlid[2:0]``; 128-bit table data
+   ``rtu_port_cfg``         first-half register (64 flops, gated on code 5);
+                            queue entries of 128 bits, written as the bus
+                            data over the first half, so a group word lies
+                            in bits 95:64
+   ``rtu_cfg_decoder``      word count of two bits: the first and third words
+                            of a row are held, the second and fourth issue
+                            the row's two writes
+   ======================== =================================================
+
+No stage is added. The bank's read data passes an 8-to-1 entry select and
+the 4-to-1 bank select into the E2 registers in the cycle after the read,
+as before, so the route latency stays 6 cycles (limit 8) and the choice
+loop 5 (limit 6). S1 met the clock by its estimate at both levels: 13,476
+cells in the partition (4,608 registers, 577 more than release 4.0's
+4,031: 512 in the write queue, 64 in the first-half register and the third
+entry bit at E1) and 14,610 at the top (one more register for the word
+count). The partition's cells take 2,355.3 um2 against 2,127.8
+um2 in release 4.0.
+
+19.3 Outlines
+-------------
+
+The partition's start is the synthesized cells and the macros by their
+LEF areas: 2,355.3 um2 of cells, four banks of 1,404.5 um2, the group table
+(351.1 um2) and the link array (280.9 um2), 8,605.2 um2 in all. At 52%
+this needs 16,548 um2 of core. Both core sides are multiples of 2.16 um.
+
+The banks decide the shape. Each is 84 um tall, so they stand side by side
+along the south edge, in release 2.0's two back-to-back pairs, each pair's
+pins facing a logic channel of its own. The read data pins are the lower
+37 um of each bank's pin edge and the address, enable and clock pins its
+top 6 um, so the logic between a pair sits beside the read data and the
+gates and address drivers at the channel's head. The four banks are 66.88
+um wide. The group table (8.36 x 42 um) and the link array (8.36 x 33.6 um)
+stand at the west and east edges of the band above the banks, pins facing
+the core, as in release 2.0.
+
+The width is set by the signal pins, which all stay on the north edge
+(912 pins). At two M5 tracks (0.096 um) they take 87.6 um, and with 4 um
+clear at each corner the edge must be at least 95.6 um. A narrow and tall
+partition also shortens the top's clock trunk to the far column, which
+runs about 3.5 partition widths east against one partition height north
+(section 19.4). The core is therefore 46 steps wide and 77 high:
+
+.. table:: Partition outline of release 5.0
+
+   ============================== ================== ==================
+   Item                           Release 4.0        Release 5.0
+   ============================== ================== ==================
+   Core (um)                      92.88 x 92.88      99.36 x 166.32
+   Die, 2.16 um margin (um)       97.2 x 97.2        103.68 x 170.64
+   Die area (goal)                9,447.8 um2        17,692.1 um2
+                                  (9,450)            (18,600)
+   Start by S1's area             64.6%              52.07%
+   Start one step shorter, taller                    52.76%, 51.40%
+   LFT channels                   12.96 um, 12.96 um 16.24 um, 16.24 um
+   Band above the banks           47.9 um            82.3 um
+   Pin edge, pins                 97.2 um, 912       103.68 um, 912
+   ============================== ================== ==================
+
+The start lies within one grid step of 52%: a core one step shorter or
+taller starts at 52.76% or 51.40%. The floorplan check holds the start to
+52% within one step (51.3% to 52.8%). The channels leave room for a tap
+column each (taps every 25 um) and for the entry select, about 300 um2 of
+cells a channel, at a fifth of the channel's area. The logic fills the
+free core at about 23% at the start, so placement spreads it by timing
+rather than by room.
+
+The top keeps two rows of four partitions, the south row R0 and the north
+row MX, with their pins facing the central channel, and release 4.0's
+spacing:
+
+.. table:: Top outline of release 5.0
+
+   ============================== ================== ==================
+   Item                           Release 4.0        Release 5.0
+   ============================== ================== ==================
+   Die (um)                       444.8 x 254.88     470.72 x 401.76
+   Die area (goal)                113,370.6 um2      189,116.5 um2
+                                  (114,700)          (200,000)
+   Column gaps (plain channels)   11.2 um            11.2 um
+   Die-edge gaps                  10.8 um            10.8 um
+   Central channel                38.88 um           38.88 um
+   Central channel's area         17,293.8 um2       18,301.6 um2
+   ============================== ================== ==================
+
+The rows are placed on the 2.16 um grid, so the die-edge gaps come out at
+10.8 um and the central channel at 38.88 um in both releases. The central
+channel holds the top's own logic, 2,083.4 um2 at S1
+(2,081.1 um2 in release 4.0), beside the trunk and the status wires, and is
+as large as release 4.0's. Every plain channel is at most 12 um.
+
+19.4 Clock
+----------
+
+The clock root stays at the south-west corner. Release 4.0's trunk runs up
+the west edge to the central channel and east along it, and branches
+twice, so that every partition's clock pin is at the same depth. The far
+column's path is the straight one, so insertion is set by the distance from
+the root to the east column's pins: 500 um in release 4.0, 597 um in
+release 5.0 (193 um up and 404 um east). The far partition's clock pin is
+thus 97 um farther from the root.
+
+Run R10's routed levels put the partitions' clock pins at 300.1 to 309.4 ps
+(the top's own timing) and the partition's registers 182.0 to 227.3 ps
+after their pin (mean 196.7 ps, the partition's own timing), so at most
+536.7 ps by their sum, about 309 ps of trunk and 227 ps of partition. Flat
+timing of the extracted unit (``make clock-report``) measured 524.3 ps over
+every register. The estimate below works from the sum, the larger. The trunk's BUFx12f buffers
+every 100 um make nine stages, and the buffers take more of its delay than
+the wire. Probes H1 to H8 rebuilt R10's trunk on a copy of its placed top
+with other buffers and spacings and read the partitions' pins at the clock
+stage's estimate:
+
+.. table:: Trunk probes on run R10's placed top (SS, clock stage estimate)
+
+   ===== ===================== ======= ============ ==========
+   Probe Trunk cell            Spacing Partition    ps per um
+                                       pins
+   ===== ===================== ======= ============ ==========
+   H1    BUFx12f LVT           100 um  285.0 ps     0.570
+   H2    BUFx12f LVT           200 um  245.1 ps     0.490
+   H3    BUFx16f LVT           200 um  250.0 ps     0.500
+   H4    BUFx16f LVT           150 um  250.2 ps     0.500
+   H5    BUFx24 RVT            250 um  317.4 ps     0.635
+   H6    CKINVDCx16 LVT        100 um  245.4 ps     0.491
+   H7    CKINVDCx20 LVT        150 um  241.9 ps     0.484
+   H8    INVx13 LVT            100 um  237.2 ps     0.474
+   ===== ===================== ======= ============ ==========
+
+H1 is R10's own trunk, and routing added 8.6% to its estimate. The
+inverter chains gain at most 8 ps over H2 and would need an even count on
+every branch, the top's own tap included. The trunk keeps its LVT BUFx12f
+and is spaced at 200 um, which removes three of R10's nine stages at equal
+distance. The trunk's NDR stays on M4 to M7, but R10's DEF shows the router
+drawing the trunk at the default width, so no gain is counted from it.
+
+At H2's 0.490 ps a um and routing's 8.6% the trunk to the far column takes
+about 318 ps. The partition's farthest registers move from about 142 um to
+about 195 um of wire from their pin, which at about 0.4 ps a um adds about
+21 ps to its 227.3 ps. The estimate at SS is thus 318 + 248 = 566 ps
+against the limit of 600 ps, 34 ps of margin. The partitions' pins arrive
+within 9.3 ps of each other in R10 and the trunk keeps its symmetry.
+
+The partition's own tree keeps release 4.0's method: the tree builder's
+maximum skew of 30 ps, the SRAM gates placed beside their clock pins and fed
+to put each SRAM pin 30 ps ahead of the registers' mean for 70 ps through
+the gate. The tree builder balances its leaves, so the longer wires to the
+far registers raise the whole tree's latency rather than its skew. Release
+4.0's partition skew was 41.3 ps by sign-off's measure; the flow's spread
+of every register clock pin, 182.0 to 227.3 ps (45.3 ps), also counts the
+registers behind release 2.0's delay buffers on the ready-input gates,
+which are late on purpose. The 8k partition's budget is 50 ps by sign-off's
+measure, with the 30 ps target unchanged. If the core's height unbalanced
+the tree instead, the far registers' 21 ps would add to the spread in full
+(about 66 ps), which the first layout run shows.
+
+Across the hierarchy, run R10's 71.4 ps splits into the partition's 41.3
+ps, 9.3 ps between partition pins and about 21 ps for the top's own
+registers against the partitions'. With the partition at 50 ps and the rest
+as in R10, the unit's skew is expected at about 81 ps against 100 ps; with
+an unbalanced partition tree it would reach about 97 ps, so the first
+routed unit's clock report decides whether the partition tree needs a
+latency floor for its near registers.
+
+19.5 Timing
+-----------
+
+Run R10's worst path through an SRAM kept +125.9 ps at SS, at the link
+array (``make sram-paths``). Its banks' read data reached the E2 registers
+with +439.5 to +483.4 ps, and their address and enables the banks with
++212.0 to +225.1 ps. The 8-to-1 select adds one level of 2-to-1
+multiplexing per bit (about 25 ps at SS); the 256x128 bank's Liberty view
+has the 256x64 bank's timing tables (clock to read data, setup and hold), so
+the read itself is unchanged. The bank's read data pins
+span 36.6 um of its edge in place of 18.2 um, which adds up to about 20 ps
+of wire. The read is therefore expected at about +390 ps. The group read
+behind it starts from the E2 registers, and the group table's address
+(+244.8 ps in R10), read and candidate registers (+535.6 ps) keep release
+4.0's structure, with up to about 40 um more wire between the channels and
+the group table in the band, about 20 ps at SS.
+
+Each bank's gate is enabled by its chip enable, decoded from the E0
+``dlid`` and the write slot as before, with two bits in place of two
+others. The gate sits beside the bank's clock pin at the channel's head,
+nearer the band's logic than release 4.0's banks, whose enable reached the
+gate with about +205 ps. The expected slack is unchanged within the wire.
+
+Hold at FF into the 128 write data pins and the address pins: the SRAMs
+need 50 ps. The write data comes from the write queue's entry registers
+through an 8-to-1 select of the read pointer, and the address from the E0
+registers or the queue. The bank's clock pin is planned 30 ps ahead of the
+registers' mean, which adds 30 ps of hold, and the select gives about
+20 ps at FF. Release 4.0 kept at least +22.1 ps of hold at an SRAM at FF
+with the same structure, and hold repair covers what is left. No path is
+given a multicycle or false path.
+
+19.6 IR drop and power
+----------------------
+
+The partition's macros draw 31.14 mW for IR analysis (four banks at 6.67
+mW and two macros at 2.23 mW) against 17.82 mW in release 4.0. Each bank
+draws the same current per area as before (6.67 mW on 1,404.5 um2 against
+3.34 mW on 702.2 um2), and it is fed by the same SRAM grid, M5 straps at
+2.16 um over the macro joined to its M4 bars, from the partition's M6
+straps, which cross the bank every 5.4 um. A taller bank therefore has more
+feed points, each carrying release 4.0's current, and the drop stays local
+to each strap. The drop is expected near R10's 0.22% and 0.23%, planned at
+up to 0.3%, within the partition's 0.5%.
+
+The partition's power at TT in the workload is expected at R10's 25.68 mW
+with the macro power's 13.32 mW more, about 0.3 mW for the 577 new
+registers, and the same SRAM clock power, since the 256x128 bank's Liberty
+view charges the same 1.345 pJ an edge and the same leakage. With the small
+rises of the table below in the SRAMs' other pins, the clock and the logic,
+the partition is expected at about 39.6 mW (``make power-split`` gives
+R10's split). The unit draws eight of these and its own 11.3 mW, about 328
+mW.
+
+.. table:: Expected power by cause at TT in the workload
+
+   ================================= ============ ==============
+   Cause                             R10 (4.0)    Release 5.0
+   ================================= ============ ==============
+   SRAM clock pins                   3.28 mW      3.28 mW
+   SRAM macros for IR analysis       17.82 mW     31.14 mW
+   SRAM other pins, leakage          0.80 mW      about 0.9 mW
+   Registers                         2.10 mW      about 2.4 mW
+   Clock buffers and gates           1.17 mW      about 1.3 mW
+   Other logic, spares, leakage      0.52 mW      about 0.6 mW
+   Partition                         25.68 mW     about 39.6 mW
+   Unit                              216.7 mW     about 328 mW
+   ================================= ============ ==============
+
+The unit's die grows by 67% and its power by about 50%, so its current per
+area falls. The top keeps release 4.0's grid, M8 and M9 at 5.4 um with
+wider M8 straps over the forwarding-table strips and M7 over each
+partition at 4.32 um. Its bumps at a 50 um pitch cover the larger die with
+80 VDD and 72 VSS bumps in place of 45 each. The table strips are now
+86.16 um deep (core margin and bank height) in each row, and the drop is
+expected near release 4.0's 1.19% and 1.03%, within the top's 2.5%.
+
+19.7 The top's pins and route
+-----------------------------
+
+The unit's pins keep their edges: the link layers on the south edge (1,440
+pins), the crossbar on the north edge (704), the west status, the
+configuration stream, scan and the clocks and resets on the west edge
+(637), and the east status on the east edge (448). The die's south and
+north edges grow by 6%, its east and west edges by 58%, so every edge has
+more room than in release 4.0.
+
+Release 4.0's top ends global routing 1 track over before its repair and 3
+after, within 5 um of the corners of the partitions' pin edges, where the
+link-layer wires turn out of the plain channels into the pin bands. The
+partition's pins are placed anew in release 5.0 and keep 4 um clear at each
+corner of the pin edge in place of 2 um. That frees 2 um more of pin edge
+at each of the two facing corners beside each plain channel, 4 um in all,
+where the wires that climb the channel turn along the central channel and
+reach the pins on M5: about 83 M5 tracks at 0.048 um, or 62 M7 tracks.
+The plain channels between the rows are also 170.64 um
+long in place of 97.2 um, so the link wires of the south row, which climb
+them on M7 over the partitions or in the channels, spread over more
+length. The aim is no overflow before detailed routing.
+
+19.8 Levels, flow and checks
+----------------------------
+
+The flow adds ``flow/8k.mk`` with the levels' settings in
+``flow/rtu_port_8k`` and ``flow/rtu_top_8k``. Each sources release 4.0's
+settings and replaces the outline, the floorplan script, the partition's
+pin corners and skew budget and the top's trunk spacing. The spare islands
+keep release 3.1's mix and reach rules, and the top's islands are placed by
+reach as in release 4.0. The SRAM gates are placed by release 4.0's clock
+script, which finds them by query. Every own check reads release 5.0 with
+``RELEASE=5.0``, the default, and the floorplan check holds the new start,
+channels and outline.
+
+19.9 Review
+-----------
+
+The section was reviewed before the first layout run of either level, by
+one reviewer with only the requirements, the two limits of release 5.0, the
+Altais-RTU interface and this section. The review worked the ten cases that
+the release asks for (lookups of ``dlid`` 8,191 and 8,192, a row cut after
+its third word, a row write to bank 2 in the cycle after a lookup of that
+row, the write bus at full rate against ``cfg_wr_ready``, the pin count
+against the edge, insertion to the far partition's farthest register, the
+8-to-1 select at SS, IR with four 6.67 mW banks, the channels and areas,
+and hold at FF into a bank) and found no fault of function or of a limit.
+Its findings stand as rows W1 to W6 of the Altais-RTU design review. The
+medium one: the skew budget took the partition's 41.3 ps without deriving
+how the taller core moves it (now derived in section 19.4, with the first
+routed unit's clock report as its test). The others corrected figures: R10's
+insertion by the levels' own reports, the central channel after the rows'
+snap to the grid, the power sum, the pin corners' tracks and the count of
+new registers. Synthesis S1 and probes H1 to H8 came before the review; the
+layout runs (N1 onwards) and run R11 came after it.
