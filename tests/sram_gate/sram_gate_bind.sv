@@ -5,11 +5,14 @@
 // -----------------------------------------------------------------------------
 // Lookup: forwarding table banks and group table
 // -----------------------------------------------------------------------------
-// A lookup reads the bank that DLID bits 11:10 select, and a DLID of 4096 or
-// more is dropped without one. A table write clocks the bank that address
-// bits 9:8 select, and the group table is clocked for an adaptive lookup or a
-// group write. Every pin is clocked in every cycle in shift mode.
-module sram_gate_lookup_check (
+// A lookup reads the bank that the top two bits of a DLID within the table
+// select (bits 11:10 of 4,096 LIDs, bits 12:11 of 8,192), and a DLID beyond
+// the table is dropped without one. A table write clocks the bank that
+// address bits 9:8 select, and the group table is clocked for an adaptive
+// lookup or a group write. Every pin is clocked in every cycle in shift mode.
+module sram_gate_lookup_check #(
+  parameter int LIDS = 4096
+) (
   input logic        clk,
   input logic        scan_en,
   input logic        accepted,
@@ -22,14 +25,16 @@ module sram_gate_lookup_check (
   input logic        group_clk
 );
 
+  localparam int BANK_LSB = $clog2(LIDS) - 2;
+
   logic       lookup;
   logic [3:0] bank_allowed;
 
-  assign lookup = accepted && dlid < 16'd4096;
+  assign lookup = accepted && dlid < LIDS;
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     assign bank_allowed[bank] = scan_en
-                             || (lookup && dlid[11:10] == 2'(bank))
+                             || (lookup && dlid[BANK_LSB +: 2] == 2'(bank))
                              || (table_write && table_addr[9:8] == 2'(bank));
 
     sram_gate_pin #(.NAME($sformatf("forwarding bank %0d", bank))) u_pin (
@@ -96,7 +101,12 @@ endmodule
 // -----------------------------------------------------------------------------
 // Binds
 // -----------------------------------------------------------------------------
-bind rtu_lookup sram_gate_lookup_check u_sram_gate (
+// Table size in LIDs, 4096 unless the run defines SRAM_GATE_LIDS
+`ifndef SRAM_GATE_LIDS
+`define SRAM_GATE_LIDS 4096
+`endif
+
+bind rtu_lookup sram_gate_lookup_check #(.LIDS(`SRAM_GATE_LIDS)) u_sram_gate (
   .clk         (clk),
   .scan_en     (scan_en),
   .accepted    (accepted),

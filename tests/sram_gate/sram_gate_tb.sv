@@ -1,12 +1,17 @@
 // =============================================================================
 // sram_gate_tb.sv : clock gates of the three SRAM wrappers
 // =============================================================================
-module sram_gate_tb;
+module sram_gate_tb #(
+  parameter int TABLE_BITS = 64
+);
 
   timeunit 1ns;
   timeprecision 1ps;
 
   localparam realtime PERIOD = 10ns;
+
+  // Forwarding table bank: 256x64 in release 4.0, 256x128 from release 5.0
+  localparam string TABLE_NAME = TABLE_BITS == 128 ? "rtu_sram_256x128" : "rtu_sram_256x64";
 
   // Cycles of each phase
   localparam int FUNCTIONAL_CYCLES = 4000;
@@ -20,11 +25,11 @@ module sram_gate_tb;
   logic        clk = 1'b0;
   logic        test_enable;
 
-  logic        table_ce;
-  logic        table_we;
-  logic [7:0]  table_addr;
-  logic [63:0] table_wdata;
-  logic [63:0] table_rdata;
+  logic                  table_ce;
+  logic                  table_we;
+  logic [7:0]            table_addr;
+  logic [TABLE_BITS-1:0] table_wdata;
+  logic [TABLE_BITS-1:0] table_rdata;
 
   logic        group_ce;
   logic        group_we;
@@ -39,15 +44,27 @@ module sram_gate_tb;
   logic [6:0]  links_waddr;
   logic [63:0] links_wdata;
 
-  rtu_sram_256x64 u_table (
-    .clk         (clk),
-    .test_enable (test_enable),
-    .ce          (table_ce),
-    .we          (table_we),
-    .addr        (table_addr),
-    .wdata       (table_wdata),
-    .rdata       (table_rdata)
-  );
+  if (TABLE_BITS == 128) begin : g_table
+    rtu_sram_256x128 u_sram (
+      .clk         (clk),
+      .test_enable (test_enable),
+      .ce          (table_ce),
+      .we          (table_we),
+      .addr        (table_addr),
+      .wdata       (table_wdata),
+      .rdata       (table_rdata)
+    );
+  end else begin : g_table
+    rtu_sram_256x64 u_sram (
+      .clk         (clk),
+      .test_enable (test_enable),
+      .ce          (table_ce),
+      .we          (table_we),
+      .addr        (table_addr),
+      .wdata       (table_wdata),
+      .rdata       (table_rdata)
+    );
+  end
 
   rtu_sram_256x32 u_group (
     .clk         (clk),
@@ -74,9 +91,9 @@ module sram_gate_tb;
   // Clock pins of the SRAM models
   // ---------------------------------------------------------------------------
   // A pin rises once at each access and once in every cycle in shift mode
-  sram_gate_pin #(.NAME("rtu_sram_256x64 clk")) u_table_pin (
+  sram_gate_pin #(.NAME({TABLE_NAME, " clk"})) u_table_pin (
     .clk     (clk),
-    .pin     (u_table.u_mem.clk),
+    .pin     (g_table.u_sram.u_mem.clk),
     .allowed (table_ce || test_enable)
   );
 
@@ -104,10 +121,10 @@ module sram_gate_tb;
   // The read data is known after a read of a written word and then holds
   // through idle cycles. A write, a shift-mode edge without an access, and a
   // read of the word written at the same edge leave it undefined.
-  logic [63:0] table_words [256];
-  bit          table_stored [256];
-  logic [63:0] table_expected;
-  bit          table_known;
+  logic [TABLE_BITS-1:0] table_words [256];
+  bit                    table_stored [256];
+  logic [TABLE_BITS-1:0] table_expected;
+  bit                    table_known;
 
   logic [31:0] group_words [256];
   bit          group_stored [256];
@@ -167,8 +184,8 @@ module sram_gate_tb;
   endtask
 
   // Read data after the rising edge
-  task automatic check_data(input string name, input bit known, input logic [63:0] value,
-                            input logic [63:0] expected, input bit read, ref int reads, ref int held);
+  task automatic check_data(input string name, input bit known, input logic [TABLE_BITS-1:0] value,
+                            input logic [TABLE_BITS-1:0] expected, input bit read, ref int reads, ref int held);
     if (!known)
       return;
     if (value !== expected) begin
@@ -189,13 +206,13 @@ module sram_gate_tb;
   int enable_misses;
 
   task automatic check_enables();
-    if (u_table.u_mem.ce_in !== table_ce || u_table.u_mem.we_in !== table_we
+    if (g_table.u_sram.u_mem.ce_in !== table_ce || g_table.u_sram.u_mem.we_in !== table_we
         || u_group.u_mem.ce_in !== group_ce || u_group.u_mem.we_in !== group_we
         || u_links.u_mem.ren_in !== links_re || u_links.u_mem.wen_in !== links_we) begin
       enable_misses++;
       $error("sram gate: enables (ce we, ce we, re we) at %0.1f ns: %b%b %b%b %b%b in the models, %b%b %b%b %b%b set",
-             $realtime, u_table.u_mem.ce_in, u_table.u_mem.we_in, u_group.u_mem.ce_in, u_group.u_mem.we_in,
-             u_links.u_mem.ren_in, u_links.u_mem.wen_in, table_ce, table_we, group_ce, group_we, links_re, links_we);
+             $realtime, g_table.u_sram.u_mem.ce_in, g_table.u_sram.u_mem.we_in, u_group.u_mem.ce_in,
+             u_group.u_mem.we_in, u_links.u_mem.ren_in, u_links.u_mem.wen_in, table_ce, table_we, group_ce, group_we, links_re, links_we);
     end
   endtask
 
@@ -221,10 +238,11 @@ module sram_gate_tb;
     shift_cycles += int'(test_enable);
 
     #(PERIOD / 4);
-    check_data("rtu_sram_256x64", table_known, table_rdata, table_expected, table_read, table_reads, table_held);
-    check_data("rtu_sram_256x32", group_known, 64'(group_rdata), 64'(group_expected), group_read, group_reads,
-               group_held);
-    check_data("rtu_rf_128x64", links_known, links_rdata, links_expected, links_read, links_reads, links_held);
+    check_data(TABLE_NAME, table_known, table_rdata, table_expected, table_read, table_reads, table_held);
+    check_data("rtu_sram_256x32", group_known, TABLE_BITS'(group_rdata), TABLE_BITS'(group_expected), group_read,
+               group_reads, group_held);
+    check_data("rtu_rf_128x64", links_known, TABLE_BITS'(links_rdata), TABLE_BITS'(links_expected), links_read,
+               links_reads, links_held);
 
     #(PERIOD / 4) clk = 1'b0;
   endtask
@@ -234,6 +252,15 @@ module sram_gate_tb;
   // ---------------------------------------------------------------------------
   function automatic logic [63:0] random_word();
     return {$urandom(), $urandom()};
+  endfunction
+
+  // Words are drawn top first, as in random_word, so that a 64-bit bank gets
+  // exactly random_word's data
+  function automatic logic [TABLE_BITS-1:0] random_table_word();
+    logic [TABLE_BITS-1:0] word;
+    for (int part = TABLE_BITS / 32 - 1; part >= 0; part--)
+      word[32*part +: 32] = $urandom();
+    return word;
   endfunction
 
   // Accesses come in blocks of 64 cycles at 5%, 40% or 90% of the cycles, so
@@ -258,7 +285,7 @@ module sram_gate_tb;
     table_ce    = chance(access_percent);
     table_we    = chance(40);
     table_addr  = 8'($urandom());
-    table_wdata = random_word();
+    table_wdata = random_table_word();
 
     group_ce    = chance(access_percent);
     group_we    = chance(40);
@@ -288,7 +315,7 @@ module sram_gate_tb;
       table_ce    = 1;
       table_we    = 1;
       table_addr  = 8'(address);
-      table_wdata = random_word();
+      table_wdata = random_table_word();
       group_ce    = 1;
       group_we    = 1;
       group_addr  = 8'(address);
@@ -306,7 +333,7 @@ module sram_gate_tb;
   task automatic report();
     int misses;
 
-    $display("sram gate: rtu_sram_256x64: %0d cycles, edges %0d (allowed %0d), writes %0d, reads %0d, held %0d",
+    $display("sram gate: %s: %0d cycles, edges %0d (allowed %0d), writes %0d, reads %0d, held %0d", TABLE_NAME,
              u_table_pin.checked, u_table_pin.edges, u_table_pin.accesses, table_writes, table_reads, table_held);
     $display("sram gate: rtu_sram_256x32: %0d cycles, edges %0d (allowed %0d), writes %0d, reads %0d, held %0d",
              u_group_pin.checked, u_group_pin.edges, u_group_pin.accesses, group_writes, group_reads, group_held);
