@@ -11,15 +11,16 @@ all: rtu_port-place
 # -----------------------------------------------------------------------------
 # Release whose layouts the own checks read
 # -----------------------------------------------------------------------------
-# 4.0 (the default) is release 3.2 with gated SRAM clocks, laid out anew,
+# 5.0 (the default) is release 4.0 with the 8,192-LID table, laid out anew,
+# RELEASE=4.0 release 3.2 with gated SRAM clocks, laid out anew,
 # RELEASE=3.2 the queue-depth fix in metal on release 3.1,
 # RELEASE=3.1 release 3.0 laid out again with spare cells, RELEASE=3.0 the
 # 1 GHz speed grade of release 2.0, RELEASE=2.0 the compact derivative of
 # release 1.1, RELEASE=1.1 the flow-hash ECO of both levels and RELEASE=1.0
 # the released levels. Releases 1.1 to 3.1 share the flow-hash RTL and
-# testbench; release 3.2 adds its own patches, and release 4.0 its RTL patch
-# after those.
-RELEASE ?= 4.0
+# testbench; release 3.2 adds its own patches, release 4.0 its RTL patch
+# after those, and release 5.0 its RTL and testbench patches after that.
+RELEASE ?= 5.0
 
 ifeq ($(RELEASE),1.0)
 CHECK_PORT       := rtu_port
@@ -69,19 +70,30 @@ CHECK_TOP        := rtu_top_metal
 CHECK_TOP_STAGE  := 8_depth
 PLACED_PORT      := rtu_port_spare
 PLACED_TOP       := rtu_top_spare
-else
+else ifeq ($(RELEASE),4.0)
 CHECK_PORT       := rtu_port_lowpower
 CHECK_PORT_STAGE := 7_eco
 CHECK_TOP        := rtu_top_lowpower
 CHECK_TOP_STAGE  := 7_eco
 PLACED_PORT      := rtu_port_lowpower
 PLACED_TOP       := rtu_top_lowpower
+else
+CHECK_PORT       := rtu_port_8k
+CHECK_PORT_STAGE := 7_eco
+CHECK_TOP        := rtu_top_8k
+CHECK_TOP_STAGE  := 7_eco
+PLACED_PORT      := rtu_port_8k
+PLACED_TOP       := rtu_top_8k
 endif
 
 # The placed database that the own checks read: the spare levels' is the one
 # with the spare cells in, which release 3.2 keeps
-PLACED_STAGE := $(if $(filter 3.1 3.2 4.0,$(RELEASE)),3_spares,3_place)
-ifeq ($(RELEASE),4.0)
+PLACED_STAGE := $(if $(filter 3.1 3.2 4.0 5.0,$(RELEASE)),3_spares,3_place)
+ifeq ($(RELEASE),5.0)
+CHECK_PORT_RTL    = $(LID8K_PORT_RTL)
+CHECK_TOP_RTL     = $(LID8K_TOP_RTL)
+CHECK_TB          = $(addprefix $(LID8K_SRC)/,rtl/rtu_pkg.sv tb/rtu_model_pkg.sv tb/rtu_tb.sv)
+else ifeq ($(RELEASE),4.0)
 CHECK_PORT_RTL    = $(LOWPOWER_PORT_RTL)
 CHECK_TOP_RTL     = $(LOWPOWER_TOP_RTL)
 CHECK_TB          = $(addprefix $(LOWPOWER_SRC)/,rtl/rtu_pkg.sv tb/rtu_model_pkg.sv tb/rtu_tb.sv)
@@ -106,6 +118,9 @@ CHECK_SOURCES     = $(METAL_STAMP) $(METAL_DESIGNS) $(ECO_STAMP) $(SPARE_DESIGNS
 else ifeq ($(RELEASE),4.0)
 CHECK_DESIGN      = $(LOWPOWER_DIR)/design_lowpower.json
 CHECK_SOURCES     = $(LOWPOWER_STAMP) $(LOWPOWER_DESIGNS) $(ECO_STAMP)
+else ifeq ($(RELEASE),5.0)
+CHECK_DESIGN      = $(LID8K_DIR)/design_8k.json
+CHECK_SOURCES     = $(LID8K_STAMP) $(LID8K_DESIGNS) $(ECO_STAMP)
 else
 CHECK_DESIGN      = $(ECO_DIR)/design.json
 CHECK_SOURCES     = $(ECO_STAMP) $(ECO_DESIGNS)
@@ -126,10 +141,12 @@ include flow/1ghz.mk
 include flow/spare.mk
 include flow/metal.mk
 include flow/lowpower.mk
+include flow/8k.mk
 include tests/flow_hash.mk
 include tests/mutants.mk
 include tests/queue_depth.mk
 include tests/sram_gate.mk
+include tests/lid8k.mk
 
 # -----------------------------------------------------------------------------
 # Threshold voltage report
@@ -210,7 +227,7 @@ ifneq ($(filter 1.0 1.1,$(RELEASE)),$(RELEASE))
 	    && grep -q '^FAIL keep-outs' logs/floorplan_check_outline.log \
 	    && echo "floorplan check: the oversized compact partition is refused"
 endif
-ifneq ($(filter 3.1 3.2 4.0,$(RELEASE)),)
+ifneq ($(filter 3.1 3.2 4.0 5.0,$(RELEASE)),)
 	$(call floorplan_check,$(PLACED_PORT),CHECK_STAGE=$(PLACED_STAGE) \
 	    CHECK_SETTINGS=$(CURDIR)/tests/cases/floorplan_spare_missing.tcl \
 	    CHECK_REPORT=$(REAL_BUILD)/$(PLACED_PORT)/reports/floorplan_check_spares.txt,floorplan_check_spares); \
@@ -237,7 +254,7 @@ ci-vt-report: vt-report vt-report-case
 # extractions; clock-report takes the clock figures of the functional runs
 FLAT_RUNS    := func_SS func_FF shift_SS shift_FF
 FLAT_REPORTS := $(foreach run,$(FLAT_RUNS),$(BUILD)/$(CHECK_TOP)/reports/flat_$(run).txt)
-FLAT_SDC     := $(if $(filter 3.0 3.1 3.2 4.0,$(RELEASE)),constraints/rtu_top_1ghz_func.sdc,constraints/rtu_top_func.sdc)
+FLAT_SDC     := $(if $(filter 3.0 3.1 3.2 4.0 5.0,$(RELEASE)),constraints/rtu_top_1ghz_func.sdc,constraints/rtu_top_func.sdc)
 FLAT_LEVELS   = TOP_DIR=$(REAL_BUILD)/$(CHECK_TOP) TOP_SPEF=$(CHECK_TOP_STAGE).spef \
                 PORT_DIR=$(REAL_BUILD)/$(CHECK_PORT) PORT_SPEF=$(CHECK_PORT_STAGE).spef \
                 FUNC_SDC=$(CURDIR)/$(FLAT_SDC)
@@ -262,8 +279,8 @@ clock-report: $(BUILD)/$(CHECK_TOP)/reports/flat_func_SS.txt $(BUILD)/$(CHECK_TO
 # -----------------------------------------------------------------------------
 # Outline, partitions, macros, logic cells and the power mesh in their own
 # colours: the partition's M5 straps, the top's M9 straps as outlines
-PICTURE_LEFS = $(addprefix $(REAL_BUILD)/platform/lef/,fakeram_256x64.lef fakeram7_256x32.lef \
-                                                      fakeregfile_128x64.lef)
+PICTURE_LEFS = $(addprefix $(REAL_BUILD)/platform/lef/,fakeram_256x64.lef fakeram_256x128.lef \
+                                                      fakeram7_256x32.lef fakeregfile_128x64.lef)
 
 # Releases 1.0 and 1.1 share one pair of pictures, releases 2.0, 3.0 and 3.1
 # have their own
@@ -277,8 +294,8 @@ endif
 
 # The spare levels mark their islands, and release 3.2 the spares and wires
 # of its fix, which a second picture of the partition shows close up
-PICTURE_PORT_ISLANDS = $(if $(filter 3.1 4.0,$(RELEASE)),-rd islands=$(REAL_BUILD)/$(CHECK_PORT)/reports/5_1_spare_tracks.txt -rd island_um=3)
-PICTURE_TOP_ISLANDS  = $(if $(filter 3.1 4.0,$(RELEASE)),-rd islands=$(REAL_BUILD)/$(CHECK_TOP)/reports/5_1_spare_tracks.txt -rd island_um=5)
+PICTURE_PORT_ISLANDS = $(if $(filter 3.1 4.0 5.0,$(RELEASE)),-rd islands=$(REAL_BUILD)/$(CHECK_PORT)/reports/5_1_spare_tracks.txt -rd island_um=3)
+PICTURE_TOP_ISLANDS  = $(if $(filter 3.1 4.0 5.0,$(RELEASE)),-rd islands=$(REAL_BUILD)/$(CHECK_TOP)/reports/5_1_spare_tracks.txt -rd island_um=5)
 ifeq ($(RELEASE),3.2)
 PICTURE_FIX          = -rd used=$(REAL_BUILD)/rtu_port_metal/reports/8_depth_spares.txt \
                        -rd fix_def=$(REAL_BUILD)/rtu_port_metal/final.def \
@@ -288,9 +305,9 @@ PICTURE_PORT_ISLANDS = -rd islands=$(REAL_BUILD)/rtu_port_metal/reports/8_depth_
 PICTURE_TOP_ISLANDS  = -rd islands=$(REAL_BUILD)/rtu_top_spare/reports/5_1_spare_tracks.txt -rd island_um=5
 endif
 
-# Release 4.0 marks its SRAM clock gates, the only LVT ICGx4 cells
-PICTURE_PORT_GATES = $(if $(filter 4.0,$(RELEASE)),-rd mark=ICGx4_ASAP7_75t_L -rd mark_um=2.5)
-PICTURE_TOP_GATES  = $(if $(filter 4.0,$(RELEASE)),-rd mark=ICGx4_ASAP7_75t_L -rd mark_um=3)
+# Releases 4.0 and 5.0 mark their SRAM clock gates, the only LVT ICGx4 cells
+PICTURE_PORT_GATES = $(if $(filter 4.0 5.0,$(RELEASE)),-rd mark=ICGx4_ASAP7_75t_L -rd mark_um=2.5)
+PICTURE_TOP_GATES  = $(if $(filter 4.0 5.0,$(RELEASE)),-rd mark=ICGx4_ASAP7_75t_L -rd mark_um=3)
 
 $(PICTURE_PORT): $(BUILD)/$(CHECK_PORT)/final.gds scripts/layout_picture.py
 	klayout -b -rd gds=$< -rd png=$@ -rd width=600 -rd mesh=50 -rd strap=0.1 $(PICTURE_PORT_ISLANDS) $(PICTURE_PORT_GATES) \
@@ -328,9 +345,12 @@ HANDOFF_INPUTS  = $(SPARE_PORT)/final.gds $(SPARE_PORT_VIEWS) $(SPARE_TOP)/final
 else ifeq ($(RELEASE),3.2)
 HANDOFF_INPUTS  = $(METAL_PORT)/final.gds $(METAL_PORT_VIEWS) $(METAL_TOP)/final.gds $(METAL_TOP_VIEWS) \
                   doc/metal_masks.txt
-else
+else ifeq ($(RELEASE),4.0)
 HANDOFF_INPUTS  = $(LOWPOWER_PORT)/final.gds $(LOWPOWER_PORT_VIEWS) $(LOWPOWER_TOP)/final.gds \
                   $(LOWPOWER_TOP_VIEWS)
+else
+HANDOFF_INPUTS  = $(LID8K_PORT)/final.gds $(LID8K_PORT_VIEWS) $(LID8K_TOP)/final.gds \
+                  $(LID8K_TOP_VIEWS)
 endif
 
 .PHONY: handoff
@@ -359,12 +379,15 @@ ci:
 # -----------------------------------------------------------------------------
 # Sign-off: every level to GDS, the sign-off command and the own checks
 # -----------------------------------------------------------------------------
-.PHONY: signoff signoff-3.2 signoff-3.1 signoff-3.0 signoff-2.0 signoff-1.1 signoff-1.0 restamp
+.PHONY: signoff signoff-4.0 signoff-3.2 signoff-3.1 signoff-3.0 signoff-2.0 signoff-1.1 signoff-1.0 restamp
 RECORD ?= 0
 signoff:
-	RECORD=$(RECORD) RELEASE=4.0 bash scripts/signoff_all.sh
+	RECORD=$(RECORD) RELEASE=5.0 bash scripts/signoff_all.sh
 
 # The earlier releases alone, from the same checkout
+signoff-4.0:
+	RECORD=$(RECORD) RELEASE=4.0 bash scripts/signoff_all.sh
+
 signoff-3.2:
 	RECORD=$(RECORD) RELEASE=3.2 bash scripts/signoff_all.sh
 

@@ -38,7 +38,7 @@ $(LID8K_DIR)/design_8k.json: design.json eco/design.py eco/bench_runs.txt $(LID8
 $(LID8K_DIR)/rtu_port_8k.json: designs/rtu_port.json eco/design.py eco/bench_runs.txt $(LID8K_STAMP)
 	python3 eco/design.py designs/rtu_port.json $@ eco/bench_runs.txt --period 1.0 --sources $(LID8K_SRC) \
 	    --replace $(LID8K_SWAPS) \
-	    --flow flow/rtu_port_8k/setup.tcl constraints/rtu_port_1ghz_func.sdc constraints/rtu_port_shift.sdc
+	    --flow flow/rtu_port_8k/setup.tcl constraints/rtu_port_8k_func.sdc constraints/rtu_port_8k_shift.sdc
 
 .PHONY: 8k-sources
 8k-sources: $(LID8K_STAMP) $(LID8K_DESIGNS)
@@ -81,10 +81,16 @@ $(LID8K_PORT)/4_clock.odb: $(LID8K_PORT)/3_spares.odb
 # -----------------------------------------------------------------------------
 # Synthesis at 1.0 ns
 # -----------------------------------------------------------------------------
-$(LID8K_PORT)/synth.v: $(LID8K_STAMP) constraints/rtu_port_1ghz_func.sdc tools/synth.tcl $(PLATFORM)
-	$(call synthesize_in,rtu_port,rtu_port_8k,constraints/rtu_port_1ghz_func.sdc,$(LID8K_PORT_RTL))
+# The RTL comes from the patched copy, which the testbench patch also
+# renews; synthesis follows the RTL's patches and sources alone
+LID8K_RTL_INPUTS := $(filter-out eco/tb_%,$(LID8K_PATCHES)) $(wildcard rtl/*.sv)
 
-$(LID8K_TOP)/synth.v: $(LID8K_STAMP) constraints/rtu_top_1ghz_func.sdc tools/synth.tcl $(PLATFORM)
+$(LID8K_PORT)/synth.v: $(LID8K_RTL_INPUTS) constraints/rtu_port_8k_func.sdc tools/synth.tcl $(PLATFORM) \
+                       | $(LID8K_STAMP)
+	$(call synthesize_in,rtu_port,rtu_port_8k,constraints/rtu_port_8k_func.sdc,$(LID8K_PORT_RTL))
+
+$(LID8K_TOP)/synth.v: $(LID8K_RTL_INPUTS) constraints/rtu_top_1ghz_func.sdc tools/synth.tcl $(PLATFORM) \
+                      | $(LID8K_STAMP)
 	$(call synthesize_in,rtu_top,rtu_top_8k,constraints/rtu_top_1ghz_func.sdc,$(LID8K_TOP_RTL))
 
 # -----------------------------------------------------------------------------
@@ -93,12 +99,12 @@ $(LID8K_TOP)/synth.v: $(LID8K_STAMP) constraints/rtu_top_1ghz_func.sdc tools/syn
 LID8K_PORT_PLACED := $(LID8K_PORT)/views/rtu_port.lef
 LID8K_PORT_VIEWS  := $(LID8K_PORT)/routed_views/rtu_port.lef
 
-$(LID8K_PORT_PLACED): $(LID8K_PORT)/3_place.odb flow/lib/views.tcl constraints/rtu_port_1ghz_func.sdc
+$(LID8K_PORT_PLACED): $(LID8K_PORT)/3_place.odb flow/lib/views.tcl constraints/rtu_port_8k_func.sdc
 	$(call layout,rtu_port_8k,views,CORNER=SS)
 	$(call layout,rtu_port_8k,views,CORNER=TT)
 	$(call layout,rtu_port_8k,views,CORNER=FF)
 
-$(LID8K_PORT_VIEWS): $(LID8K_PORT)/7_eco.odb flow/lib/views.tcl constraints/rtu_port_1ghz_func.sdc
+$(LID8K_PORT_VIEWS): $(LID8K_PORT)/7_eco.odb flow/lib/views.tcl constraints/rtu_port_8k_func.sdc
 	$(call layout,rtu_port_8k,views,STAGE=7_eco CORNER=SS)
 	$(call layout,rtu_port_8k,views,STAGE=7_eco CORNER=TT)
 	$(call layout,rtu_port_8k,views,STAGE=7_eco CORNER=FF)

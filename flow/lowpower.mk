@@ -163,30 +163,31 @@ lowpower-power-sources: $(LOWPOWER_TOP)/2_floorplan.odb
 	grep 'power sources:' $(LOWPOWER_TOP)/logs/power_sources.log
 
 # -----------------------------------------------------------------------------
-# Power by cause (Altais-RTU plan, section 18)
+# Power by cause (Altais-RTU plan, sections 18.2 and 19.6)
 # -----------------------------------------------------------------------------
 # Each level's last sign-off power report, split by cause, into
-# doc/power_split.txt, which is committed with its generator. A report whose
+# doc/power_split.txt (release 4.0) or doc/power_split_8k.txt (release 5.0),
+# which are committed with their generator. A report whose
 # rows do not add up to its total fails, as the case without the group table
 # must.
-POWER_SPLIT_LEVELS ?= rtu_port_lowpower rtu_top_lowpower
+POWER_SPLIT_LEVELS ?= $(CHECK_PORT) $(CHECK_TOP)
+POWER_SPLIT_FILE   := doc/power_split$(if $(filter 5.0,$(RELEASE)),_8k).txt
+POWER_SPLIT_CASE   := $(BUILD)/power_split_case/$(CHECK_PORT)
 
 .PHONY: power-split power-split-case
 power-split:
-	python3 scripts/power_split.py --signoff $(BUILD)/signoff --out doc/power_split.txt $(POWER_SPLIT_LEVELS)
+	python3 scripts/power_split.py --signoff $(BUILD)/signoff --out $(POWER_SPLIT_FILE) $(POWER_SPLIT_LEVELS)
 
 power-split-case:
 	rm -rf $(BUILD)/power_split_case
-	mkdir -p $(BUILD)/power_split_case
-	mkdir -p $(BUILD)/power_split_case/rtu_port_lowpower/activity
-	cp -r $(BUILD)/signoff/rtu_port_lowpower/report.json $(BUILD)/signoff/rtu_port_lowpower/power \
-	    $(BUILD)/power_split_case/rtu_port_lowpower/
-	cp $(BUILD)/signoff/rtu_port_lowpower/activity/activity.tcl $(BUILD)/power_split_case/rtu_port_lowpower/activity/
-	grep -v '^u_lookup.u_group.u_mem	' $(BUILD)/signoff/rtu_port_lowpower/power/instances.tsv \
-	    > $(BUILD)/power_split_case/rtu_port_lowpower/power/instances.tsv
-	! python3 scripts/power_split.py --signoff $(BUILD)/power_split_case rtu_port_lowpower \
+	mkdir -p $(POWER_SPLIT_CASE)/activity
+	cp -r $(BUILD)/signoff/$(CHECK_PORT)/report.json $(BUILD)/signoff/$(CHECK_PORT)/power $(POWER_SPLIT_CASE)/
+	cp $(BUILD)/signoff/$(CHECK_PORT)/activity/activity.tcl $(POWER_SPLIT_CASE)/activity/
+	grep -v '^u_lookup.u_group.u_mem	' $(BUILD)/signoff/$(CHECK_PORT)/power/instances.tsv \
+	    > $(POWER_SPLIT_CASE)/power/instances.tsv
+	! python3 scripts/power_split.py --signoff $(BUILD)/power_split_case $(CHECK_PORT) \
 	    > $(BUILD)/power_split_case/split.log
-	grep -q '^FAIL rtu_port_lowpower: the split adds to' $(BUILD)/power_split_case/split.log
+	grep -q '^FAIL $(CHECK_PORT): the split adds to' $(BUILD)/power_split_case/split.log
 	@echo "power split: the partition without its group table is refused"
 
 # -----------------------------------------------------------------------------

@@ -37,32 +37,34 @@ signoff_only() {
 }
 
 # -----------------------------------------------------------------------------
-# Function of release 4.0: lock, design files, testbench, coverage, mutants
+# Function of release 5.0: lock, design files, testbench, coverage, mutants
 # -----------------------------------------------------------------------------
 # Releases 1.1 to 3.1 have the flow-hash RTL and testbench, release 3.2 its
-# own patches on them, and release 4.0 its RTL patch after those. The earlier
-# configurations are checked for their lock alone; make signoff-3.2 to make
-# signoff-1.0 sign them off.
-step sources          make eco-sources eco-config spare-sources metal-sources lowpower-sources
-step top-function     signoff_only signoff/rtu_top_lowpower.toml lock,design,bench,coverage,mutants
-step port-function    signoff_only signoff/rtu_port_lowpower.toml lock,design,bench,coverage,mutants
+# own patches on them, release 4.0 its RTL patch after those, and release 5.0
+# its RTL and testbench patches after that. The earlier configurations are
+# checked for their lock alone; make signoff-4.0 to make signoff-1.0 sign
+# them off.
+step sources          make eco-sources eco-config spare-sources metal-sources lowpower-sources 8k-sources
+step top-function     signoff_only signoff/rtu_top_8k.toml lock,design,bench,coverage,mutants
+step port-function    signoff_only signoff/rtu_port_8k.toml lock,design,bench,coverage,mutants
 release_locks() {
     local config
     for config in rtu_port rtu_top rtu_port_eco rtu_top_eco rtu_port_compact rtu_top_compact \
-                  rtu_port_1ghz rtu_top_1ghz rtu_port_spare rtu_top_spare rtu_port_metal rtu_top_metal; do
+                  rtu_port_1ghz rtu_top_1ghz rtu_port_spare rtu_top_spare rtu_port_metal rtu_top_metal \
+                  rtu_port_lowpower rtu_top_lowpower; do
         signoff_only "signoff/$config.toml" lock || return 1
     done
 }
 step release-lock     release_locks
 
 # -----------------------------------------------------------------------------
-# Layout: the low-power partition through its spare stage, early sign-off
+# Layout: the 8k partition through its spare stage, early sign-off
 # -----------------------------------------------------------------------------
-# Equivalence of the placed partition, spares in, with release 4.0's RTL, the
-# early sign-off of both placed low-power levels and their floorplan, scan and
-# spare targets; the scan, reset and bench runs on the placed netlists
-step lowpower-flow    make ci-lowpower-flow
-step lowpower-early   make ci-lowpower-early pins-check-placed
+# Equivalence of the placed partition, spares in, with release 5.0's RTL, the
+# early sign-off of both placed 8k levels and their floorplan, scan and spare
+# targets; the scan, reset and bench runs on the placed netlists
+step 8k-flow          make ci-8k-flow
+step 8k-early         make ci-8k-early
 step floorplan-check  make ci-floorplan-check
 step vt-report        make ci-vt-report
 step scan-reset-sim   make SIM_PLACED=1 scan-sim scan-sim-case reset-sim reset-sim-case \
@@ -70,15 +72,17 @@ step scan-reset-sim   make SIM_PLACED=1 scan-sim scan-sim-case reset-sim reset-s
 step handoff-case     make handoff-case
 
 # -----------------------------------------------------------------------------
-# Release 4.0's function on its RTL and synthesized netlists
+# Release 5.0's function on its RTL and synthesized netlists
 # -----------------------------------------------------------------------------
 # The four-state runs on the patched RTL and both levels' synthesized
 # netlists, the hash runs on the released RTL, the depth runs on release
-# 3.1's RTL and on mutants of the new line, the SRAM gate bench with its
-# mutants, and the mutant proof
+# 3.1's RTL and on mutants of the new line, the table runs on release 4.0's
+# RTL and on mutants of release 5.0's new lines, the SRAM gate bench with
+# its mutants, and the mutant proof
 step bench-early      make bench-sim-early
 step flow-hash-case   make flow-hash-case
 step depth-case       make depth-case depth-mutants
+step lid8k-case       make lid8k-case lid8k-mutants
 step sram-gate        make sram-gate sram-gate-mutants
 step mutant-proof     make mutant-proofs
 

@@ -25,7 +25,15 @@ set core     [$db_block getCoreArea]
 # compact outline of releases 2.0 and 3.0).
 set plain_channel_most  12.0
 set clock_corner_reach  20.0
-if {$level in {rtu_port_compact rtu_port_1ghz rtu_port_spare rtu_port_metal rtu_port_lowpower}} {
+if {$level eq "rtu_port_8k"} {
+    # Start at 52% within one grid step of the core (Altais-RTU plan,
+    # section 19.3)
+    set lft_channel_least 12.0
+    set start_target      0.52
+    set start_most        1.0
+    set placed_most       0.72
+    set final_most        0.75
+} elseif {$level in {rtu_port_compact rtu_port_1ghz rtu_port_spare rtu_port_metal rtu_port_lowpower}} {
     set lft_channel_least 12.0
     set start_most        0.66
     set placed_most       0.72
@@ -40,6 +48,9 @@ if {$level in {rtu_port_compact rtu_port_1ghz rtu_port_spare rtu_port_metal rtu_
     set final_most        $place_density
 }
 set used_most [expr {$stage in {3_place 3_spares} ? $placed_most : $final_most}]
+
+# Forwarding-table bank of the level
+set table_bank [expr {[info exists table_master] ? $table_master : "fakeram_256x64"}]
 
 set report_file [expr {[info exists ::env(CHECK_REPORT)] ? $::env(CHECK_REPORT) : "$build_dir/reports/floorplan_check.txt"}]
 file mkdir [file dirname $report_file]
@@ -185,6 +196,18 @@ check utilization {
         if {$start > $start_most} {
             lappend misses [format "started at %.1f%%, over %.1f%%" [expr {100 * $start}] [expr {100 * $start_most}]]
         }
+        if {[info exists start_target]} {
+            # The start with the core one 2.16 um step shorter or taller
+            set width [microns [$core dx]]
+            set height [microns [$core dy]]
+            set start_high [expr {$synth_area / ($width * ($height - 2.16))}]
+            set start_low  [expr {$synth_area / ($width * ($height + 2.16))}]
+            set start_most $start_high
+            if {$start_target < $start_low || $start_target > $start_high} {
+                lappend misses [format "started at %.2f%%, %.0f%% not within one step (%.2f%% to %.2f%%)" \
+                    [expr {100 * $start}] [expr {100 * $start_target}] [expr {100 * $start_low}] [expr {100 * $start_high}]]
+            }
+        }
         if {$placed > $used_most} {
             lappend misses [format "%s at %.1f%%, over %.1f%%" $stage [expr {100 * $placed}] [expr {100 * $used_most}]]
         }
@@ -228,7 +251,7 @@ check keep-outs {
     set widths {}
     if {$block eq "rtu_port"} {
         # Pairs of banks west to east, each pair around its logic channel
-        set banks [lsort -command by_x [instances_of fakeram_256x64]]
+        set banks [lsort -command by_x [instances_of $table_bank]]
         if {[llength $banks] != 4} { error "[llength $banks] forwarding-table banks, not 4" }
         foreach {west east} $banks {
             set width [microns [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
@@ -339,7 +362,7 @@ check orientation {
     set seen {}
     if {$block eq "rtu_port"} {
         # Banks face their pair channel, the side tables face the core
-        set banks [lsort -command by_x [instances_of fakeram_256x64]]
+        set banks [lsort -command by_x [instances_of $table_bank]]
         set wanted {}
         foreach bank $banks orient {MY R0 MY R0} side {east west east west} {
             lappend wanted [list $bank $orient $side]

@@ -44,11 +44,12 @@ for corner in SS FF; do
     take "$signoff/parasitics/$corner.spef"  "${level}_$corner.spef"
 done
 # A level with constraints of its own (rtu_port_1ghz_func.sdc) hands off
-# those, under the level's name. The spare, metal-fix and low-power levels
-# run at 1 GHz.
+# those, under the level's name. The spare, metal-fix, low-power and 8k
+# levels run at 1 GHz.
 speed=${folder/_spare/_1ghz}
 speed=${speed/_metal/_1ghz}
 speed=${speed/_lowpower/_1ghz}
+speed=${speed/_8k/_1ghz}
 for mode in func shift; do
     sdc=constraints/${folder}_$mode.sdc
     [ -f "$sdc" ] || sdc=constraints/${speed}_$mode.sdc
@@ -58,7 +59,7 @@ done
 
 # Spare cells for the next metal-only fix; after a fix, with the used ones
 # marked, and the GDS layers that the fix changed
-if [[ "$folder" == *_spare || "$folder" == *_lowpower ]]; then
+if [[ "$folder" == *_spare || "$folder" == *_lowpower || "$folder" == *_8k ]]; then
     if ! python3 scripts/spare_list.py "$build/final.def" > "$out/${level}_spares.csv"; then
         missing=$((missing + 1))
     fi

@@ -27,14 +27,15 @@ step() {
 # Kept build stages stay valid while their inputs are unchanged in content
 bash scripts/restamp.sh
 
-# Release 4.0 (the default) is release 3.2 with gated SRAM clocks, laid out
-# anew; RELEASE=3.2 (make signoff-3.2) signs off the queue-depth fix in metal
+# Release 5.0 (the default) is release 4.0 with the 8,192-LID table, laid
+# out anew; RELEASE=4.0 (make signoff-4.0) signs off release 3.2 with gated
+# SRAM clocks, RELEASE=3.2 (make signoff-3.2) the queue-depth fix in metal
 # on release 3.1, RELEASE=3.1 (make signoff-3.1) signs off release 3.0 laid out again with
 # spare cells, RELEASE=3.0 (make signoff-3.0) the 1 GHz speed grade of
 # release 2.0, RELEASE=2.0 (make signoff-2.0) the compact derivative of
 # release 1.1, RELEASE=1.1 (make signoff-1.1) the flow-hash ECO on the routed
 # release 1.0, and RELEASE=1.0 (make signoff-1.0) the released levels alone
-release=${RELEASE:-4.0}
+release=${RELEASE:-5.0}
 export RELEASE=$release
 case "$release" in
     1.0)
@@ -61,16 +62,23 @@ case "$release" in
         port_config=signoff/rtu_port_metal.toml
         top_config=signoff/rtu_top_metal.toml
         ;;
-    *)
+    4.0)
         port_config=signoff/rtu_port_lowpower.toml
         top_config=signoff/rtu_top_lowpower.toml
+        ;;
+    *)
+        port_config=signoff/rtu_port_8k.toml
+        top_config=signoff/rtu_top_8k.toml
         ;;
 esac
 
 # -----------------------------------------------------------------------------
 # Layout of both levels
 # -----------------------------------------------------------------------------
-if [ "$release" = "4.0" ]; then
+if [ "$release" = "5.0" ]; then
+    step sources        make eco-sources metal-sources lowpower-sources 8k-sources
+    step 8k-layout      make 8k-layout
+elif [ "$release" = "4.0" ]; then
     step sources        make eco-sources metal-sources lowpower-sources
     step lowpower-layout make lowpower-layout
 elif [ "$release" = "3.2" ]; then
@@ -127,12 +135,18 @@ if [ "$release" = "3.2" ] || [ "$release" = "4.0" ]; then
 fi
 if [ "$release" = "4.0" ]; then
     step pins       make pins-check pins-check-case
+fi
+if [ "$release" = "4.0" ] || [ "$release" = "5.0" ]; then
     step sram-gate  make sram-gate sram-gate-mutants
     step power-split make power-split power-split-case
 fi
+if [ "$release" = "5.0" ]; then
+    step lid8k      make lid8k-case lid8k-mutants
+    step sram-paths make sram-paths
+fi
 
 # Layout pictures of both levels, from this run's GDS (doc/images): those of
-# releases 4.0, 3.2, 3.1, 3.0 and 2.0, and release 1.1's, which releases 1.0 and 1.1
+# releases 5.0, 4.0, 3.2, 3.1, 3.0 and 2.0, and release 1.1's, which releases 1.0 and 1.1
 # share
 if [ "$release" != "1.0" ]; then
     step pictures  make images

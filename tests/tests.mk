@@ -142,7 +142,7 @@ model-sim-case:
 # partition's inside), with the macro models above. A run passes when it ends
 # without error and prints BENCH PASS.
 BENCH_TB     = $(CHECK_TB)
-BENCH_ARGS  := +period_ns=$(if $(filter 3.0 3.1 3.2 4.0,$(RELEASE)),1.0,1.111)
+BENCH_ARGS  := +period_ns=$(if $(filter 3.0 3.1 3.2 4.0 5.0,$(RELEASE)),1.0,1.111)
 
 # $(call bench_level,NAME,FILES)
 bench_level = { printf '%s\n' $(abspath $(2)) > $(SIM_DIR)/bench_$(1).f; \

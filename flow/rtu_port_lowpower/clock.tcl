@@ -163,10 +163,11 @@ close $gate_report
 # -----------------------------------------------------------------------------
 # The egress gates take their enables from tx_ready, which keeps 300 ps in the
 # partition, but the tree puts each gate about 115 ps ahead of the registers'
-# mean arrival. A register gate still 15 ps short after the LVT swap that
-# follows gets up to two buffers of about 20 ps on its clock input, so that
-# the gate and its registers come later by that much. The SRAM gates are left
-# out: a later gate would move its SRAM's clock off its plan.
+# mean arrival. A register gate still 15 ps short (gate_floor) after the LVT
+# swap that follows gets up to two buffers (gate_buffers_most) of about 20
+# ps on its clock input, so that the gate and its registers come later by
+# that much. The SRAM gates are left out: a later gate would move its SRAM's
+# clock off its plan.
 set ::clock_tree_built 1
 read_sdc $func_sdc
 level_constraints
@@ -174,8 +175,9 @@ estimate_parasitics -placement
 
 set sram_gate_names [lmap gate $sram_gates { [lindex $gate 0] getName }]
 set gate_buffer BUFx4f_ASAP7_75t_L
-set gate_floor  -15.0
 set gate_step   20.0
+if {![info exists gate_floor]} { set gate_floor -15.0 }
+if {![info exists gate_buffers_most]} { set gate_buffers_most 2 }
 foreach inst [$db_block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set slack [get_property [get_pins "[$inst getName]/ENA"] slack_max]
@@ -184,7 +186,7 @@ foreach inst [$db_block getInsts] {
         continue
     }
     if {$slack >= $gate_floor} continue
-    set count [expr {min(2, int(ceil(($gate_floor - $slack) / $gate_step)))}]
+    set count [expr {min($gate_buffers_most, int(ceil(($gate_floor - $slack) / $gate_step)))}]
     set clock_pin [$inst findITerm CLK]
     lassign [$inst getLocation] gate_x gate_y
     set name [regsub -all {\W} [$inst getName] _]

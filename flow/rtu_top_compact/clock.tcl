@@ -9,10 +9,13 @@ set dbu      [$db_block getDbUnitsPerMicron]
 # platform's mean of 51 ohm/um
 set_wire_rc -clock -layer M5
 
-set trunk_cell  BUFx12f_ASAP7_75t_L
-set trunk_step  100.0
+# Trunk buffer and spacing, unless the level's settings give their own
+if {![info exists trunk_cell]} { set trunk_cell BUFx12f_ASAP7_75t_L }
+if {![info exists trunk_step]} { set trunk_step 100.0 }
 set delay_cell  BUFx4f_ASAP7_75t_L
-set tree_cells  {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+if {![info exists tree_cells]} {
+    set tree_cells {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+}
 
 create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
 
@@ -147,6 +150,7 @@ foreach side {west east} side_xs [list [lrange $column_xs 0 $half-1] [lrange $co
     foreach x $side_xs {
         set index [lsearch -exact $column_xs $x]
         set column_net [trunk_run clock_column_$index $branch_net $branch_x $channel_y $x $channel_y]
+        dict set branch_nets $x $branch_net
         foreach iterm [dict get $columns $x] {
             $iterm connect $column_net
         }
@@ -164,12 +168,40 @@ foreach cell $trunk_cells {
 # -----------------------------------------------------------------------------
 # The branch leaves the trunk at the centre, and its tree is built below a
 # tap buffer there. Clock gates are sinks of that tree and their gated nets
-# get trees of their own.
-set tap_net [trunk_buffer clock_tap $centre_net $centre_x $channel_y]
-set tree_roots [list [$tap_net getName]]
+# get trees of their own. A level may set own_tree_taps to columns: each
+# column then gets a tap, fed from its branch net a stage ahead of the
+# partitions' pins, and each register goes to the nearest one across, so
+# that every tree spans one column in place of the die.
+if {[info exists own_tree_taps] && $own_tree_taps eq "columns"} {
+    set tap_cells {}
+    set tap_nets {}
+    set tap_xs {}
+    foreach x $column_xs {
+        set index [lsearch -exact $column_xs $x]
+        lappend tap_nets [trunk_buffer clock_tap_$index [dict get $branch_nets $x] $x $channel_y]
+        lappend tap_cells clock_tap_$index
+        lappend tap_xs $x
+    }
+} else {
+    set tap_nets [list [trunk_buffer clock_tap $centre_net $centre_x $channel_y]]
+    set tap_cells [list clock_tap]
+    set tap_xs [list $centre_x]
+}
+proc nearest_tap {iterm} {
+    set x [lindex [pin_centre $iterm] 0]
+    set best 0
+    for {set index 1} {$index < [llength $::tap_xs]} {incr index} {
+        if {abs([lindex $::tap_xs $index] - $x) < abs([lindex $::tap_xs $best] - $x)} { set best $index }
+    }
+    lindex $::tap_nets $best
+}
+proc own_tree_nets {{gates 0}} {
+    concat {*}[lmap net $::tap_nets { tree_nets $net $gates }]
+}
+set tree_roots [lmap net $tap_nets { $net getName }]
 set gates {}
 foreach iterm $own_sinks {
-    $iterm connect $tap_net
+    $iterm connect [nearest_tap $iterm]
     set gated [[$iterm getInst] findITerm GCLK]
     if {$gated ne "NULL"} {
         lappend gates $iterm
@@ -200,7 +232,7 @@ set ps_per_um       0.3
 set distance_weight 0.1
 
 set feeds {}
-foreach net [tree_nets $tap_net] {
+foreach net [own_tree_nets] {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             set driver [$iterm getInst]
@@ -208,7 +240,7 @@ foreach net [tree_nets $tap_net] {
         }
     }
 }
-set ungated [register_arrival [tree_nets $tap_net]]
+set ungated [register_arrival [own_tree_nets]]
 
 foreach clock_pin $gates {
     set gate   [$clock_pin getInst]
@@ -281,15 +313,17 @@ puts [format "clock: partition pins at %.1f ps (slew %.1f ps), their registers a
 
 # Delay buffers go in ahead of the tap one at a time, while the top's
 # registers stay more than half a buffer early
-set arrival [register_arrival [tree_nets $tap_net 1]]
+set arrival [register_arrival [own_tree_nets 1]]
 set step 0.0
 set delays 0
 while {$arrival + $step / 2 < $target} {
-    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins clock_tap/A] \
-        -location [list $centre_x $channel_y] -buffer_name clock_delay -net_name clock_delay_net
+    foreach tap $tap_cells x $tap_xs {
+        insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $tap/A] \
+            -location [list $x $channel_y] -buffer_name clock_delay -net_name clock_delay_net
+    }
     incr delays
     estimate_parasitics -placement
-    set later [register_arrival [tree_nets $tap_net 1]]
+    set later [register_arrival [own_tree_nets 1]]
     set step [expr {$later - $arrival}]
     set arrival $later
 }
@@ -305,4 +339,4 @@ insert_buffer -buffer_cell $delay_cell -net tick_clk -location [list [expr {$tic
     -buffer_name tick_clock_root -net_name tick_clock_net
 
 detailed_placement
-set_dont_touch [concat $trunk_cells [get_cells {clock_tap clock_delay*}]]
+set_dont_touch [concat $trunk_cells [get_cells [concat $tap_cells clock_delay*]]]
