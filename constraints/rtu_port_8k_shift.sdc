@@ -51,3 +51,8 @@ set_input_delay  {*}$outside -max 4500 $inputs
 set_input_delay  {*}$outside -min 0    $inputs
 set_output_delay {*}$outside -max 4500 [all_outputs]
 set_output_delay {*}$outside -min 0    [all_outputs]
+
+# The link inputs come at least 30 ps after the top's registers, as in the
+# functional mode: the top's wires from the die's south edge climb at least
+# 181 um to the nearest partition's pins
+set_input_delay  {*}$outside -min 30   [get_ports {hdr_valid hdr_data[*] cred_level[*] cred_vl_ready[*]}]

@@ -63,6 +63,13 @@ output_ns = [0.0, 0.540]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10.0
 
+# Link inputs in scan shift: at least 30 ps after the top's registers, as in
+# the functional mode
+[[timing.port]]
+name      = ["hdr_*", "cred_*"]
+modes     = ["shift"]
+input_ns  = [0.030, 4.5]
+
 # Scan shift: the top's 4.0 ns plus 500 ps for its own buffers and route
 [[timing.port]]
 name      = "*"

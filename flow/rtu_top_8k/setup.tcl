@@ -15,9 +15,13 @@ set block_lefs [list $views_dir/rtu_port.lef]
 # -----------------------------------------------------------------------------
 # Floorplan (Altais-RTU plan, section 19.3)
 # -----------------------------------------------------------------------------
-# Four 103.68 um partitions and five gaps of 11.2 um across; two rows of
-# 170.64 um, two margins of 10.24 um and the central channel up
-set die_width  470.72
+# Four 103.68 um partitions and five gaps of 11.664 um across; two rows of
+# 170.64 um, two margins of 10.24 um and the central channel up. The gaps
+# are the widest multiple of the partitions' 0.432 um grid within the
+# specification's 12 um, not release 4.0's 11.2 um: the global route ended
+# 7 tracks over at the gcells where the plain channels meet the pin bands,
+# one track each, in gcells that the partitions' edges cut (run N9).
+set die_width  473.04
 set die_height 401.76
 
 # Forwarding-table strip: the partition's core margin and the bank height
@@ -48,3 +52,28 @@ set partition_power_mw 39.3
 # the two largest buffers alone.
 set own_tree_taps columns
 set tree_cells {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+# -----------------------------------------------------------------------------
+# Spare islands
+# -----------------------------------------------------------------------------
+# An island 2.7 um above a partition's pin edge, at the corner where the
+# link wires turn out of the plain channel, had no free track left after the
+# global route (run N8). Islands keep 4 um from the partitions' edges.
+set spare_macro_halo 4.0
+
+# -----------------------------------------------------------------------------
+# Crossbar input margin
+# -----------------------------------------------------------------------------
+# The crossbar's wires from the die's north edge to the south row's pins
+# cross the taller north row, and dec_ready kept 0.8 ps in the flow (run
+# N11). The flow keeps 15 ps more on the crossbar inputs, as on the link
+# inputs.
+set crossbar_setup_margin 15
+rename flow_margins flow_margins_lowpower
+proc flow_margins {} {
+    flow_margins_lowpower
+    set reference [expr {[info exists ::outside] ? $::outside : [at_mean_arrival core_clk]}]
+    set inputs [get_ports {dec_ready[*] enq_valid[*] enq_vl[*] enq_desc[*]}]
+    set_input_delay {*}$reference -max [expr {495 + $::crossbar_setup_margin}] $inputs
+    puts "flow margins: [llength $inputs] crossbar inputs at [expr {495 + $::crossbar_setup_margin}] ps maximum delay"
+}
