@@ -38,7 +38,7 @@ set func_sdc $root_dir/constraints/rtu_port_8k_func.sdc
 #
 # The deeper tree of the taller core puts the registers' mean about 10 ps
 # later than in release 4.0, which the ready inputs' 300 ps pays for: tx_ready
-# missed its egress gates by 11.8 ps (run N2). The flow keeps 15 ps more on
+# missed its egress gates by 11.8 ps (run N3). The flow keeps 15 ps more on
 # both ready inputs.
 set ready_setup_margin 15
 
@@ -50,7 +50,7 @@ set gate_buffers_most 4
 
 # The unit's header wires from the die's south edge take about 180 ps in
 # place of the 100 ps that the header budget gives them, and left the
-# header inputs 8.6 ps short at the top (run N4) while they kept 126 ps in
+# header inputs 8.6 ps short at the top (run N5) while they kept 126 ps in
 # the partition. The partition's flow times them 180 ps late, so that its
 # repair shortens their paths inside and the unit gains what it saves.
 set header_setup_margin 180

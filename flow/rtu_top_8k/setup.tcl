@@ -48,7 +48,7 @@ set partition_power_mw 39.3
 # registers at 614 ps, 75 ps after the partitions' (run N1). A tap on each
 # column keeps each tree within its column. The stock buffer list then
 # still took BUFx6f and BUFx8 on hops of 50 to 60 um, 35 to 66 ps each, and
-# left the registers 17 ps after the partitions' (run N3): the trees take
+# left the registers 17 ps after the partitions' (run N4): the trees take
 # the two largest buffers alone.
 set own_tree_taps columns
 set tree_cells {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
@@ -77,3 +77,23 @@ proc flow_margins {} {
     set_input_delay {*}$reference -max [expr {495 + $::crossbar_setup_margin}] $inputs
     puts "flow margins: [llength $inputs] crossbar inputs at [expr {495 + $::crossbar_setup_margin}] ps maximum delay"
 }
+
+# -----------------------------------------------------------------------------
+# Status pins
+# -----------------------------------------------------------------------------
+# Along the whole of the die's 402 um west and east edges, the status pins
+# drew their registers to the far ends of the column trees: sign-off found
+# port registers up to 90 ps after the registers' mean (50 ps allowed), and
+# their hold cells cost the status inputs up to 250 ps at SS (run N12). The
+# 448 status pins of each edge, about 25 um of pin slots on M4 and M6, keep
+# to an 80 um band about the central channel.
+set status_band 80.0
+
+# The top's 282 spare flops lie all over the die, and the trees built to
+# them put them latest of all, 567.6 ps, and the unit's skew at 103.6 ps
+# (run N13). They get trees of their own below taps beside the registers'.
+# Those trees came out 15 ps ahead of the partitions' earliest registers
+# and 13 ps ahead of the registers' own trees' earliest, and one of the
+# registers' delay buffers makes that up (run N14).
+set spare_flop_taps  1
+set spare_tap_delays 1

@@ -200,6 +200,22 @@ proc own_tree_nets {{gates 0}} {
 }
 set tree_roots [lmap net $tap_nets { $net getName }]
 set gates {}
+
+# A level may set spare_flop_taps: the spare flops then stay out of the
+# registers' trees, which they would stretch to every corner of the die,
+# and get trees of their own below taps beside the registers' taps
+set held_spare_flops {}
+if {[info exists spare_flop_taps] && $spare_flop_taps} {
+    set kept {}
+    foreach iterm $own_sinks {
+        if {[string match spare_*_flop* [[$iterm getInst] getName]]} {
+            lappend held_spare_flops $iterm
+        } else {
+            lappend kept $iterm
+        }
+    }
+    set own_sinks $kept
+}
 foreach iterm $own_sinks {
     $iterm connect [nearest_tap $iterm]
     set gated [[$iterm getInst] findITerm GCLK]
@@ -207,6 +223,26 @@ foreach iterm $own_sinks {
         lappend gates $iterm
         lappend tree_roots [[$gated getNet] getName]
     }
+}
+set spare_tap_cells {}
+if {[llength $held_spare_flops]} {
+    set spare_tap_nets {}
+    foreach net $tap_nets x $tap_xs cell $tap_cells {
+        set driver [$db_block findInst $cell]
+        set feed [[$driver findITerm A] getNet]
+        lappend spare_tap_nets [trunk_buffer clock_spare_$cell $feed $x $channel_y]
+        lappend spare_tap_cells clock_spare_$cell
+    }
+    foreach iterm $held_spare_flops {
+        set x [lindex [pin_centre $iterm] 0]
+        set best 0
+        for {set index 1} {$index < [llength $tap_xs]} {incr index} {
+            if {abs([lindex $tap_xs $index] - $x) < abs([lindex $tap_xs $best] - $x)} { set best $index }
+        }
+        $iterm connect [lindex $spare_tap_nets $best]
+    }
+    lappend tree_roots {*}[lmap net $spare_tap_nets { $net getName }]
+    puts "clock: [llength $held_spare_flops] spare flops below [llength $spare_tap_nets] taps of their own"
 }
 detailed_placement
 
@@ -329,6 +365,26 @@ while {$arrival + $step / 2 < $target} {
 }
 puts [format "clock: %d delay buffers, top registers at %.1f ps" $delays $arrival]
 
+# The spare flops' trees, whose sinks lie farther apart, take the first
+# spare_tap_delays of the registers' delay buffers
+foreach spare $spare_tap_cells tap $tap_cells {
+    set chain [list [[[$db_block findInst $tap] findITerm A] getNet]]
+    for {set index 0} {$index < $delays} {incr index} {
+        foreach iterm [[lindex $chain end] getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        lappend chain [[$driver findITerm A] getNet]
+    }
+    set taken [expr {min($spare_tap_delays, $delays)}]
+    set input [[$db_block findInst $spare] findITerm A]
+    $input disconnect
+    $input connect [lindex $chain [expr {$delays - $taken}]]
+}
+if {[llength $spare_tap_cells]} {
+    estimate_parasitics -placement
+    puts "clock: spare flop trees take [expr {min($spare_tap_delays, $delays)}] of $delays delay buffers"
+}
+
 # -----------------------------------------------------------------------------
 # tick_clk
 # -----------------------------------------------------------------------------
@@ -339,4 +395,4 @@ insert_buffer -buffer_cell $delay_cell -net tick_clk -location [list [expr {$tic
     -buffer_name tick_clock_root -net_name tick_clock_net
 
 detailed_placement
-set_dont_touch [concat $trunk_cells [get_cells [concat $tap_cells clock_delay*]]]
+set_dont_touch [concat $trunk_cells [get_cells [concat $tap_cells $spare_tap_cells clock_delay*]]]

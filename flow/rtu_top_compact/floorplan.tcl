@@ -127,9 +127,22 @@ set_io_pin_constraint -region bottom:20-* \
     -pin_names [port_names {hdr_* cred_* tx_*}]
 set_io_pin_constraint -region top:* \
     -pin_names [port_names {dec_* enq_*}]
-set_io_pin_constraint -region left:20-* \
-    -pin_names [port_names {stat_w_* cfg_* unit_id* scan_*}]
-set_io_pin_constraint -region right:* \
-    -pin_names [port_names {stat_e_*}]
+if {[info exists status_band]} {
+    # The status pins within a band about the central channel, so that
+    # their registers stay near the channel's trees
+    set band_low  [expr {$die_height / 2 - $status_band / 2}]
+    set band_high [expr {$die_height / 2 + $status_band / 2}]
+    set_io_pin_constraint -region left:20-* \
+        -pin_names [port_names {cfg_* unit_id* scan_*}]
+    set_io_pin_constraint -region left:$band_low-$band_high \
+        -pin_names [port_names {stat_w_*}]
+    set_io_pin_constraint -region right:$band_low-$band_high \
+        -pin_names [port_names {stat_e_*}]
+} else {
+    set_io_pin_constraint -region left:20-* \
+        -pin_names [port_names {stat_w_* cfg_* unit_id* scan_*}]
+    set_io_pin_constraint -region right:* \
+        -pin_names [port_names {stat_e_*}]
+}
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks \
     -corner_avoidance 2
