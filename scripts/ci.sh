@@ -82,7 +82,7 @@ step handoff-case     make handoff-case
 step bench-early      make bench-sim-early
 step flow-hash-case   make flow-hash-case
 step depth-case       make depth-case depth-mutants
-step lid8k-case       make lid8k-case lid8k-mutants
+step lid8k-case       make lid8k-case lid8k-mutants lid8k-bound-case
 step sram-gate        make sram-gate sram-gate-mutants
 step mutant-proof     make mutant-proofs
 

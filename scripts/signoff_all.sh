@@ -141,7 +141,7 @@ if [ "$release" = "4.0" ] || [ "$release" = "5.0" ]; then
     step power-split make power-split power-split-case
 fi
 if [ "$release" = "5.0" ]; then
-    step lid8k      make lid8k-case lid8k-mutants
+    step lid8k      make lid8k-case lid8k-mutants lid8k-bound-case
     step sram-paths make sram-paths
 fi
 

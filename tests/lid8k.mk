@@ -117,3 +117,24 @@ lid8k-mutants: $(LID8K_STAMP)
 	    else echo "mutant $$name: SURVIVED"; status=1; fi; \
 	done; \
 	exit $$status
+
+# -----------------------------------------------------------------------------
+# The cfg_ready bound on a bad case
+# -----------------------------------------------------------------------------
+# With cfg_wr_ready low while any table write waits, rows alone hold
+# cfg_ready low, and cfg_rate must fail on its bound
+.PHONY: lid8k-bound-case
+lid8k-bound-case: $(LID8K_STAMP)
+	rm -rf $(LID8K_SIM)/bound_case
+	mkdir -p $(LID8K_SIM)/bound_case
+	cp -r $(LID8K_SRC)/rtl $(LID8K_SIM)/bound_case/
+	patch -s -p1 -d $(LID8K_SIM)/bound_case --no-backup-if-mismatch -F 0 < tests/cases/lid8k_ready_limit.patch
+	printf '%s\n' $(abspath $(RTL_MODELS)) $(patsubst $(LID8K_SRC)/%,$(CURDIR)/$(LID8K_SIM)/bound_case/%,$(LID8K_TOP_RTL)) \
+	    $(abspath $(LID8K_TB)) > $(LID8K_SIM)/bound_case/bench.f
+	$(call simulate,$(LID8K_SIM)/bound_case/bench.f,rtu_tb,$(LID8K_SIM)/bound_case/backpressure.log,+test=backpressure +seed=1 $(LID8K_BENCH_ARGS)) || true
+	grep -E '^ERROR edge [0-9]+: cfg_rate: cfg_ready low for [0-9]+ cycles .* at most [0-9]+ allowed' \
+	    $(LID8K_SIM)/bound_case/backpressure.log | head -2
+	grep -q 'BENCH FAIL' $(LID8K_SIM)/bound_case/backpressure.log
+	grep -qE '^ERROR edge [0-9]+: cfg_rate: cfg_ready low for [0-9]+ cycles .* at most [0-9]+ allowed' \
+	    $(LID8K_SIM)/bound_case/backpressure.log
+	@echo "lid8k: the partition that drops cfg_wr_ready early fails the cfg_ready bound"
