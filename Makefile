@@ -305,15 +305,23 @@ PICTURE_PORT_ISLANDS = -rd islands=$(REAL_BUILD)/rtu_port_metal/reports/8_depth_
 PICTURE_TOP_ISLANDS  = -rd islands=$(REAL_BUILD)/rtu_top_spare/reports/5_1_spare_tracks.txt -rd island_um=5
 endif
 
-# Releases 4.0 and 5.0 mark their SRAM clock gates, the only LVT ICGx4 cells
+# Releases 4.0 and 5.0 mark their SRAM clock gates, the only LVT ICGx4 cells,
+# and release 5.0 draws the top's clock trunk
 PICTURE_PORT_GATES = $(if $(filter 4.0 5.0,$(RELEASE)),-rd mark=ICGx4_ASAP7_75t_L -rd mark_um=2.5)
 PICTURE_TOP_GATES  = $(if $(filter 4.0 5.0,$(RELEASE)),-rd mark=ICGx4_ASAP7_75t_L -rd mark_um=3)
+TRUNK_NETS         = $(BUILD)/$(CHECK_TOP)/reports/trunk_nets.txt
+ifeq ($(RELEASE),5.0)
+PICTURE_TOP_GATES += -rd fix_def=$(REAL_BUILD)/$(CHECK_TOP)/final.def -rd fix_nets=$(REAL_BUILD)/$(CHECK_TOP)/reports/trunk_nets.txt \
+                     -rd wire_um=1.2
+endif
 
 $(PICTURE_PORT): $(BUILD)/$(CHECK_PORT)/final.gds scripts/layout_picture.py
 	klayout -b -rd gds=$< -rd png=$@ -rd width=600 -rd mesh=50 -rd strap=0.1 $(PICTURE_PORT_ISLANDS) $(PICTURE_PORT_GATES) \
 	    -rd lefs="$(PICTURE_LEFS)" -r scripts/layout_picture.py
 
 $(PICTURE_TOP): $(BUILD)/$(CHECK_TOP)/final.gds scripts/layout_picture.py
+	grep -oE '^    - (core_clk|clock_(root|edge|spine|west|east|column)[a-z0-9_]*_net) ' $(BUILD)/$(CHECK_TOP)/final.def \
+	    | awk '{print $$2}' > $(TRUNK_NETS)
 	klayout -b -rd gds=$< -rd png=$@ -rd width=900 -rd mesh=90 -rd strap=1 -rd hollow=1 $(PICTURE_TOP_ISLANDS) $(PICTURE_TOP_GATES) \
 	    -rd lefs="$(PICTURE_LEFS)" -r scripts/layout_picture.py
 

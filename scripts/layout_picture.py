@@ -19,9 +19,10 @@
 #     5_1_spare_tracks.txt, one island box in um a row), each drawn at least
 #     'island_um' wide so that it shows at page size;
 #   - after a fix in metal, the spares that it used (red), with -rd
-#     used=REPORT (the fix stage's NAME_spares.txt), each 'used_um' wide,
-#     and the wires of its nets (yellow), with -rd fix_def=FINAL.def and
-#     -rd fix_nets=LIST (the fix stage's NAME_nets.txt), 'wire_um' wide.
+#     used=REPORT (the fix stage's NAME_spares.txt), each 'used_um' wide;
+#   - the wires of listed nets (yellow), such as a fix's nets or the clock
+#     trunk, with -rd fix_def=FINAL.def and -rd fix_nets=LIST (one net a
+#     line), 'wire_um' wide.
 #   - instances of the masters in 'mark' (red, comma separated), such as
 #     the SRAM clock gates, each drawn 'mark_um' wide.
 # -rd zoom=X0,Y0,X1,Y1 (um) draws that box alone.
