@@ -211,9 +211,10 @@ floorplan-check-placed-port: $(BUILD)/$(PLACED_PORT)/$(PLACED_STAGE).odb
 floorplan-check-placed-top: $(BUILD)/$(PLACED_TOP)/$(PLACED_STAGE).odb
 	$(call floorplan_check,$(PLACED_TOP),CHECK_STAGE=$(PLACED_STAGE),floorplan_check); exit $$status
 
-# Partition settings that route on M7 must be refused, and in releases 2.0
-# and 3.0 a partition whose die and one bank channel are out of the compact
-# outline's targets
+# Partition settings that route on M7 must be refused, and from release 2.0
+# a partition whose die and one bank channel are out of the outline's
+# targets (the compact outline, or release 5.0's)
+OUTLINE_CASE := $(if $(filter 5.0,$(RELEASE)),tests/cases/floorplan_8k_outline.tcl,tests/cases/floorplan_compact_outline.tcl)
 floorplan-check-case: $(BUILD)/$(PLACED_PORT)/$(PLACED_STAGE).odb $(if $(filter 3.2,$(RELEASE)),$(CHECK_PORT_DB))
 	$(call floorplan_check,$(PLACED_PORT),CHECK_STAGE=$(PLACED_STAGE) \
 	    CHECK_SETTINGS=$(CURDIR)/tests/cases/floorplan_port_layers.tcl \
@@ -221,11 +222,11 @@ floorplan-check-case: $(BUILD)/$(PLACED_PORT)/$(PLACED_STAGE).odb $(if $(filter 
 	    test $$status -ne 0 && echo "floorplan check: the bad case is refused"
 ifneq ($(filter 1.0 1.1,$(RELEASE)),$(RELEASE))
 	$(call floorplan_check,$(PLACED_PORT),CHECK_STAGE=$(PLACED_STAGE) \
-	    CHECK_SETTINGS=$(CURDIR)/tests/cases/floorplan_compact_outline.tcl \
+	    CHECK_SETTINGS=$(CURDIR)/$(OUTLINE_CASE) \
 	    CHECK_REPORT=$(REAL_BUILD)/$(PLACED_PORT)/reports/floorplan_check_outline.txt,floorplan_check_outline); \
 	    test $$status -ne 0 && grep -q '^FAIL outline' logs/floorplan_check_outline.log \
 	    && grep -q '^FAIL keep-outs' logs/floorplan_check_outline.log \
-	    && echo "floorplan check: the oversized compact partition is refused"
+	    && echo "floorplan check: the oversized partition is refused"
 endif
 ifneq ($(filter 3.1 3.2 4.0 5.0,$(RELEASE)),)
 	$(call floorplan_check,$(PLACED_PORT),CHECK_STAGE=$(PLACED_STAGE) \

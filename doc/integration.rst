@@ -886,3 +886,78 @@ The unit's power includes its eight partitions. ``make handoff`` builds
 release 4.0's views; ``make handoff RELEASE=3.2`` builds release 3.2's.
 Power, IR drop and timing through the SRAMs rest on their typical-only
 views and are estimates.
+
+21. Release 5.0
+===============
+
+Release 5.0 is release 4.0's function with a forwarding table of 8,192
+entries in four 256x128 SRAM banks a partition. The unit keeps its 48
+macros, its ports and its SRAM clock gates. Both levels are laid out anew
+in outlines at the requirements' 52% start, with new pin places and spare
+cells.
+
+For chip integration:
+
+.. table:: What changes for chip integration in release 5.0
+
+   ================================  ==============================================
+   Item                              Release 5.0 against release 4.0
+   ================================  ==============================================
+   LID range                         ``dlid`` 0 to 8,191 routed, 8,192 and above
+                                     dropped (4,095 in release 4.0)
+   Configuration stream              an LFT row is 128 bits in four words, bits
+                                     31:0 first; a header before the fourth word
+                                     drops the part row (Altais-RTU interface,
+                                     section 11.1)
+   Partition write bus               unchanged pins; a row crosses as two writes,
+                                     target code 5 (bits 63:0) then code 0 (bits
+                                     127:64); ``cfg_wr_ready`` counts the writes
+                                     that wait for a slot (section 11.4)
+   Partition outline and pins        103.68 x 170.64 um (17,692.0 um2, release
+                                     4.0: 97.2 um square); the 912 signal pins on
+                                     the north edge, placed anew, 4 um clear of
+                                     the corners, the status copy centred on the
+                                     clock pin
+   Unit outline and pins             473.04 x 401.76 um (190,048.6 um2, release
+                                     4.0: 444.8 x 254.88 um); every port on its
+                                     release 4.0 edge, the west and east status
+                                     pins within 80 um of the central channel's
+                                     middle, new pin places
+   Layout, GDS, netlist, views       new at both levels
+   Constraints, clocks, budgets      1.0 ns; the partition's link inputs start at
+                                     least 30 ps after the top's registers
+                                     (``constraints/rtu_port_8k_func.sdc``),
+                                     which the unit's wires of at least 181 um
+                                     give
+   Power for the chip's budget       328.5 mW for the unit in the workload at TT
+                                     (216.7 mW in release 4.0), 39.24 mW a
+                                     partition
+   Spares                            1,584 in each partition (66 islands), 5,491
+                                     at the top (289 islands)
+   ================================  ==============================================
+
+The unit's power holds the specification's macro power for IR analysis,
+31.14 mW a partition in release 5.0 (17.82 mW in release 4.0), since each
+256x128 bank counts 6.67 mW; the rest follows the workload as in release
+4.0 (section 20).
+
+.. table:: Timing, clock, power and drop in release 5.0 (run R11)
+
+   =====================================  ==============  ==============  ==============
+   Figure                                 ``rtu_port``    ``rtu_top``     Flat
+   =====================================  ==============  ==============  ==============
+   Setup slack, func, SS                  +12.6 ps        +1.1 ps         +20.5 ps
+   Hold slack, func, FF                   +12.3 ps        +11.1 ps        +11.4 ps
+   Clock insertion and skew, SS, all                                      551.8 ps,
+   41,777 flops                                                           91.7 ps
+   IR drop, VDD and VSS                   0.18%, 0.20%    1.13%, 1.04%
+   Power at TT, workload                  39.24 mW        328.5 mW
+   =====================================  ==============  ==============  ==============
+
+The unit's power includes its eight partitions. ``make handoff`` builds
+release 5.0's views; ``make handoff RELEASE=4.0`` builds release 4.0's.
+Power, IR drop and timing through the SRAMs rest on their typical-only
+views and are estimates. The top's setup figure is the ``dec_ready`` input
+into the south row's partitions, whose 300 ps inside the partition and
+long climb from the die's north edge leave little; the top's flow keeps
+15 ps more on the crossbar inputs for it.

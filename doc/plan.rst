@@ -3029,17 +3029,20 @@ spacing:
    ============================== ================== ==================
    Item                           Release 4.0        Release 5.0
    ============================== ================== ==================
-   Die (um)                       444.8 x 254.88     470.72 x 401.76
-   Die area (goal)                113,370.6 um2      189,116.5 um2
+   Die (um)                       444.8 x 254.88     473.04 x 401.76
+   Die area (goal)                113,370.6 um2      190,048.6 um2
                                   (114,700)          (200,000)
-   Column gaps (plain channels)   11.2 um            11.2 um
+   Column gaps (plain channels)   11.2 um            11.664 um
    Die-edge gaps                  10.8 um            10.8 um
    Central channel                38.88 um           38.88 um
-   Central channel's area         17,293.8 um2       18,301.6 um2
+   Central channel's area         17,293.8 um2       18,391.8 um2
    ============================== ================== ==================
 
 The rows are placed on the 2.16 um grid, so the die-edge gaps come out at
-10.8 um and the central channel at 38.88 um in both releases. The central
+10.8 um and the central channel at 38.88 um in both releases. The column
+gaps are the widest multiple of the partitions' 0.432 um grid within 12 um
+(section 19.10); the reviewed section had release 4.0's 11.2 um and a die
+of 470.72 um. The central
 channel holds the top's own logic, 2,083.4 um2 at S1
 (2,081.1 um2 in release 4.0), beside the trunk and the status wires, and is
 as large as release 4.0's. Every plain channel is at most 12 um.
@@ -3250,3 +3253,46 @@ insertion by the levels' own reports, the central channel after the rows'
 snap to the grid, the power sum, the pin corners' tracks and the count of
 new registers. Synthesis S1 and probes H1 to H8 came before the review; the
 layout runs (N1 onwards) and run R11 came after it.
+
+19.10 Changes after the review
+------------------------------
+
+The layout runs N1 to N15 (``runs/rtu_8k.rst``) changed the section's
+settings in five places. Each change is a level setting, and without it the
+scripts of the earlier releases behave as before.
+
+* Port budgets. The unit's wires from the die's south edge to the
+  partitions' header pins take about 180 ps at SS, against the 100 ps that
+  the header budget gives them. The partition's constraints
+  (``constraints/rtu_port_8k_func.sdc`` and ``_shift.sdc``) therefore
+  start the link inputs at least 30 ps after the top's registers, since
+  those wires climb at least 181 um, which takes the hold cells of up to
+  100 ps at SS off the header paths; the partition's flow times the header
+  inputs 180 ps late, so that its repair shortens their paths inside, and
+  the ready inputs 15 ps late. The sign-off budgets of the partition change
+  with it (``input_ns`` of 0.030 for the link inputs). The constraints also
+  carry the 256x128 banks' 10% derate.
+* Ready-input gates. In the taller core the egress gates come 40 to 70 ps
+  short of ``tx_ready`` at the clock stage. A gate short of +10 ps takes up
+  to four delay buffers of about 20 ps, in place of two at -15 ps. The
+  partition's registers behind them come up to about 60 ps after the mean,
+  which its skew budget of section 19.4 did not foresee.
+* The top's own trees. The centre tap's one tree spans the die and put the
+  top's registers 97 ps after the partitions' (N1). Each column now has a
+  tap on its branch net, a stage ahead of the partitions' pins, with the
+  trees built from BUFx12f and BUFx16f alone, and the spare flops on trees
+  of their own beside the registers' taps, with the first of the registers'
+  delay buffers: spread over the whole die, they were the latest flops of
+  the unit.
+* Status pins. Along the whole 402 um of the west and east edges, the status
+  pins drew their registers to the ends of the column trees, up to 90 ps
+  after the mean at sign-off's port skew check (50 ps allowed), and their
+  hold cells cost a status input 250 ps at SS. The 448 status pins of each
+  edge keep to an 80 um band about the central channel.
+* Channels and spares. The plain channels are 11.664 um and the die 473.04
+  um wide, and the top's spare islands keep 4 um from the partitions' edges,
+  where an island at a pin-edge corner had no free track.
+
+The top's global route still ends a few tracks over where the plain
+channels meet the pin bands, one track on each such gcell edge; the 4 um
+pin corners, the wider channels and the islands' distance did not clear it.

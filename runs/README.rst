@@ -170,6 +170,20 @@ without fill) in um2. A dash marks a figure that the stage does not give.
         (``--release``), hand-off
    REL7 the same runs, SIGNOFF PASS    rtu_top_lowpower   sign-off       +24.6   0.0      +12.1   1         0       79,849 (72%)
         at both low-power levels
+   S1   synthesis of release 5.0's     rtu_port_8k        synthesis      --      --       --      --        --      13,476 cells
+        RTL, outline derived from it
+   N1   plan section 19 as reviewed    rtu_port_8k        ECO            +5.1    0.0      +13.7   0         0       --
+   N1   the same run, top's registers  rtu_top_8k         ECO            -126.2  -48,194  +11.4   13        0       --
+        97 ps after the partitions'
+   N8   partition's constraints and    rtu_port_8k        ECO            -6.8    -136.3   +13.1   0         0       9,613 (58%)
+        margins (flow margins in WNS)
+   N12  top taps per column, channels  rtu_top_8k         sign-off       -29.3   --       +12.3   3         0       --
+        11.664 um (port skew 89.7 ps)
+   N15  status pins in a band, spare   rtu_top_8k         ECO            +3.0    0.0      +10.5   9         0       146,500 (79%)
+        flops on taps of their own
+   R11  ``make signoff``, clean        rtu_port_8k        sign-off       +12.6   0.0      +12.3   0         0       9,613 (58%)
+        checkout of ``27c98da``
+   R11  the same run                   rtu_top_8k         sign-off       +1.1    0.0      +11.1   9         0       146,500 (79%)
    ==== ============================== ================== ============== ======= ======== ======= ========= ======= ==============
 
 Runs S1 to P3 are recorded in ``trial_netlist.rst``. Runs B1 to B7 of the
