@@ -3296,3 +3296,90 @@ scripts of the earlier releases behave as before.
 The top's global route still ends a few tracks over where the plain
 channels meet the pin bands, one track on each such gcell edge; the 4 um
 pin corners, the wider channels and the islands' distance did not clear it.
+
+19.11 Results against release 4.0
+---------------------------------
+
+Run R11, ``make signoff RECORD=1`` on a clean checkout of ``27c98da`` with
+an empty build folder, laid both 8k levels out and ended in SIGNOFF PASS at
+``rtu_port_8k`` and ``rtu_top_8k``, with every own check passing
+(runs/release.rst, section 29). The table compares it with run R10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 4.0 (R10)
+     - Release 5.0 (R11)
+   * - Die area: partition; unit
+     - 9,447.8 um2; 113,370.6 um2
+     - 17,692.0 um2; 190,048.6 um2
+   * - Core area: partition; unit
+     - 8,626.7 um2; 110,366.2 um2
+     - 16,525.6 um2; 186,288.1 um2
+   * - Partition's macro area
+     - 3,441.0 um2
+     - 6,249.9 um2
+   * - Partition utilization: start; end
+     - 64.6%; 73.3%
+     - 52.1%; 57.8%
+   * - Placed cells and register clock pins: partition; top
+     - 17,863, 4,060; 31,490, 4,288
+     - 20,325, 4,674; 35,338, 4,388
+   * - Setup slack, func, SS: partition, top, flat
+     - +18.0, +24.6, +6.8 ps
+     - +12.6, +1.1, +20.5 ps
+   * - Hold slack, func, FF: partition, top, flat
+     - +11.5, +12.1, +12.0 ps
+     - +12.3, +11.1, +11.4 ps
+   * - Worst path through an SRAM, SS; hold into one, FF
+     - +125.9 ps; +22.1 ps
+     - +77.5 ps (the link array's read data); +18.4 ps
+   * - Clock insertion and skew over all flops, SS
+     - 524.3 ps, 71.4 ps (36,765 flops)
+     - 551.8 ps, 91.7 ps (41,777 flops)
+   * - Trunk: latest partition clock pin, SS
+     - 309.4 ps (the top's own report)
+     - 296.7 ps (flat timing)
+   * - Partition: mean latency and skew by sign-off
+     - 177.8 ps, 41.3 ps
+     - 190.2 ps, 71.3 ps
+   * - IR drop: partition VDD, VSS; top VDD, VSS
+     - 0.22%, 0.23%; 1.19%, 1.03%
+     - 0.18%, 0.20%; 1.13%, 1.04%
+   * - Partition power: total; SRAM clock pins; SRAM IR-analysis figure;
+       other SRAM pins and leakage
+     - 25.68; 3.28; 17.82; 0.80 mW
+     - 39.24; 3.26; 31.14; 0.81 mW
+   * - Partition power: clock buffers and gates; registers; other logic,
+       spares and leakage
+     - 1.17; 2.10; 0.52 mW
+     - 1.34; 2.10; 0.61 mW
+   * - Unit power: total; eight partitions; top's clock buffers, registers,
+       other logic, spares
+     - 216.7; 205.4; 3.15, 4.75, 3.18, 0.23 mW
+     - 328.5; 314.0; 4.31, 4.76, 5.09, 0.35 mW
+   * - RVT share: partition, top (no SLVT)
+     - 84.3%, 67.2%
+     - 85.9%, 64.2%
+   * - Spares: partition; top (share of the check's cells)
+     - 696 in 29 islands (3.9%); 3,610 in 190 (11.5%)
+     - 1,584 in 66 islands (7.8%); 5,491 in 289 (14.8%)
+   * - Top global route overflow, before and after its repair
+     - 1, 3 tracks
+     - 9, 9 tracks
+
+Power came out as section 19.6 expected, 39.24 mW a partition against about
+39.6 mW and 328.5 mW for the unit against about 328 mW, almost all of the
+rise in the banks' IR-analysis figure. The trunk reached the partitions'
+pins earlier than release 4.0's although it runs 99 um farther, because it
+has six stages in place of nine, but the routed trunk was 24% slower than
+the clock stage's estimate, against 8.6% in R10, so insertion came to 551.8
+ps against the planned 566 ps by a different split. The unit's skew of 91.7
+ps is within 100 ps by 8.3 ps; the partition's own spread, 71.3 ps, is over
+the 50 ps budget of section 19.4 because of the ready-input gates' delay
+buffers (section 19.10). The read of the 256x128 banks into the E2
+registers kept +315.6 to +384.6 ps, against the planned +390 ps. The top's
++1.1 ps is ``dec_ready`` into the south row's partitions, and the global
+route still ends over at the channel mouths (``signoff/pending``).

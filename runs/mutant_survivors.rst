@@ -331,3 +331,27 @@ Survivors 0 and 24 change the read address of the link array on cycles
 whose read is unused (section 3.3). With the read gate such a cycle has no
 read edge, so the array never sees the address, and no test can see the
 change; they stay open with the reasons of section 5.
+
+11. 8k levels (release 5.0)
+===========================
+
+Release 5.0 changes the lookup, the partition's write queue and the
+configuration decoder. Run R11 (``release.rst``, section 29) drew these
+survivors at the 8k levels:
+
+.. code-block:: text
+
+   rtu_port_8k  all      29 of 30 caught (1 others proved equivalent, 1 set aside); survivor 17
+   rtu_port_8k  control  20 of 20 caught (1 others proved equivalent)
+   rtu_top_8k   all      28 of 30 caught (0 others proved equivalent, 1 set aside); survivors 0, 24
+   rtu_top_8k   control  20 of 20 caught (2 others proved equivalent)
+
+They are release 4.0's: partition survivor 17, the reset of ``e3_valid``,
+stays proved equal from reset (``make mutant-proofs``), and top survivors 0
+and 24 change only the link array's read address on cycles without a read
+edge (section 10). Top survivor 94 of release 4.0 was not drawn; its
+release 5.0 form (every bank enabled on a lookup) is the gate mutant
+``gate8k_lft_every_bank``, caught by the SRAM gate check. The new lines of
+release 5.0 have mutants of their own outside the draw: ``make
+lid8k-mutants`` catches all eleven, ``make sram-gate-mutants`` the six of
+the bank select and enables.

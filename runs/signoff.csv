@@ -29,6 +29,21 @@ rtu_port_1ghz,setup_slack_ns,0.016415
 rtu_port_1ghz,synth_cells,12406
 rtu_port_1ghz,timed_endpoints,17276
 rtu_port_1ghz,wire_length_um,109726
+rtu_port_8k,bench_choice_loop_cycles,5
+rtu_port_8k,bench_lookups_per_kcycle,1000
+rtu_port_8k,bench_route_latency_cycles,6
+rtu_port_8k,cell_area_um2,3295.6
+rtu_port_8k,core_area_um2,16525.6
+rtu_port_8k,die_area_um2,17692
+rtu_port_8k,excepted_endpoints,0
+rtu_port_8k,exceptions,2
+rtu_port_8k,hold_slack_ns,0.012344
+rtu_port_8k,period_ns,1
+rtu_port_8k,power_mw,39.2445
+rtu_port_8k,setup_slack_ns,0.012646
+rtu_port_8k,synth_cells,13486
+rtu_port_8k,timed_endpoints,20244
+rtu_port_8k,wire_length_um,139601
 rtu_port_compact,bench_choice_loop_cycles,5
 rtu_port_compact,bench_lookups_per_kcycle,1000
 rtu_port_compact,bench_route_latency_cycles,6
@@ -136,6 +151,22 @@ rtu_top_1ghz,setup_slack_ns,0.020035
 rtu_top_1ghz,synth_cells,14588
 rtu_top_1ghz,timed_endpoints,31366
 rtu_top_1ghz,wire_length_um,906471
+rtu_top_8k,bench_choice_loop_cycles,5
+rtu_top_8k,bench_lookups_per_kcycle,1000
+rtu_top_8k,bench_route_latency_cycles,6
+rtu_top_8k,cell_area_um2,4527.96
+rtu_top_8k,core_area_um2,186288
+rtu_top_8k,die_area_um2,190049
+rtu_top_8k,excepted_endpoints,20
+rtu_top_8k,exceptions,10
+rtu_top_8k,hold_slack_ns,0.011096
+rtu_top_8k,max_delays_ns,1
+rtu_top_8k,period_ns,1
+rtu_top_8k,power_mw,328.489
+rtu_top_8k,setup_slack_ns,0.001108
+rtu_top_8k,synth_cells,14602
+rtu_top_8k,timed_endpoints,31948
+rtu_top_8k,wire_length_um,1.16695e+06
 rtu_top_compact,bench_choice_loop_cycles,5
 rtu_top_compact,bench_lookups_per_kcycle,1000
 rtu_top_compact,bench_route_latency_cycles,6
