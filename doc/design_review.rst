@@ -529,8 +529,10 @@ runs are named by their ``+test=`` argument.
      - The budget is derived from the balanced tree, with the unbalanced
        case (about 97 ps for the unit) stated and the first routed unit's
        clock report as the deciding test.
-     - plan, section 19.4; ``make clock-report`` and sign-off ``clocks`` on
-       runs N1 onwards and R11
+     - plan, sections 19.4 and 19.11; ``make clock-report`` and sign-off
+       ``clocks`` on runs N1 onwards and R11: the partition's spread came to
+       71.3 ps with the ready gates' delay buffers, over the budget, and the
+       unit's skew to 91.7 ps, within 100 ps
    * - W2
      - R10's insertion quoted as 524.3 ps and split as 310 plus 215 ps, while
        one hardened partition behind pins at 300.1 to 309.4 ps gives at least
