@@ -3042,10 +3042,9 @@ The rows are placed on the 2.16 um grid, so the die-edge gaps come out at
 10.8 um and the central channel at 38.88 um in both releases. The column
 gaps are the widest multiple of the partitions' 0.432 um grid within 12 um
 (section 19.10); the reviewed section had release 4.0's 11.2 um and a die
-of 470.72 um. The central
-channel holds the top's own logic, 2,083.4 um2 at S1
-(2,081.1 um2 in release 4.0), beside the trunk and the status wires, and is
-as large as release 4.0's. Every plain channel is at most 12 um.
+of 470.72 um. The central channel holds the top's own logic, 2,083.4 um2 at
+S1 (2,081.1 um2 in release 4.0), beside the trunk and the status wires, and
+is as large as release 4.0's. Every plain channel is at most 12 um.
 
 19.4 Clock
 ----------
@@ -3063,9 +3062,9 @@ Run R10's routed levels put the partitions' clock pins at 300.1 to 309.4 ps
 after their pin (mean 196.7 ps, the partition's own timing), so at most
 536.7 ps by their sum, about 309 ps of trunk and 227 ps of partition. Flat
 timing of the extracted unit (``make clock-report``) measured 524.3 ps over
-every register. The estimate below works from the sum, the larger. The trunk's BUFx12f buffers
-every 100 um make nine stages, and the buffers take more of its delay than
-the wire. Probes H1 to H8 rebuilt R10's trunk on a copy of its placed top
+every register. The estimate below works from the sum, the larger. The
+trunk's BUFx12f buffers every 100 um make nine stages, and the buffers take
+more of its delay than the wire. Probes H1 to H8 rebuilt R10's trunk on a copy of its placed top
 with other buffers and spacings and read the partitions' pins at the clock
 stage's estimate:
 
