@@ -367,20 +367,20 @@ puts [format "clock: %d delay buffers, top registers at %.1f ps" $delays $arriva
 
 # The spare flops' trees, whose sinks lie farther apart, take the first
 # spare_tap_delays of the registers' delay buffers
-foreach spare $spare_tap_cells tap $tap_cells {
-    set chain [list [[[$db_block findInst $tap] findITerm A] getNet]]
-    for {set index 0} {$index < $delays} {incr index} {
-        foreach iterm [[lindex $chain end] getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        lappend chain [[$driver findITerm A] getNet]
-    }
-    set taken [expr {min($spare_tap_delays, $delays)}]
-    set input [[$db_block findInst $spare] findITerm A]
-    $input disconnect
-    $input connect [lindex $chain [expr {$delays - $taken}]]
-}
 if {[llength $spare_tap_cells]} {
+    foreach spare $spare_tap_cells tap $tap_cells {
+        set chain [list [[[$db_block findInst $tap] findITerm A] getNet]]
+        for {set index 0} {$index < $delays} {incr index} {
+            foreach iterm [[lindex $chain end] getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+            lappend chain [[$driver findITerm A] getNet]
+        }
+        set taken [expr {min($spare_tap_delays, $delays)}]
+        set input [[$db_block findInst $spare] findITerm A]
+        $input disconnect
+        $input connect [lindex $chain [expr {$delays - $taken}]]
+    }
     estimate_parasitics -placement
     puts "clock: spare flop trees take [expr {min($spare_tap_delays, $delays)}] of $delays delay buffers"
 }
