@@ -185,7 +185,20 @@ top (the final DEFs equal byte for byte), and ended in SIGNOFF PASS at both
 (``release.rst``, section 29). The figures against release 4.0 are in the
 plan, section 19.11.
 
-6. What was not checked
+6. Earlier releases
+===================
+
+Release 5.0 changed stages that earlier releases use, each by settings that
+only the 8k levels set: the top's clock and floorplan scripts of release
+2.0, release 4.0's partition clock script and the platform's macro list.
+With the scripts of ``50c61a8``, release 3.1's first rebuild stopped at the
+top's clock stage: the spare flops' step paired the one registers' tap with
+no spare tap. With that step under a guard, ``make spare-layout`` on a
+clean checkout rebuilt release 3.1's final DEFs at both levels byte-identical
+to run R7's (the releases 2.0 and 3.0 tops take the same path through the
+two scripts). Release 4.0's rebuild is in ``release.rst``, section 31.
+
+7. What was not checked
 =======================
 
 The trunk probes read the clock stage's estimate, and the routed trunk came
