@@ -57,6 +57,12 @@ Releases 4.0 (commit `811ac6a`, run R10), 3.2 (commit `c2e9a66`, run R7),
 `d301169`, run R1) are still built and signed off from the same checkout:
 
 - `make signoff-4.0` rebuilds and signs off release 4.0's low-power levels.
+  On a clean checkout of `a806ade` with an empty build folder, the final
+  DEFs and synthesized netlists of both levels rebuilt byte-identical to
+  run R10's, with SIGNOFF PASS at both (R10a, `runs/release.rst`, section
+  31).
+- `make spare-layout` rebuilt release 3.1's final DEFs byte-identical to
+  run R7's from the same checkout (`runs/rtu_8k.rst`, section 6).
 - `make signoff-3.2` rebuilds release 3.1's spare levels, makes the fix in
   metal and signs off the metal levels; release 3.2's top stays in SIGNOFF
   OPEN on the two `tool:` rows of `signoff/pending` (run R7a).
@@ -237,7 +243,7 @@ lists with their versions and the step each one runs.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, about 11 minutes on this machine (a clean clone with an empty HOME); see below |
+| `make ci` | the test command, 11 to 19 minutes on this machine (clean clones of `27c98da` and `07e91e9` with an empty HOME, each beside other runs); see below |
 | `make signoff` | release 5.0: the patched sources, both 8k levels to GDS and views, the sign-off command at each level and every own check; `RECORD=1` records the figures in `runs/signoff.csv` |
 | `make signoff-4.0`, `make signoff-3.2`, `make signoff-3.1`, `make signoff-3.0`, `make signoff-2.0`, `make signoff-1.1`, `make signoff-1.0` | the same for release 4.0 (the low-power levels), release 3.2 (the metal levels), release 3.1 (the spare levels), release 3.0 (the 1 GHz levels), release 2.0 (the compact levels), release 1.1 (release 1.0 and its ECO) and release 1.0 alone |
 | `make handoff` | the hand-off views of both levels into `build/handoff` (`doc/integration.rst`, section 2), with the spare lists; `RELEASE=4.0`, `RELEASE=3.2`, `RELEASE=3.1`, `RELEASE=3.0`, `RELEASE=2.0`, `RELEASE=1.1` or `RELEASE=1.0` for the earlier releases |
