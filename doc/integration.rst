@@ -904,7 +904,7 @@ For chip integration:
    Item                              Release 5.0 against release 4.0
    ================================  ==============================================
    LID range                         ``dlid`` 0 to 8,191 routed, 8,192 and above
-                                     dropped (4,095 in release 4.0)
+                                     dropped (from 4,096 in release 4.0)
    Configuration stream              an LFT row is 128 bits in four words, bits
                                      31:0 first; a header before the fourth word
                                      drops the part row (Altais-RTU interface,

@@ -220,4 +220,10 @@ P14 on release 3.1 and the layout runs L1 to L4 of release 4.0 are in
 low-power levels from clean checkouts, with the release runs (REL6 on R8,
 not released, and REL7 on R10), in ``release.rst``; run R7a, release 3.2 rebuilt from a checkout of release
 4.0's work, is in ``rtu_lowpower.rst``, section 6. L3's top overflow was not
-kept (its build was laid out again as L4).
+kept (its build was laid out again as L4). Synthesis S1, the trunk probes H1
+to H8 and the layout runs N1 to N15 of release 5.0 are in ``rtu_8k.rst``
+(N8's WNS is counted with the partition's flow margins), and run R11, the
+whole sign-off of the 8k levels from a clean checkout, with its release runs
+(REL9) and run R10a, release 4.0 rebuilt from release 5.0's checkout, in
+``release.rst``, sections 29 to 31. The sign-off figures of R11 are in
+``signoff.csv``.
