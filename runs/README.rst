@@ -183,7 +183,15 @@ without fill) in um2. A dash marks a figure that the stage does not give.
         flops on taps of their own
    R11  ``make signoff``, clean        rtu_port_8k        sign-off       +12.6   0.0      +12.3   0         0       9,613 (58%)
         checkout of ``27c98da``
-   R11  the same run                   rtu_top_8k         sign-off       +1.1    0.0      +11.1   9         0       146,500 (79%)
+   R11  the same run, SIGNOFF PASS     rtu_top_8k         sign-off       +1.1    0.0      +11.1   9         0       146,500 (79%)
+        at both 8k levels
+   REL9 release runs at ``b75221a``    rtu_port_8k        sign-off       +12.6   0.0      +12.3   0         0       9,613 (58%)
+        (``--release``), hand-off
+   REL9 the same runs, SIGNOFF PASS    rtu_top_8k         sign-off       +1.1    0.0      +11.1   9         0       146,500 (79%)
+        at both 8k levels
+   R10a ``make signoff-4.0`` at        rtu_port_lowpower  sign-off       +18.0   0.0      +11.5   0         0       6,360 (74%)
+        ``a806ade``, DEFs as R10's
+   R10a the same run, SIGNOFF PASS     rtu_top_lowpower   sign-off       +24.6   0.0      +12.1   1         0       79,849 (72%)
    ==== ============================== ================== ============== ======= ======== ======= ========= ======= ==============
 
 Runs S1 to P3 are recorded in ``trial_netlist.rst``. Runs B1 to B7 of the

@@ -37,13 +37,18 @@ entries in four 256x128 banks a partition (Altais-RTU plan, section 19). A
 configuration row takes four words, and the partition's write bus carries
 it as two writes (Altais-RTU interface, sections 6.1, 11.1 and 11.4). Both
 levels are laid out anew in outlines at the requirements' 52% start, with
-spare cells. Release 5.0 is the commit that records run R11 (`runs/release.rst`,
-section 29).
+spare cells. Release 5.0 is commit `b75221a`, the record of run R11
+(`runs/release.rst`, sections 29 and 30).
 
 - Run R11: at commit `27c98da`, `make signoff RECORD=1` on a clean checkout
   with an empty build folder laid both 8k levels out and ended in SIGNOFF
   PASS at `rtu_port_8k` (28 passed) and `rtu_top_8k` (29 passed),
   with all 19 steps passing in 1,672 s.
+- Release runs at `b75221a`, on R11's build (the top laid out again from
+  its clock stage, its final DEF equal to R11's): `signoff run --release`
+  ends in SIGNOFF PASS at `rtu_port_8k` (29 passed, the `record` check
+  finding R11's figures) and `rtu_top_8k` (30 passed), and `make handoff`
+  built every view of both levels (REL9).
 - The plan's section 19 was reviewed before the first layout run
   (`doc/design_review.rst`, W1 to W6); the layout runs N1 to N15 and the
   trunk probes H1 to H8 are in `runs/rtu_8k.rst`, and the changes for chip
@@ -243,7 +248,7 @@ lists with their versions and the step each one runs.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, 11 to 19 minutes on this machine (clean clones of `27c98da` and `07e91e9` with an empty HOME, each beside other runs); see below |
+| `make ci` | the test command, 11 to 19 minutes on this machine (clean clones of `27c98da`, `07e91e9` and `b75221a` with an empty HOME, each beside other runs); see below |
 | `make signoff` | release 5.0: the patched sources, both 8k levels to GDS and views, the sign-off command at each level and every own check; `RECORD=1` records the figures in `runs/signoff.csv` |
 | `make signoff-4.0`, `make signoff-3.2`, `make signoff-3.1`, `make signoff-3.0`, `make signoff-2.0`, `make signoff-1.1`, `make signoff-1.0` | the same for release 4.0 (the low-power levels), release 3.2 (the metal levels), release 3.1 (the spare levels), release 3.0 (the 1 GHz levels), release 2.0 (the compact levels), release 1.1 (release 1.0 and its ECO) and release 1.0 alone |
 | `make handoff` | the hand-off views of both levels into `build/handoff` (`doc/integration.rst`, section 2), with the spare lists; `RELEASE=4.0`, `RELEASE=3.2`, `RELEASE=3.1`, `RELEASE=3.0`, `RELEASE=2.0`, `RELEASE=1.1` or `RELEASE=1.0` for the earlier releases |
