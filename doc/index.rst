@@ -13,4 +13,5 @@ Altais-RTU documents
    plan
    interface
    integration
+   releases
    design_review
