@@ -9,7 +9,12 @@ lassign $argv top clock reset gates
 set constants [lrange $argv 4 end]
 source [file join [file dirname [info script]] .. flow lib platform.tcl]
 
-set libraries [concat [cell_libraries SS] [macro_libraries]]
+set modelled [expr {[info exists ::env(MODEL_MACROS)] ? $::env(MODEL_MACROS) : {}}]
+set macro_views [lmap file [macro_libraries] {
+    if {[file rootname [file tail $file]] in $modelled} continue
+    set file
+}]
+set libraries [concat [cell_libraries SS] $macro_views]
 set quoted [join [lmap file $libraries { format '%s' $file }] ", "]
 
 puts "input_paths:"
@@ -32,9 +37,14 @@ if {$gates eq "enables"} {
 if {[llength $constants] > 0} {
     puts "constants: {[join [lmap name $constants { format {%s: 0} $name }] {, }]}"
 }
+# A modelled macro's array has no reset: both designs power it up alike,
+# as one macro would
+if {[llength $modelled] > 0} {
+    puts "unset_registers: coupled"
+}
 puts "hints: \['in/stages'\]"
 puts "report_json: 'report.json'"
 puts "log_file: 'eqcheck.log'"
 puts "trace_vcd: 'difference.vcd'"
-puts "threads: 4"
-puts "budget_wall_s: 1200"
+puts "threads: [expr {[info exists ::env(PROOF_THREADS)] ? $::env(PROOF_THREADS) : 4}]"
+puts "budget_wall_s: [expr {[info exists ::env(PROOF_WALL_S)] ? $::env(PROOF_WALL_S) : 1200}]"

@@ -10,7 +10,19 @@ source [file join [file dirname [info script]] .. flow lib platform.tcl]
 set_thread_count 4
 
 read_liberty -dont_use $dont_use_cells [cell_libraries SS]
-read_liberty [macro_libraries]
+
+# Macros with a model among the RTL files lose their Liberty view
+set modelled [expr {[info exists ::env(MODEL_MACROS)] ? $::env(MODEL_MACROS) : {}}]
+set macro_views [lmap file [macro_libraries] {
+    if {[file rootname [file tail $file]] in $modelled} continue
+    set file
+}]
+read_liberty $macro_views
+
+# The link array's model holds 8,192 bits
+if {[llength $modelled] > 0} {
+    set_memory_limit 8192
+}
 
 # Registers stay by name and polarity, so that the proof pairs them
 set_design_rules -same_polarity
