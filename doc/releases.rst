@@ -10,7 +10,8 @@ Altais-RTU releases
 1. Releases
 ===========
 
-Every release of the unit is built and signed off from one checkout. Each
+Every release of the unit is built and run through sign-off from one
+checkout, and each passes but release 3.2's top (section 4.3). Each release
 has its own sign-off levels, its RTL and testbench patches in ``eco/``, its
 ``make`` target and its record of runs in ``runs/release.rst``. Releases
 5.0, 4.0, 3.2, 3.1 and 3.0 run at 1 GHz and releases 2.0, 1.1 and 1.0 at
@@ -114,15 +115,15 @@ settings that their own levels do not set, so they take the same paths
 through the changed scripts as release 3.1, which was rebuilt from release
 5.0's checkout.
 
-Each release keeps its layout pictures in ``doc/images``, drawn by ``make
-images`` from the routed GDS with the spare islands and the SRAM clock gates
-marked: ``rtu_port_8k.png``, and ``rtu_top_8k.png`` with the clock trunk
-(yellow) from the south-west corner to the four columns (5.0),
-``rtu_*_lowpower.png`` (4.0), ``rtu_*_metal*.png`` with the used spares
-and the fix's wires (3.2),
-``rtu_*_spare.png`` (3.1), ``rtu_*_1ghz.png`` (3.0),
-``rtu_*_compact.png`` (2.0), and ``rtu_port.png`` and ``rtu_top.png``
-(1.0 and 1.1).
+Each release keeps its layout pictures in ``doc/images``: ``rtu_port_8k.png``
+and ``rtu_top_8k.png`` (5.0), ``rtu_*_lowpower.png`` (4.0),
+``rtu_*_metal*.png`` (3.2), ``rtu_*_spare.png`` (3.1), ``rtu_*_1ghz.png``
+(3.0), ``rtu_*_compact.png`` (2.0), and ``rtu_port.png`` and ``rtu_top.png``
+(1.0 and 1.1). ``make images`` draws them from the routed GDS, with the
+spare islands marked from release 3.1 on and the SRAM clock gates from
+release 4.0 on. Release 5.0's top shows the clock trunk (yellow) from the
+south-west corner to the four columns, and release 3.2's pictures show the
+used spares and the fix's wires.
 
 2. Release 5.0
 ==============
@@ -412,8 +413,8 @@ rows, so its top ends in SIGNOFF OPEN.
   the final layout itself" whenever the final DEF equals its start, also
   when the start is a copy in another file. Release 3.2's top keeps release
   3.1's layout byte for byte, so the check cannot judge it. It stopped the
-  same way with signoff 1.6d in run R7a and again in run F1 of release 5.0's
-  hand-off (``signoff run signoff/rtu_top_metal.toml --only frozen``).
+  same way with signoff 1.6d in run R7a, and again in run R7b, the frozen
+  check alone (release.rst, section 32).
   ``make metal-diff`` stands in: 0 of 161,061 cells added, removed, resized
   or moved, 0 of 31,580 nets changed, pins and supply nets unchanged.
 - ``rtu_top_metal:goals:cells_*``: the four cell goals read the frozen

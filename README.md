@@ -78,7 +78,7 @@ between cell centres, on the final databases.
 | `start_utilization_rtu_port_spare` | 3.1 | partition starts at 64.5% (R6), as above |
 | `start_utilization_rtu_port_1ghz` | 3.0 | partition starts at 64.5% (R5), as above |
 | `start_utilization_rtu_port_compact` | 2.0 | partition starts at 64.5% (R3), as above |
-| `rtu_top_metal:frozen` | 3.2 | `tool:` the frozen check stops on a final layout equal to its start (R7a, and again in F1 with signoff 1.6d); `make metal-diff` stands in (0 of 161,061 cells changed) |
+| `rtu_top_metal:frozen` | 3.2 | `tool:` the frozen check stops on a final layout equal to its start (R7a, and again in R7b with signoff 1.6d); `make metal-diff` stands in (0 of 161,061 cells changed) |
 | `rtu_top_metal:goals:cells_*` | 3.2 | `tool:` the cell goals read that check; release 3.2's top stays in SIGNOFF OPEN |
 
 The known weaknesses of release 5.0 are listed in `doc/releases.rst`,
