@@ -78,13 +78,13 @@ step handoff-case     make handoff-case
 # netlists, the hash runs on the released RTL, the depth runs on release
 # 3.1's RTL and on mutants of the new line, the table runs on release 4.0's
 # RTL and on mutants of release 5.0's new lines, the SRAM gate bench with
-# its mutants, and the mutant proof
+# its mutants, the mutant proof and the link-array proofs' own case
 step bench-early      make bench-sim-early
 step flow-hash-case   make flow-hash-case
 step depth-case       make depth-case depth-mutants
 step lid8k-case       make lid8k-case lid8k-mutants lid8k-bound-case
 step sram-gate        make sram-gate sram-gate-mutants
-step mutant-proof     make mutant-proofs
+step mutant-proof     make mutant-proofs mutant-links-case
 
 echo
 if [ "$failed" -gt 0 ]; then
