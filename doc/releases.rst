@@ -339,9 +339,10 @@ run R11.
 - The top keeps 5,491 spares (14.8%) and each partition 1,584 (7.8%), by
   the reach rules over the larger outlines.
 - Top mutant survivors 0 and 24 change only the link array's read address
-  on cycles without a read edge, and stay open
-  (``runs/mutant_survivors.rst``, sections 5, 10 and 11). The partition's
-  survivor is proved equal from reset (``make mutant-proofs``).
+  on cycles without a read edge, and stay open. Proofs with the array's
+  model and read gate inside ended without an answer after 3,272 s (runs J8
+  and J9; ``runs/mutant_survivors.rst``, sections 5 and 10 to 12). The
+  partition's survivor is proved equal from reset (``make mutant-proofs``).
 - Power is judged in the sustained workload, whose destinations lie in one
   forwarding-table bank and which never reads the link array. A load that
   clocks every SRAM port in every cycle draws more (plan, section 18.8).
@@ -620,12 +621,15 @@ bank's views).
   five mutants of its new line, and the table runs on release 4.0's RTL
   with the eleven mutants of release 5.0's new lines and the ``cfg_ready``
   bound case;
-- the SRAM gate checks with their eleven mutants, and the mutant proofs.
+- the SRAM gate checks with their eleven mutants, the mutant proof of the
+  partition survivor, and the link-array proofs' own case (``make
+  mutant-links-case``).
 
 CI leaves out what ``make signoff`` runs: the whole sign-off runs (power
 among them), the clock trees and routing, the views and GDS, flat timing
 and the clock report, the final floorplan and spare checks, the power
-split, the SRAM paths and the testbench runs on the final netlists. It also
+split, the SRAM paths, the testbench runs on the final netlists and the
+hour-long link-array attempts (``make mutant-links``). It also
 leaves out everything of releases 4.0, 3.2, 3.1, 3.0, 2.0, 1.1 and 1.0
 beyond their locks and the shared function runs. Release 4.0's pin check
 left CI with release 5.0. ``make signoff-4.0`` to ``make signoff-1.0``

@@ -234,4 +234,6 @@ to H8 and the layout runs N1 to N15 of release 5.0 are in ``rtu_8k.rst``
 whole sign-off of the 8k levels from a clean checkout, with its release runs
 (REL9) and run R10a, release 4.0 rebuilt from release 5.0's checkout, in
 ``release.rst``, sections 29 to 31. The sign-off figures of R11 are in
-``signoff.csv``.
+``signoff.csv``. Run R7b, the frozen check of release 3.2's top tried again,
+is in ``release.rst``, section 32, and the link-array proof runs J1 to J9
+of top survivors 0 and 24 in ``mutant_survivors.rst``, section 12.

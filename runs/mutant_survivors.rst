@@ -355,3 +355,93 @@ release 5.0 form (every bank enabled on a lookup) is the gate mutant
 release 5.0 have mutants of their own outside the draw: ``make
 lid8k-mutants`` catches all eleven, ``make sram-gate-mutants`` the six of
 the bank select and enables.
+
+12. Link-array proofs of top survivors 0 and 24
+===============================================
+
+12.1 Set-up
+-----------
+
+The attempts of section 3.1 compared the link array at its pins, so they
+ended not equal at ``raddr_in``. The attempts below prove ``rtu_egress`` of
+release 5.0 from reset with the link array's model and its read gate
+inside both designs, so that an address that no read edge samples reaches
+nothing that is compared. Each mutated copy is synthesized with its
+registers kept by name, and the checker takes the clock gates as enables
+and holds ``scan_en`` low, as in section 3.1. ``tools/mutant_proof.sh``
+reads the models that ``MODELS`` names as RTL in place of the macros'
+Liberty views, and the job then lets both designs power the array up alike,
+as one macro would.
+
+The behavioural model ``macros/fakeregfile_128x64.v`` gives an unknown word
+at a read edge that also writes the read address. The reference takes that
+unknown as a free value, which the synthesized copy cannot follow, and the
+checker refuses to let the reference's unknowns take any value that serves
+while the arrays power up alike. The proofs therefore read ``tests/cases/proof_fakeregfile_128x64.v``, the same model
+without its unknowns: a read edge loads the addressed word, the old word at
+a same-address write, in both designs alike.
+
+12.2 Runs
+---------
+
+Runs J1 to J9 were made on release 5.0's patched RTL. The table below gives
+each run's model, design pair, budget and verdict. Mutant 0 in all VLs is
+the patch of section 3.1, which mutates the eight VLs of the egress; the
+drawn mutants change one VL (``u_port_1`` VL 2 and ``u_port_2`` VL 5), and
+``tests/cases/mutant_top0_more_vl2.patch`` and
+``mutant_top24_dequeue_vl5.patch`` change that VL alone.
+
+.. table:: Link-array proof runs
+
+   ==== ================== ============================= ======== ============ ====================================
+   Run  Model              Candidate against released    Threads  Budget s     Verdict
+   ==== ================== ============================= ======== ============ ====================================
+   J1   behavioural        mutant 0, all VLs; array      4        1,800        no answer at 1,639 s
+                           powers up fixed
+   J2   behavioural        mutants 0 and 24, released;   4        2,400        job refused (exit 4)
+                           unknowns may take any value
+   J3   behavioural        mutant 0, all VLs             3        2,400        no answer at 2,062 s
+   J4   behavioural        released RTL                  3        2,400        no answer at 2,259 s
+   J5   two-state          released RTL                  3        2,400        equivalent, in seconds
+   J6   two-state          mutant 0, all VLs             3        2,400        no answer at 2,188 s
+   J7   two-state          wrong read address            2, 4     1,800, 1,200 not equivalent at ``tx_desc[11]``
+                                                                               (2 threads), ``tx_valid`` (4)
+   J8   two-state          mutant 0, VL 2                6        3,600        no answer at 3,272 s
+   J9   two-state          mutant 24, VL 5               6        3,600        no answer at 3,272 s
+   ==== ================== ============================= ======== ============ ====================================
+
+J1, J3 and J4 stop on the same points: the 55 to 63 data inputs of the
+array's read register that the run compared differ, because the reference's
+word at a same-address write is free. J4 compares the released RTL with
+itself, so the behavioural model cannot serve these proofs whatever the
+mutant does. J5 proves the same pair with the two-state model, which shows
+that the set-up can prove an equal design. J7 is the refused case: a copy
+that reads the neighbouring word on every read edge ends not equal at an
+output within a minute (``make mutant-links-case`` runs J5 and J7, and
+fails unless J7 ends with exit 1).
+
+J6, J8 and J9 end without an answer. The checker pairs registers by name
+and then looks for a relation between the two designs. In the mutants the
+next-entry registers of the changed VL hold other values than the released
+ones while ``next_valid`` is low or the VL takes the staged entry, and
+their ``read_addr_q`` differs from the released one while ``pending_q`` is
+low, so equality by name fails there. A relation that holds needs terms
+such as "equal whenever ``next_valid`` is high and nothing is staged", which the
+search did not find within its budget. The points left open are the
+enables of the changed VLs' next-entry clock gates: eight in J6, and one in
+J8 (VL 2) and J9 (VL 5). The checker's report of open goals on J6's job
+(300 s) proved 45,703 of 54,237 goals under the relation of names; the
+first of the others fails in a state that the relation allows and that no
+run from reset reaches. The checker takes such terms as hints, but its
+manual is not installed on this machine, and no hint was written. No run found a trace that makes an output differ.
+
+12.3 Outcome
+------------
+
+Top survivors 0 and 24 stay open: no proof completed within 3,600 s on 6
+threads, and no difference was found (J8 and J9). The 1,161 registers
+without a partner in every run are bits 63:55 of the array's words and of
+its read register, which the design always writes as zero and which
+synthesis removes; no port rests on them. ``make mutant-links`` repeats
+J8 and J9 and reports without failing. The mutants check's figures stay as sign-off gives them
+(section 11). The partition survivor's proof (section 2) is unchanged.
