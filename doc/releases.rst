@@ -636,7 +636,9 @@ left CI with release 5.0. ``make signoff-4.0`` to ``make signoff-1.0``
 cover the earlier releases (section 5).
 
 CI passed 16 of 16 steps with an empty HOME on clean clones of ``07e91e9``
-(19 minutes) and ``b75221a`` (14 minutes), each beside sign-off runs. An
+(19 minutes) and ``b75221a`` (14 minutes), each beside sign-off runs, and
+on a clean clone of ``605656f`` with the link-array proofs' own case (543
+s, run alone). An
 earlier clone, of ``27c98da``, failed its floorplan step, because the
 compact outline's refused case did not fit the 8k partition; release 5.0
 now has its own outline case (``tests/cases/floorplan_8k_outline.tcl``).
