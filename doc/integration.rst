@@ -288,7 +288,8 @@ last word use the new entries (Altais-RTU interface, section 11.3). Ports can
 be given their own SL-to-VL map or limits by writing them with a mask of one
 bit.
 
-After a core reset the tables are kept, and steps 3 to 9 are repeated. A table
+After a core reset the tables are kept, and steps 3 to 9 are repeated. After
+a scan test every step is repeated (Altais-RTU interface, section 13). A table
 word written during traffic takes one lookup slot in each partition of its
 mask, and a lookup sees either the whole old or the whole new entry.
 
@@ -925,7 +926,7 @@ For chip integration:
                                      middle, new pin places
    Layout, GDS, netlist, views       new at both levels
    Constraints, clocks, budgets      1.0 ns; the partition's link inputs start at
-                                     least 30 ps after the top's registers
+                                     least 30 ps after the unit's pins
                                      (``constraints/rtu_port_8k_func.sdc``),
                                      which the unit's wires of at least 181 um
                                      give

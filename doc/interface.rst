@@ -454,6 +454,9 @@ The decision stage is a 12-entry FIFO and an output register. ``dec_ready``
 pops it in the cycle of the transfer. ``hdr_ready`` is registered and works as
 a credit: it is high only when the FIFO and the output register have room for
 every header already accepted and not yet transferred on ``dec_*``, plus one.
+The count includes the header that may be accepted at the edge at which
+``hdr_ready`` is updated, whether one comes or not, and the room of a transfer
+on ``dec_*`` is freed one edge after that transfer.
 With ``dec_ready`` held high and no configuration writes, ``hdr_ready`` stays
 high and each partition accepts one header in every cycle.
 
@@ -504,7 +507,9 @@ The partition offers one packet at a time on ``tx_*`` from an output register.
 ``tx_ready`` takes it in the cycle of the transfer, and the next packet can be
 offered right after that edge. Discards are offered ahead of transmissions.
 A VL is ready to transmit when its queue is not empty and its
-``cred_vl_ready`` bit, as registered at the pins, is high.
+``cred_vl_ready`` bit, as registered at the pins, is high. A descriptor can be
+loaded into the output register from the second edge after the edge that
+accepts its enqueue.
 
 The arbiter serves in round-robin order. It keeps the VL of the last packet
 loaded into the output register, whether a discard or a transmission. The next
@@ -522,13 +527,17 @@ must not wait for a VL's credit. Discards need no credit.
 -------------------
 
 Each VL has a head-of-queue limit ``H`` and a lifetime limit ``L``, both in
-time-base units (section 10). A value of zero turns a limit off. A descriptor
-records ``now`` when its enqueue is accepted (its arrival) and again when it
-becomes the head of its VL. The head of VL ``v`` is discarded when
+time-base units (section 10). A value of zero turns a limit off. A
+descriptor's arrival is the partition's registered ``now`` of the cycle after
+the edge that accepts its enqueue. Its head stamp is its arrival if its VL is
+empty when it is stored, one edge after the accepting edge, and otherwise the
+registered ``now`` of the cycle before the edge at which the head before it is
+loaded. The head of VL ``v`` is discarded when
 ``(now - head_stamp) mod 65536 > H`` with ``H`` non-zero, or
 ``(now - arrival) mod 65536 > L`` with ``L`` non-zero. A packet is judged when
 it is loaded into the output register, against the partition's registered
-``now`` of the cycle before that edge. Once loaded as a transmission it leaves
+``now`` of the second cycle before that edge. Once loaded as a transmission it
+leaves
 as a transmission, however long it waits there.
 
 A descriptor becomes the head when it is enqueued into an empty VL, or when the
@@ -725,7 +734,8 @@ The packet header holds the fields below.
      - Written as zero, ignored.
    * - ``address``
      - 11:0
-     - Index of the first entry written.
+     - Index of the first entry written. Bits above the size of the target
+       are ignored.
 
 The address advances by one after each complete entry and wraps at the size of
 the target. An LFT row takes the data words that the table below gives, bits
@@ -926,5 +936,7 @@ its test enable. The partition has eight chains on ``scan_in[7:0]`` and
 ``p``'s chain ``c`` in bit ``8*p + c`` (bits 0 to 63), the top's own
 ``core_clk`` chains in bits 64 to 71, and its ``tick_clk`` chain in bit 72.
 No chain mixes clocks. In shift mode both clocks run at 100 MHz with
-``scan_en`` high. In the RTL the chains are not yet stitched and ``scan_out``
+``scan_en`` high. A shift can change the forwarding and group tables, so they
+must be written again after it. In the RTL the chains are not yet stitched and
+``scan_out``
 is low; they are stitched after placement.

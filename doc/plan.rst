@@ -3264,7 +3264,7 @@ scripts of the earlier releases behave as before.
   partitions' header pins take about 180 ps at SS, against the 100 ps that
   the header budget gives them. The partition's constraints
   (``constraints/rtu_port_8k_func.sdc`` and ``_shift.sdc``) therefore
-  start the link inputs at least 30 ps after the top's registers, since
+  start the link inputs at least 30 ps after the unit's pins, since
   those wires climb at least 181 um, which takes the hold cells of up to
   100 ps at SS off the header paths; the partition's flow times the header
   inputs 180 ps late, so that its repair shortens their paths inside, and

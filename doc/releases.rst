@@ -176,7 +176,7 @@ The changes since release 4.0 are listed below.
    * - Partition constraints
      - 1 GHz constraints
      - ``constraints/rtu_port_8k_*.sdc``: the 256x128 derate, link inputs at
-       least 30 ps after the top's registers
+       least 30 ps after the unit's pins
    * - Clock trunk
      - BUFx12f every 100 um, one tap at the centre
      - BUFx12f every 200 um, a tap per column with trees of BUFx12f and

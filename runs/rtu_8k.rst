@@ -98,7 +98,7 @@ N2 gave each column a tap of its own, fed from its branch net a stage
 ahead of the partitions' pins, with each register on the nearest tap
 across; the top's registers came to 532 ps. N3 gave the partition its own
 constraints: release 4.0's derate the 256x128 banks lacked, and the link
-inputs at least 30 ps after the top's registers, since the top's wires
+inputs at least 30 ps after the unit's pins, since the top's wires
 climb at least 181 um from the die's south edge. That removed the hold
 cells from the header inputs (HB3xp67 cells of 90 to 100 ps at SS on the
 hash paths). N4 kept 15 ps more on the ready inputs in the partition's

@@ -32,7 +32,7 @@ modes     = ["func"]
 input_ns  = [0.0, 0.670]
 
 # Link layer: the top's 450 ps plus 100 ps of port buffer and route; the
-# inputs at least 30 ps after the top's registers, for the top's route of at
+# inputs at least 30 ps after the unit's pins, for the top's route of at
 # least 181 um from the die's south edge
 [[timing.port]]
 name      = ["hdr_*", "cred_*", "tx_*"]
@@ -63,7 +63,7 @@ output_ns = [0.0, 0.540]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10.0
 
-# Link inputs in scan shift: at least 30 ps after the top's registers, as in
+# Link inputs in scan shift: at least 30 ps after the unit's pins, as in
 # the functional mode
 [[timing.port]]
 name      = ["hdr_*", "cred_*"]
