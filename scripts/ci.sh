@@ -36,6 +36,45 @@ signoff_only() {
     [ "$status" -eq 0 ] && grep -q "^SIGNOFF PARTIAL" "$log"
 }
 
+# Lanes run side by side, each with its own output file, and are reported
+# and counted in their listed order once all have ended. They share only the
+# sources, which are made before them.
+lanes=()
+
+lane() {
+    local name=$1
+    lanes+=("$name")
+    rm -f "build/ci/$name.count"
+    (
+        passed=0
+        failed=0
+        failures=()
+        "$name"
+        echo "$passed $failed ${failures[*]}" > "build/ci/$name.count"
+    ) > "build/ci/$name.out" 2>&1 &
+}
+
+report_lanes() {
+    local name lane_passed lane_failed lane_failures
+    wait
+    for name in "${lanes[@]}"; do
+        cat "build/ci/$name.out"
+        if [ ! -s "build/ci/$name.count" ]; then
+            echo "=== $name: lane ended without its count"
+            failed=$((failed + 1))
+            failures+=("$name")
+            continue
+        fi
+        read -r lane_passed lane_failed lane_failures < "build/ci/$name.count"
+        passed=$((passed + lane_passed))
+        failed=$((failed + lane_failed))
+        if [ -n "$lane_failures" ]; then
+            failures+=($lane_failures)
+        fi
+    done
+    lanes=()
+}
+
 # -----------------------------------------------------------------------------
 # Function of release 5.0: lock, design files, testbench, coverage, mutants
 # -----------------------------------------------------------------------------
@@ -45,8 +84,12 @@ signoff_only() {
 # checked for their lock alone; make signoff-4.0 to make signoff-1.0 sign
 # them off.
 step sources          make eco-sources eco-config spare-sources metal-sources lowpower-sources 8k-sources
-step top-function     signoff_only signoff/rtu_top_8k.toml lock,design,bench,coverage,mutants
-step port-function    signoff_only signoff/rtu_port_8k.toml lock,design,bench,coverage,mutants
+mkdir -p build/ci
+
+top_function() {
+    step top-function     signoff_only signoff/rtu_top_8k.toml lock,design,bench,coverage,mutants
+}
+
 release_locks() {
     local config
     for config in rtu_port rtu_top rtu_port_eco rtu_top_eco rtu_port_compact rtu_top_compact \
@@ -55,7 +98,11 @@ release_locks() {
         signoff_only "signoff/$config.toml" lock || return 1
     done
 }
-step release-lock     release_locks
+
+port_function() {
+    step port-function    signoff_only signoff/rtu_port_8k.toml lock,design,bench,coverage,mutants
+    step release-lock     release_locks
+}
 
 # -----------------------------------------------------------------------------
 # Layout: the 8k partition through its spare stage, early sign-off
@@ -63,13 +110,20 @@ step release-lock     release_locks
 # Equivalence of the placed partition, spares in, with release 5.0's RTL, the
 # early sign-off of both placed 8k levels and their floorplan, scan and spare
 # targets; the scan, reset and bench runs on the placed netlists
-step 8k-flow          make ci-8k-flow
-step 8k-early         make ci-8k-early
-step floorplan-check  make ci-floorplan-check
-step vt-report        make ci-vt-report
-step scan-reset-sim   make SIM_PLACED=1 scan-sim scan-sim-case reset-sim reset-sim-case \
-                          model-sim model-sim-case bench-sim-case
-step handoff-case     make handoff-case
+layout() {
+    step 8k-flow          make ci-8k-flow
+    step 8k-early         make ci-8k-early
+    step floorplan-check  make ci-floorplan-check
+    step vt-report        make ci-vt-report
+    step scan-reset-sim   make SIM_PLACED=1 scan-sim scan-sim-case reset-sim reset-sim-case \
+                              model-sim model-sim-case bench-sim-case
+    step handoff-case     make handoff-case
+}
+
+lane top_function
+lane port_function
+lane layout
+report_lanes
 
 # -----------------------------------------------------------------------------
 # Release 5.0's function on its RTL and synthesized netlists
