@@ -604,7 +604,10 @@ bank's views).
 6. Continuous integration
 =========================
 
-``make ci`` is the test command that CI runs. It runs:
+``make ci`` is the test command that CI runs. After the patched sources it
+runs three lanes side by side (the top's function checks, the partition's
+function checks with the locks, and the layout steps), and then the
+simulations and proofs one after another. It runs:
 
 - the function checks of the 8k levels (lock, design files, testbench,
   coverage and mutants) and the lock of the fourteen earlier
@@ -638,7 +641,10 @@ cover the earlier releases (section 5).
 CI passed 16 of 16 steps with an empty HOME on clean clones of ``07e91e9``
 (19 minutes) and ``b75221a`` (14 minutes), each beside sign-off runs, and
 on a clean clone of ``605656f`` with the link-array proofs' own case (543
-s, run alone). An
-earlier clone, of ``27c98da``, failed its floorplan step, because the
+s, run alone). On the machine that replaced that one, clean clones of
+``1671203`` passed 16 of 16 in 1,435 s and 1,246 s with every step one after
+another, over the 20-minute aim, so the lanes were introduced. A clean clone
+of ``a95e6f8`` with the lanes passed 16 of 16 in 860 s, with the same function
+figures and survivors. An earlier clone, of ``27c98da``, failed its floorplan step, because the
 compact outline's refused case did not fit the 8k partition; release 5.0
 now has its own outline case (``tests/cases/floorplan_8k_outline.tcl``).

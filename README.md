@@ -95,7 +95,7 @@ and the flow scripts of the machine image, and the tools that
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, 9 to 19 minutes on this machine (clean clones of `07e91e9` and `b75221a` beside sign-off runs, and of `605656f` alone); what it runs and leaves out is in `doc/releases.rst`, section 6 |
+| `make ci` | the test command, 14 minutes on this machine with its three lanes side by side (clean clone of `a95e6f8`, 860 s); what it runs and leaves out is in `doc/releases.rst`, section 6 |
 | `make signoff` | release 5.0: the patched sources, both levels to GDS and views, the sign-off command at each level and every own check; `RECORD=1` records the figures in `runs/signoff.csv` |
 | `make handoff` | the hand-off views of both levels into `build/handoff` (`doc/integration.rst`, section 2), with the spare lists |
 | `make 8k-layout` | both levels to GDS and views (`flow/README.rst`) |
